@@ -391,8 +391,9 @@ pair-final: pair-route
 signoff-pair:
 	signoff run signoff/mbc_pair.toml --out build/signoff/mbc_pair
 
-# Flat timing across the seam: both copies' routed netlists with the block's SPEF at each
-# corner, under the pair's routed netlist and parasitics. One session a corner.
+# Flat timing across the seam and at the pair's ports: both copies' routed netlists with the
+# block's SPEF at each corner, under the pair's routed netlist and parasitics. One session a
+# corner. Flat, the port budgets count from the copies' registers.
 SEAM_CORNERS := SS FF
 SEAM_SDC ?= constraints/mbc_pair_func.sdc
 

@@ -23,3 +23,19 @@ sdc = ["constraints/mbc_pair_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/mbc_pair_shift.sdc"]
+
+# CROSSINGS
+# Each copy takes both resets at its pins and releases them through its own two-stage
+# synchronizers, which the block's own sign-off checks. The synchronizers lie inside the
+# copies' views, so at this level the scheme is taken on its reason.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_west.rst_n", "u_east.rst_n"]
+reason = "the core reset goes straight to both copies, each of which asserts it at once and releases it through a two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "other"
+from = ["ring_rst_n"]
+to = ["u_west.ring_rst_n", "u_east.ring_rst_n"]
+reason = "the ring reset goes straight to both copies, each of which asserts it at once and releases it through a two-stage synchronizer on ring_clk"

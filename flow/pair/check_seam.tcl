@@ -47,6 +47,31 @@ foreach {check delay} {setup max hold min} {
 }
 report_checks -through $seam -path_delay min_max -format full_clock -digits 1
 
+# PORT PATHS
+# Flat, the mean clock arrival counts the copies' registers, as the block's budgets do, so
+# the pair's port paths are judged here too.
+foreach {check delay} {setup max hold min} {
+  foreach {side points} [list inputs [list -from [all_inputs -no_clocks]] outputs [list -to [all_outputs]]] {
+    set ends [find_timing_paths {*}$points -path_delay $delay -group_path_count $worst_count \
+      -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+      puts "check_seam: $corner $check, no path from or to the $side"
+      set failed 1
+      continue
+    }
+    set worst [get_property [lindex $ends 0] slack]
+    puts [format "check_seam: %s %s at the %s, worst slack %.1f ps over %d paths shown" $corner $check \
+      $side $worst [llength $ends]]
+    foreach end $ends {
+      puts [format "check_seam:   %8.1f ps  %s -> %s" [get_property $end slack] \
+        [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+    if {$worst < 0} {
+      set failed 1
+    }
+  }
+}
+
 if {$failed} {
   puts "check_seam: FAIL at $corner"
   exit 1

@@ -55,6 +55,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # insertion, so port setup and hold rest on the block. Buffers in the margin would not mend
 # that, so timing is not repaired after global routing. Slew and load are repaired at placement.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/seam_wires.tcl
 
 # GDS
 # The copies' layout comes from the block's GDS, whose SRAMs are black boxes.

@@ -9,10 +9,12 @@ set block_width [expr {double([[[ord::get_db] findMaster mbc] getWidth]) / $dbu}
 place_macro -macro_name u_west -location [list $margin $margin] -orientation R0 -exact
 place_macro -macro_name u_east -location [list [expr {$margin + $block_width}] $margin] -orientation R0 -exact
 
-# CLOCK PORT BUFFERS
+# CLOCK AND RESET PORT BUFFERS
 # The port buffering of the flow leaves clock inputs out, and each clock port meets both
-# copies. One buffer each drives both clock pins from the seam.
-foreach clock {clk ring_clk} {
+# copies. One buffer each drives both clock pins from the seam. The resets travel as far,
+# and their assertion is bounded to one clk period from the port, so they get the same
+# strong buffer in place of a port buffer and a repeater.
+foreach clock {clk ring_clk rst_n ring_rst_n} {
   set port [$block findBTerm $clock]
   set box [[lindex [$port getBPins] 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]

@@ -32,6 +32,14 @@ foreach copy {u_west u_east} {
         dict set drawn $key 1
         set wire [odb::dbSWire_create $net ROUTED]
         odb::dbSBox_create $wire $layer {*}$rectangle STRIPE
+
+        # The M9 straps are the pair's supply pins over their whole length, as the block's are,
+        # so that the top can feed them anywhere along the die.
+        if {[$layer getName] eq "M9"} {
+          set pin [odb::dbBPin_create [$block findBTerm [$net getName]]]
+          odb::dbBox_create $pin $layer {*}$rectangle
+          $pin setPlacementStatus FIRM
+        }
       }
     }
   }
