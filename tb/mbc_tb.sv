@@ -284,6 +284,7 @@ module mbc_tb;
   int   ref_end = 0, vec_end = 0, hw_in_end = 0, he_in_end = 0;
   int   out_end = 0, hw_out_end = 0, he_out_end = 0;
   int   vec_hold = NEVER;
+  int   refa_stop = NEVER;                // reference A alone stops before this beat
   int   bad_sol_index = NEVER;            // vector sent with its sol inverted
   int   bad_sof_index = NEVER;            // west halo beat sent with sof and the next fid
   int   refa_gap_percent = 0, refb_gap_percent = 0, vec_gap_percent = 0;
@@ -330,7 +331,7 @@ module mbc_tb;
   assign he_in_limit = smallest(he_in_end, (halo_open_frame + 1) * halo_frame);
 
   mbc_tb_source #(.WIDTH(164)) u_refa (
-    .clk (clk), .seed (seed + 11), .gap_percent (refa_gap_percent), .limit (ref_end),
+    .clk (clk), .seed (seed + 11), .gap_percent (refa_gap_percent), .limit (smallest(ref_end, refa_stop)),
     .beat (refa_beat), .index (refa_index), .data (refa_word), .valid (n_refa_valid), .ready (n_refa_ready)
   );
 
@@ -464,6 +465,45 @@ module mbc_tb;
     if (cycle - last_progress > 40000)
       fail($sformatf("no progress for 40000 cycles at cycle %0d: refa %0d, refb %0d, vec %0d, out %0d of %0d",
                      cycle, refa_index, refb_index, vec_index, out_index, out_end));
+  end
+
+  // ROW READINESS
+  // Once every input has delivered the rows a vector needs, the vector must
+  // transfer within ROW_WAIT_LIMIT cycles of the latest of three events: the
+  // last of those row beats, its own offer and the previous vector's transfer.
+  localparam int ROW_WAIT_LIMIT = 40;
+  logic check_rows = 1'b0;
+  int   rows_delivered, rows_needed;
+  int   rows_seen = 0;
+  int   row_cycle [0:127];                // cycle at which each running row was delivered
+  int   vec_wait_start = 0;
+
+  function automatic int largest(input int first, input int second);
+    return (first > second) ? first : second;
+  endfunction
+
+  always_comb begin
+    rows_delivered = smallest(refa_index, refb_index) / 160;
+    if (!west_edge)
+      rows_delivered = smallest(rows_delivered, hw_in_index / 32);
+    if (!east_edge)
+      rows_delivered = smallest(rows_delivered, he_in_index / 32);
+    rows_needed = (vec_index / 2560) * rows + (vec_index % 2560) / 320 + 2 * reach + 1;
+  end
+
+  always_ff @(posedge clk) begin
+    rows_seen <= rows_delivered;
+    for (int row = rows_seen; row < rows_delivered; row++)
+      row_cycle[row % 128] <= cycle;
+
+    if (!n_vec_valid || n_vec_ready)
+      vec_wait_start <= cycle + 1;
+
+    if (check_rows && rst_n && vec_index >= lock_start && n_vec_valid && !n_vec_ready
+        && rows_seen >= rows_needed
+        && cycle - largest(vec_wait_start, row_cycle[(rows_needed - 1) % 128]) > ROW_WAIT_LIMIT)
+      fail($sformatf("vector %0d still waits at cycle %0d, although its %0d rows were delivered by cycle %0d",
+                     vec_index, cycle, rows_needed, row_cycle[(rows_needed - 1) % 128]));
   end
 
   // LATENCY AND FIGURES
@@ -757,6 +797,7 @@ module mbc_tb;
     load_case("frames3");
     plan(frames);
     check_latency = 1'b1;
+    check_rows = 1'b1;
     bring_up(0);
     fork
       forever begin
@@ -785,6 +826,52 @@ module mbc_tb;
       @(negedge clk);
     wait_cycles(200);
     refa_gap_percent = 0;
+    finish_run();
+    row_bursts();
+  endtask
+
+  task automatic wait_delivered();
+    while (refa_index < ref_end || refb_index < ref_end || hw_in_index < hw_in_end || he_in_index < he_in_end)
+      @(negedge clk);
+  endtask
+
+  // One more pass over the case, a row at a time, after a core reset has
+  // cleared the block's row counts. A band's first 2*REACH rows come on all
+  // inputs at once. Every later row sends both halos first, then reference
+  // A's first beat alone and the rest 61 cycles later, so the writer stays
+  // idle for 64 cycles after word 5, one turn of a 6-bit row count. Before
+  // the next row, the block must take every vector the rows allow.
+  task automatic row_bursts();
+    automatic int first_row = frames * rows;
+    plan(2 * frames);
+    ref_end = frames * ref_frame;
+    hw_in_end = west_edge ? 0 : frames * halo_frame;
+    he_in_end = east_edge ? 0 : frames * halo_frame;
+    core_reset(8);
+
+    for (int row = first_row; row < 2 * first_row; row++) begin
+      hw_in_end = west_edge ? 0 : (row + 1) * 32;
+      he_in_end = east_edge ? 0 : (row + 1) * 32;
+      if (row % rows < 2 * reach) begin
+        ref_end = (row + 1) * 160;
+        wait_delivered();
+        wait_cycles(200);
+      end else begin
+        refa_stop = row * 160;
+        ref_end = (row + 1) * 160;
+        while (hw_in_index < hw_in_end || he_in_index < he_in_end || refb_index < row * 160)
+          @(negedge clk);
+        wait_cycles(20);
+        refa_stop = row * 160 + 1;
+        while (refa_index < refa_stop)
+          @(negedge clk);
+        wait_cycles(61);
+        refa_stop = NEVER;
+        wait_delivered();
+        while (rows_needed <= rows_delivered && vec_index < vec_end)
+          @(negedge clk);
+      end
+    end
     finish_run();
   endtask
 
