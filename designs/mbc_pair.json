@@ -59,7 +59,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=pair",
-      "+test=pair_stalls +seed=2"
+      "+test=pair_stalls +seed=2",
+      "+test=outer_edges",
+      "+test=outer_edges_stalls +seed=3",
+      "+test=outer_edges_lag",
+      "+test=ring",
+      "+test=resets",
+      "+test=restart"
     ]
   },
   "spec": "doc/plan.rst",
