@@ -348,7 +348,7 @@ PAIR_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(ORFS_TOOLS)
 PAIR_KEEP := -o $(abspath $(PAIR_RESULTS)/1_2_yosys.v) -o $(abspath $(PAIR_RESULTS)/1_2_yosys.sdc)
 
-.PHONY: pair-synth pair-place pair-route pair-final signoff-pair check_seam
+.PHONY: pair-synth pair-place pair-route pair-final signoff-pair pair-image check_seam
 
 pair-synth: $(PAIR_RESULTS)/1_synth.odb
 
@@ -390,6 +390,12 @@ pair-final: pair-route
 
 signoff-pair:
 	signoff run signoff/mbc_pair.toml --out build/signoff/mbc_pair
+
+pair-image:
+	QT_QPA_PLATFORM=offscreen \
+	  IMAGE_LEFS="$(LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(VIEWS)/mbc.lef" \
+	  IMAGE_DEF=$(PAIR_FINAL)/mbc_pair.def IMAGE_FILE=$(PAIR_FINAL)/mbc_pair.png IMAGE_WIDTH=400 \
+	  openroad -exit -no_init -no_splash flow/layout_image.tcl
 
 # Flat timing across the seam and at the pair's ports: both copies' routed netlists with the
 # block's SPEF at each corner, under the pair's routed netlist and parasitics. One session a

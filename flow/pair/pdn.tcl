@@ -55,6 +55,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $side_pitc
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # From V6 up the default via arrays break the deck's cut spacing, so the cut pitch is given.
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# The stacks from M2 and M5 leave a landing pad on each layer between, as wide as the strap
+# they reach. M6 and M7 allow 0.64 um across their direction, so the arrays are kept to four
+# cuts that way.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 4
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
