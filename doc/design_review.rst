@@ -29,14 +29,15 @@ First review
        eight pixels so a restart costs 960 cycles.
      - ``test=workload`` (two bands, different shifts), figures
        ``bench_pixels_per_kcycle`` ≥ 800 and
-       ``bench_band_pixels_per_kcycle`` ≥ 664. State: pending.
+       ``bench_band_pixels_per_kcycle`` ≥ 664. State: passes in run 008
+       (800 and 736.2).
    * - R2
      - Normalizing by round(256/(2n+1)) gives gains 0.996, 1.012, 0.984: a
        flat luma of 1000 comes out as 996, 1012 or 984.
      - high
      - Multiply by round(4096/(2n+1)) and divide by 4096, one rounding.
      - Model unit test (every n, every level); ``test=extremes`` flat
-       areas. State: pending.
+       areas. State: both pass (run 008, model tests in CI).
    * - R3
      - Filling the west halo of an edge copy with column 0 puts Cb into
        odd columns: x = 1, mvx = −16, phase 128, n = 3 reads Cb0 for five
@@ -45,7 +46,7 @@ First review
      - Fill by parity: luma from the outermost column, chroma from the
        outermost column of the same parity.
      - ``test=edge_west``, ``test=edge_east`` with outward projections.
-       State: pending.
+       State: both pass (run 008).
    * - R4
      - Vectors queued ahead of their group wait extra frames: three beats
        at t, t+1, t+2 give 27 cycles, and one taken at a band start waits
@@ -54,7 +55,7 @@ First review
      - ``n_vec_ready`` is registered, high for one cycle per frame and
        only when the group can issue in the next frame; no queue.
      - ``test=bursts`` and ``test=workload``, figure
-       ``bench_latency_cycles`` ≤ 24. State: pending.
+       ``bench_latency_cycles`` ≤ 24. State: passes in run 008 (18).
    * - R5
      - Rounding the centre and then each step rounds twice: phase 128,
        mvx = 6, mvy = 8 puts taps ±2 one pixel off. The chroma centre tap
@@ -64,7 +65,8 @@ First review
        chroma from the luma column when the parity matches, else one step
        toward the centre tap, and for taps in the centre's column the
        column below.
-     - Model unit tests on tie cases; ``test=extremes``. State: pending.
+     - Model unit tests on tie cases; ``test=extremes``. State: both pass
+       (run 008, model tests in CI).
    * - R6
      - Registering the ring once per copy gives every copy the same bits:
        edge_west = 1 makes all six copies ignore their west halo.
@@ -72,7 +74,7 @@ First review
      - True daisy chain, each copy's own 104-bit register between
        ``ring_in_data`` and ``ring_out_data``.
      - ``mbc_pair`` bench with different edge bits and configurations in
-       the two copies, read back. State: pending.
+       the two copies, read back. State: passes in run 008 (``test=pair``).
    * - R7
      - References lead vectors across a frame boundary; a core reset
        ending inside the last output row resyncs references on F+2 and
@@ -81,7 +83,7 @@ First review
      - A ``fid`` on every stream's ``sof``; after a reset the block locks
        on the references' next ``sof`` and discards vectors up to the
        ``sof`` with the same ``fid``. The copies share one core reset.
-     - ``test=core_reset``. State: pending.
+     - ``test=core_reset``. State: passes in run 008.
    * - R8
      - Without a minimum budget the halo paths look hold-clean alone but
        fail by about 24 ps across the seam at FF.
@@ -89,7 +91,8 @@ First review
      - Halo minimum budgets of 0 ns both ways; each copy closes hold on
        its own side.
      - Locked port budgets; ``mbc_pair`` hold at FF; flat timing of the
-       pair. State: pending.
+       pair. State: the flat seam hold at FF is +93.2 ps (run 008). The
+       pair's own sign-off cannot judge its port hold yet (signoff/pending).
    * - R9
      - The SRAM's typical-only view asks 50 ps of input hold (55 ps
        derated) on about 2,100 pins; 1,000 to 2,000 hold cells would be
@@ -98,7 +101,9 @@ First review
      - Each SRAM clock one tree level above its registers' leaves, about
        40 ps early; room for up to 2,000 hold cells at the aisle ends.
      - Hold at FF after the clock tree, hold-cell count in the run
-       record. State: pending.
+       record. State: hold passes at sign-off, +7.4 ps (runs 007 and 008).
+       The flow inserted 2,458 hold buffers after the tree and 1,696 after
+       global routing (run 008), more than the plan allowed for.
    * - R10
      - Stacking a flipped SRAM directly on an unflipped one puts its M4
        pins 24 nm off track.
@@ -106,7 +111,7 @@ First review
      - Stacked SRAMs separated by 0.024 + 0.048m µm; every origin from
        the M4 track offset.
      - Floorplan check in CI (every SRAM signal pin on an M4 track).
-       State: pending.
+       State: passes (run 008, ``make check_floorplan``).
 
 Second review
 -------------
@@ -128,7 +133,7 @@ Second review
      - ``fid`` widened to two bits. A waiting stream that sees a newer
        frame restarts the copy on that frame; older beats are discarded
        (specification, Frame lock).
-     - ``test=frame_lock``. State: pending.
+     - ``test=frame_lock``. State: passes in run 008.
    * - S2
      - An edge copy programmed after the core reset works with the default
        edge_west = 0 until the next vector ``sof``, which never comes: it
@@ -136,7 +141,7 @@ Second review
      - high
      - Configuration bit ``enable``, default 0. While it is 0 updates apply
        at once and the block takes no traffic.
-     - ``test=enable``. State: pending.
+     - ``test=enable``. State: passes in run 008.
    * - S3
      - A second update in one frame is lost, since the shadow must stay
        stable until the vector ``sof``.
@@ -144,11 +149,11 @@ Second review
      - The core captures the shadow into a pending copy at once and
        acknowledges; the pending copy moves to the working copy at the
        ``sof``; a later update replaces it.
-     - ``test=ring`` (two updates in one frame). State: pending.
+     - ``test=ring`` (two updates in one frame). State: passes in run 008.
    * - S4
      - A ring reset during a pending update clears request and shadow with
        no order, so the core can capture a shadow in change.
      - medium
      - On ring reset the request falls first and the shadow holds for two
        more ``ring_clk`` cycles.
-     - ``test=ring_reset``. State: pending.
+     - ``test=ring_reset``. State: passes in run 008.

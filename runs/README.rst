@@ -20,6 +20,8 @@ run   commit        stage     WNS         TNS         hold WNS  overflow  DRC   
 004   b686afe       final     +27.1 ps    0           +8.8 ps   0         0      9,184     59,062
 005   5c4c5c8       final     +18.5 ps    0           +10.0 ps  0         0      9,165     58,843
 006   833a8be       sign-off  +23.6 ps    0           +9.3 ps   0         0      9,196     59,048
+007   c826204       sign-off  +34.0 ps    0           +7.4 ps   0         0      9,129     --
+008   d11a4f5       sign-off  +34.0 ps    0           +7.4 ps   0         0      9,129     58,663
 ====  ============  ========  ==========  ==========  ========  ========  =====  ========  ======
 
 * 000: synthesis at REACH 2, 3 and 4; the slack is the synthesis tool's estimate, and the
@@ -34,6 +36,10 @@ run   commit        stage     WNS         TNS         hold WNS  overflow  DRC   
 * 004: first GDS; sign-off of timing alone (``004-first-gds.rst``).
 * 005: SRAM clock buffers on far tree nets gave 81 ps of skew (``005-far-sram-taps.rst``).
 * 006: full sign-off; every layout check passed (``006-signoff.rst``).
+* 007: full sign-off of both levels at the frozen RTL and outline; the block passed all
+  but the record, the pair failed five checks (``007-signoff.rst``).
+* 008: the block signed off; the pair's seam wires, supply pins, reset crossings, bench
+  runs and margin vias (``008-signoff.rst``, picture ``008-pair-layout.png``).
 
 The clock check and the SLVT check of the flow each failed once: the clock check on run
 005's layout (352.8 ps and 81.4 ps at SS) and again on run 006's with a skew limit of

@@ -15,3 +15,16 @@ mbc,setup_slack_ns,0.033966
 mbc,synth_cells,47476
 mbc,timed_endpoints,52442
 mbc,wire_length_um,642378
+mbc_pair,cell_area_um2,131.687
+mbc_pair,core_area_um2,138340
+mbc_pair,die_area_um2,139968
+mbc_pair,excepted_endpoints,16
+mbc_pair,exceptions,8
+mbc_pair,hold_slack_ns,-0.215661
+mbc_pair,max_delays_ns,5
+mbc_pair,period_ns,1
+mbc_pair,power_mw,155.422
+mbc_pair,setup_slack_ns,-0.202758
+mbc_pair,synth_cells,0
+mbc_pair,timed_endpoints,3334
+mbc_pair,wire_length_um,29884.4
