@@ -108,4 +108,7 @@ above in place, left only that row open::
 
 Its figures went to runs/signoff.csv: die 139,970 um2, 131.7 um2 of port and clock
 buffers, 155.4 mW for both copies. The DRC deck ran on 291 of the pair's 1,452 windows
-and on 131 of the block's 651, so it judged about a fifth of each die.
+and on 131 of the block's 651, so it judged about a fifth of each die. A second draw of
+windows (``--only drc --seed 2``) passed on both layouts too.
+
+``make ci`` passed all nine steps at commit 0434231 (5.5 minutes at 8 threads).
