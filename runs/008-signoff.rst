@@ -112,3 +112,8 @@ and on 131 of the block's 651, so it judged about a fifth of each die. A second 
 windows (``--only drc --seed 2``) passed on both layouts too.
 
 ``make ci`` passed all nine steps at commit 0434231 (5.5 minutes at 8 threads).
+
+``make signoff NUM_CORES=8`` in a clean clone of commit 0434231, with no build products,
+rebuilt both levels to GDS and gave the same verdicts (``SIGNOFF PASS mbc``, ``SIGNOFF
+OPEN mbc_pair`` on slack alone). Every own check passed there too: floorplan, clock tree,
+SLVT, views, seam and port timing, and scan shift.
