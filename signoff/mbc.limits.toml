@@ -90,3 +90,8 @@ min = 664
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24
+
+[[goal]]
+figure = "die_area_um2"   # outline fixed at RTL freeze: 207.36 x 306.72 um, 48% starting utilization, height 1.48 x width
+min = 63601
+max = 63602
