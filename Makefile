@@ -180,6 +180,13 @@ VIEW_SOURCE ?= $(RESULTS)/6_final.odb
 VIEW_CORNERS := SS TT FF
 VIEW_CHECK_LIMIT ?= 5
 
+# The views are written at a fixed thread count, so that a rebuild repeats them exactly.
+VIEW_THREADS := 8
+VIEW_ROUTER := $(ROUTER_EXE) -exit -no_init -threads $(VIEW_THREADS)
+
+# Committed copies of the views for chip integration, held to a rebuild by sign-off
+COMMITTED_VIEWS := mbc.lef mbc_SS.lib mbc_TT.lib mbc_FF.lib mbc_pins.txt
+
 view_libs_SS = $(call flow_setting,SLOW_LIB_FILES)
 view_libs_TT = $(call flow_setting,TC_NLDM_LIB_FILES) $(call flow_setting,ADDITIONAL_LIBS)
 view_libs_FF = $(call flow_setting,FAST_LIB_FILES)
@@ -193,7 +200,7 @@ $(VIEWS)/mbc_model.sdc: constraints/mbc_func.sdc
 	mkdir -p $(@D)
 	grep -v -E '^set_(driving_cell|timing_derate|clock_uncertainty) ' $< > $@
 
-views: $(VIEWS)/mbc_model.sdc
+views: final $(VIEWS)/mbc_model.sdc
 	mkdir -p $(VIEWS)/check
 	cp $(VIEW_SOURCE) $(VIEWS)/mbc.odb
 	echo $(abspath $(VIEW_SOURCE)) > $(VIEWS)/source.txt
@@ -201,11 +208,16 @@ views: $(VIEWS)/mbc_model.sdc
 	  RCX_RULES=$(call flow_setting,RCX_RULES) && \
 	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) VIEW_LIBS="$(view_libs_$(corner))" \
 	  VIEW_SDC=$(VIEWS)/mbc_model.sdc SCAN_ENABLE_FREE=1 \
-	  $(ROUTER) flow/views/write_views.tcl > $(VIEWS)/check/$(corner).log 2>&1 &&) \
+	  $(VIEW_ROUTER) flow/views/write_views.tcl > $(VIEWS)/check/$(corner).log 2>&1 &&) \
 	$(foreach mode,func shift,VIEW_LIBS="$(view_libs_SS)" VIEW_SDC=constraints/mbc_$(mode).sdc \
-	  VIEW_RESULT=$(VIEWS)/mbc_$(mode).sdc $(ROUTER) flow/views/write_mode_sdc.tcl \
+	  VIEW_RESULT=$(VIEWS)/mbc_$(mode).sdc $(VIEW_ROUTER) flow/views/write_mode_sdc.tcl \
 	  > $(VIEWS)/check/$(mode).log 2>&1 &&) true
 	test ! -e $(FINAL)/$(DESIGN).gds || cp $(FINAL)/$(DESIGN).gds $(VIEWS)/$(DESIGN).gds
+
+# The views of a signed-off build, copied into views/ to be committed
+.PHONY: views-commit
+views-commit:
+	$(foreach view,$(COMMITTED_VIEWS),cp $(VIEWS)/$(view) views/$(view) &&) true
 
 # Each port's arcs in each Liberty view against the routed block with that corner's SPEF.
 VIEW_CHECK ?= $(VIEWS)

@@ -57,3 +57,18 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "reset assertion: the synchronizer's clear reaches the domain's synchronous resets at any time, and the pin stays low for at least two more clock edges, so every register takes its reset value cleanly at the next edge"
+
+# HAND-OFF VIEWS
+# The copies in views/ go to chip integration, so each must equal the one that make views
+# writes from this build.
+[[rebuilt]]
+committed = "views/mbc.lef"
+built = "build/mbc/views/mbc.lef"
+
+[[rebuilt]]
+committed = "views/mbc_*.lib"
+built = "build/mbc/views/mbc_*.lib"
+
+[[rebuilt]]
+committed = "views/mbc_pins.txt"
+built = "build/mbc/views/mbc_pins.txt"

@@ -1,5 +1,21 @@
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
+
+# The committed copies of the views must equal a rebuild, so the writer's own first line,
+# which names its version, gives way to a line that names the generator.
+proc stamp_view {file open_comment close_comment} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set first [string first "\n" $text]
+  if {[string match "$open_comment generated-by:*" [string range $text 0 $first]]} {
+    set text [string range $text [expr {$first + 1}] end]
+  }
+  set stamp "$open_comment Generated file, written by make views (flow/views/write_views.tcl) from the routed block.$close_comment"
+  set handle [open $file w]
+  puts -nonewline $handle "$stamp\n$text"
+  close $handle
+}
 foreach file $::env(VIEW_LIBS) {
   read_liberty $file
 }
@@ -14,6 +30,7 @@ read_spef $views/mbc_$corner.spef
 
 # TIMING MODEL
 write_timing_model -library_name mbc_$corner -cell_name mbc $views/mbc_$corner.lib
+stamp_view $views/mbc_$corner.lib "/*" " */"
 
 # ABSTRACT AND NETLIST
 # Written once, from the session of the slow corner. M1 to M7 are blocked over the whole die,
@@ -47,6 +64,7 @@ foreach line $lines {
 set handle [open $views/mbc.lef w]
 puts -nonewline $handle [join $kept "\n"]
 close $handle
+stamp_view $views/mbc.lef "#" ""
 write_verilog $views/mbc.v
 
 # PIN ORDER
@@ -79,6 +97,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 set handle [open $views/mbc_pins.txt w]
+puts $handle "# Generated file, written by make views (flow/views/write_views.tcl) from the routed block."
 puts $handle [format "%-24s %-6s %-6s %10s" pin edge layer offset_um]
 foreach row [lsort -index 0 [lsort -real -index 2 $rows]] {
   lassign $row edge layer offset name
