@@ -456,3 +456,26 @@ signoff:
 	done; \
 	echo "$$failed checks failed"; \
 	test $$failed -eq 0
+
+# RUN RECORD
+# Worst paths and hold cells by class, for the run records of the block and the pair. The
+# block's database is the newer of the stock flow's and the ECO round's, because the later
+# one is the layout that went to sign-off.
+RECORD := build/record
+RECORD_DESIGN ?= $(firstword $(shell ls -t $(RESULTS)/6_final.odb $(wildcard $(ECO_RESULTS)/6_final.odb)))
+PAIR_SIGNOFF_OUT ?= build/signoff/mbc_pair
+
+.PHONY: report_record
+
+# The pair's flow repairs no timing, so its own level may hold no hold cell. Its copies
+# carry the block's.
+report_record:
+	mkdir -p $(RECORD)
+	python3 flow/worst_paths.py $(SIGNOFF_OUT) > $(RECORD)/mbc_worst_paths.rst
+	python3 flow/worst_paths.py $(PAIR_SIGNOFF_OUT) > $(RECORD)/mbc_pair_worst_paths.rst
+	HOLD_DESIGN=$(RECORD_DESIGN) $(ROUTER) flow/hold_cells.tcl > $(RECORD)/mbc_hold_cells.log 2>&1 \
+	  || (tail -n 1 $(RECORD)/mbc_hold_cells.log; exit 1)
+	HOLD_DESIGN=$(PAIR_RESULTS)/6_final.odb HOLD_CELLS_MIN=0 $(ROUTER) flow/hold_cells.tcl \
+	  > $(RECORD)/mbc_pair_hold_cells.log 2>&1 || (tail -n 1 $(RECORD)/mbc_pair_hold_cells.log; exit 1)
+	sed -n 's/^hold_cells: //p' $(RECORD)/mbc_hold_cells.log > $(RECORD)/mbc_hold_cells.txt
+	sed -n 's/^hold_cells: //p' $(RECORD)/mbc_pair_hold_cells.log > $(RECORD)/mbc_pair_hold_cells.txt
