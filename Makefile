@@ -409,22 +409,33 @@ pair-image:
 	  IMAGE_DEF=$(PAIR_FINAL)/mbc_pair.def IMAGE_FILE=$(PAIR_FINAL)/mbc_pair.png IMAGE_WIDTH=400 \
 	  openroad -exit -no_init -no_splash flow/layout_image.tcl
 
-# Flat timing across the seam and at the pair's ports: both copies' routed netlists with the
-# block's SPEF at each corner, under the pair's routed netlist and parasitics. One session a
-# corner. Flat, the port budgets count from the copies' registers.
-SEAM_CORNERS := SS FF
-SEAM_SDC ?= constraints/mbc_pair_func.sdc
+# Flat timing across the seam, at the pair's ports and inside the copies: both copies' routed
+# netlists with the block's SPEF at each corner, under the pair's routed netlist and
+# parasitics. One session a mode and corner, each run even after a failure. Flat, the port
+# budgets count from the copies' registers.
+SEAM_OUT ?= $(PAIR_BUILD)/seam
+SEAM_MODES ?= func shift
+SEAM_CORNERS ?= SS TT FF
+SEAM_SDC_func ?= constraints/mbc_pair_func.sdc
+SEAM_SDC_shift ?= constraints/mbc_pair_shift.sdc
 
 check_seam:
-	mkdir -p $(PAIR_BUILD)/seam
-	EXTRACT_DESIGN=$(PAIR_RESULTS)/6_final.odb EXTRACT_SPEF=$(PAIR_BUILD)/seam/mbc_pair.spef \
-	  RCX_RULES=$(call flow_setting,RCX_RULES) $(ROUTER) flow/pair/extract.tcl > $(PAIR_BUILD)/seam/extract.log
+	mkdir -p $(SEAM_OUT)
+	EXTRACT_DESIGN=$(PAIR_RESULTS)/6_final.odb EXTRACT_SPEF=$(SEAM_OUT)/mbc_pair.spef \
+	  RCX_RULES=$(call flow_setting,RCX_RULES) $(ROUTER) flow/pair/extract.tcl > $(SEAM_OUT)/extract.log
 	export CHECK_BLOCK_NETLIST=$(VIEWS)/mbc.v CHECK_PAIR_NETLIST=$(PAIR_RESULTS)/6_final.v \
-	  CHECK_PAIR_SPEF=$(PAIR_BUILD)/seam/mbc_pair.spef CHECK_SDC=$(SEAM_SDC) && \
-	$(foreach corner,$(SEAM_CORNERS),CHECK_CORNER=$(corner) LIB_FILES="$(view_libs_$(corner))" \
-	  CHECK_BLOCK_SPEF=$(VIEWS)/mbc_$(corner).spef \
-	  $(ROUTER) flow/pair/check_seam.tcl > $(PAIR_BUILD)/seam/$(corner).log; \
-	  status=$$?; grep '^check_seam:' $(PAIR_BUILD)/seam/$(corner).log; test $$status -eq 0 &&) true
+	  CHECK_PAIR_SPEF=$(SEAM_OUT)/mbc_pair.spef CHECK_FLAT_SDC=constraints/mbc_pair_flat.sdc && failed=0 && \
+	$(foreach mode,$(SEAM_MODES),$(foreach corner,$(SEAM_CORNERS), \
+	  log=$(SEAM_OUT)/$(mode)_$(corner).log; \
+	  CHECK_MODE=$(mode) CHECK_SDC=$(SEAM_SDC_$(mode)) CHECK_CORNER=$(corner) \
+	  LIB_FILES="$(view_libs_$(corner))" CHECK_BLOCK_SPEF=$(VIEWS)/mbc_$(corner).spef \
+	  $(ROUTER) flow/pair/check_seam.tcl > $$log; \
+	  status=$$?; grep '^check_seam:' $$log; \
+	  if test $$status -ne 0 || ! grep -q '^check_seam: PASS at $(corner) $(mode)$$' $$log; then \
+	    failed=1; grep -q '^check_seam: FAIL at' $$log || \
+	      echo "check_seam: FAIL at $(corner) $(mode), the session stopped (exit $$status, $$log)"; \
+	  fi;)) \
+	test $$failed -eq 0
 
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: the block to GDS and its views, the pair to GDS, then each level's
