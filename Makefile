@@ -155,6 +155,8 @@ check_clock_tree:
 	  CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) \
 	  PORT_SPREAD_MAX=$(PORT_SPREAD_MAX) && \
 	CHECK_CORNER=slow LIB_FILES="$(call flow_setting,SLOW_LIB_FILES)" $(ROUTER) flow/check_clock_tree.tcl && \
+	CHECK_CORNER=typical LIB_FILES="$(call flow_setting,TC_NLDM_LIB_FILES) $(call flow_setting,ADDITIONAL_LIBS)" \
+	  $(ROUTER) flow/check_clock_tree.tcl && \
 	CHECK_CORNER=fast LIB_FILES="$(call flow_setting,FAST_LIB_FILES)" $(ROUTER) flow/check_clock_tree.tcl
 
 # Share of SLVT cells

@@ -1,103 +1,341 @@
 Horsens-MBC integration notes
 =============================
 
-The block is hardened once and placed six times in a row, abutted, west
-to east. Copy 0 is at the west end of the panel and copy 5 at the east
-end. These notes cover what the chip must do around it.
-
-
-Abutment and pin order
-----------------------
-
-Every halo and ring pin on the east edge stands at the offset and on the
-layer of the west pin that it meets: ``he_out_X`` at ``hw_in_X``,
-``he_in_X`` at ``hw_out_X`` and ``ring_out_X`` at ``ring_in_X``. Two
-copies placed edge to edge therefore connect pin to pin, with no routing
-in the seam. The pin-order file lists every pin with its edge, layer and
-offset, and is built with the other views (``make views``).
-
-The halo and ring ports are registered at the pins on both sides. The
-seam budget is 500 ps outside each copy, so a launch in one copy and a
-capture in the next meet one clock period, and each copy closes its own
-half of the seam's hold (0 ps minimum each way).
-
-
-Clocks and resets
------------------
-
-* ``clk`` (1.0 GHz) and ``ring_clk`` (100 MHz) enter at the north edge,
-  ``clk`` at its middle. They are asynchronous to each other.
-* The clock insertion delay of the block is at most 350 ps at the slow
-  corner, which lets the chip balance the six copies against its other
-  blocks without padding their trees. The Liberty views give the figure.
-* ``rst_n`` must reach all six copies together: a copy held in reset
-  alone stops its neighbours' halo. ``ring_rst_n`` may be separate.
-  Both are asynchronous inputs; hold ``ring_rst_n`` low for at least four
-  ``ring_clk`` cycles.
-* After a core reset the block copies its configuration from the ring
-  before it takes traffic, and takes no reference or vector beat until
-  the configuration's ``enable`` bit is 1.
-
-
-Edge copies and tie-offs
-------------------------
-
-The chip programs ``edge_west`` = 1 in copy 0 and ``edge_east`` = 1 in
-copy 5 through the ring, together with ``enable``. An edge copy fills that
-side's halo itself and ignores the halo input. The chip ties the open
-halo inputs inactive: ``hw_in_valid`` of copy 0 and ``he_in_valid`` of
-copy 5 low (data and flags low too), and ``hw_out_ready`` of copy 0 and
-``he_out_ready`` of copy 5 low. The ring input of copy 0 comes from the
-chip's configuration master and the ring output of copy 5 returns to it.
-
-
-Ring
-----
-
-The six copies form one shift register of 6 × 104 bits plus two
-registers per copy. The chip writes the configuration of copy 5 first and
-that of copy 0 last, each copy's chain bit 0 first, then sends one update
-command, which every copy executes as it passes. To read status it sends a
-capture command, then shifts 624 bits and samples ``ring_out_data`` of
-copy 5 in every cycle where ``ring_out_shift`` is high and
-``ring_out_update`` is low. Two update
-commands must be at least eight ``ring_clk`` cycles apart; an earlier one
-is lost and flagged in ``update_lost``.
-
-
-Fetch unit contract
--------------------
-
-* Each copy gets its own reference A, reference B and vector streams.
-* References are delivered by bands: for every band of eight output rows,
-  8 + 2·REACH rows of each reference (14 at REACH 3), shifted by that
-  band's coarse vertical vector, with the frame's top and bottom edges
-  padded by the fetch unit.
-* Each reference row is 160 beats of eight pixels; each vector row is 320
-  beats of one vector, one confidence and four interpolated pixels.
-* ``sof``, ``sol`` and the 2-bit ``fid`` mark frames and rows on every
-  stream. The references lead the vectors across a frame boundary.
-* The block needs 0.744 pixel per cycle over a band at REACH 3 (within a
-  band 0.8); the stripe needs 0.664.
-
-
-Power
------
-
-M8 (horizontal) and M9 (vertical) straps over the whole block are its
-supply pins; the chip straps onto them. Inside the block the grid runs on
-M1, M2, M5, M6 and M7. The static IR-drop limit of 3% per rail is split:
-2.5% inside the block and 0.5% for the chip's straps above it. Each SRAM
-is taken at 5 mW. The drop inside the block is computed with the chip's
-bump points as sources.
+The block ``mbc`` is a hard macro of 207.36 x 306.72 um. The chip places six
+copies in a row, unrotated and abutted west to east, copy 0 at the west end of
+the panel and copy 5 at the east end. Neighbours connect pin to pin across each
+seam, with no routing between them. ``mbc_pair`` abuts two copies from the
+block's views and is our proof of the seam.
 
 
 Views
 -----
 
-``make views`` builds the GDS, the LEF abstract, Liberty models at SS, TT
-and FF, the pin-order file, the netlist, the SPEF and an SDC for each mode
-(``func`` and ``shift``). Each Liberty model is written in a session of
-its own corner, from an SDC without driving cells, so that the fast model
-carries the fast clock-to-output. The SRAM has only a typical timing
-view; figures that rest on it are estimates.
+================  =====================  ===========================================  ==========
+view              file                   written by                                   committed
+================  =====================  ===========================================  ==========
+LEF abstract      ``mbc.lef``            flow/views/write_views.tcl, SS session       views/
+Liberty           ``mbc_SS.lib``,        flow/views/write_views.tcl, one session      views/
+                  ``mbc_TT.lib``,        a corner
+                  ``mbc_FF.lib``
+pin order         ``mbc_pins.txt``       flow/views/write_views.tcl, SS session       views/
+GDS               ``mbc.gds``            copied from build/mbc/final                  no
+netlist           ``mbc.v``              flow/views/write_views.tcl, SS session       no
+SPEF              ``mbc_SS.spef``, ...   flow/views/write_views.tcl, one session      no
+                                         a corner
+SDC per mode      ``mbc_func.sdc``,      flow/views/write_mode_sdc.tcl, SS            no
+                  ``mbc_shift.sdc``      libraries
+================  =====================  ===========================================  ==========
+
+``make views`` writes every view into build/mbc/views/ from the routed block
+(build/mbc/results/asap7/mbc/base/6_final.odb, copied first so that every
+session reads the same layout). It depends on ``make final``, so it rebuilds a
+stale layout first. The sessions read these libraries:
+
+======  =================================================================
+corner  libraries
+======  =================================================================
+SS      ``SLOW_LIB_FILES`` of the flow (ASAP7 SS cells and the SRAM)
+TT      ``TC_NLDM_LIB_FILES`` and ``ADDITIONAL_LIBS`` (TT cells and the SRAM)
+FF      ``FAST_LIB_FILES`` (FF cells and the SRAM)
+======  =================================================================
+
+The Liberty models are written from the functional constraints without driving
+cells, derates and clock uncertainty (build/mbc/views/mbc_model.sdc), so the
+chip applies its own. The netlist, the abstract and the pin order come from the
+SS session. The three SPEF files come from one extraction rule file and differ
+only in rounding. The mode SDCs are constraints/mbc_func.sdc and
+constraints/mbc_shift.sdc with the port budgets resolved against a register of
+the block (``-reference_pin``, see Port budgets). The netlist, the SPEF and the
+mode SDCs serve flat timing of the block inside the chip.
+
+The committed views were written from the run 008 layout (commit d11a4f5) and
+written again unchanged at commit 7f0abec. ``make views-commit`` copies a new
+set into views/, and sign-off's ``rebuilt`` check holds the committed LEF,
+Liberty and pin order to a fresh ``make views``. ``make check_views`` compares
+each Liberty view's port arcs with the routed block at its corner. In run 008 the
+worst difference was 0.71, 0.67 and 0.54 ps at SS, TT and FF (limit 5 ps).
+
+
+Six copies abutted
+------------------
+
+Every pin sits on an edge of the die, at the offset given in views/mbc_pins.txt
+(pin centre, from the die's south-west corner). On the west and east edges each
+east pin stands at exactly the offset and on the layer of the west pin it meets,
+so ``he_out_X`` meets ``hw_in_X``, ``he_in_X`` meets ``hw_out_X`` and
+``ring_out_X`` meets ``ring_in_X``:
+
+====================  ====  ====================================  ====================================
+offset (um)           pins  west edge                             east edge
+====================  ====  ====================================  ====================================
+269.868 to 270.252    3     ``ring_in_update``,                   ``ring_out_update``,
+                            ``ring_in_shift``, ``ring_in_data``   ``ring_out_shift``, ``ring_out_data``
+270.416 to 286.928    87    ``hw_out_*``                          ``he_in_*``
+287.148 to 303.660    87    ``hw_in_*``                           ``he_out_*``
+====================  ====  ====================================  ====================================
+
+The 177 pins of each side alternate between M4 and M6. Each layer's pins lie at a
+pitch of 0.384 um, M4 from 269.868 um and M6 from 270.032 um. The north edge
+holds 470 pins (x from 35.916 to 171.280 um) and the south edge 102 pins (93.900
+to 113.296 um), both on M5 and M7. ``clk`` is on M7 at x = 103.696 um, the middle
+of the north edge.
+
+The outer halo of copy 0 (west) and copy 5 (east) is left open and tied off.
+The edge copies fill that halo themselves once the ring has set ``edge_west`` or
+``edge_east`` (see Power-up and programming).
+
+=======  ======================================  ======================================
+copy     inputs tied low                         outputs left open
+=======  ======================================  ======================================
+0        ``hw_in_data``, ``hw_in_ref``,          ``hw_in_ready``, ``hw_out_data``,
+         ``hw_in_sof``, ``hw_in_sol``,           ``hw_out_ref``, ``hw_out_sof``,
+         ``hw_in_fid``, ``hw_in_valid``,         ``hw_out_sol``, ``hw_out_fid``,
+         ``hw_out_ready``                        ``hw_out_valid``
+5        the same on ``he_in_*`` and             the same on ``he_in_ready`` and
+         ``he_out_ready``                        ``he_out_*``
+=======  ======================================  ======================================
+
+The ring runs through the six copies as one chain. The chip's configuration
+master drives ``ring_in_*`` of copy 0, and ``ring_out_*`` of copy 5 returns to it.
+``rst_n`` of all six copies must come from one source and be asserted together,
+because a copy held in reset alone stops its neighbours' halo. Copies that leave
+the shared reset on different frames fall into step through the frame lock (the
+specification, section Frame lock). ``ring_rst_n`` is best shared as well, since
+a copy in ring reset holds its ``ring_out_*`` low and so breaks the chain.
+
+The fetch unit feeds each copy its own reference A, reference B and vector
+streams, by bands (the specification, section Pixels and streams, and the
+interface specification, sections Reference streams and Vector stream).
+
+
+Clock
+-----
+
+``clk`` (1.0 GHz) and ``ring_clk`` (100 MHz) are asynchronous to each other and
+enter at the north edge. We measured the insertion of the routed block with
+``make check_clock_tree NUM_CORES=2`` on the run 008 layout, one session a
+corner:
+
+======  =====================  ========  ================  ========
+corner  clk min / mean / max   clk skew  ring_clk max      SRAM
+        (ps)                   (ps)      (ps)              earliest
+======  =====================  ========  ================  ========
+SS      265.1 / 279.6 / 296.3  31.1      158.5             183.7 ps
+TT      201.7 / 214.5 / 225.7  23.9      122.5             142.4 ps
+FF      167.2 / 179.8 / 188.8  21.6      104.2             120.9 ps
+======  =====================  ========  ================  ========
+
+These figures include the 5 % late derate of constraints/mbc_func.sdc and the
+slew of its driving cell at ``clk``. The limits (350 ps insertion, 80 ps skew)
+hold at SS. The SRAM clock pins are fed early on purpose and are listed apart.
+
+The Liberty views carry the insertion in their arcs. Every setup, hold and
+clock-to-output arc is taken from the ``clk`` or ``ring_clk`` pin and so
+includes the tree inside the block. The clock pins also have
+``max_clock_tree_path`` and ``min_clock_tree_path`` arcs, without derate,
+indexed by the transition at the pin (0 to 319 ps):
+
+======  ==========================  ==========================  ======================
+corner  clk max_clock_tree_path,    clk min_clock_tree_path,    ring_clk
+        rise (ps)                   rise (ps)                   max_clock_tree_path,
+                                                                rise (ps)
+======  ==========================  ==========================  ======================
+SS      272.54 to 292.74            160.49 to 180.64            126.00 to 143.45
+TT      208.81 to 222.29            125.87 to 139.36            101.98 to 113.05
+FF      175.50 to 185.22            107.68 to 117.41            89.67 to 97.41
+======  ==========================  ==========================  ======================
+
+The maximum arc is the latest register clock pin and the minimum arc the
+earliest clock pin, which is an SRAM's. We ran flow/check_clock_tree.tcl once
+more at TT with build/mbc/views/mbc_model.sdc (no derate, no driving cell) and
+got a latest register arrival of 208.8 ps, the arc's value at zero transition.
+
+The chip's tree should treat each copy's ``clk`` pin as a sink with the
+``max_clock_tree_path`` as its own delay, so that the edge reaches the block's
+registers when it reaches the chip's registers that talk to the block. The port
+budgets below count from the block's registers and hold only then. A tree that
+balances the ``clk`` pin with the chip's registers leaves the block's registers
+about 280 ps late at SS. North input hold (0 ps budget, 7.4 ps margin at FF) and
+south output setup then fail. The pair shows this at sign-off, where the budgets
+count from its clock port. Input hold misses by 216 ps and output setup by
+203 ps there (run 008). ``ring_clk`` is handled the same way.
+
+The six ``clk`` pins must also be balanced with each other. A seam path runs
+from a register in one copy to a register in the next with no wire between the
+pins, so the skew between neighbouring ``clk`` pins adds to it directly. In the
+pair's flat timing (``make check_seam``, run 008) the seam had +485.7 ps of setup
+at SS and +93.4 ps of hold at FF.
+
+
+Port budgets
+------------
+
+A budget is the time the chip may use outside the block, counted from the clock
+edge at the block's reference register (the register nearest the mean
+arrival). The mode SDCs name it, ``u_mix.g_buffer[2].entry[45]`` for ``clk`` and
+``u_ring.chain[76]`` for ``ring_clk``. The minimum of every budget is 0 ps.
+
+===============  ========  ===============  ========  ==============================================
+interface        clock     func, outside    shift,    ports
+                                            outside
+===============  ========  ===============  ========  ==============================================
+north inputs     clk       400 ps           4 ns      ``n_*`` but the readies, ``s_ready``,
+                                                      ``scan_in[14:0]``, ``scan_en``, ``test_mode``
+south outputs    clk       450 ps           4 ns      ``s_*``, ``n_*_ready``, ``scan_out[14:0]``
+halo             clk       500 ps each way  4 ns      ``hw_*``, ``he_*``, in and out
+ring             ring_clk  4 ns             4 ns      ``ring_in_*``, ``ring_out_*``
+scan chain 15    ring_clk  400 ps, 450 ps   4 ns      ``scan_in[15]``, ``scan_out[15]``
+resets           none      1 ns to the      4 ns      ``rst_n``, ``ring_rst_n``
+                           synchronizer
+===============  ========  ===============  ========  ==============================================
+
+The two halo budgets add up to one period, because the neighbour across each
+seam is the same macro. Each copy closes the seam's hold on its own side. The
+resets are asynchronous and only the wire from the pin to the first stage of
+each synchronizer is bounded. The SDCs drive every input from
+``BUFx4_ASAP7_75t_R`` and load the outputs with 10 fF (4 fF on the halo and ring
+outputs in func mode).
+
+We traced the worst setup path of every port on the routed block of run 008
+(func constraints, SS). Every output leaves a register through buffers and
+inverters only. The halo and ring inputs, the vector payload and the reference
+data and flags reach their first register through at most one gate. Logic stands
+ahead of the first register only behind ``n_refa_valid`` and ``n_refb_valid``
+(four gates), ``n_vec_valid``, ``n_vec_sof`` and ``n_vec_fid`` (four to seven
+gates, into the clock gate of the working configuration), ``n_vec_sol`` (two)
+and ``s_ready`` (six). The tightest hold of the block is at the vector inputs
+(``n_vec_conf``, ``n_vec_mvx``, ``n_vec_mvy``), +7.4 ps at FF in run 008.
+``make report_record`` on the run 008 block counted 1,057 hold cells behind the
+north inputs and 389 at the halo pins.
+
+
+Power
+-----
+
+M8 and M9 carry only the supply straps, which are the block's supply pins over
+their whole length. The abstract blocks M1 to M7 over the whole die and has no
+obstruction on M8 and M9, so the chip lays its straps and vias directly onto the
+block's.
+
+=====  ==========  ======  ===========  ========  ========================  =====
+layer  direction   width   gap between  pitch     first pair                pairs
+                           VSS and VDD            (from die origin, um)
+=====  ==========  ======  ===========  ========  ========================  =====
+M9     vertical    1.6 um  1.6 um       25.92 um  VSS at x 6.76 to 8.36,    8
+                                                  VDD at x 9.96 to 11.56
+M8     horizontal  1.6 um  1.6 um       25.92 um  VSS at y 6.76 to 8.36,    12
+                                                  VDD at y 9.96 to 11.56
+=====  ==========  ======  ===========  ========  ========================  =====
+
+The straps come from flow/pdn.tcl (offset 6.48 um from the core origin, which is
+1.08 um inside the die) and the coordinates from views/mbc.lef. The M8 straps
+run the full width and meet the neighbour's at the seam. The die is exactly
+eight M9 pitches wide, so the M9 straps keep one pitch across all six copies.
+Inside the block the grid runs on M1 and M2 rails, M5 and M6 straps at 6.48 um
+and M7 straps at 12.96 um.
+
+The static drop limit of 3 % per rail is split between 2.5 % inside the block,
+fed at its M9 pins, and 0.5 % (3.5 mV at 0.70 V) for the chip's straps above it.
+Run 008 gave 1.02 % (7.16 mV) in the block and 0.38 % at the pair's level.
+Sign-off adds 5 mW for each of the eight SRAMs to the block's power and computes
+the drop at that power. Its power figure is 77.6 mW for one copy and 155.4 mW for
+the pair (run 008).
+
+
+SRAM
+----
+
+The eight SRAMs (``fakeram7_256x256``, ``u_linebuf.g_a[0..3]`` and
+``u_linebuf.g_b[0..3]``) are black boxes in the block's GDS. build/mbc/views/
+mbc.gds holds eight instances of an empty cell of that name (read with
+KLayout). The chip merges the SRAM layout by cell name at its own GDS merge, from
+its kit. The ASAP7 platform installed with the flow holds only the SRAM's LEF,
+Liberty and Verilog, and no layout.
+
+
+Power-up and programming
+------------------------
+
+Both resets are active low, asserted asynchronously and released through
+two-stage synchronizers (the specification, section Resets). We bring the
+copies up in this order:
+
+1. Power up with ``rst_n`` and ``ring_rst_n`` low, ``test_mode`` and ``scan_en``
+   low, and start ``clk`` and ``ring_clk``.
+2. Hold ``ring_rst_n`` low for at least four ``ring_clk`` cycles, then release
+   it. The ring takes commands from the third ``ring_clk`` edge after the rise.
+3. Shift the configuration of all six copies in, 624 bits, copy 5's chain
+   first. Set ``enable`` = 1 in every copy, ``edge_west`` = 1 in copy 0 and
+   ``edge_east`` = 1 in copy 5. Then send one update command.
+4. Release ``rst_n`` of all six copies together. Each core fetches the
+   configuration from its ring, and the readies rise within four ``ring_clk``
+   and 20 ``clk`` cycles.
+5. Start the streams. Each copy locks onto the first reference ``sof``.
+
+Step 3 may also come after step 4, because ``enable`` is 0 by default and a
+copy takes no traffic until its update has arrived. An update sent during the
+core reset is captured when the reset ends, and a second one during the same
+reset is lost. The register map, the commands and the read-back are in the
+specification, sections Configuration, Ring commands and Crossing into the core.
+
+While ``enable`` is 1, an update applies in each copy at the next vector ``sof``.
+Copy 5 receives the command ten ``ring_clk`` cycles after copy 0, since it passes
+two registers in each copy. To apply it in the same frame in all six copies, the
+chip sends it away from the vector ``sof``, and it can read ``cfg_waiting`` to
+see which copies wait. Two updates must be at least eight ``ring_clk`` cycles
+apart. An earlier one is lost and sets ``update_lost``. A status read shifts the
+whole chain out, so the chip shifts the configuration back in during the read,
+or again before its next update.
+
+
+Scan
+----
+
+Each copy has 16 chains, stitched by location in the flow. The lengths come from
+build/mbc/results/asap7/mbc/base/scan_chains.txt of the run 008 layout:
+
+========  =============  ========  ==========================
+chains    flops a chain  clock     ``scan_out`` against
+                                   ``scan_in``
+========  =============  ========  ==========================
+0 to 10   781            clk       inverted
+11 to 14  780            clk       true
+15        226            ring_clk  true
+========  =============  ========  ==========================
+
+Every scan flop shifts on its inverting output, so an odd-length chain inverts
+the stream. The reset synchronizers' flops and the SRAMs are outside the chains.
+
+The test ports are ``scan_en``, ``test_mode`` and ``scan_in[15:0]`` on the north
+edge and ``scan_out[15:0]`` on the south edge. Shift runs with ``test_mode`` = 1
+and ``scan_en`` = 1, both clocks at 100 MHz and asynchronous to each other, and
+4 ns budgets at every port (constraints/mbc_shift.sdc). In test mode the resets
+come straight from their pins, every clock gate is open and the SRAM enables are
+held low while ``scan_en`` is 1. ``make scan_shift`` shifted all 16 chains of the
+run 008 layout without a lost bit. Capture at speed in test mode has no
+constraint set and is not timed.
+
+
+Estimates and open points
+-------------------------
+
+The SRAM has only a typical timing model, and every session reads it, at SS and
+FF too. Sign-off derates it by 10 % where the cells get 5 %. These figures rest
+on it and are estimates:
+
+* the setup and hold slack of every path to and from an SRAM, at all corners
+* the ``minimum_period`` arcs of ``clk`` in the Liberty views (891.8 ps in
+  mbc_SS.lib), which count the SRAM's paths too
+* the SRAM clock arrivals and the ``min_clock_tree_path`` arcs, through the
+  SRAM's clock pin load
+* the 5 mW per SRAM, which is a set figure, and with it the block's power and
+  IR drop
+
+The port arcs and the ``max_clock_tree_path`` arcs do not pass through an SRAM.
+
+The following are not measured. Only two copies were abutted (``mbc_pair``), so
+the seam figures and the 0.38 % drop above the block come from the pair. The
+pair's port slack stays open at sign-off, as described under Clock. Current
+density and dynamic drop are not checked. No layout was merged with an SRAM GDS,
+so DRC and LVS with the SRAM drawn in have not been run.
