@@ -159,6 +159,32 @@ check_clock_tree:
 	  $(ROUTER) flow/check_clock_tree.tcl && \
 	CHECK_CORNER=fast LIB_FILES="$(call flow_setting,FAST_LIB_FILES)" $(ROUTER) flow/check_clock_tree.tcl
 
+# PORT SLACK
+# Worst setup and hold slack of the block's ports by interface, on the views' netlist and SPEF.
+# One session a mode and corner, each run even after a failure.
+PORTS_OUT ?= $(BUILD)/ports
+PORTS_MODES ?= func shift
+PORTS_CORNERS ?= SS TT FF
+PORTS_SDC_func ?= constraints/mbc_func.sdc
+PORTS_SDC_shift ?= constraints/mbc_shift.sdc
+
+.PHONY: check_ports
+
+check_ports:
+	mkdir -p $(PORTS_OUT)
+	export CHECK_NETLIST=$(VIEWS)/mbc.v && failed=0 && \
+	$(foreach mode,$(PORTS_MODES),$(foreach corner,$(PORTS_CORNERS), \
+	  log=$(PORTS_OUT)/$(mode)_$(corner).log; \
+	  CHECK_MODE=$(mode) CHECK_SDC=$(PORTS_SDC_$(mode)) CHECK_CORNER=$(corner) \
+	  LIB_FILES="$(view_libs_$(corner))" CHECK_SPEF=$(VIEWS)/mbc_$(corner).spef \
+	  $(ROUTER) flow/check_ports.tcl > $$log 2>&1; \
+	  status=$$?; grep '^check_ports:' $$log; \
+	  if test $$status -ne 0 || ! grep -q '^check_ports: PASS at $(corner) $(mode)$$' $$log; then \
+	    failed=1; grep -q '^check_ports: FAIL at' $$log || \
+	      echo "check_ports: FAIL at $(corner) $(mode), the session stopped (exit $$status, $$log)"; \
+	  fi;)) \
+	test $$failed -eq 0
+
 # Share of SLVT cells
 SLVT_SHARE_MAX ?= 28
 
@@ -444,8 +470,8 @@ check_seam:
 # sign-off and the project's own checks. The builds stop at the first failure; every check
 # then runs, and the summary lists each one's result with its log.
 SIGNOFF_BUILDS := final views image pair-final
-SIGNOFF_CHECKS := signoff-mbc signoff-pair check_floorplan check_clock_tree check_vt check_views \
-  check_seam scan_shift
+SIGNOFF_CHECKS := signoff-mbc signoff-pair check_floorplan check_clock_tree check_ports check_vt \
+  check_views check_seam scan_shift
 SIGNOFF_LOGS := build/signoff/logs
 
 .PHONY: signoff
