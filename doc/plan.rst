@@ -468,7 +468,9 @@ FIFO has an entry reserved for it. No vector waits inside the block.
 
 Clock gating covers the read-capture, aligner and tap registers, the
 filter and mix stages (by group valid), the halo FIFOs, the output FIFO
-and the configuration copies.
+and the configuration copies. Each gate is an ``mbc_clock_gate``, whose
+gated clock pulses only in cycles in which its enable is high, and in
+every cycle in test mode.
 
 
 Clocks and timing budgets

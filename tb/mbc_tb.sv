@@ -41,6 +41,7 @@ module mbc_tb;
   // DUT
   logic         rst_n = 1'b0;
   logic         ring_rst_n = 1'b0;
+  logic         test_mode = 1'b0;
   logic [159:0] n_refa_data, n_refb_data;
   logic         n_refa_sof, n_refa_sol, n_refa_valid, n_refa_ready;
   logic         n_refb_sof, n_refb_sol, n_refb_valid, n_refb_ready;
@@ -90,7 +91,7 @@ module mbc_tb;
     .n_vec_valid     (n_vec_valid),
     .n_vec_ready     (n_vec_ready),
     .scan_en         (1'b0),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_in         (16'h0),
     .s_pix           (s_pix),
     .s_sof           (s_sof),
@@ -285,6 +286,7 @@ module mbc_tb;
   int   out_end = 0, hw_out_end = 0, he_out_end = 0;
   int   vec_hold = NEVER;
   int   refa_stop = NEVER;                // reference A alone stops before this beat
+  int   refb_stop = NEVER;                // reference B alone stops before this beat
   int   bad_sol_index = NEVER;            // vector sent with its sol inverted
   int   bad_sof_index = NEVER;            // west halo beat sent with sof and the next fid
   int   refa_gap_percent = 0, refb_gap_percent = 0, vec_gap_percent = 0;
@@ -336,7 +338,7 @@ module mbc_tb;
   );
 
   mbc_tb_source #(.WIDTH(164)) u_refb (
-    .clk (clk), .seed (seed + 23), .gap_percent (refb_gap_percent), .limit (ref_end),
+    .clk (clk), .seed (seed + 23), .gap_percent (refb_gap_percent), .limit (smallest(ref_end, refb_stop)),
     .beat (refb_beat), .index (refb_index), .data (refb_word), .valid (n_refb_valid), .ready (n_refb_ready)
   );
 
@@ -403,7 +405,7 @@ module mbc_tb;
   );
 
   mbc_tb_ring u_ring (
-    .ring_clk (ring_clk), .ring_rst_n (ring_rst_n),
+    .ring_clk (ring_clk), .ring_rst_n (ring_rst_n), .test_mode (test_mode),
     .ring_in_data (ring_in_data), .ring_in_shift (ring_in_shift), .ring_in_update (ring_in_update),
     .ring_out_data (ring_out_data), .ring_out_shift (ring_out_shift), .ring_out_update (ring_out_update)
   );
@@ -471,8 +473,10 @@ module mbc_tb;
   // Once every input has delivered the rows a vector needs, the vector must
   // transfer within ROW_WAIT_LIMIT cycles of the latest of three events: the
   // last of those row beats, its own offer and the previous vector's transfer.
+  // No vector may transfer before all beats of those rows have.
   localparam int ROW_WAIT_LIMIT = 40;
   logic check_rows = 1'b0;
+  logic check_order = 1'b0;
   int   rows_delivered, rows_needed;
   int   rows_seen = 0;
   int   row_cycle [0:127];                // cycle at which each running row was delivered
@@ -504,6 +508,11 @@ module mbc_tb;
         && cycle - largest(vec_wait_start, row_cycle[(rows_needed - 1) % 128]) > ROW_WAIT_LIMIT)
       fail($sformatf("vector %0d still waits at cycle %0d, although its %0d rows were delivered by cycle %0d",
                      vec_index, cycle, rows_needed, row_cycle[(rows_needed - 1) % 128]));
+
+    if (check_order && rst_n && vec_index >= lock_start && n_vec_valid && n_vec_ready
+        && rows_delivered < rows_needed)
+      fail($sformatf("vector %0d transferred at cycle %0d with %0d of its %0d rows delivered",
+                     vec_index, cycle, rows_delivered, rows_needed));
   end
 
   // LATENCY AND FIGURES
@@ -738,6 +747,7 @@ module mbc_tb;
     load_case(name);
     plan(frames);
     check_latency = latency;
+    check_order = 1'b1;
     bring_up(0);
     finish_run();
     if (figures)
@@ -798,6 +808,7 @@ module mbc_tb;
     plan(frames);
     check_latency = 1'b1;
     check_rows = 1'b1;
+    check_order = 1'b1;
     bring_up(0);
     fork
       forever begin
@@ -837,12 +848,15 @@ module mbc_tb;
 
   // One more pass over the case, a row at a time, after a core reset has
   // cleared the block's row counts. A band's first 2*REACH rows come on all
-  // inputs at once. Every later row sends both halos first, then reference
-  // A's first beat alone and the rest 61 cycles later, so the writer stays
-  // idle for 64 cycles after word 5, one turn of a 6-bit row count. Before
-  // the next row, the block must take every vector the rows allow.
+  // inputs at once. Every later row holds back one of the parts that make a
+  // row complete, in turn for each reference: its own part, the west halo,
+  // the east halo and the west halo's last beat, which word 5 waits for. The
+  // rest of the row goes in first, and the vectors that need the row must
+  // wait for the held part. Before the next row, the block must take every
+  // vector the rows allow.
   task automatic row_bursts();
     automatic int first_row = frames * rows;
+    automatic int held = 0;
     plan(2 * frames);
     ref_end = frames * ref_frame;
     hw_in_end = west_edge ? 0 : frames * halo_frame;
@@ -852,21 +866,13 @@ module mbc_tb;
     for (int row = first_row; row < 2 * first_row; row++) begin
       hw_in_end = west_edge ? 0 : (row + 1) * 32;
       he_in_end = east_edge ? 0 : (row + 1) * 32;
+      ref_end = (row + 1) * 160;
       if (row % rows < 2 * reach) begin
-        ref_end = (row + 1) * 160;
         wait_delivered();
         wait_cycles(200);
       end else begin
-        refa_stop = row * 160;
-        ref_end = (row + 1) * 160;
-        while (hw_in_index < hw_in_end || he_in_index < he_in_end || refb_index < row * 160)
-          @(negedge clk);
-        wait_cycles(20);
-        refa_stop = row * 160 + 1;
-        while (refa_index < refa_stop)
-          @(negedge clk);
-        wait_cycles(61);
-        refa_stop = NEVER;
+        hold_part(row, held % 8);
+        held++;
         wait_delivered();
         while (rows_needed <= rows_delivered && vec_index < vec_end)
           @(negedge clk);
@@ -875,11 +881,53 @@ module mbc_tb;
     finish_run();
   endtask
 
+  // Parts 0 to 3 are reference A's own part, west halo, east halo and word 5,
+  // parts 4 to 7 those of reference B. A part on an edge side is filled by
+  // the block, so the own part is held instead.
+  task automatic hold_part(input int row, input int part);
+    automatic int reference = part / 4;
+    automatic int kind = part % 4;
+    automatic int link_start = row * 32 + 16 * reference;
+    if (((kind == 1 || kind == 3) && west_edge) || (kind == 2 && east_edge))
+      kind = 0;
+
+    // reference A's own part
+    // Its first beat goes alone and the rest 61 cycles later, so the writer
+    // stays idle for 64 cycles after word 5, one turn of a 6-bit row count.
+    if (kind == 0 && reference == 0) begin
+      refa_stop = row * 160;
+      while (hw_in_index < hw_in_end || he_in_index < he_in_end || refb_index < row * 160)
+        @(negedge clk);
+      wait_cycles(20);
+      refa_stop = row * 160 + 1;
+      while (refa_index < refa_stop)
+        @(negedge clk);
+      wait_cycles(61);
+      refa_stop = NEVER;
+      return;
+    end
+
+    case (kind)
+      0: refb_stop = row * 160 + 159;
+      1: hw_in_end = link_start;
+      2: he_in_end = link_start;
+      default: hw_in_end = link_start + 15;
+    endcase
+    while (refa_index < smallest(ref_end, refa_stop) || refb_index < smallest(ref_end, refb_stop)
+           || hw_in_index < hw_in_end || he_in_index < he_in_end)
+      @(negedge clk);
+    wait_cycles(100);
+    refb_stop = NEVER;
+    hw_in_end = west_edge ? 0 : (row + 1) * 32;
+    he_in_end = east_edge ? 0 : (row + 1) * 32;
+  endtask
+
   task automatic run_bursts();
     automatic logic [31:0] random = 32'h9e3779b9 ^ seed;
     load_case("workload");
     plan(frames);
     check_latency = 1'b1;
+    check_order = 1'b1;
     vec_hold = 0;
     bring_up(0);
 
@@ -1073,6 +1121,21 @@ module mbc_tb;
     u_ring.command(1'b1, 1'b1, 1'b0);
     read_ring("with a capture in the first cycle after a ring reset", default_config(), status, default_config());
     finish_run();
+
+    // TEST MODE
+    // The ring reset then comes straight from ring_rst_n, so both shifts are
+    // taken. The core stays in reset, because it does not run streams in
+    // test mode, and its status reads as cleared.
+    assert_core();
+    test_mode = 1'b1;
+    ring_reset(6);
+    u_ring.command(1'b1, 1'b1, 1'b0);
+    u_ring.command(1'b1, 1'b1, 1'b0);
+    u_ring.hold(4);
+    status = '0;
+    read_ring("with shifts in the first two cycles after a ring reset in test mode", default_config() >> 2, status,
+              default_config());
+    test_mode = 1'b0;
   endtask
 
   task automatic run_frame_lock();
@@ -1107,6 +1170,7 @@ module mbc_tb;
     load_case("edge_east");
     plan(frames);
     check_latency = 1'b1;
+    check_order = 1'b1;
     bring_up(400);
     finish_run();
   endtask

@@ -4,6 +4,7 @@ module mbc_tb_ring #(
 ) (
   input  logic ring_clk,
   input  logic ring_rst_n,
+  input  logic test_mode,
   output logic ring_in_data,
   output logic ring_in_shift,
   output logic ring_in_update,
@@ -46,12 +47,13 @@ module mbc_tb_ring #(
     shift_history <= {shift_history[DELAY-2:0], ring_in_shift};
     update_history <= {update_history[DELAY-2:0], ring_in_update};
     settled <= ring_rst_n ? settled + 1 : 0;
-    reset_history <= {reset_history[0], !ring_rst_n || settled < 2};
+    reset_history <= {reset_history[0], !ring_rst_n || (!test_mode && settled < 2)};
     released <= released || ring_rst_n;
 
     // The logic sees the reset at every edge while the pin is low and at the
-    // two edges after it rises. The outputs are low at each edge that follows
-    // such an edge. At power-up the synchronizer needs one edge more.
+    // two edges after it rises, or at none of those two in test mode. The
+    // outputs are low at each edge that follows such an edge. At power-up the
+    // synchronizer needs one edge more.
     if ((released ? reset_history[0] : &reset_history)
         && (ring_out_data !== 1'b0 || ring_out_shift !== 1'b0 || ring_out_update !== 1'b0))
       fail($sformatf("ring_out_* not low at %0t during ring reset or the first cycle after it", $time));
