@@ -65,7 +65,11 @@
       "+test=outer_edges_lag",
       "+test=ring",
       "+test=resets",
-      "+test=restart"
+      "+test=restart",
+      "+test=restart_east",
+      "+test=errors",
+      "+test=pair_lag",
+      "+test=extremes"
     ]
   },
   "spec": "doc/plan.rst",

@@ -139,7 +139,9 @@ For each delivered reference row, each link carries 16 beats of A
 sender's columns 4b..4b+3 on ``hw_out`` (its own columns 0..63) and
 1216+4b..1219+4b on ``he_out`` (its columns 1216..1279). ``sol`` is 1 on
 the first A beat of each row and ``sof`` on the first A beat of the
-frame, with the sender's ``fid``.
+frame, with the sender's ``fid``. That ``fid`` is the one of the
+reference A beat with ``sof`` that opened the frame, so a wrong ``fid``
+there also reaches the neighbour and sets its ``sync_error``.
 
 A halo link is not a plain valid/ready stream: a beat transfers in every
 cycle in which ``valid`` is high, and the sender may raise ``valid`` in

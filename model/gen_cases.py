@@ -481,6 +481,43 @@ def coverage(config, reach, vectors):
     assert not missing, missing
 
 
+def pair_extremes():
+    """A pair inside the chip, with the extreme vectors and full-scale contrast."""
+    rng = random.Random(31)
+    columns = 2 * STRIPE + 2 * HALO
+    content = Content(rng, BAND_ROWS, columns, texture=3.0)
+    image_a = content.image(BAND_ROWS, 0, 0)
+    image_b = content.image(BAND_ROWS, 5, -1)
+
+    white = make_pixel(1023, 1023)
+    for y in range(BAND_ROWS):
+        for column in range(0, 2 * STRIPE + HALO):
+            if column % 256 < 32:
+                image_a[y][column + HALO] = white if (column + y) % 3 else 0
+                image_b[y][column + HALO] = 0 if (column + 2 * y) % 5 else white
+
+    west = Config(enable=1, phase=96, weight_a=200, conf_slope=40, taps=(0, 1, 2, 3, 7, 4, 2, 0))
+    east = Config(enable=1, phase=176, weight_a=40, conf_lo=20, conf_hi=240,
+                  conf_slope=64, mag_t1=3, mag_t2=100, mag_t3=250, tap_conf=90,
+                  taps=(3, 1, 0, 2, 1, 3, 3, 2))
+    vectors = [[] for _ in range(BAND_ROWS)]
+    for copy, config in enumerate((west, east)):
+        specials = extreme_vectors(rng, config)
+        confs = extreme_confs(config)
+        for y in range(BAND_ROWS):
+            for g in range(GROUPS):
+                index = y * GROUPS + g
+                mvx, mvy = specials[index % len(specials)]
+                x = copy * STRIPE + 4 * g
+                interp = [interpolated(rng, image_a[y][x + p + HALO], image_b[y][x + p + HALO], 60)
+                          for p in range(4)]
+                vectors[y].append((mvx, mvy, confs[index % len(confs)], interp))
+        coverage(config, 3, [row[copy * GROUPS:(copy + 1) * GROUPS] for row in vectors])
+
+    frame = Frame(1, image_a, image_b, vectors, [(0, 0)])
+    write_case("pair_extremes", 3, [west, east], [frame])
+
+
 def check_flat(frame, flat, reach):
     """Groups well inside a flat area must keep its level."""
     rows_a = delivered_rows(frame, 0, reach, 0)
@@ -508,6 +545,7 @@ def main():
     frames3()
     cfg_change()
     pair_default()
+    pair_extremes()
 
 
 if __name__ == "__main__":

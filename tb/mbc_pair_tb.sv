@@ -185,6 +185,7 @@ module mbc_pair_tb;
   int          ref_count, vec_count;
   int          ref_frame, vec_frame, halo_frame;   // beats per frame
   int          case_frames = 1;
+  int          band_rows = 14;                     // delivered rows per band
   int          halo_count [2] = '{0, 0};           // outer link beats of each copy's case
   logic [1:0]  outer_edge = 2'b11;                 // the outer side of a copy is an edge
   logic [98:0] copy_config [2];
@@ -211,12 +212,19 @@ module mbc_pair_tb;
     $finish;
   endtask
 
-  function automatic logic fits(input logic [127:0] meta [0:15]);
-    automatic int rows = 8 + 2 * int'(meta[0]);
-    automatic int frame_beats = int'(meta[9]) * int'(meta[10]);
+  // no seam streams, and an outer halo link that is idle on an edge and
+  // carries every row otherwise
+  function automatic logic fits(input logic [127:0] meta [0:15], input int copy);
+    automatic int   rows = 8 + 2 * int'(meta[0]);
+    automatic int   frame_beats = int'(meta[9]) * int'(meta[10]);
+    automatic int   outer_in = (copy == 0) ? int'(meta[3]) : int'(meta[4]);
+    automatic int   outer_out = (copy == 0) ? int'(meta[6]) : int'(meta[7]);
+    automatic int   seam = (copy == 0) ? int'(meta[4]) + int'(meta[7]) : int'(meta[3]) + int'(meta[6]);
+    automatic logic outer_is_edge = meta[8][1 + copy];
     return int'(meta[1]) == frame_beats * rows * 160 && int'(meta[2]) == frame_beats * 2560
-           && meta[5] == meta[2] && meta[3] == 0 && meta[4] == 0 && meta[6] == 0 && meta[7] == 0
-           && int'(meta[1]) <= REF_DEPTH && int'(meta[2]) <= VEC_DEPTH;
+           && meta[5] == meta[2] && seam == 0 && outer_out == outer_in
+           && outer_in == (outer_is_edge ? 0 : frame_beats * rows * 32)
+           && int'(meta[1]) <= REF_DEPTH && int'(meta[2]) <= VEC_DEPTH && outer_in <= HALO_DEPTH;
   endfunction
 
   // one frame of one band, with a halo link on each side that is no edge
@@ -234,20 +242,22 @@ module mbc_pair_tb;
     automatic string prefix = {cases_folder, "/", name, "/"};
     $readmemh({prefix, "meta_0.hex"}, west_meta);
     $readmemh({prefix, "meta_1.hex"}, east_meta);
-    if (!fits(west_meta) || !fits(east_meta) || west_meta[1] != east_meta[1] || west_meta[2] != east_meta[2])
-      fail($sformatf("case %s: meta_0.hex and meta_1.hex must describe equal copies with idle outer halo links", name));
+    if (!fits(west_meta, 0) || !fits(east_meta, 1) || west_meta[1] != east_meta[1] || west_meta[2] != east_meta[2])
+      fail($sformatf("case %s: meta_0.hex and meta_1.hex must describe equal copies without seam streams", name));
     ref_count = int'(west_meta[1]);
     vec_count = int'(west_meta[2]);
     case_frames = int'(west_meta[9]);
-    ref_frame = int'(west_meta[10]) * (8 + 2 * int'(west_meta[0])) * 160;
+    band_rows = 8 + 2 * int'(west_meta[0]);
+    ref_frame = int'(west_meta[10]) * band_rows * 160;
     vec_frame = int'(west_meta[10]) * 2560;
-    halo_frame = int'(west_meta[10]) * (8 + 2 * int'(west_meta[0])) * 32;
-    halo_count = '{0, 0};
+    halo_frame = int'(west_meta[10]) * band_rows * 32;
+    halo_count[0] = int'(west_meta[3]);
+    halo_count[1] = int'(east_meta[4]);
     copy_config[0] = west_meta[8][98:0];
     copy_config[1] = east_meta[8][98:0];
-    if (copy_config[0][1] !== 1'b1 || copy_config[1][2] !== 1'b1)
-      fail($sformatf("case %s: the west copy must be a west edge and the east copy an east edge", name));
-    outer_edge = 2'b11;
+    if (copy_config[0][2] !== 1'b0 || copy_config[1][1] !== 1'b0)
+      fail($sformatf("case %s: the seam must be a halo link on both sides", name));
+    outer_edge = {copy_config[1][2], copy_config[0][1]};
 
     $readmemh({prefix, "refa_0.hex"}, west_refa);
     $readmemh({prefix, "refa_1.hex"}, east_refa);
@@ -257,8 +267,17 @@ module mbc_pair_tb;
     $readmemh({prefix, "vec_1.hex"}, east_vec);
     $readmemh({prefix, "out_0.hex"}, west_out);
     $readmemh({prefix, "out_1.hex"}, east_out);
+    if (!outer_edge[0]) begin
+      $readmemh({prefix, "hw_in_0.hex"}, west_halo_in);
+      $readmemh({prefix, "hw_out_0.hex"}, west_halo_out);
+    end
+    if (!outer_edge[1]) begin
+      $readmemh({prefix, "he_in_1.hex"}, east_halo_in);
+      $readmemh({prefix, "he_out_1.hex"}, east_halo_out);
+    end
     check_flags(name);
-    $display("case %s: %0d vector beats in each copy", name, vec_count);
+    $display("case %s: %0d vector beats in each copy, %0d and %0d outer halo beats", name, vec_count,
+             halo_count[0], halo_count[1]);
   endtask
 
   // Two block cases side by side, each an edge toward the seam, so the
@@ -279,7 +298,8 @@ module mbc_pair_tb;
     case_frames = 1;
     ref_frame = ref_count;
     vec_frame = vec_count;
-    halo_frame = (8 + 2 * int'(west_meta[0])) * 32;
+    band_rows = 8 + 2 * int'(west_meta[0]);
+    halo_frame = band_rows * 32;
     halo_count[0] = int'(west_meta[3]);
     halo_count[1] = int'(east_meta[4]);
     outer_edge = {copy_config[1][2], copy_config[0][1]};
@@ -346,6 +366,9 @@ module mbc_pair_tb;
   int   refa_lag_percent [2] = '{0, 0};       // gaps of one copy's stream on top of the common ones
   int   refb_lag_percent [2] = '{0, 0};
   int   halo_lag_percent [2] = '{0, 0};
+  int   refa_stop [2] = '{NEVER, NEVER};      // one copy's reference stops before this beat
+  int   refb_stop [2] = '{NEVER, NEVER};
+  int   halo_stop [2] = '{NEVER, NEVER};      // the outer halo source stops before this beat
   int   lead [2] = '{0, 0};
   int   ref_end [2] = '{0, 0};
   int   vec_end [2] = '{0, 0};
@@ -353,6 +376,10 @@ module mbc_pair_tb;
   int   halo_end [2] = '{0, 0};
   int   vec_hold [2] = '{NEVER, NEVER};
   int   bad_sol_index [2] = '{NEVER, NEVER};   // vector sent with its sol inverted
+  int   refa_fault_index [2] = '{NEVER, NEVER};  // reference beat sent with its flags changed
+  int   refb_fault_index [2] = '{NEVER, NEVER};
+  logic [3:0] refa_fault [2] = '{4'h0, 4'h0};  // XOR on {fid, sol, sof}
+  logic [3:0] refb_fault [2] = '{4'h0, 4'h0};
   int   lock_start [2] = '{0, 0};              // running vector index of the locked frame's sof
   int   out_jump_index [2] = '{0, 0};
   int   halo_jump_index [2] = '{0, 0};
@@ -363,6 +390,8 @@ module mbc_pair_tb;
   int   last_progress = 0;
   int   latency_max = 0;
   int   out_index [2];
+  int   refa_at [2];                        // running index of each copy's references
+  int   refb_at [2];
   int   halo_in_index [2];
   int   halo_out_index [2];
 
@@ -403,11 +432,18 @@ module mbc_pair_tb;
       assign halo_expected_case = east_halo_out[wrap(halo_out_index[copy], halo_count[copy])];
     end
 
+    // flag faults
+    logic [3:0] refa_flags;
+    logic [3:0] refb_flags;
+
+    assign refa_flags = (refa_index == refa_fault_index[copy]) ? refa_fault[copy] : 4'h0;
+    assign refb_flags = (refb_index == refb_fault_index[copy]) ? refb_fault[copy] : 4'h0;
+
     // repeats of the case move the fid on
     assign refa_beat = {refa_case[163:162] + 2'((frame_of(refa_index, ref_count) + lead[copy]) * case_frames),
-                        refa_case[161:0]};
+                        refa_case[161:0]} ^ {refa_flags, 160'h0};
     assign refb_beat = {refb_case[163:162] + 2'((frame_of(refb_index, ref_count) + lead[copy]) * case_frames),
-                        refb_case[161:0]};
+                        refb_case[161:0]} ^ {refb_flags, 160'h0};
     assign vec_beat = {vec_case[113:112] + 2'((frame_of(vec_index, vec_count) + lead[copy]) * case_frames),
                        vec_case[111] ^ (vec_index == bad_sol_index[copy]), vec_case[110:0]};
     assign out_expected = {out_case[83:82] + 2'((frame_of(out_index[copy], vec_count) + lead[copy]) * case_frames),
@@ -430,17 +466,17 @@ module mbc_pair_tb;
     assign vec_open_frame = (cycle - refa_sof_cycle >= 64) ? refa_sof_frame : refa_sof_frame - 1;
     assign halo_open_frame = (cycle - refa_sof_cycle >= 8) ? refa_sof_frame : refa_sof_frame - 1;
     assign vec_limit = smallest(smallest(vec_end[copy], vec_hold[copy]), (vec_open_frame + 1) * vec_frame);
-    assign halo_limit = smallest(halo_end[copy], (halo_open_frame + 1) * halo_frame);
+    assign halo_limit = smallest(smallest(halo_end[copy], halo_stop[copy]), (halo_open_frame + 1) * halo_frame);
 
     mbc_tb_source #(.WIDTH(164)) u_refa (
       .clk (clk), .seed (seed + 11 + 100 * copy), .gap_percent (largest(gap_percent, refa_lag_percent[copy])),
-      .limit (ref_end[copy]),
+      .limit (smallest(ref_end[copy], refa_stop[copy])),
       .beat (refa_beat), .index (refa_index), .data (refa_word), .valid (n_refa_valid[copy]), .ready (n_refa_ready[copy])
     );
 
     mbc_tb_source #(.WIDTH(164)) u_refb (
       .clk (clk), .seed (seed + 23 + 100 * copy), .gap_percent (largest(gap_percent, refb_lag_percent[copy])),
-      .limit (ref_end[copy]),
+      .limit (smallest(ref_end[copy], refb_stop[copy])),
       .beat (refb_beat), .index (refb_index), .data (refb_word), .valid (n_refb_valid[copy]), .ready (n_refb_ready[copy])
     );
 
@@ -473,6 +509,8 @@ module mbc_pair_tb;
       .expected (halo_expected), .restart_beat (85'h0), .index (halo_out_index[copy]), .restarted ()
     );
 
+    assign refa_at[copy] = refa_index;
+    assign refb_at[copy] = refb_index;
     assign {n_refa_fid[copy], n_refa_sol[copy], n_refa_sof[copy], n_refa_data[copy]} = refa_word;
     assign {n_refb_fid[copy], n_refb_sol[copy], n_refb_sof[copy], n_refb_data[copy]} = refb_word;
     assign {n_vec_fid[copy], n_vec_sol[copy], n_vec_sof[copy], n_vec_pix[copy], n_vec_conf[copy], n_vec_mvy[copy],
@@ -502,6 +540,33 @@ module mbc_pair_tb;
           latency_max <= latency;
       end
     end
+
+    // ROW ORDER
+    // A vector may transfer only once every row that its group reads has
+    // come in at the pins: both references, the outer halo and the
+    // neighbour's reference beats that cross the seam. Toward the west copy
+    // these are the first eight beats of a row, toward the east copy the
+    // last eight. The neighbour's rows of the same fid lie lead frames apart.
+    int rows_needed, rows_in, seam_rows;
+
+    always_comb begin
+      automatic int place = wrap(vec_index, vec_frame);
+      automatic int frame_rows = ref_frame / 160;
+      rows_needed = frame_of(vec_index, vec_frame) * frame_rows + (place / 2560) * band_rows
+                    + (place % 2560) / 320 + band_rows - 7;
+      rows_in = smallest(refa_index, refb_index) / 160;
+      if (!outer_edge[copy])
+        rows_in = smallest(rows_in, halo_in_index[copy] / 32);
+      seam_rows = (smallest(refa_at[1 - copy], refb_at[1 - copy]) + (copy == 0 ? 152 : 0)) / 160
+                  - (lead[copy] - lead[1 - copy]) * frame_rows;
+      if (copy_config[copy][2 - copy] == 1'b0)
+        rows_in = smallest(rows_in, seam_rows);
+    end
+
+    always_ff @(posedge clk)
+      if (rst_n && n_vec_valid[copy] && n_vec_ready[copy] && vec_index >= lock_start[copy] && rows_in < rows_needed)
+        fail($sformatf("copy %0d took vector %0d at cycle %0d with %0d of the %0d rows it reads delivered",
+                       copy, vec_index, cycle, rows_in, rows_needed));
   end
 
   // EDGE SIDES
@@ -535,7 +600,7 @@ module mbc_pair_tb;
   assign outer_out_valid = {he_out_valid, hw_out_valid};
 
   mbc_tb_ring #(.DELAY(4)) u_ring (
-    .ring_clk (ring_clk), .ring_rst_n (ring_rst_n),
+    .ring_clk (ring_clk), .ring_rst_n (ring_rst_n), .test_mode (1'b0),
     .ring_in_data (ring_in_data), .ring_in_shift (ring_in_shift), .ring_in_update (ring_in_update),
     .ring_out_data (ring_out_data), .ring_out_shift (ring_out_shift), .ring_out_update (ring_out_update)
   );
@@ -949,24 +1014,179 @@ module mbc_pair_tb;
     finish_run();
   endtask
 
-  // The east copy starts a frame ahead. Its halo makes the west copy give up
-  // its first frame through a restart, and the east copy discards the west
-  // copy's older halo.
-  task automatic run_restart();
+  // One copy starts a frame ahead. Its halo makes the other copy give up
+  // its first frame through a restart, and the copy ahead discards the
+  // other's older halo.
+  task automatic run_restart(input int ahead);
+    automatic int      behind = 1 - ahead;
     automatic status_t restarted = '{frame_locked: 1'b1, restart_seen: 1'b1, default: 1'b0};
     automatic status_t locked = '{frame_locked: 1'b1, default: 1'b0};
     load_case("pair_default");
-    lead = '{0, 1};
-    plan(0, 2);
-    plan(1, 1);
-    out_jump_index = '{vec_frame, 0};
-    lock_start = '{vec_frame, 0};
+    lead[ahead] = 1;
+    plan(behind, 2);
+    plan(ahead, 1);
+    out_jump_index[behind] = vec_frame;
+    lock_start[behind] = vec_frame;
     pulse_jumps(1'b0, 1'b1);
     edge_noise = 1'b1;
     bring_up();
 
-    wait_for_outputs(vec_frame + 600, 600);
-    read_copies("after the restart", restarted, locked);
+    if (ahead == 1) begin
+      wait_for_outputs(vec_frame + 600, 600);
+      read_copies("after the west copy's restart", restarted, locked);
+    end else begin
+      wait_for_outputs(600, vec_frame + 600);
+      read_copies("after the east copy's restart", locked, restarted);
+    end
+    finish_run();
+  endtask
+
+  // FRAME ERRORS
+  task automatic set_fault(input int copy, input int reference, input int index, input logic [3:0] fault);
+    if (reference == 0) begin
+      refa_fault_index[copy] = index;
+      refa_fault[copy] = fault;
+    end else if (reference == 1) begin
+      refb_fault_index[copy] = index;
+      refb_fault[copy] = fault;
+    end
+  endtask
+
+  // The queue ahead of the writer holds two beats, so a reference beat has
+  // been taken once the one two places behind it has transferred. The rest
+  // of its row is waited for too, so that its halo beats have left.
+  task automatic wait_taken(input int copy, input int reference, input int index);
+    if (reference >= 0)
+      while (g_copy_index(copy, reference) <= index + 160 + 2)
+        @(negedge clk);
+  endtask
+
+  // Each copy gets one fault on one reference (-1 for none), placed at an
+  // offset from the start of the frame it is locked on. Once both copies
+  // have taken the fault and run their vectors, the status of both is read
+  // and a core reset relocks them on the next frame.
+  task automatic fault_round(input string what, input int west_reference, input int west_offset,
+                             input logic [3:0] west_fault, input int east_reference, input int east_offset,
+                             input logic [3:0] east_fault, input status_t west_status, input status_t east_status);
+    automatic int west_index = (lock_start[0] / vec_frame) * ref_frame + west_offset;
+    automatic int east_index = (lock_start[1] / vec_frame) * ref_frame + east_offset;
+    set_fault(0, west_reference, west_index, west_fault);
+    set_fault(1, east_reference, east_index, east_fault);
+    wait_taken(0, west_reference, west_index);
+    wait_taken(1, east_reference, east_index);
+    wait_for_outputs(lock_start[0] + 1, lock_start[1] + 1);
+    wait_cycles(100);
+    u_ring.hold(4);
+    read_copies(what, west_status, east_status);
+    set_fault(0, west_reference, NEVER, 4'h0);
+    set_fault(1, east_reference, NEVER, 4'h0);
+    core_reset(8, NEVER);
+    expect_readies({"a core reset after ", what});
+  endtask
+
+  // Faults on the reference streams of both copies. A halo sof takes its fid
+  // from the sof beat of reference A, so a wrong fid there reaches the
+  // neighbour's halo input and sets sync_error in both copies.
+  task automatic run_errors();
+    automatic logic [3:0] sol = 4'b0010;
+    automatic logic [3:0] sof = 4'b0001;
+    automatic logic [3:0] next_fid = 4'b0100;
+    automatic status_t    error = '{frame_locked: 1'b1, sync_error: 1'b1, default: 1'b0};
+    automatic status_t    locked = '{frame_locked: 1'b1, default: 1'b0};
+    load_case("pair_default");
+    plan(0, 16);
+    plan(1, 16);
+    edge_noise = 1'b1;
+    bring_up();
+
+    // sol in mid-row, then a row without sol
+    fault_round("a west A sol in mid-row and an east B row without sol", 0, 2 * 160 + 7, sol, 1, 3 * 160, sol,
+                error, error);
+    fault_round("a west B sol in mid-row and an east A row without sol", 1, 2 * 160 + 9, sol, 0, 3 * 160, sol,
+                error, error);
+
+    // sof with the wrong fid on reference B, then inside a band
+    fault_round("a west B sof with the wrong fid", 1, ref_frame, next_fid, -1, 0, 4'h0, error, locked);
+    fault_round("an east B sof with the wrong fid", -1, 0, 4'h0, 1, ref_frame, next_fid, locked, error);
+    fault_round("a B sof on the third row of a band in each copy", 1, 2 * 160, sof, 1, 2 * 160, sof, error, error);
+
+    // sof with the wrong fid on reference A, seen across the seam
+    fault_round("a west A sof with the wrong fid", 0, ref_frame, next_fid, -1, 0, 4'h0, error, error);
+    fault_round("an east A sof with the wrong fid", -1, 0, 4'h0, 0, ref_frame, next_fid, error, error);
+
+
+    // a clean frame to end on
+    plan(0, lock_start[0] / vec_frame + 1);
+    plan(1, lock_start[1] / vec_frame + 1);
+    wait_for_outputs(lock_start[0] + 600, lock_start[1] + 600);
+    read_copies("after the faults", locked, locked);
+    finish_run();
+  endtask
+
+  // Each reference of each copy in turn stops inside the last row that the
+  // first output row of a frame reads. In the east copy, reference B is held
+  // back by A only over the first eight beats of a row, so it finishes that
+  // row while A waits. A stopped reference of one copy also holds back the
+  // other copy's seam halo.
+  task automatic hold_references();
+    automatic int order [4][2] = '{'{1, 0}, '{0, 0}, '{1, 1}, '{0, 1}};
+    for (int frame = 0; frame < 4; frame++) begin
+      automatic int copy = order[frame][0];
+      automatic int reference = order[frame][1];
+      automatic int stop = frame * ref_frame + (band_rows - 8) * 160 + 20;
+      if (reference == 0)
+        refa_stop[copy] = stop;
+      else
+        refb_stop[copy] = stop;
+      while (g_copy_index(copy, reference) < stop)
+        @(negedge clk);
+      wait_cycles(2500);
+      refa_stop[copy] = NEVER;
+      refb_stop[copy] = NEVER;
+    end
+  endtask
+
+  task automatic run_pair_lag();
+    load_case("pair_default");
+    plan(0, 4);
+    plan(1, 4);
+    gap_percent = 10;
+    check_latency = 1'b1;
+    bring_up();
+    fork
+      finish_run();
+      hold_references();
+    join
+  endtask
+
+  // The outer halo of each copy in turn stops before the last beat of
+  // reference A or B of a row. In the west copy that beat completes word 5,
+  // in the east copy it is the whole of the row's last word.
+  task automatic hold_outer_halo();
+    automatic int order [4][2] = '{'{0, 0}, '{1, 0}, '{0, 1}, '{1, 1}};
+    for (int turn = 0; turn < 4; turn++) begin
+      automatic int copy = order[turn][0];
+      automatic int stop = (band_rows - 8 + 2 * turn) * 32 + 16 * order[turn][1] + 15;
+      halo_stop[copy] = stop;
+      while (halo_in_index[copy] < stop)
+        @(negedge clk);
+      wait_cycles(400);
+      halo_stop[copy] = NEVER;
+    end
+  endtask
+
+  task automatic run_extremes();
+    automatic status_t status = '{frame_locked: 1'b1, default: 1'b0};
+    load_case("pair_extremes");
+    plan(0, 1);
+    plan(1, 1);
+    check_latency = 1'b1;
+    bring_up();
+    fork
+      hold_outer_halo();
+      wait_for_outputs(600, 600);
+    join
+    read_copies("in traffic", status, status);
     finish_run();
   endtask
 
@@ -990,7 +1210,11 @@ module mbc_pair_tb;
       "outer_edges_lag":    run_lag();
       "ring":               run_ring();
       "resets":             run_resets();
-      "restart":            run_restart();
+      "restart":            run_restart(1);
+      "restart_east":       run_restart(0);
+      "errors":             run_errors();
+      "pair_lag":           run_pair_lag();
+      "extremes":           run_extremes();
       default:              fail($sformatf("unknown test %s", test_name));
     endcase
     $display("BENCH PASS");
