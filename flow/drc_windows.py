@@ -1,7 +1,6 @@
 import glob
 import math
 import os
-import statistics
 import sys
 
 import klayout.db as db
@@ -16,17 +15,15 @@ def fail(message):
 
 
 # Sign-off cuts the die into windows of about 10 um and runs the deck on a draw of them, one
-# GDS clip per window. A clip keeps whole every shape that touches its window, so the window
-# is the grid cell, near the shapes' median centre, that most shapes touch. Long straps touch
-# several cells alike, and then the shapes' area inside each cell decides.
+# GDS clip per window. Most layers of a clip are cut to the window and a margin of about
+# 0.6 um, while long straps stay whole. The window is the grid cell that the cut layers'
+# extents overlap most, or, in a clip of straps alone, the one under the straps' common area.
 def window_cell(path, columns, rows, pitch_x, pitch_y):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    shapes = db.Region()
-    shapes.merged_semantics = False
-    centres_x = []
-    centres_y = []
+    cut = []
+    common = None
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         if (info.layer, info.datatype) == BOUNDARY:
@@ -34,31 +31,25 @@ def window_cell(path, columns, rows, pitch_x, pitch_y):
         box = top.dbbox_per_layer(index)
         if box.empty():
             continue
-        centres_x.append(box.center().x)
-        centres_y.append(box.center().y)
-        shapes.insert(top.begin_shapes_rec(index))
-    if not centres_x:
-        fail(f"{path} holds no shapes")
-    guess_column = int(statistics.median(centres_x) // pitch_x)
-    guess_row = int(statistics.median(centres_y) // pitch_y)
-    scores = []
-    for column in range(guess_column - 3, guess_column + 4):
-        for row in range(guess_row - 3, guess_row + 4):
-            if not (0 <= column < columns and 0 <= row < rows):
-                continue
-            cell = db.DBox(column * pitch_x, row * pitch_y, (column + 1) * pitch_x, (row + 1) * pitch_y)
-            cell_region = db.Region(cell.to_itype(layout.dbu))
-            touching = shapes.interacting(cell_region).count()
-            scores.append([touching, 0, column, row, cell_region])
-    if not scores or max(score[0] for score in scores) == 0:
+        if box.width() <= pitch_x + 1.5 and box.height() <= pitch_y + 1.5:
+            cut.append(box)
+        else:
+            common = box if common is None else common & box
+    if not cut:
+        if common is None or common.empty():
+            fail(f"{path} holds no shapes that place it")
+        cut = [common]
+    overlaps = {}
+    for box in cut:
+        for column in range(max(0, int(box.left // pitch_x)), min(columns, int(box.right // pitch_x) + 1)):
+            for row in range(max(0, int(box.bottom // pitch_y)), min(rows, int(box.top // pitch_y) + 1)):
+                cell = db.DBox(column * pitch_x, row * pitch_y, (column + 1) * pitch_x, (row + 1) * pitch_y)
+                overlap = cell & box
+                if not overlap.empty():
+                    overlaps[(column, row)] = overlaps.get((column, row), 0.0) + overlap.area()
+    if not overlaps:
         fail(f"{path} lies outside the die")
-    best_touching = max(score[0] for score in scores)
-    tied = [score for score in scores if score[0] == best_touching]
-    if len(tied) > 1:
-        for score in tied:
-            score[1] = (shapes & score[4]).area()
-    best = max(tied, key=lambda score: score[1])
-    return best[2], best[3]
+    return max(overlaps, key=overlaps.get)
 
 
 def main():
