@@ -22,6 +22,7 @@ run   commit        stage     WNS         TNS         hold WNS  overflow  DRC   
 006   833a8be       sign-off  +23.6 ps    0           +9.3 ps   0         0      9,196     59,048
 007   c826204       sign-off  +34.0 ps    0           +7.4 ps   0         0      9,129     --
 008   d11a4f5       sign-off  +34.0 ps    0           +7.4 ps   0         0      9,129     58,663
+009   e58909e       sign-off  +34.0 ps    0           +7.4 ps   0         0      9,129     58,663
 ====  ============  ========  ==========  ==========  ========  ========  =====  ========  ======
 
 * 000: synthesis at REACH 2, 3 and 4; the slack is the synthesis tool's estimate, and the
@@ -40,6 +41,9 @@ run   commit        stage     WNS         TNS         hold WNS  overflow  DRC   
   but the record, the pair failed five checks (``007-signoff.rst``).
 * 008: the block signed off; the pair's seam wires, supply pins, reset crossings, bench
   runs and margin vias (``008-signoff.rst``, picture ``008-pair-layout.png``).
+* 009: final sign-off of both levels with ``--record`` on run 008's layouts, with the
+  die-area goal, three mutant draws, DRC window coverage, worst paths and hold cells
+  by class (``009-signoff.rst``).
 
 The clock check and the SLVT check of the flow each failed once: the clock check on run
 005's layout (352.8 ps and 81.4 ps at SS) and again on run 006's with a skew limit of
