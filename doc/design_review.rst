@@ -5,7 +5,8 @@ Two reviews of the plan worked concrete cases through it. The first
 (R1 to R10) came before any design work, the second (S1 to S4) after the
 specification was written. Each row gives the failing case, its severity,
 the fix in the specification, and the test or run that covers it with its
-state. Runs of the bench are named by their plusargs.
+state. Runs of the bench are named by their plusargs. States are those of
+run 010, the release run of version 1.0.
 
 First review
 ------------
@@ -29,7 +30,7 @@ First review
        eight pixels so a restart costs 960 cycles.
      - ``test=workload`` (two bands, different shifts), figures
        ``bench_pixels_per_kcycle`` ≥ 800 and
-       ``bench_band_pixels_per_kcycle`` ≥ 664. State: passes in run 008
+       ``bench_band_pixels_per_kcycle`` ≥ 664. State: passes in run 010
        (800 and 736.2).
    * - R2
      - Normalizing by round(256/(2n+1)) gives gains 0.996, 1.012, 0.984: a
@@ -37,7 +38,7 @@ First review
      - high
      - Multiply by round(4096/(2n+1)) and divide by 4096, one rounding.
      - Model unit test (every n, every level); ``test=extremes`` flat
-       areas. State: both pass (run 008, model tests in CI).
+       areas. State: both pass (run 010, model tests in CI).
    * - R3
      - Filling the west halo of an edge copy with column 0 puts Cb into
        odd columns: x = 1, mvx = −16, phase 128, n = 3 reads Cb0 for five
@@ -46,7 +47,7 @@ First review
      - Fill by parity: luma from the outermost column, chroma from the
        outermost column of the same parity.
      - ``test=edge_west``, ``test=edge_east`` with outward projections.
-       State: both pass (run 008).
+       State: both pass (run 010).
    * - R4
      - Vectors queued ahead of their group wait extra frames: three beats
        at t, t+1, t+2 give 27 cycles, and one taken at a band start waits
@@ -55,7 +56,7 @@ First review
      - ``n_vec_ready`` is registered, high for one cycle per frame and
        only when the group can issue in the next frame; no queue.
      - ``test=bursts`` and ``test=workload``, figure
-       ``bench_latency_cycles`` ≤ 24. State: passes in run 008 (18).
+       ``bench_latency_cycles`` ≤ 24. State: passes in run 010 (18).
    * - R5
      - Rounding the centre and then each step rounds twice: phase 128,
        mvx = 6, mvy = 8 puts taps ±2 one pixel off. The chroma centre tap
@@ -66,7 +67,7 @@ First review
        toward the centre tap, and for taps in the centre's column the
        column below.
      - Model unit tests on tie cases; ``test=extremes``. State: both pass
-       (run 008, model tests in CI).
+       (run 010, model tests in CI).
    * - R6
      - Registering the ring once per copy gives every copy the same bits:
        edge_west = 1 makes all six copies ignore their west halo.
@@ -74,7 +75,7 @@ First review
      - True daisy chain, each copy's own 104-bit register between
        ``ring_in_data`` and ``ring_out_data``.
      - ``mbc_pair`` bench with different edge bits and configurations in
-       the two copies, read back. State: passes in run 008 (``test=pair``).
+       the two copies, read back. State: passes in run 010 (``test=pair``).
    * - R7
      - References lead vectors across a frame boundary; a core reset
        ending inside the last output row resyncs references on F+2 and
@@ -83,7 +84,7 @@ First review
      - A ``fid`` on every stream's ``sof``; after a reset the block locks
        on the references' next ``sof`` and discards vectors up to the
        ``sof`` with the same ``fid``. The copies share one core reset.
-     - ``test=core_reset``. State: passes in run 008.
+     - ``test=core_reset``. State: passes in run 010.
    * - R8
      - Without a minimum budget the halo paths look hold-clean alone but
        fail by about 24 ps across the seam at FF.
@@ -91,7 +92,7 @@ First review
      - Halo minimum budgets of 0 ns both ways; each copy closes hold on
        its own side.
      - Locked port budgets; ``mbc_pair`` hold at FF; flat timing of the
-       pair. State: the flat seam hold at FF is +93.2 ps (run 008). The
+       pair. State: the flat seam hold at FF is +93.4 ps (run 010). The
        pair's own sign-off cannot judge its port hold yet (signoff/pending).
    * - R9
      - The SRAM's typical-only view asks 50 ps of input hold (55 ps
@@ -101,9 +102,11 @@ First review
      - Each SRAM clock one tree level above its registers' leaves, about
        40 ps early; room for up to 2,000 hold cells at the aisle ends.
      - Hold at FF after the clock tree, hold-cell count in the run
-       record. State: hold passes at sign-off, +7.4 ps (runs 007 and 008).
-       The flow inserted 2,458 hold buffers after the tree and 1,696 after
-       global routing (run 008), more than the plan allowed for.
+       record. State: hold passes at sign-off, +7.4 ps (runs 008 to 010).
+       The flow inserted 4,154 hold cells (2,458 after the tree, 1,696 after
+       global routing), 1,057 of them on north inputs, 389 at the halo
+       pins and 1,911 on scan shift paths (run 009), more than the plan
+       allowed for.
    * - R10
      - Stacking a flipped SRAM directly on an unflipped one puts its M4
        pins 24 nm off track.
@@ -111,7 +114,7 @@ First review
      - Stacked SRAMs separated by 0.024 + 0.048m µm; every origin from
        the M4 track offset.
      - Floorplan check in CI (every SRAM signal pin on an M4 track).
-       State: passes (run 008, ``make check_floorplan``).
+       State: passes (run 010, ``make check_floorplan``).
 
 Second review
 -------------
@@ -133,7 +136,7 @@ Second review
      - ``fid`` widened to two bits. A waiting stream that sees a newer
        frame restarts the copy on that frame; older beats are discarded
        (specification, Frame lock).
-     - ``test=frame_lock``. State: passes in run 008.
+     - ``test=frame_lock``. State: passes in run 010.
    * - S2
      - An edge copy programmed after the core reset works with the default
        edge_west = 0 until the next vector ``sof``, which never comes: it
@@ -141,7 +144,7 @@ Second review
      - high
      - Configuration bit ``enable``, default 0. While it is 0 updates apply
        at once and the block takes no traffic.
-     - ``test=enable``. State: passes in run 008.
+     - ``test=enable``. State: passes in run 010.
    * - S3
      - A second update in one frame is lost, since the shadow must stay
        stable until the vector ``sof``.
@@ -149,11 +152,11 @@ Second review
      - The core captures the shadow into a pending copy at once and
        acknowledges; the pending copy moves to the working copy at the
        ``sof``; a later update replaces it.
-     - ``test=ring`` (two updates in one frame). State: passes in run 008.
+     - ``test=ring`` (two updates in one frame). State: passes in run 010.
    * - S4
      - A ring reset during a pending update clears request and shadow with
        no order, so the core can capture a shadow in change.
      - medium
      - On ring reset the request falls first and the shadow holds for two
        more ``ring_clk`` cycles.
-     - ``test=ring_reset``. State: passes in run 008.
+     - ``test=ring_reset``. State: passes in run 010.

@@ -50,11 +50,14 @@ the block (``-reference_pin``, see Port budgets). The netlist, the SPEF and the
 mode SDCs serve flat timing of the block inside the chip.
 
 The committed views were written from the run 008 layout (commit d11a4f5) and
-written again unchanged at commit 7f0abec. ``make views-commit`` copies a new
-set into views/, and sign-off's ``rebuilt`` check holds the committed LEF,
-Liberty and pin order to a fresh ``make views``. ``make check_views`` compares
-each Liberty view's port arcs with the routed block at its corner. In run 008 the
-worst difference was 0.71, 0.67 and 0.54 ps at SS, TT and FF (limit 5 ps).
+written again unchanged at commit 7f0abec. The release run of version 1.0
+(run 010, commit 3a7c540) rebuilt the same layout from a clean clone, and
+sign-off's ``rebuilt`` check found every committed view equal to the rebuilt
+one. ``make views-commit`` copies a new set into views/. ``make check_views``
+compares each Liberty view's port arcs with the routed block at its corner. In
+run 010 the worst difference was 0.71, 0.67 and 0.54 ps at SS, TT and FF (limit
+5 ps). The layouts of runs 008 to 010 are the same, so the figures below that
+name run 008 hold for the release.
 
 
 Six copies abutted

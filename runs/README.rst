@@ -23,6 +23,7 @@ run   commit        stage     WNS         TNS         hold WNS  overflow  DRC   
 007   c826204       sign-off  +34.0 ps    0           +7.4 ps   0         0      9,129     --
 008   d11a4f5       sign-off  +34.0 ps    0           +7.4 ps   0         0      9,129     58,663
 009   e58909e       sign-off  +34.0 ps    0           +7.4 ps   0         0      9,129     58,663
+010   3a7c540       release   +34.0 ps    0           +7.4 ps   0         0      9,129     58,663
 ====  ============  ========  ==========  ==========  ========  ========  =====  ========  ======
 
 * 000: synthesis at REACH 2, 3 and 4; the slack is the synthesis tool's estimate, and the
@@ -44,6 +45,8 @@ run   commit        stage     WNS         TNS         hold WNS  overflow  DRC   
 * 009: final sign-off of both levels with ``--record`` on run 008's layouts, with the
   die-area goal, three mutant draws, DRC window coverage, worst paths and hold cells
   by class (``009-signoff.rst``).
+* 010: release 1.0 from a clean clone, ``make signoff`` and both levels with
+  ``--release`` (``010-release.rst``).
 
 The clock check and the SLVT check of the flow each failed once: the clock check on run
 005's layout (352.8 ps and 81.4 ps at SS) and again on run 006's with a skew limit of
