@@ -71,6 +71,7 @@ floorplan: $(OUTLINE) $(RESULTS)/1_synth.odb
 
 # PLACEMENT
 place: floorplan
+	@$(call restart_if_changed,$(RESULTS)/3_1_place_gp_skip_io.odb,flow/scan_stitch.tcl flow/scan_procs.tcl)
 	$(ORFS) $(ORFS_KEEP) place
 
 # A stage whose hooks changed is made again, and every stage after it.
@@ -78,11 +79,13 @@ restart_if_changed = test ! -e $(1) || test -z "$$(find $(2) -newer $(1))" || rm
 
 # CLOCK TREE
 cts: place
-	@$(call restart_if_changed,$(RESULTS)/4_1_cts.odb,flow/cts_pre.tcl flow/cts_post.tcl)
+	@$(call restart_if_changed,$(RESULTS)/4_1_cts.odb,flow/cts_pre.tcl flow/cts_post.tcl \
+	  flow/scan_reorder.tcl flow/scan_procs.tcl flow/hold_repair.tcl)
 	$(ORFS) $(ORFS_KEEP) cts
 
 # ROUTING
 route: cts
+	@$(call restart_if_changed,$(RESULTS)/5_1_grt.odb,flow/hold_repair.tcl)
 	@$(call restart_if_changed,$(RESULTS)/5_2_route.odb,flow/route_pre.tcl)
 	$(ORFS) $(ORFS_KEEP) route
 
@@ -97,19 +100,28 @@ final: route
 	cp $(RESULTS)/6_final.gds $(FINAL)/$(DESIGN).gds
 
 # ECO
-# A repair round on the routed block with sign-off's parasitics, written as a flow variant
-# of its own, whose GDS the stock flow then streams.
-SIGNOFF_OUT := build/signoff/$(DESIGN)
+# A repair round on the routed block with its extracted parasitics, written as a flow variant
+# of its own, whose GDS the stock flow then streams. Its layout is the one that goes to
+# sign-off, the views and the checks.
 ECO_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco
+ROUTED := $(ECO_RESULTS)/6_final.odb
 
-eco:
+$(ROUTED): $(RESULTS)/6_final.odb flow/eco.tcl flow/hold_repair.tcl tools/flow.mk
 	mkdir -p $(ECO_RESULTS) $(BUILD)/logs/asap7/$(DESIGN)/eco
-	ECO_DESIGN=$(RESULTS)/6_final.odb ECO_RESULT=$(ECO_RESULTS)/6_final ECO_REPORT_DIR=$(ECO_RESULTS) \
-	  ECO_SPEF_DIR=$(SIGNOFF_OUT)/parasitics ECO_SDC=constraints/mbc_func.sdc SCAN_ENABLE_FREE=1 \
+	ECO_DESIGN=$(RESULTS)/6_final.odb ECO_RESULT=$(ECO_RESULTS)/6_final.tmp ECO_REPORT_DIR=$(ECO_RESULTS) \
+	  ECO_SDC=constraints/mbc_func.sdc SCAN_ENABLE_FREE=1 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" \
+	  RCX_RULES=$(call flow_setting,RCX_RULES) \
 	  SLOW_LIB_FILES="$(call flow_setting,SLOW_LIB_FILES)" \
 	  FAST_LIB_FILES="$(call flow_setting,FAST_LIB_FILES)" \
-	  FILL_CELLS="$(call flow_setting,FILL_CELLS)" $(ROUTER) flow/eco.tcl
+	  FILL_CELLS="$(call flow_setting,FILL_CELLS)" $(ROUTER) flow/eco.tcl \
+	  > $(BUILD)/logs/asap7/$(DESIGN)/eco/eco.log 2>&1 || (tail -20 $(BUILD)/logs/asap7/$(DESIGN)/eco/eco.log; exit 1)
+	for suffix in odb def v; do mv $(ECO_RESULTS)/6_final.tmp.$$suffix $(ECO_RESULTS)/6_final.$$suffix; done
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	rm -f $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
 	$(ORFS) FLOW_VARIANT=eco do-gds
+
+eco: final $(ROUTED)
 	cp $(ECO_RESULTS)/6_final.def $(FINAL)/$(DESIGN).def
 	cp $(ECO_RESULTS)/6_final.gds $(FINAL)/$(DESIGN).gds
 
@@ -122,6 +134,8 @@ image:
 	  openroad -exit -no_init -no_splash flow/layout_image.tcl
 
 # SIGN-OFF
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+
 signoff-mbc:
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
 
@@ -147,7 +161,7 @@ CLOCK_SKEW_MAX ?= 80
 PORT_SPREAD_MAX ?= 50
 
 # One session a corner, so that no corner's latency leaks into another.
-CHECK_CLOCK_DESIGN ?= $(RESULTS)/6_final.odb
+CHECK_CLOCK_DESIGN ?= $(ROUTED)
 
 check_clock_tree:
 	export CHECK_DESIGN=$(CHECK_CLOCK_DESIGN) CHECK_SDC=constraints/mbc_func.sdc \
@@ -195,7 +209,7 @@ check_vt:
 # model from the bench. Fails on any bit lost.
 scan_shift:
 	SCAN_SHIFT_DIR=$(CURDIR)/$(BUILD)/scan NUM_CORES=$(NUM_CORES) ROUTER_EXE=$(ROUTER_EXE) \
-	  tools/scan_shift.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt tb/models/fakeram7_256x256.sv
+	  tools/scan_shift.sh $(ROUTED) $(RESULTS)/scan_chains_cts.txt tb/models/fakeram7_256x256.sv
 
 clean:
 	rm -rf $(BUILD)
@@ -204,7 +218,7 @@ clean:
 # The hand-off views of the routed block, each timing model and SPEF in a session of its own
 # corner. The database is copied first, so that every session reads the same layout.
 VIEWS := $(BUILD)/views
-VIEW_SOURCE ?= $(RESULTS)/6_final.odb
+VIEW_SOURCE ?= $(ROUTED)
 VIEW_CORNERS := SS TT FF
 VIEW_CHECK_LIMIT ?= 5
 
@@ -228,7 +242,7 @@ $(VIEWS)/mbc_model.sdc: constraints/mbc_func.sdc
 	mkdir -p $(@D)
 	grep -v -E '^set_(driving_cell|timing_derate|clock_uncertainty) ' $< > $@
 
-views: final $(VIEWS)/mbc_model.sdc
+views: eco $(VIEWS)/mbc_model.sdc
 	mkdir -p $(VIEWS)/check
 	cp $(VIEW_SOURCE) $(VIEWS)/mbc.odb
 	echo $(abspath $(VIEW_SOURCE)) > $(VIEWS)/source.txt
@@ -469,7 +483,7 @@ check_seam:
 # From a clean checkout: the block to GDS and its views, the pair to GDS, then each level's
 # sign-off and the project's own checks. The builds stop at the first failure; every check
 # then runs, and the summary lists each one's result with its log.
-SIGNOFF_BUILDS := final views image pair-final
+SIGNOFF_BUILDS := final eco views image pair-final
 SIGNOFF_CHECKS := signoff-mbc signoff-pair check_floorplan check_clock_tree check_ports check_vt \
   check_views check_seam scan_shift
 SIGNOFF_LOGS := build/signoff/logs
@@ -497,11 +511,9 @@ signoff:
 	test $$failed -eq 0
 
 # RUN RECORD
-# Worst paths and hold cells by class, for the run records of the block and the pair. The
-# block's database is the newer of the stock flow's and the ECO round's, because the later
-# one is the layout that went to sign-off.
+# Worst paths and hold cells by class, for the run records of the block and the pair.
 RECORD := build/record
-RECORD_DESIGN ?= $(firstword $(shell ls -t $(RESULTS)/6_final.odb $(wildcard $(ECO_RESULTS)/6_final.odb)))
+RECORD_DESIGN ?= $(ROUTED)
 PAIR_SIGNOFF_OUT ?= build/signoff/mbc_pair
 
 .PHONY: report_record
@@ -518,3 +530,8 @@ report_record:
 	  > $(RECORD)/mbc_pair_hold_cells.log 2>&1 || (tail -n 1 $(RECORD)/mbc_pair_hold_cells.log; exit 1)
 	sed -n 's/^hold_cells: //p' $(RECORD)/mbc_hold_cells.log > $(RECORD)/mbc_hold_cells.txt
 	sed -n 's/^hold_cells: //p' $(RECORD)/mbc_pair_hold_cells.log > $(RECORD)/mbc_pair_hold_cells.txt
+	$(foreach mode,func shift,LIB_FILES="$(view_libs_FF)" HOLD_DESIGN=$(RECORD_DESIGN) \
+	  HOLD_SDC=$(PORTS_SDC_$(mode)) HOLD_SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef \
+	  HOLD_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) $(ROUTER) flow/hold_causes.tcl \
+	  > $(RECORD)/mbc_hold_causes_$(mode).log 2>&1 || { tail -n 1 $(RECORD)/mbc_hold_causes_$(mode).log; exit 1; }; \
+	  sed -n 's/^hold_causes: //p' $(RECORD)/mbc_hold_causes_$(mode).log > $(RECORD)/mbc_hold_causes_$(mode).txt;)

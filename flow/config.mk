@@ -59,10 +59,13 @@ export PRE_CTS_TCL = $(DESIGN_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MBC_SDC_FILE = $(SDC_FILE)
-# The SRAM's input hold is typical-only and carries 10% of derate.
-export HOLD_SLACK_MARGIN = 10
+# The last repair works on global-route estimates, which read hold up to 2.6 ps better
+# than the extracted layout did in run 009. The SRAM's derate is in the constraints.
+export HOLD_SLACK_MARGIN = 3
 
 # ROUTING
+# Hold is repaired with delay cells at global route as after the tree.
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/hold_repair.tcl
 export PRE_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/route_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

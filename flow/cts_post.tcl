@@ -116,14 +116,13 @@ foreach entry $::sram_clock_pins {
 # the register tree. The buffer hangs on the ungated, upright tree net whose edge lets the
 # SRAM clock arrive 40 ps ahead of the mean of its registers, about one level above their
 # leaves. That meets the SRAM's input hold with few delay cells and costs the read path
-# nothing. Three rounds correct the choice by what the estimate shows.
+# nothing.
 set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 set ahead_target 40.0
 set buffer_delay 20.0
 set wire_delay 0.1
-set distance_cost 0.2
+set distance_cost 0.05
 set buffers [dict create]
-set targets [dict create]
 foreach entry $::sram_clock_pins {
   lassign $entry name pin_name
   set sram_pin [[$block findInst $name] findITerm $pin_name]
@@ -136,71 +135,94 @@ foreach entry $::sram_clock_pins {
   [$buffer findITerm Y] connect $net
   $sram_pin connect $net
   dict set buffers $name $buffer
-  dict set targets $name $ahead_target
 }
 detailed_placement
 
-set candidates {}
-foreach net [dict keys $parent] {
-  if {![dict get $inverted $net]} {
-    lappend candidates $net
-  }
-}
-set best [dict create]
-for {set round 0} {$round < 3} {incr round} {
-  estimate_parasitics -placement
-  set arrivals [dict create]
-  foreach net $candidates {
-    dict set arrivals $net [net_arrival $net]
-  }
-  foreach entry $::sram_clock_pins {
-    set name [lindex $entry 0]
-    set input [[dict get $buffers $name] findITerm A]
-    lassign [[[dict get $buffers $name] findITerm Y] getAvgXY] ok x y
-    set wanted [expr {[mean_arrival [dict get $related $name]] - [dict get $targets $name] -
-      $buffer_delay}]
-    # Only nets that end near the buffer count, widening the search until some are found.
-    # A far net would carry the buffer's wire and slow every register below it.
-    set choice {}
-    for {set radius 30} {$choice eq {} && $radius < 400} {set radius [expr {2 * $radius}]} {
-      foreach net $candidates {
-        set microns [expr {double([distance $net $x $y]) / $dbu}]
-        if {$microns > $radius} {
-          continue
-        }
-        set cost [expr {abs([dict get $arrivals $net] + $wire_delay * $microns - $wanted) +
-          $distance_cost * $microns}]
-        if {$choice eq {} || $cost < [lindex $choice 1]} {
-          set choice [list $net $cost]
-        }
+# Candidates are the upright, ungated nets above the SRAM's own registers, whatever their
+# distance, so that a level above the leaves can be reached.
+proc ungated_net_of {net parent} {
+  while {$net ne "NULL" && ![dict exists $parent $net]} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set next NULL
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set next [$iterm getNet]
       }
     }
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect [lindex $choice 0]
+    set net $next
   }
-  estimate_parasitics -placement
-
-  foreach entry $::sram_clock_pins {
-    lassign $entry name pin_name
-    set mean [mean_arrival [dict get $related $name]]
-    set ahead [expr {$mean - [get_property [get_pins $name/$pin_name] arrival_max_rise]}]
-    puts [format "cts_post: round %d %-40s %5d registers, mean %6.1f ps, SRAM %5.1f ps ahead" \
-      $round $name [llength [dict get $related $name]] $mean $ahead]
-    set error [expr {abs($ahead - $ahead_target)}]
-    if {![dict exists $best $name] || $error < [lindex [dict get $best $name] 1]} {
-      dict set best $name [list [[[dict get $buffers $name] findITerm A] getNet] $error]
+  return $net
+}
+set candidates [dict create]
+foreach entry $::sram_clock_pins {
+  set name [lindex $entry 0]
+  set nets [dict create]
+  foreach register [dict get $related $name] {
+    set net [ungated_net_of [[dict get $register_clock_pins $register] getNet] $parent]
+    while {$net ne "NULL" && $net ne {} && ![dict exists $nets $net]} {
+      if {![dict get $inverted $net]} {
+        dict set nets $net 1
+      }
+      set net [dict get $parent $net]
     }
-    dict set targets $name [expr {[dict get $targets $name] + 0.5 * ($ahead_target - $ahead)}]
   }
+  dict set candidates $name [dict keys $nets]
 }
 
-# The round that came nearest stays.
-dict for {name choice} $best {
-  set input [[dict get $buffers $name] findITerm A]
-  $input disconnect
-  $input connect [lindex $choice 0]
+# Distance from a point to the nearest pin of a net
+proc reach {net x y} {
+  set best [distance $net $x $y]
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x1 y1
+    set best [expr {min($best, abs($x1 - $x) + abs($y1 - $y))}]
+  }
+  return $best
+}
+
+# The estimate ranks the candidates, and the few best are tried in turn on the placement,
+# since a branch also loads the net that it hangs on.
+set trials 6
+estimate_parasitics -placement
+set arrivals [dict create]
+foreach net [lsort -unique [concat {*}[dict values $candidates]]] {
+  dict set arrivals $net [net_arrival $net]
+}
+# A second pass chooses again, once every SRAM hangs on the tree.
+foreach pass {1 2} {
+  foreach entry $::sram_clock_pins {
+    lassign $entry name pin_name
+    set input [[dict get $buffers $name] findITerm A]
+    lassign [[[dict get $buffers $name] findITerm Y] getAvgXY] ok x y
+    set wanted [expr {[mean_arrival [dict get $related $name]] - $ahead_target - $buffer_delay}]
+    set ranked {}
+    foreach net [dict get $candidates $name] {
+      set microns [expr {double([reach $net $x $y]) / $dbu}]
+      lappend ranked [list $net [expr {abs([dict get $arrivals $net] + $wire_delay * $microns -
+        $wanted) + $distance_cost * $microns}] $microns]
+    }
+    set choice {}
+    foreach candidate [lrange [lsort -real -index 1 $ranked] 0 [expr {$trials - 1}]] {
+      lassign $candidate net rank microns
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect $net
+      estimate_parasitics -placement
+      set ahead [expr {[mean_arrival [dict get $related $name]] -
+        [get_property [get_pins $name/$pin_name] arrival_max_rise]}]
+      set cost [expr {abs($ahead - $ahead_target) + $distance_cost * $microns}]
+      puts [format "cts_post: pass %d %-40s try %-28s %5.0f um, %5.1f ps ahead" $pass $name \
+        [$net getName] $microns $ahead]
+      if {$choice eq {} || $cost < [lindex $choice 1]} {
+        set choice [list $net $cost]
+      }
+    }
+    $input disconnect
+    $input connect [lindex $choice 0]
+  }
 }
 estimate_parasitics -placement
 foreach entry $::sram_clock_pins {
@@ -209,6 +231,12 @@ foreach entry $::sram_clock_pins {
     [get_property [get_pins $name/$pin_name] arrival_max_rise]}]
   puts [format "cts_post: %-40s SRAM clock %5.1f ps ahead of its registers" $name $ahead]
 }
+
+# SCAN CHAINS
+# The chains were stitched by location before the tree stood, so many hops joined flops
+# under different clock gates, whose skew then needed hold cells. They are ordered again
+# by gate, leaf and location.
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # CONSTRAINTS WITH THE TREE
 # Port delays count from the mean arrival of the built tree.
@@ -226,6 +254,7 @@ set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] 1
 }
+source [file join [file dirname [info script]] hold_repair.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

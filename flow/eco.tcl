@@ -9,13 +9,17 @@ read_db $::env(ECO_DESIGN)
 set block [ord::get_db_block]
 
 # CONSTRAINTS AND PARASITICS
-# Sign-off's own extraction, one file a corner.
+# The layout is extracted with the rules that sign-off uses. On run 012 this read the worst
+# hold end 3.1 ps better than sign-off did, so hold is repaired to 5 ps.
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 # As in the flow, scan_en is free, and its setup into the ring_clk registers is not real.
 set_false_path -setup -from [get_ports scan_en] -to [get_clocks ring_clk]
-foreach {corner name} {slow SS fast FF} {
-  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$name.spef
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_REPORT_DIR)/eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_REPORT_DIR)/eco.spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -28,16 +32,16 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Only what misses on sign-off's parasitics is repaired. The flow's hold margin would pad
-# hundreds of ends that sign-off passes.
+# Only what misses on the extracted layout, or nearly, is repaired.
+source [file join [file dirname [info script]] hold_repair.tcl]
 remove_fillers
 global_route -start_incremental
 repair_design
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup
 }
-if {[sta::worst_slack_cmd min] < 0} {
-  repair_timing -hold -hold_margin 0
+if {[sta::worst_slack_cmd min] < 5e-12} {
+  repair_hold_with_delay_cells {repair_timing -hold -hold_margin 5}
 }
 detailed_placement
 
