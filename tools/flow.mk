@@ -17,6 +17,12 @@ CTS_BUFFERS := $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
 ORFS_TOOLS += CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew $(CTS_MAX_SKEW) \
   -buf_list {$(CTS_BUFFERS)}"
 
+# HOLD REPAIR
+# The router's hold repair also pads ends that already meet the margin, by a reserve of its
+# own. The flow's margin is meant to be the whole reserve, so that padding is turned off.
+HOLD_REPAIR_ARGS := -hold_missed_only
+ORFS_TOOLS += HOLD_REPAIR_ARGS=$(HOLD_REPAIR_ARGS)
+
 # Own scripts in the router
 ROUTER := $(ROUTER_EXE) -exit -no_init -threads $(NUM_CORES)
 
