@@ -128,15 +128,16 @@ proc clock_order {flops} {
   return $order
 }
 
-set domain [trace_clock [dict create] clk core]
-set domain [trace_clock $domain ring_clk ring]
 
+# Each chain keeps its last flop, which the stitch chose off a synchronizer's first stage and
+# whose output may share repeaters with logic on the way to scan_out. The others are ordered
+# again and dealt out in the chains' old lengths.
 set pool {}
 set lengths [dict create]
 dict for {chain flops} $chains {
   if {$chain != $ring_chain} {
-    lappend pool {*}$flops
-    dict set lengths $chain [llength $flops]
+    lappend pool {*}[lrange $flops 0 end-1]
+    dict set lengths $chain [expr {[llength $flops] - 1}]
   }
 }
 set pool [clock_order $pool]
@@ -144,54 +145,26 @@ set reordered [dict create]
 set start 0
 foreach chain [lsort -integer [dict keys $lengths]] {
   set length [dict get $lengths $chain]
-  dict set reordered $chain [lrange $pool $start [expr {$start + $length - 1}]]
+  dict set reordered $chain [concat [lrange $pool $start [expr {$start + $length - 1}]] \
+    [list [lindex [dict get $chains $chain] end]]]
   incr start $length
 }
-dict set reordered $ring_chain [clock_order [dict get $chains $ring_chain]]
-dict for {chain flops} $reordered {
-  dict set reordered $chain [end_off_synchronizer $domain $chain $flops]
-}
+set ring_flops [dict get $chains $ring_chain]
+dict set reordered $ring_chain [concat [clock_order [lrange $ring_flops 0 end-1]] \
+  [list [lindex $ring_flops end]]]
 puts "scan reorder: [crossings $chains] hops between leaves before, [crossings $reordered] after"
 
 # STITCH
-# Each chain keeps the net into its first scan input and the loads that lead to its scan_out
-# port. Repeaters left without loads are removed.
+# Each chain keeps the net into its first scan input. Repeaters left without loads are
+# removed.
 set old_nets [dict create]
 set heads [dict create]
-set tails [dict create]
 dict for {chain flops} $reordered {
-  set old [dict get $chains $chain]
-  dict set heads $chain [[[lindex $old 0] findITerm SI] getNet]
-
-  set tail_load [dict get $scan_out_ports $chain]
-  set tail_net [$tail_load getNet]
-  while 1 {
-    set driver NULL
-    foreach iterm [$tail_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
-      break
-    }
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        set tail_load $iterm
-        set tail_net [$iterm getNet]
-      }
-    }
-  }
-  if {$driver ne [lindex $old end]} {
-    error "scan reorder: scan_out of chain $chain is not driven by its last flop"
-  }
-  dict set tails $chain [list $tail_load $tail_net]
+  dict set heads $chain [[[lindex [dict get $chains $chain] 0] findITerm SI] getNet]
 }
 
 dict for {chain flops} $reordered {
-  set head [dict get $heads $chain]
-  lassign [dict get $tails $chain] tail_load tail_net
-  set previous $head
+  set previous [dict get $heads $chain]
   foreach inst $flops {
     set si [$inst findITerm SI]
     if {[$si getNet] ne $previous} {
@@ -204,10 +177,6 @@ dict for {chain flops} $reordered {
       set previous [odb::dbNet_create $block scan_chain_${chain}_[$inst getName]]
       [$inst findITerm QN] connect $previous
     }
-  }
-  if {$tail_net ne $previous} {
-    $tail_load disconnect
-    $tail_load connect $previous
   }
 }
 
