@@ -2,8 +2,8 @@ set block [ord::get_db_block]
 
 # PORT BUFFERS
 # Repair can rebuild the logic behind an input and leave the port on a gate, as it did with
-# the reset bypass behind ring_rst_n. Each input that does not end on a lone buffer or
-# inverter gets a buffer.
+# the reset bypass behind ring_rst_n. Each input that does not end on a lone buffer, inverter
+# or delay cell gets a buffer.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -18,11 +18,13 @@ foreach port [$block getBTerms] {
   }
   set loads [$net getITerms]
   set first [[[lindex $loads 0] getInst] getMaster]
-  if {[llength $loads] == 1 && [regexp {^(BUF|INV)} [$first getName]]} {
+  if {[llength $loads] == 1 && [regexp {^(BUF|INV|HB)} [$first getName]]} {
     continue
   }
+  # Bus brackets stay out of the new names, which would differ between the DEF and the SPEF.
+  set name [regsub -all {[^A-Za-z0-9_]+} [string map {\\ {}} [$port getName]] _]
   insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R \
-    -buffer_name [$port getName]_port_buffer -net_name [$port getName]_buffered
+    -buffer_name ${name}_port_buffer -net_name ${name}_buffered
   puts "route_pre: buffer behind [$port getName]"
 }
 detailed_placement

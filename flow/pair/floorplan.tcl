@@ -19,6 +19,8 @@ foreach clock {clk ring_clk rst_n ring_rst_n} {
   set box [[lindex [$port getBPins] 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {double([$box yMin]) / $dbu - 2.0}]
-  insert_buffer -net $clock -buffer_cell BUFx12f_ASAP7_75t_SL -location [list $x $y] \
-    -buffer_name ${clock}_port_buffer -net_name ${clock}_buffered
+  set buffer [insert_buffer -net $clock -buffer_cell BUFx12f_ASAP7_75t_SL -location [list $x $y] \
+    -buffer_name ${clock}_port_buffer -net_name ${clock}_buffered]
+  # Repair would size a lightly loaded one down, as it did to rst_n's (run 011).
+  set_dont_touch $buffer
 }
