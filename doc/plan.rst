@@ -513,6 +513,12 @@ floorplan and stitches the chains by location after global placement.
 The reset synchronizers' flops have an asynchronous reset and stay out of
 the chains, and no chain ends on a synchronizer's first stage.
 
+Once the clock tree stands, the chains are ordered again by clock gate,
+then by leaf, then by location, so that a hop rarely joins flops whose
+clocks differ by the skew between two gated branches. Each chain keeps its
+length, the net from its ``scan_in`` port and its last flop, since that
+flop's output can share buffers with logic on the way to ``scan_out``.
+
 
 Floorplan
 ---------
@@ -553,10 +559,22 @@ per rail is shared out: 2.5% inside ``mbc`` and 0.5% at ``mbc_pair``, with
 
 Clock: ``clk`` enters at the middle of the north edge; a trunk on the
 upper routing layers runs down the centre and branches into each aisle
-and band. Each SRAM clock pin is fed one level above the leaves of its
-launch and capture registers, about 40 ps early, to meet the SRAM's
-50 ps input hold (55 ps with its 10% derate). ``ring_clk`` gets its own
-small tree near the ring logic.
+and band. Each SRAM clock pin gets a buffer of its own, hung on the
+ungated tree net above its own launch and capture registers that brings
+it nearest 40 ps ahead of their mean arrival on the placement estimate, to
+meet the SRAM's 50 ps input hold (55 ps with its 10% derate). A long
+branch to a higher net loads that net and arrives late, so the four SRAMs
+that lie far from their registers' upper tree come 10 to 20 ps ahead at SS
+and up to 17 ps after the mean at FF. Their inputs then need delay cells
+where hold misses. ``ring_clk`` gets its own small tree near the ring
+logic.
+
+Hold is repaired with the kit's delay cells (HB2xp67 to HB4xp67, in
+practice HB3xp67), which give about twice the delay of the smallest buffer
+for 1.2 times its area. The flow keeps a 3 ps hold margin for the gap
+between its last estimate and the extracted layout, and an ECO round on
+the extracted layout repairs what still misses. The plan allows 2,000
+hold cells.
 
 
 The pair
