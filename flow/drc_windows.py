@@ -1,6 +1,7 @@
 import glob
 import math
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -77,6 +78,32 @@ def main():
     # North at the top, one character a window: '#' judged, '.' not.
     for row in reversed(range(rows)):
         print("".join("#" if (column, row) in judged else "." for column in range(columns)))
+
+    # CELLS IN THE JUDGED WINDOWS
+    # With DRC_WINDOWS_DEF and DRC_WINDOWS_MASTERS (a regular expression), the placed
+    # instances of those masters are counted by the window that holds their origin.
+    def_path = os.environ.get("DRC_WINDOWS_DEF")
+    if def_path:
+        masters = re.compile(os.environ.get("DRC_WINDOWS_MASTERS", "."))
+        units = None
+        total = 0
+        inside = 0
+        with open(def_path) as handle:
+            for line in handle:
+                found = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+                if found:
+                    units = int(found.group(1))
+                found = re.match(r"\s*- \S+ (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+                if found and masters.fullmatch(found.group(1)):
+                    if units is None:
+                        fail(f"{def_path} places cells before its UNITS line")
+                    x = int(found.group(2)) / units
+                    y = int(found.group(3)) / units
+                    total += 1
+                    inside += (min(columns - 1, int(x // pitch_x)), min(rows - 1, int(y // pitch_y))) in judged
+        if not total:
+            fail(f"{def_path} places no instance of {masters.pattern}")
+        print(f"{inside} of {total} instances of {masters.pattern} lie in judged windows")
 
 
 if __name__ == "__main__":
