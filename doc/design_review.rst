@@ -6,7 +6,8 @@ Two reviews of the plan worked concrete cases through it. The first
 specification was written. Each row gives the failing case, its severity,
 the fix in the specification, and the test or run that covers it with its
 state. Runs of the bench are named by their plusargs. States are those of
-run 010, the release run of version 1.0.
+run 010, the release run of version 1.0, except for R8 and R9, which give run
+011, the hold-cell recovery.
 
 First review
 ------------
@@ -92,7 +93,7 @@ First review
      - Halo minimum budgets of 0 ns both ways; each copy closes hold on
        its own side.
      - Locked port budgets; ``mbc_pair`` hold at FF; flat timing of the
-       pair. State: the flat seam hold at FF is +93.4 ps (run 010). The
+       pair. State: the flat seam hold at FF is +78.8 ps (run 011). The
        pair's own sign-off cannot judge its port hold yet (signoff/pending).
    * - R9
      - The SRAM's typical-only view asks 50 ps of input hold (55 ps
@@ -102,11 +103,12 @@ First review
      - Each SRAM clock one tree level above its registers' leaves, about
        40 ps early; room for up to 2,000 hold cells at the aisle ends.
      - Hold at FF after the clock tree, hold-cell count in the run
-       record. State: hold passes at sign-off, +7.4 ps (runs 008 to 010).
-       The flow inserted 4,154 hold cells (2,458 after the tree, 1,696 after
-       global routing), 1,057 of them on north inputs, 389 at the halo
-       pins and 1,911 on scan shift paths (run 009), more than the plan
-       allowed for.
+       record. State: hold passes at sign-off, +3.5 ps at FF (run 011),
+       with 814 hold cells (443 on north inputs, 170 at the halo pins, 8 on
+       scan shift paths, 193 elsewhere, none before an SRAM input). Release
+       1.0 had 4,154 (run 009). The SRAM clocks come 13 to 46 ps ahead of
+       the register mean at SS; the four SRAMs far from their registers'
+       upper tree reach only 13 to 17 ps (specification, section Floorplan).
    * - R10
      - Stacking a flipped SRAM directly on an unflipped one puts its M4
        pins 24 nm off track.

@@ -49,15 +49,13 @@ constraints/mbc_shift.sdc with the port budgets resolved against a register of
 the block (``-reference_pin``, see Port budgets). The netlist, the SPEF and the
 mode SDCs serve flat timing of the block inside the chip.
 
-The committed views were written from the run 008 layout (commit d11a4f5) and
-written again unchanged at commit 7f0abec. The release run of version 1.0
-(run 010, commit 3a7c540) rebuilt the same layout from a clean clone, and
-sign-off's ``rebuilt`` check found every committed view equal to the rebuilt
-one. ``make views-commit`` copies a new set into views/. ``make check_views``
-compares each Liberty view's port arcs with the routed block at its corner. In
-run 010 the worst difference was 0.71, 0.67 and 0.54 ps at SS, TT and FF (limit
-5 ps). The layouts of runs 008 to 010 are the same, so the figures below that
-name run 008 hold for the release.
+The committed views were written from the run 011 layout (commit e9f1a01), the
+hold-cell recovery, which kept the LEF and the pin order of release 1.0 and
+changed the Liberty views. Sign-off's ``rebuilt`` check found every committed
+view equal to the rebuilt one in run 011. ``make views-commit`` copies a new set
+into views/. ``make check_views`` compares each Liberty view's port arcs with
+the routed block at its corner. In run 011 the worst difference was 0.72, 0.61
+and 0.48 ps at SS, TT and FF (limit 5 ps).
 
 
 Six copies abutted
@@ -117,21 +115,22 @@ Clock
 
 ``clk`` (1.0 GHz) and ``ring_clk`` (100 MHz) are asynchronous to each other and
 enter at the north edge. We measured the insertion of the routed block with
-``make check_clock_tree NUM_CORES=2`` on the run 008 layout, one session a
-corner:
+``make check_clock_tree`` on the run 011 layout, one session a corner:
 
 ======  =====================  ========  ================  ========
 corner  clk min / mean / max   clk skew  ring_clk max      SRAM
         (ps)                   (ps)      (ps)              earliest
 ======  =====================  ========  ================  ========
-SS      265.1 / 279.6 / 296.3  31.1      158.5             183.7 ps
-TT      201.7 / 214.5 / 225.7  23.9      122.5             142.4 ps
-FF      167.2 / 179.8 / 188.8  21.6      104.2             120.9 ps
+SS      267.2 / 283.3 / 304.2  37.0      159.1             237.2 ps
+TT      204.9 / 217.0 / 232.6  27.7      122.9             186.6 ps
+FF      170.5 / 181.9 / 195.6  25.1      103.5             160.3 ps
 ======  =====================  ========  ================  ========
 
 These figures include the 5 % late derate of constraints/mbc_func.sdc and the
 slew of its driving cell at ``clk``. The limits (350 ps insertion, 80 ps skew)
 hold at SS. The SRAM clock pins are fed early on purpose and are listed apart.
+They arrive 13 to 46 ps ahead of the register mean at SS and 15 ps after it to
+22 ps ahead at FF.
 
 The Liberty views carry the insertion in their arcs. Every setup, hold and
 clock-to-output arc is taken from the ``clk`` or ``ring_clk`` pin and so
@@ -144,31 +143,31 @@ corner  clk max_clock_tree_path,    clk min_clock_tree_path,    ring_clk
         rise (ps)                   rise (ps)                   max_clock_tree_path,
                                                                 rise (ps)
 ======  ==========================  ==========================  ======================
-SS      272.54 to 292.74            160.49 to 180.64            126.00 to 143.45
-TT      208.81 to 222.29            125.87 to 139.36            101.98 to 113.05
-FF      175.50 to 185.22            107.68 to 117.41            89.67 to 97.41
+SS      280.12 to 300.36            208.41 to 228.60            125.70 to 143.20
+TT      215.45 to 228.94            165.58 to 179.08            101.84 to 112.84
+FF      182.72 to 192.45            143.09 to 152.84            88.64 to 96.36
 ======  ==========================  ==========================  ======================
 
 The maximum arc is the latest register clock pin and the minimum arc the
 earliest clock pin, which is an SRAM's. We ran flow/check_clock_tree.tcl once
 more at TT with build/mbc/views/mbc_model.sdc (no derate, no driving cell) and
-got a latest register arrival of 208.8 ps, the arc's value at zero transition.
+got a latest register arrival of 215.5 ps, the arc's value at zero transition.
 
 The chip's tree should treat each copy's ``clk`` pin as a sink with the
 ``max_clock_tree_path`` as its own delay, so that the edge reaches the block's
 registers when it reaches the chip's registers that talk to the block. The port
 budgets below count from the block's registers and hold only then. A tree that
 balances the ``clk`` pin with the chip's registers leaves the block's registers
-about 280 ps late at SS. North input hold (0 ps budget, 7.4 ps margin at FF) and
+about 280 ps late at SS. North input hold (0 ps budget, 3.5 ps margin at FF) and
 south output setup then fail. The pair shows this at sign-off, where the budgets
-count from its clock port. Input hold misses by 216 ps and output setup by
-203 ps there (run 008). ``ring_clk`` is handled the same way.
+count from its clock port. Input hold misses by 233 ps and output setup by
+207 ps there (run 011). ``ring_clk`` is handled the same way.
 
 The six ``clk`` pins must also be balanced with each other. A seam path runs
 from a register in one copy to a register in the next with no wire between the
 pins, so the skew between neighbouring ``clk`` pins adds to it directly. In the
-pair's flat timing (``make check_seam``, run 008) the seam had +485.7 ps of setup
-at SS and +93.4 ps of hold at FF.
+pair's flat timing (``make check_seam``, run 011) the seam had +485.7 ps of setup
+at SS and +78.8 ps of hold at FF.
 
 
 Port budgets
@@ -176,7 +175,7 @@ Port budgets
 
 A budget is the time the chip may use outside the block, counted from the clock
 edge at the block's reference register (the register nearest the mean
-arrival). The mode SDCs name it, ``u_mix.g_buffer[2].entry[45]`` for ``clk`` and
+arrival). The mode SDCs name it, ``u_mix.g_side[1].entry[46]`` for ``clk`` and
 ``u_ring.chain[76]`` for ``ring_clk``. The minimum of every budget is 0 ps.
 
 ===============  ========  ===============  ========  ==============================================
@@ -208,9 +207,9 @@ ahead of the first register only behind ``n_refa_valid`` and ``n_refb_valid``
 (four gates), ``n_vec_valid``, ``n_vec_sof`` and ``n_vec_fid`` (four to seven
 gates, into the clock gate of the working configuration), ``n_vec_sol`` (two)
 and ``s_ready`` (six). The tightest hold of the block is at the vector inputs
-(``n_vec_conf``, ``n_vec_mvx``, ``n_vec_mvy``), +7.4 ps at FF in run 008.
-``make report_record`` on the run 008 block counted 1,057 hold cells behind the
-north inputs and 389 at the halo pins.
+(``n_vec_conf``, ``n_vec_mvx``, ``n_vec_mvy``), +3.5 ps at FF in run 011.
+``make report_record`` on the run 011 block counted 443 hold cells behind the
+north inputs and 170 at the halo pins, mostly one delay cell (HB3xp67) a port.
 
 
 Power
@@ -240,10 +239,10 @@ and M7 straps at 12.96 um.
 
 The static drop limit of 3 % per rail is split between 2.5 % inside the block,
 fed at its M9 pins, and 0.5 % (3.5 mV at 0.70 V) for the chip's straps above it.
-Run 008 gave 1.02 % (7.16 mV) in the block and 0.38 % at the pair's level.
+Run 011 gave 1.19 % (8.33 mV) in the block and 0.44 % at the pair's level.
 Sign-off adds 5 mW for each of the eight SRAMs to the block's power and computes
-the drop at that power. Its power figure is 77.6 mW for one copy and 155.4 mW for
-the pair (run 008).
+the drop at that power. Its power figure is 77.6 mW for one copy and 155.3 mW
+for the pair (run 011).
 
 
 SRAM
@@ -295,8 +294,9 @@ or again before its next update.
 Scan
 ----
 
-Each copy has 16 chains, stitched by location in the flow. The lengths come from
-build/mbc/results/asap7/mbc/base/scan_chains.txt of the run 008 layout:
+Each copy has 16 chains, stitched by location in the flow and ordered again by
+clock gate and leaf once the clock tree stands. The lengths come from
+build/mbc/results/asap7/mbc/base/scan_chains_cts.txt of the run 011 layout:
 
 ========  =============  ========  ==========================
 chains    flops a chain  clock     ``scan_out`` against
@@ -316,7 +316,7 @@ and ``scan_en`` = 1, both clocks at 100 MHz and asynchronous to each other, and
 4 ns budgets at every port (constraints/mbc_shift.sdc). In test mode the resets
 come straight from their pins, every clock gate is open and the SRAM enables are
 held low while ``scan_en`` is 1. ``make scan_shift`` shifted all 16 chains of the
-run 008 layout without a lost bit. Capture at speed in test mode has no
+run 011 layout without a lost bit. Capture at speed in test mode has no
 constraint set and is not timed.
 
 
@@ -328,7 +328,7 @@ FF too. Sign-off derates it by 10 % where the cells get 5 %. These figures rest
 on it and are estimates:
 
 * the setup and hold slack of every path to and from an SRAM, at all corners
-* the ``minimum_period`` arcs of ``clk`` in the Liberty views (891.8 ps in
+* the ``minimum_period`` arcs of ``clk`` in the Liberty views (879.9 ps in
   mbc_SS.lib), which count the SRAM's paths too
 * the SRAM clock arrivals and the ``min_clock_tree_path`` arcs, through the
   SRAM's clock pin load

@@ -564,8 +564,8 @@ ungated tree net above its own launch and capture registers that brings
 it nearest 40 ps ahead of their mean arrival on the placement estimate, to
 meet the SRAM's 50 ps input hold (55 ps with its 10% derate). A long
 branch to a higher net loads that net and arrives late, so the four SRAMs
-that lie far from their registers' upper tree come 10 to 20 ps ahead at SS
-and up to 17 ps after the mean at FF. Their inputs then need delay cells
+that lie far from their registers' upper tree come 13 to 17 ps ahead at SS
+and up to 15 ps after the mean at FF. Their inputs then need delay cells
 where hold misses. ``ring_clk`` gets its own small tree near the ring
 logic.
 

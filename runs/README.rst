@@ -24,6 +24,7 @@ run   commit        stage     WNS         TNS         hold WNS  overflow  DRC   
 008   d11a4f5       sign-off  +34.0 ps    0           +7.4 ps   0         0      9,129     58,663
 009   e58909e       sign-off  +34.0 ps    0           +7.4 ps   0         0      9,129     58,663
 010   3a7c540       release   +34.0 ps    0           +7.4 ps   0         0      9,129     58,663
+011   e9f1a01       sign-off  +42.7 ps    0           +3.5 ps   0         0      8,815     55,317
 ====  ============  ========  ==========  ==========  ========  ========  =====  ========  ======
 
 * 000: synthesis at REACH 2, 3 and 4; the slack is the synthesis tool's estimate, and the
@@ -47,6 +48,10 @@ run   commit        stage     WNS         TNS         hold WNS  overflow  DRC   
   by class (``009-signoff.rst``).
 * 010: release 1.0 from a clean clone, ``make signoff`` and both levels with
   ``--release`` (``010-release.rst``).
+* 011: hold-cell recovery: causes by class, chains ordered after the tree, delay cells
+  for hold repair, a 3 ps margin, SRAM clocks tried on their registers' tree and an ECO
+  round; 814 hold cells against 4,154, both levels with ``--record`` on the block
+  (``011-hold-recovery.rst``).
 
 The clock check and the SLVT check of the flow each failed once: the clock check on run
 005's layout (352.8 ps and 81.4 ps at SS) and again on run 006's with a skew limit of

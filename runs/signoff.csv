@@ -2,19 +2,19 @@ name,figure,value
 mbc,bench_band_pixels_per_kcycle,736.2
 mbc,bench_latency_cycles,18
 mbc,bench_pixels_per_kcycle,800
-mbc,cell_area_um2,9128.99
+mbc,cell_area_um2,8814.89
 mbc,core_area_um2,62495.7
 mbc,die_area_um2,63601.5
 mbc,excepted_endpoints,3268
 mbc,exceptions,16
-mbc,hold_slack_ns,0.007426
+mbc,hold_slack_ns,0.003459
 mbc,max_delays_ns,5
 mbc,period_ns,1
-mbc,power_mw,77.6328
-mbc,setup_slack_ns,0.033966
+mbc,power_mw,77.5794
+mbc,setup_slack_ns,0.042731
 mbc,synth_cells,47476
 mbc,timed_endpoints,52442
-mbc,wire_length_um,642378
+mbc,wire_length_um,659203
 mbc_pair,cell_area_um2,131.687
 mbc_pair,core_area_um2,138340
 mbc_pair,die_area_um2,139968
