@@ -25,6 +25,7 @@ run   commit        stage     WNS         TNS         hold WNS  overflow  DRC   
 009   e58909e       sign-off  +34.0 ps    0           +7.4 ps   0         0      9,129     58,663
 010   3a7c540       release   +34.0 ps    0           +7.4 ps   0         0      9,129     58,663
 011   e9f1a01       sign-off  +42.7 ps    0           +3.5 ps   0         0      8,815     55,317
+012   3e667d7       release   +42.7 ps    0           +3.5 ps   0         0      8,815     55,317
 ====  ============  ========  ==========  ==========  ========  ========  =====  ========  ======
 
 * 000: synthesis at REACH 2, 3 and 4; the slack is the synthesis tool's estimate, and the
@@ -52,6 +53,8 @@ run   commit        stage     WNS         TNS         hold WNS  overflow  DRC   
   for hold repair, a 3 ps margin, SRAM clocks tried on their registers' tree and an ECO
   round; 814 hold cells against 4,154, both levels with ``--record`` on the block
   (``011-hold-recovery.rst``).
+* 012: release 1.1 from a clean clone, ``make signoff`` and both levels with
+  ``--release`` (``012-release.rst``).
 
 The clock check and the SLVT check of the flow each failed once: the clock check on run
 005's layout (352.8 ps and 81.4 ps at SS) and again on run 006's with a skew limit of
