@@ -72,6 +72,8 @@ floorplan: $(OUTLINE) $(RESULTS)/1_synth.odb
 # PLACEMENT
 place: floorplan
 	@$(call restart_if_changed,$(RESULTS)/3_1_place_gp_skip_io.odb,flow/scan_stitch.tcl flow/scan_procs.tcl)
+	@$(call restart_if_changed,$(RESULTS)/3_5_place_dp.odb,flow/spares.tcl flow/spare_sites.py \
+	  flow/spare_kinds.tcl)
 	$(ORFS) $(ORFS_KEEP) place
 
 # A stage whose hooks changed is made again, and every stage after it.
@@ -110,6 +112,7 @@ $(ROUTED): $(RESULTS)/6_final.odb flow/eco.tcl flow/hold_repair.tcl tools/flow.m
 	mkdir -p $(ECO_RESULTS) $(BUILD)/logs/asap7/$(DESIGN)/eco
 	ECO_DESIGN=$(RESULTS)/6_final.odb ECO_RESULT=$(ECO_RESULTS)/6_final.tmp ECO_REPORT_DIR=$(ECO_RESULTS) \
 	  ECO_SDC=constraints/mbc_func.sdc SCAN_ENABLE_FREE=1 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SPARE_LIST=$(RESULTS)/spares.txt \
 	  HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" \
 	  RCX_RULES=$(call flow_setting,RCX_RULES) \
 	  SLOW_LIB_FILES="$(call flow_setting,SLOW_LIB_FILES)" \
@@ -198,6 +201,38 @@ check_ports:
 	      echo "check_ports: FAIL at $(corner) $(mode), the session stopped (exit $$status, $$log)"; \
 	  fi;)) \
 	test $$failed -eq 0
+
+# SPARE CELLS
+# The spares of the routed block against the flow's list: placed, tied, open, out of the chains
+# and the tree, and within reach of every register.
+SPARE_REACH_MAX ?= 30
+CHECK_SPARES_DESIGN ?= $(ROUTED)
+CHECK_SPARES_LIST ?= $(RESULTS)/spares.txt
+
+.PHONY: check_spares check_spares_bad
+
+check_spares:
+	CHECK_DESIGN=$(CHECK_SPARES_DESIGN) SPARE_LIST=$(CHECK_SPARES_LIST) \
+	  SCAN_CHAINS=$(RESULTS)/scan_chains_cts.txt SPARE_REACH_MAX=$(SPARE_REACH_MAX) \
+	  $(ROUTER) flow/check_spares.tcl
+
+# The check on two broken copies of the routed block, each of which it must fail: a spare wired
+# into logic, and a cluster removed from the layout and from the list.
+SPARES_BAD := $(BUILD)/spares_bad
+
+check_spares_bad:
+	mkdir -p $(SPARES_BAD)
+	for fault in wired removed; do \
+	  BREAK_DESIGN=$(ROUTED) BREAK_LIST=$(RESULTS)/spares.txt BREAK_FAULT=$$fault \
+	    BREAK_RESULT=$(SPARES_BAD)/$$fault $(ROUTER) tests/spares/break.tcl > $(SPARES_BAD)/$$fault.log 2>&1 \
+	    || { tail -n 3 $(SPARES_BAD)/$$fault.log; exit 1; }; \
+	  if $(MAKE) --no-print-directory check_spares CHECK_SPARES_DESIGN=$(SPARES_BAD)/$$fault.odb \
+	    CHECK_SPARES_LIST=$(SPARES_BAD)/$$fault.txt > $(SPARES_BAD)/$$fault.check.log 2>&1; then \
+	    echo "check_spares_bad: the check passed the $$fault layout"; exit 1; \
+	  fi; \
+	  grep -E '^(MISS|check_spares: FAIL)' $(SPARES_BAD)/$$fault.check.log | head -n 4; \
+	done
+	@echo "check_spares_bad: the check failed both broken layouts"
 
 # Share of SLVT cells
 SLVT_SHARE_MAX ?= 28
@@ -485,7 +520,7 @@ check_seam:
 # then runs, and the summary lists each one's result with its log.
 SIGNOFF_BUILDS := final eco views image pair-final
 SIGNOFF_CHECKS := signoff-mbc signoff-pair check_floorplan check_clock_tree check_ports check_vt \
-  check_views check_seam scan_shift
+  check_views check_seam scan_shift check_spares
 SIGNOFF_LOGS := build/signoff/logs
 
 .PHONY: signoff
@@ -528,6 +563,10 @@ report_record:
 	  || (tail -n 1 $(RECORD)/mbc_hold_cells.log; exit 1)
 	HOLD_DESIGN=$(PAIR_RESULTS)/6_final.odb HOLD_CELLS_MIN=0 $(ROUTER) flow/hold_cells.tcl \
 	  > $(RECORD)/mbc_pair_hold_cells.log 2>&1 || (tail -n 1 $(RECORD)/mbc_pair_hold_cells.log; exit 1)
+	LIB_FILES="$(view_libs_TT)" SHARE_DESIGN=$(RECORD_DESIGN) SHARE_SDC=constraints/mbc_func.sdc \
+	  $(ROUTER) flow/spare_share.tcl > $(RECORD)/mbc_spare_share.log 2>&1 \
+	  || (tail -n 1 $(RECORD)/mbc_spare_share.log; exit 1)
+	sed -n 's/^spare_share: //p' $(RECORD)/mbc_spare_share.log > $(RECORD)/mbc_spare_share.txt
 	sed -n 's/^hold_cells: //p' $(RECORD)/mbc_hold_cells.log > $(RECORD)/mbc_hold_cells.txt
 	sed -n 's/^hold_cells: //p' $(RECORD)/mbc_pair_hold_cells.log > $(RECORD)/mbc_pair_hold_cells.txt
 	$(foreach mode,func shift,LIB_FILES="$(view_libs_FF)" HOLD_DESIGN=$(RECORD_DESIGN) \

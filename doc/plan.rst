@@ -577,6 +577,66 @@ the extracted layout repairs what still misses. The plan allows 2,000
 hold cells.
 
 
+Spare cells
+-----------
+
+The block carries spare gates and flops, so that a fix to its function
+after tape-out can be made by changing the metal masks alone. They are
+grouped in clusters, and every cluster holds the same 17 spares:
+
+=================  =========================  ======
+kind               master                     count
+=================  =========================  ======
+inverter           INVx2, INVx4               1 each
+buffer             BUFx2, BUFx4               1 each
+NAND2, NOR2        NAND2x1, NOR2x1            1 each
+AND2, OR2          AND2x2, OR2x2              1 each
+XOR2, XNOR2        XOR2x2, XNOR2x2            1 each
+AOI21, OAI21       AOI21x1, OAI21x1           1 each
+AOI22, OAI22       AOI22x1, OAI22x1           1 each
+delay cell         HB3xp67                    1
+flop               SDFHx1                     2
+tie cell           TIELOx1 (L)                2
+=================  =========================  ======
+
+The gates and flops are RVT. Every master already stands elsewhere in the
+block: the flops are the chains' scan flop, the delay cell is the one that
+hold repair picks, and the tie cell is the one the floorplan step uses.
+
+* The clusters are shared out among the units in proportion to their
+  cells, 1% of the placed cells at 17 spares a cluster. Registers carry
+  their unit in their names, and a logic cell takes the unit of the
+  registers around it on its nets. So the writer and the scheduler get
+  their clusters in the north band, the gathers in the aisles, and the
+  filters, blend, mix and output FIFO in the south band.
+* Each unit's clusters stand at the centres of its cells (k-means on the
+  placed design), each moved onto the nearest cell of the unit so that
+  none lands on an SRAM.
+* Every register must have a spare of every kind within 30 µm,
+  Manhattan. Clusters are added where the share leaves registers out of
+  reach. Sites are planned at 27 µm, because legalization and the later
+  stages move cells by a few microns. On the placed design the share
+  gives 34 clusters (32, and one for each unit of 1% of the cells that
+  rounding left without) and coverage adds 13, so the block carries 47
+  clusters, 893 cells or 1.6% of the placed cells.
+* The clusters go in after global placement and before detailed
+  placement, which legalizes them with the rest.
+* Every input, the flops' clock, scan enable and scan input among them,
+  is held low by one of the cluster's two tie cells (one for the gates,
+  one for the delay cell and the flops). Every output is left open.
+* The spares, their tie cells and the tie nets are ``dont_touch``, so
+  that no repair, sizing or buffer removal touches them. The tree
+  builder stops on a ``dont_touch`` flop, so the spare flops get theirs
+  only once the tree stands. A spare flop's clock pin is on a tie net,
+  so it is never a sink of the tree.
+* The spares are stitched into no scan chain: the chains are stitched
+  before the spares exist, and the reorder after the tree only moves
+  flops within their chains.
+* The flow lists every spare (instance, master, cluster, unit, location)
+  after placement and again from the final layout, for the later change
+  in metal alone. Hold-cell counts leave the spares out.
+
+
 The pair
 --------
 

@@ -34,6 +34,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 # shift paths; sign-off holds it by case analysis in each mode.
 export SCAN_ENABLE_FREE = 1
 
+# SPARE CELLS
+# Clusters go in after global placement and are legalized with the rest. Sites are planned
+# 3 um inside the 30 um reach, since legalization and later stages move cells a little.
+export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/spares.tcl
+export SPARE_REACH = 27
+
 # TAPS
 # Rows stop 1.08 um short of every SRAM, which keeps cells off its pin edge.
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L

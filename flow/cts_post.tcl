@@ -249,6 +249,15 @@ read_sdc $::env(MBC_SDC_FILE)
 set_false_path -setup -from [get_ports scan_en] -to [get_clocks ring_clk]
 estimate_parasitics -placement
 
+# SPARE FLOPS
+# The tree builder stops on a dont_touch flop, so the spare flops get theirs only now. Their
+# clock pins sit on their cluster's tie net, which is why the tree never took them as sinks.
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_c[0-9]+_flop[0-9]+$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # REPAIR
 set cells_before [dict create]
 foreach inst [$block getInsts] {

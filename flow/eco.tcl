@@ -74,6 +74,24 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# SPARE LIST
+# The spares as they stand in the final layout, for a later change in metal alone.
+set dbu [$block getDbUnitsPerMicron]
+set spares_in [open $::env(SPARE_LIST)]
+set spares_out [open $::env(ECO_REPORT_DIR)/spares.txt w]
+while {[gets $spares_in line] >= 0} {
+  lassign $line name master cluster unit
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: spare $name of $cluster is missing"
+  }
+  lassign [$inst getLocation] x y
+  puts $spares_out [format "%s %s %s %s %.3f %.3f" $name [[$inst getMaster] getName] $cluster $unit \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+close $spares_in
+close $spares_out
+
 write_db $::env(ECO_RESULT).odb
 
 # The DEF goes to sign-off without the routing obstructions, as the flow's final one does.

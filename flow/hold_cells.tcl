@@ -9,3 +9,4 @@ foreach {class label} {north "north inputs" halo "halo pins" scan "scan shift" r
   puts [format "hold_cells: %-13s %5d" $label [dict get $counts $class]]
 }
 puts [format "hold_cells: %-13s %5d" total [llength $holds]]
+puts [format "hold_cells: %-13s %5d (not counted above)" spares $spares]

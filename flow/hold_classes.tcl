@@ -2,10 +2,14 @@ set north [[$block getDieArea] yMax]
 
 # HOLD CELLS
 # repair_timing -hold names every buffer it inserts hold<n>, in the flow's stages and in the
-# ECO round alike.
+# ECO round alike. The spare cells (spare_c<n>_<kind>) include delay cells of the same master
+# but are never counted.
 set holds {}
+set spares 0
 foreach inst [$block getInsts] {
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+  } elseif {[regexp {^hold[0-9]+$} [$inst getName]]} {
     lappend holds $inst
   }
 }
