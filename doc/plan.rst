@@ -563,11 +563,12 @@ and band. Each SRAM clock pin gets a buffer of its own, hung on the
 ungated tree net above its own launch and capture registers that brings
 it nearest 40 ps ahead of their mean arrival on the placement estimate, to
 meet the SRAM's 50 ps input hold (55 ps with its 10% derate). A long
-branch to a higher net loads that net and arrives late, so the four SRAMs
-that lie far from their registers' upper tree come 13 to 17 ps ahead at SS
-and up to 15 ps after the mean at FF. Their inputs then need delay cells
-where hold misses. ``ring_clk`` gets its own small tree near the ring
-logic.
+branch to a higher net loads that net, so the delay it adds to the net's
+other loads counts against a choice, and each net is also tried through a
+tap buffer at its nearest pin, which loads it with one input only. The
+SRAMs that lie far from their registers' upper tree then come later than
+40 ps ahead, and their inputs need delay cells where hold misses.
+``ring_clk`` gets its own small tree near the ring logic.
 
 Hold is repaired with the kit's delay cells (HB2xp67 to HB4xp67, in
 practice HB3xp67), which give about twice the delay of the smallest buffer

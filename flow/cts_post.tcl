@@ -172,19 +172,80 @@ foreach entry $::sram_clock_pins {
   dict set candidates $name [dict keys $nets]
 }
 
-# Distance from a point to the nearest pin of a net
+# Input pins on a net other than the SRAM clock buffers, as the timer names them
+proc load_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {_clock_(buffer|tap)$} [[$iterm getInst] getName]]} {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $pins
+}
+
+# Distance from a point to the nearest pin of a net, and that pin's location
 proc reach {net x y} {
-  set best [distance $net $x $y]
+  return [lindex [nearest_pin $net $x $y] 0]
+}
+
+proc nearest_pin {net x y} {
+  set driver [driver_of $net]
+  set best [list [distance $net $x $y] $x $y]
+  if {$driver ne "NULL"} {
+    lassign [$driver getAvgXY] ok x1 y1
+    set best [list [lindex $best 0] $x1 $y1]
+  }
   foreach iterm [$net getITerms] {
     lassign [$iterm getAvgXY] ok x1 y1
-    set best [expr {min($best, abs($x1 - $x) + abs($y1 - $y))}]
+    if {abs($x1 - $x) + abs($y1 - $y) < [lindex $best 0]} {
+      set best [list [expr {abs($x1 - $x) + abs($y1 - $y)}] $x1 $y1]
+    }
   }
   return $best
 }
 
+# TAPS
+# A long branch hung straight on a tree net loads that net, and the subtree below it arrives
+# late (21 ps for a 236 um branch in run 013). Each candidate is therefore also tried through
+# a tap buffer at the net's nearest pin, which loads the net with one input.
+set tap_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set taps [dict create]
+foreach entry $::sram_clock_pins {
+  set name [lindex $entry 0]
+  set tap [odb::dbInst_create $block $tap_master ${name}_clock_tap]
+  set branch [odb::dbNet_create $block ${name}_clock_branch]
+  $branch setSigType CLOCK
+  [$tap findITerm Y] connect $branch
+  $tap setPlacementStatus PLACED
+  dict set taps $name [list $tap $branch]
+}
+
+proc hang {name net tapped} {
+  upvar 1 buffers buffers taps taps
+  set input [[dict get $buffers $name] findITerm A]
+  lassign [dict get $taps $name] tap branch
+  set tap_input [$tap findITerm A]
+  foreach iterm [list $input $tap_input] {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+  }
+  if {$tapped} {
+    lassign [[[dict get $buffers $name] findITerm Y] getAvgXY] ok x y
+    lassign [nearest_pin $net $x $y] microns tap_x tap_y
+    $tap setLocation $tap_x $tap_y
+    $tap_input connect $net
+    $input connect $branch
+  } else {
+    $input connect $net
+  }
+}
+
 # The estimate ranks the candidates, and the few best are tried in turn on the placement,
-# since a branch also loads the net that it hangs on.
+# since a branch also loads the net that it hangs on. The delay that a branch adds to the
+# net's other loads counts against it, ps for ps, because it delays a whole subtree.
 set trials 6
+set load_cost 1.0
 estimate_parasitics -placement
 set arrivals [dict create]
 foreach net [lsort -unique [concat {*}[dict values $candidates]]] {
@@ -203,25 +264,49 @@ foreach pass {1 2} {
       lappend ranked [list $net [expr {abs([dict get $arrivals $net] + $wire_delay * $microns -
         $wanted) + $distance_cost * $microns}] $microns]
     }
-    set choice {}
-    foreach candidate [lrange [lsort -real -index 1 $ranked] 0 [expr {$trials - 1}]] {
-      lassign $candidate net rank microns
-      if {[$input getNet] ne "NULL"} {
-        $input disconnect
+    set tried [lrange [lsort -real -index 1 $ranked] 0 [expr {$trials - 1}]]
+    foreach iterm [list $input [[lindex [dict get $taps $name] 0] findITerm A]] {
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
       }
-      $input connect $net
+    }
+    estimate_parasitics -placement
+    set unloaded [dict create]
+    foreach candidate $tried {
+      foreach load [load_pins [lindex $candidate 0]] {
+        dict set unloaded $load [get_property [get_pins $load] arrival_max_rise]
+      }
+    }
+
+    set choice {}
+    foreach trial [concat {*}[lmap candidate $tried {list [concat $candidate 0] [concat $candidate 1]}]] {
+      lassign $trial net rank microns tapped
+      hang $name $net $tapped
       estimate_parasitics -placement
       set ahead [expr {[mean_arrival [dict get $related $name]] -
         [get_property [get_pins $name/$pin_name] arrival_max_rise]}]
-      set cost [expr {abs($ahead - $ahead_target) + $distance_cost * $microns}]
-      puts [format "cts_post: pass %d %-40s try %-28s %5.0f um, %5.1f ps ahead" $pass $name \
-        [$net getName] $microns $ahead]
+      set added 0.0
+      foreach load [load_pins $net] {
+        set added [expr {max($added, [get_property [get_pins $load] arrival_max_rise] -
+          [dict get $unloaded $load])}]
+      }
+      set cost [expr {abs($ahead - $ahead_target) + $distance_cost * $microns + $load_cost * $added}]
+      puts [format "cts_post: pass %d %-40s try %-28s %-6s %5.0f um, %5.1f ps ahead, %4.1f ps added" \
+        $pass $name [$net getName] [expr {$tapped ? "tapped" : "direct"}] $microns $ahead $added]
       if {$choice eq {} || $cost < [lindex $choice 1]} {
-        set choice [list $net $cost]
+        set choice [list $net $cost $tapped]
       }
     }
-    $input disconnect
-    $input connect [lindex $choice 0]
+    hang $name [lindex $choice 0] [lindex $choice 2]
+  }
+}
+dict for {name entry} $taps {
+  lassign $entry tap branch
+  if {[[$tap findITerm A] getNet] eq "NULL"} {
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $branch
+  } else {
+    puts "cts_post: $name hangs on its tree net through [$tap getName]"
   }
 }
 estimate_parasitics -placement
