@@ -254,6 +254,7 @@ clean:
 # corner. The database is copied first, so that every session reads the same layout.
 VIEWS := $(BUILD)/views
 VIEW_SOURCE ?= $(ROUTED)
+VIEW_DEF ?= $(FINAL)/$(DESIGN).def
 VIEW_CORNERS := SS TT FF
 VIEW_CHECK_LIMIT ?= 5
 
@@ -263,6 +264,11 @@ VIEW_ROUTER := $(ROUTER_EXE) -exit -no_init -threads $(VIEW_THREADS)
 
 # Committed copies of the views for chip integration, held to a rebuild by sign-off
 COMMITTED_VIEWS := mbc.lef mbc_SS.lib mbc_TT.lib mbc_FF.lib mbc_pins.txt
+
+# The SPEF is extracted by the open extractor from the DEF, as sign-off extracts it, so that flat
+# timing of the block sees the parasitics it was signed off with. The router's own extraction
+# gives about 7 % more capacitance than sign-off's.
+VIEW_EXTRACT_LEFS := asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_SRAM_1x_220121a.lef
 
 view_libs_SS = $(call flow_setting,SLOW_LIB_FILES)
 view_libs_TT = $(call flow_setting,TC_NLDM_LIB_FILES) $(call flow_setting,ADDITIONAL_LIBS)
@@ -281,8 +287,12 @@ views: eco $(VIEWS)/mbc_model.sdc
 	mkdir -p $(VIEWS)/check
 	cp $(VIEW_SOURCE) $(VIEWS)/mbc.odb
 	echo $(abspath $(VIEW_SOURCE)) > $(VIEWS)/source.txt
+	EXTRACT_LEFS="$(LEFS) $(addprefix $(PLATFORM_DIR)/lef/,$(VIEW_EXTRACT_LEFS))" EXTRACT_DEF=$(VIEW_DEF) \
+	  EXTRACT_SPEF=$(VIEWS)/mbc.spef RCX_RULES=$(call flow_setting,RCX_RULES) \
+	  openroad -exit -no_init -no_splash -threads $(VIEW_THREADS) flow/views/extract.tcl \
+	  > $(VIEWS)/check/extract.log 2>&1
 	export VIEW_DESIGN=$(VIEWS)/mbc.odb VIEW_DIR=$(VIEWS) VIEW_HARNESS=$(VIEWS)/check/mbc_view_check.v \
-	  RCX_RULES=$(call flow_setting,RCX_RULES) && \
+	  VIEW_SPEF=$(VIEWS)/mbc.spef && \
 	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) VIEW_LIBS="$(view_libs_$(corner))" \
 	  VIEW_SDC=$(VIEWS)/mbc_model.sdc SCAN_ENABLE_FREE=1 \
 	  $(VIEW_ROUTER) flow/views/write_views.tcl > $(VIEWS)/check/$(corner).log 2>&1 &&) \

@@ -21,8 +21,8 @@ Liberty           ``mbc_SS.lib``,        flow/views/write_views.tcl, one session
 pin order         ``mbc_pins.txt``       flow/views/write_views.tcl, SS session       views/
 GDS               ``mbc.gds``            copied from build/mbc/final                  no
 netlist           ``mbc.v``              flow/views/write_views.tcl, SS session       no
-SPEF              ``mbc_SS.spef``, ...   flow/views/write_views.tcl, one session      no
-                                         a corner
+SPEF              ``mbc_SS.spef``, ...   flow/views/extract.tcl, one session for      no
+                                         all corners
 SDC per mode      ``mbc_func.sdc``,      flow/views/write_mode_sdc.tcl, SS            no
                   ``mbc_shift.sdc``      libraries
 ================  =====================  ===========================================  ==========
@@ -43,11 +43,12 @@ FF      ``FAST_LIB_FILES`` (FF cells and the SRAM)
 The Liberty models are written from the functional constraints without driving
 cells, derates and clock uncertainty (build/mbc/views/mbc_model.sdc), so the
 chip applies its own. The netlist, the abstract and the pin order come from the
-SS session. The three SPEF files come from one extraction rule file and differ
-only in rounding. The mode SDCs are constraints/mbc_func.sdc and
-constraints/mbc_shift.sdc with the port budgets resolved against a register of
-the block (``-reference_pin``, see Port budgets). The netlist, the SPEF and the
-mode SDCs serve flat timing of the block inside the chip.
+SS session. The three SPEF files are one extraction by OpenROAD from the
+routed DEF, with the platform's cut resistances, and equal the extraction that
+the block is signed off with (below). The mode SDCs are constraints/mbc_func.sdc
+and constraints/mbc_shift.sdc with the port budgets resolved against a register
+of the block (``-reference_pin``, see Port budgets). The netlist, the SPEF and
+the mode SDCs serve flat timing of the block inside the chip.
 
 The committed views were written from the run 011 layout (commit e9f1a01), the
 hold-cell recovery, which kept the LEF and the pin order of release 1.0 and
@@ -168,6 +169,48 @@ from a register in one copy to a register in the next with no wire between the
 pins, so the skew between neighbouring ``clk`` pins adds to it directly. In the
 pair's flat timing (``make check_seam``, run 011) the seam had +485.7 ps of setup
 at SS and +78.8 ps of hold at FF.
+
+
+Flat timing inside the block
+----------------------------
+
+The chip times the block flat, from its netlist and SPEF. In release 1.1 the
+pair's flat timing read the copies' inner setup at SS as +33.8 ps, where the
+block's sign-off read +42.7 ps on the same path (``u_mix.side_read[1]`` to
+``u_mix.beat[46]``). We took the 8.9 ps apart on that path with the timer, one
+setting at a time (run 013):
+
+===========================================================  =======  =======
+setting                                                      slack    change
+===========================================================  =======  =======
+block sign-off                                               42.7 ps
+block alone in the router's timer, sign-off's SPEF           42.1 ps  −0.6 ps
+block alone, the views' SPEF of release 1.1                  33.8 ps  −8.3 ps
+both copies flat under the pair, the views' SPEF             33.8 ps  0.0 ps
+===========================================================  =======  =======
+
+* Parasitics, 8.3 ps. The views' SPEF came from the router's own extraction,
+  which gives 7.2% more capacitance over all nets (112.05 pF against
+  104.57 pF) than the sign-off extraction of the same DEF with the same rules.
+  The data path grew by 8.1 ps. This was a fault of the views. From release
+  1.2 the SPEF is extracted as sign-off extracts it, and the two files are
+  equal below their headers.
+* The pair's clock, 0.0 ps. The pair's port buffer and one more buffer add
+  about 50 ps to both clock paths, and pessimism removal takes them out again.
+  The slew at each copy's first clock buffer is within 0.3 ps of the block's
+  own. The flat constraints keep the block's uncertainty and derates.
+* The timer, 0.6 ps on that path. The router's timer and sign-off's differ on
+  some cells with the same slews, loads and parasitics.
+
+On the release 1.2 layout the flat reading inside each copy is +31.8 ps at SS
+(``u_mix.side_read[0]`` to ``u_mix.beat[29]``) against +34.2 ps at the block's
+sign-off, whose worst path is ``u_mix.blended`` to ``u_mix.beat[6]`` (+33.7 ps
+flat). Sign-off times ``u_mix.side_read[0]`` to ``u_mix.beat[29]`` at
++38.0 ps. The block alone in the router's timer gives the same +31.8 ps, so
+the pair adds nothing. 5.3 ps of the 6.2 ps come from one AO331x1 stage (A2
+to Y) whose delay differs between the two timers with the same input slew and
+load, which points at their choice among the cell's conditional arcs. A chip
+that times the block in another timer should expect differences of this size.
 
 
 Port budgets

@@ -24,8 +24,8 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 
 # PARASITICS
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/mbc_$corner.spef
+# The rules hold one model, so one extraction serves every corner.
+file copy -force $::env(VIEW_SPEF) $views/mbc_$corner.spef
 read_spef $views/mbc_$corner.spef
 
 # TIMING MODEL
