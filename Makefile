@@ -206,6 +206,7 @@ check_ports:
 # The spares of the routed block against the flow's list: placed, tied, open, out of the chains
 # and the tree, and within reach of every register.
 SPARE_REACH_MAX ?= 30
+SPARE_SPAN_MAX ?= 10
 CHECK_SPARES_DESIGN ?= $(ROUTED)
 CHECK_SPARES_LIST ?= $(RESULTS)/spares.txt
 
@@ -214,6 +215,7 @@ CHECK_SPARES_LIST ?= $(RESULTS)/spares.txt
 check_spares:
 	CHECK_DESIGN=$(CHECK_SPARES_DESIGN) SPARE_LIST=$(CHECK_SPARES_LIST) \
 	  SCAN_CHAINS=$(RESULTS)/scan_chains_cts.txt SPARE_REACH_MAX=$(SPARE_REACH_MAX) \
+	  SPARE_SPAN_MAX=$(SPARE_SPAN_MAX) \
 	  $(ROUTER) flow/check_spares.tcl
 
 # The check on two broken copies of the routed block, each of which it must fail: a spare wired

@@ -611,15 +611,19 @@ hold repair picks, and the tie cell is the one the floorplan step uses.
   their clusters in the north band, the gathers in the aisles, and the
   filters, blend, mix and output FIFO in the south band.
 * Each unit's clusters stand at the centres of its cells (k-means on the
-  placed design), each moved onto the nearest cell of the unit so that
-  none lands on an SRAM.
+  placed design), each moved onto the nearest cell of the unit that lies
+  at least 3 µm clear of every SRAM. Global placement leaves some cells
+  over the SRAMs, where no row runs, and a cluster sited there was split
+  in two by legalization, 70 µm apart.
 * Every register must have a spare of every kind within 30 µm,
   Manhattan. Clusters are added where the share leaves registers out of
   reach. Sites are planned at 27 µm, because legalization and the later
   stages move cells by a few microns. On the placed design the share
   gives 34 clusters (32, and one for each unit of 1% of the cells that
-  rounding left without) and coverage adds 13, so the block carries 47
-  clusters, 893 cells or 1.6% of the placed cells.
+  rounding left without) and coverage adds 16, so the block carries 50
+  clusters, 950 cells or 1.7% of the placed cells.
+* A cluster's cells must stay within 10 µm (half-perimeter of their
+  box), so that a fix finds every kind in one place.
 * The clusters go in after global placement and before detailed
   placement, which legalizes them with the rest.
 * Every input, the flops' clock, scan enable and scan input among them,

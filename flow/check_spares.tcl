@@ -78,6 +78,7 @@ foreach inst [$block getInsts] {
 set by_kind [dict create]
 set by_cluster [dict create]
 set sites [dict create]
+set spans [dict create]
 dict for {name entry} $spares {
   lassign $entry master cluster
   set inst [$block findInst $name]
@@ -159,9 +160,30 @@ dict for {name entry} $spares {
     dict lappend sites $kind [center $inst]
   }
   dict incr by_cluster $cluster
+  lassign [center $inst] x y
+  if {[dict exists $spans $cluster]} {
+    lassign [dict get $spans $cluster] x0 y0 x1 y1
+    dict set spans $cluster [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] \
+      [expr {max($y1, $y)}]]
+  } else {
+    dict set spans $cluster [list $x $y $x $y]
+  }
 }
 
-puts "check_spares: [dict size $spares] cells in [dict size $by_cluster] clusters"
+# A cluster must stay together, so that one fix finds all its kinds in one place.
+set widest 0
+dict for {cluster box} $spans {
+  lassign $box x0 y0 x1 y1
+  set span [expr {double($x1 - $x0 + $y1 - $y0) / $dbu}]
+  set widest [expr {max($widest, $span)}]
+  if {$span > $::env(SPARE_SPAN_MAX)} {
+    miss span [format "%s spreads over %.1f um (half-perimeter, limit %.1f)" $cluster $span \
+      $::env(SPARE_SPAN_MAX)]
+  }
+}
+
+puts [format "check_spares: %d cells in %d clusters, widest %.1f um" [dict size $spares] \
+  [dict size $by_cluster] $widest]
 foreach {kind master group} $::spare_kinds {
   set count [expr {[dict exists $by_kind $kind] ? [dict get $by_kind $kind] : 0}]
   puts [format "check_spares: kind %-6s %-22s %4d" $kind $master $count]

@@ -13,6 +13,7 @@ ITERATIONS = 25
 def read_dump(path):
     cells = []
     nets = []
+    macros = []
     with open(path) as dump:
         for line in dump:
             fields = line.split()
@@ -24,9 +25,15 @@ def read_dump(path):
                               "register": register == "1", "x": float(x), "y": float(y)})
             elif fields[0] == "N":
                 nets.append([int(index) for index in fields[1:]])
+            elif fields[0] == "M":
+                macros.append(tuple(float(value) for value in fields[1:]))
             else:
                 raise ValueError(f"spare_sites: unparsed line in {path}: {line.strip()}")
-    return cells, nets
+    return cells, nets, macros
+
+
+def clear(point, macros):
+    return not any(x0 <= point[0] <= x1 and y0 <= point[1] <= y1 for x0, y0, x1, y1 in macros)
 
 
 # UNITS
@@ -100,8 +107,9 @@ def shares(counts, total_clusters):
 
 # CENTRES
 # k-means on the unit's cells from a seeded start, each centre then moved onto the nearest
-# of the unit's own cells, so that no centre lands on an SRAM between two parts of a unit.
-def centres(points, count, seed):
+# of the unit's own cells clear of the SRAMs, so that no centre lands on an SRAM between two
+# parts of a unit.
+def centres(points, count, seed, macros):
     rng = random.Random(seed)
     chosen = [rng.choice(points)]
     while len(chosen) < count:
@@ -117,7 +125,8 @@ def centres(points, count, seed):
         result = [(sum(p[0] for p in groups[k]) / len(groups[k]),
                    sum(p[1] for p in groups[k]) / len(groups[k])) if groups[k] else result[k]
                   for k in range(count)]
-    return [min(points, key=lambda p: (p[0] - c[0]) ** 2 + (p[1] - c[1]) ** 2) for c in result]
+    allowed = [point for point in points if clear(point, macros)] or points
+    return [min(allowed, key=lambda p: (p[0] - c[0]) ** 2 + (p[1] - c[1]) ** 2) for c in result]
 
 
 def distance(a, b):
@@ -125,7 +134,7 @@ def distance(a, b):
 
 
 def main():
-    cells, nets = read_dump(sys.argv[1])
+    cells, nets, macros = read_dump(sys.argv[1])
     labels = label_cells(cells, nets)
     counts = Counter(labels)
     base = max(1, round(SPARE_SHARE * len(cells) / SPARES_PER_CLUSTER))
@@ -137,7 +146,7 @@ def main():
                         if label == unit)
         if allotted[unit] == 0 or not points:
             continue
-        for site in centres(points, min(allotted[unit], len(points)), seed=len(clusters) + 1):
+        for site in centres(points, min(allotted[unit], len(points)), len(clusters) + 1, macros):
             clusters.append((unit, site))
 
     # COVERAGE
@@ -146,9 +155,10 @@ def main():
     registers = [(cell["x"], cell["y"], label) for cell, label in zip(cells, labels)
                  if cell["register"]]
     added = 0
+    excused = set()
     while True:
-        uncovered = [r for r in registers
-                     if all(distance(r, site) > REACH for _, site in clusters)]
+        uncovered = [r for r in registers if r not in excused
+                     and all(distance(r, site) > REACH for _, site in clusters)]
         if not uncovered:
             break
         grid = defaultdict(list)
@@ -164,10 +174,17 @@ def main():
         group = sorted(near(best), key=lambda o: (o[0], o[1]))
         median = (sorted(o[0] for o in group)[len(group) // 2],
                   sorted(o[1] for o in group)[len(group) // 2])
-        site = min(group, key=lambda o: (distance(o, median), o[0], o[1]))
+        allowed = [o for o in group if clear(o, macros)]
+        if allowed:
+            site = min(allowed, key=lambda o: (distance(o, median), o[0], o[1]))
+        else:
+            site = min((r for r in registers if clear(r, macros)),
+                       key=lambda o: (distance(o, best), o[0], o[1]))
         unit = Counter(o[2] for o in group).most_common(1)[0][0]
         clusters.append((unit, (site[0], site[1])))
         added += 1
+        if distance(best, site) > REACH:
+            excused.add(best)
 
     farthest = max(min(distance(r, site) for _, site in clusters) for r in registers)
     with open(sys.argv[2], "w") as out:
@@ -179,7 +196,8 @@ def main():
     for unit in sorted(by_unit):
         print(f"spare_sites: {unit:14s} {counts[unit]:6d} cells {allotted.get(unit, 0):3d} by share "
               f"{by_unit[unit]:3d} in all")
-    print(f"spare_sites: farthest register {farthest:.1f} um from a cluster site (reach {REACH} um)")
+    print(f"spare_sites: farthest register {farthest:.1f} um from a cluster site (reach {REACH} um), "
+          f"{len(excused)} over an SRAM out of reach")
 
 
 if __name__ == "__main__":

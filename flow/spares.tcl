@@ -24,6 +24,18 @@ foreach inst [$block getInsts] {
     [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# Global placement leaves some cells over the SRAMs, where no row runs. Sites keep clear of
+# every macro by its row halo and a little more.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set keep_out [expr {round(3.0 * $dbu)}]
+    puts $dump [format "M %.3f %.3f %.3f %.3f" [expr {double([$box xMin] - $keep_out) / $dbu}] \
+      [expr {double([$box yMin] - $keep_out) / $dbu}] [expr {double([$box xMax] + $keep_out) / $dbu}] \
+      [expr {double([$box yMax] + $keep_out) / $dbu}]]
+  }
+}
+
 # Clock, reset and other wide nets would join every unit into one.
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
