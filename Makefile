@@ -108,11 +108,16 @@ final: route
 ECO_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco
 ROUTED := $(ECO_RESULTS)/6_final.odb
 
-$(ROUTED): $(RESULTS)/6_final.odb flow/eco.tcl flow/hold_repair.tcl tools/flow.mk
+$(ROUTED): $(RESULTS)/6_final.odb flow/eco.tcl flow/hold_repair.tcl flow/views/extract.tcl tools/flow.mk
 	mkdir -p $(ECO_RESULTS) $(BUILD)/logs/asap7/$(DESIGN)/eco
+	EXTRACT_LEFS="$(LEFS) $(addprefix $(PLATFORM_DIR)/lef/,$(VIEW_EXTRACT_LEFS))" \
+	  EXTRACT_DEF=$(RESULTS)/6_final.def EXTRACT_SPEF=$(ECO_RESULTS)/eco.spef \
+	  RCX_RULES=$(call flow_setting,RCX_RULES) \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/views/extract.tcl \
+	  > $(BUILD)/logs/asap7/$(DESIGN)/eco/extract.log 2>&1
 	ECO_DESIGN=$(RESULTS)/6_final.odb ECO_RESULT=$(ECO_RESULTS)/6_final.tmp ECO_REPORT_DIR=$(ECO_RESULTS) \
 	  ECO_SDC=constraints/mbc_func.sdc SCAN_ENABLE_FREE=1 PLATFORM_DIR=$(PLATFORM_DIR) \
-	  SPARE_LIST=$(RESULTS)/spares.txt \
+	  SPARE_LIST=$(RESULTS)/spares.txt ECO_SPEF=$(ECO_RESULTS)/eco.spef \
 	  HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" \
 	  RCX_RULES=$(call flow_setting,RCX_RULES) \
 	  SLOW_LIB_FILES="$(call flow_setting,SLOW_LIB_FILES)" \

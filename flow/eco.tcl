@@ -9,17 +9,16 @@ read_db $::env(ECO_DESIGN)
 set block [ord::get_db_block]
 
 # CONSTRAINTS AND PARASITICS
-# The layout is extracted with the rules that sign-off uses. On run 012 this read the worst
-# hold end 3.1 ps better than sign-off did, so hold is repaired to 5 ps.
+# The SPEF is the routed layout extracted as sign-off extracts it (flow/views/extract.tcl).
+# The router's own extraction read the worst hold end 3 to 4 ps better than sign-off did
+# (runs 011 and 013), and the layout of run 013 closed hold at 0.6 ps after an ECO on it.
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 # As in the flow, scan_en is free, and its setup into the ring_clk registers is not real.
 set_false_path -setup -from [get_ports scan_en] -to [get_clocks ring_clk]
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ECO_REPORT_DIR)/eco.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_REPORT_DIR)/eco.spef
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -40,10 +39,13 @@ repair_design
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup
 }
-if {[sta::worst_slack_cmd min] < 5e-12} {
-  repair_hold_with_delay_cells {repair_timing -hold -hold_margin 5}
+# The reroute of the repaired nets cost about 3.5 ps of hold at sign-off in run 013, so the
+# repair aims 3 ps above the 5 ps that the block keeps for flat timing.
+if {[sta::worst_slack_cmd min] < 8e-12} {
+  repair_hold_with_delay_cells {repair_timing -hold -hold_margin 8}
 }
 detailed_placement
+report_worst_slack -min
 
 # Nets of new, resized or moved cells lose their wires and are routed again.
 set touched [dict create]
