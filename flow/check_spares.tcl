@@ -114,6 +114,9 @@ dict for {name entry} $spares {
   set is_tie [string match CORE_TIE* [[$inst getMaster] getType]]
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} {
+      if {[$iterm getNet] eq "NULL"} {
+        miss supply "$name/[[$iterm getMTerm] getName] is on no supply net"
+      }
       continue
     }
     set pin "$name/[[$iterm getMTerm] getName]"

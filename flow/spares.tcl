@@ -124,4 +124,7 @@ while {[gets $sites line] >= 0} {
 }
 close $sites
 close $list_file
+
+# The new cells' supply pins join the grid's nets by the floorplan's rules.
+global_connect
 puts "spares: $created cells, listed in $::env(RESULTS_DIR)/spares.txt"
