@@ -93,7 +93,7 @@ First review
      - Halo minimum budgets of 0 ns both ways; each copy closes hold on
        its own side.
      - Locked port budgets; ``mbc_pair`` hold at FF; flat timing of the
-       pair. State: the flat seam hold at FF is +78.8 ps (run 011). The
+       pair. State: the flat seam hold at FF is +83.2 ps (run 013). The
        pair's own sign-off cannot judge its port hold yet (signoff/pending).
    * - R9
      - The SRAM's typical-only view asks 50 ps of input hold (55 ps
@@ -103,12 +103,12 @@ First review
      - Each SRAM clock one tree level above its registers' leaves, about
        40 ps early; room for up to 2,000 hold cells at the aisle ends.
      - Hold at FF after the clock tree, hold-cell count in the run
-       record. State: hold passes at sign-off, +3.5 ps at FF (run 011),
-       with 814 hold cells (443 on north inputs, 170 at the halo pins, 8 on
-       scan shift paths, 193 elsewhere, none before an SRAM input). Release
-       1.0 had 4,154 (run 009). The SRAM clocks come 13 to 46 ps ahead of
-       the register mean at SS; the four SRAMs far from their registers'
-       upper tree reach only 13 to 17 ps (specification, section Floorplan).
+       record. State: hold passes at sign-off, +4.9 ps at FF (run 013),
+       with 802 hold cells (430 on north inputs, 171 at the halo pins, 6 on
+       scan shift paths, 195 elsewhere, none before an SRAM input). Release
+       1.0 had 4,154 (run 009). Six SRAM clocks come 33 to 67 ps ahead of
+       the register mean at SS; ``g_b[2]`` and ``g_b[3]`` come 23 to 25 ps
+       after it (specification, section Floorplan).
    * - R10
      - Stacking a flipped SRAM directly on an unflipped one puts its M4
        pins 24 nm off track.

@@ -50,13 +50,13 @@ and constraints/mbc_shift.sdc with the port budgets resolved against a register
 of the block (``-reference_pin``, see Port budgets). The netlist, the SPEF and
 the mode SDCs serve flat timing of the block inside the chip.
 
-The committed views were written from the run 011 layout (commit e9f1a01), the
-hold-cell recovery, which kept the LEF and the pin order of release 1.0 and
-changed the Liberty views. Sign-off's ``rebuilt`` check found every committed
-view equal to the rebuilt one in run 011. ``make views-commit`` copies a new set
-into views/. ``make check_views`` compares each Liberty view's port arcs with
-the routed block at its corner. In run 011 the worst difference was 0.72, 0.61
-and 0.48 ps at SS, TT and FF (limit 5 ps).
+The committed views were written from the run 013 layout (commit 33a9c55), the
+base with spare cells, which kept the LEF and the pin order of releases 1.0 and
+1.1 and changed the Liberty views. Sign-off's ``rebuilt`` check found every
+committed view equal to the rebuilt one in run 013. ``make views-commit`` copies
+a new set into views/. ``make check_views`` compares each Liberty view's port
+arcs with the routed block at its corner. In run 013 the worst difference was
+0.76, 0.65 and 0.51 ps at SS, TT and FF (limit 5 ps).
 
 
 Six copies abutted
@@ -116,22 +116,24 @@ Clock
 
 ``clk`` (1.0 GHz) and ``ring_clk`` (100 MHz) are asynchronous to each other and
 enter at the north edge. We measured the insertion of the routed block with
-``make check_clock_tree`` on the run 011 layout, one session a corner:
+``make check_clock_tree`` on the run 013 layout, one session a corner:
 
 ======  =====================  ========  ================  ========
 corner  clk min / mean / max   clk skew  ring_clk max      SRAM
         (ps)                   (ps)      (ps)              earliest
 ======  =====================  ========  ================  ========
-SS      267.2 / 283.3 / 304.2  37.0      159.1             237.2 ps
-TT      204.9 / 217.0 / 232.6  27.7      122.9             186.6 ps
-FF      170.5 / 181.9 / 195.6  25.1      103.5             160.3 ps
+SS      275.0 / 289.7 / 315.6  40.6      161.0             222.6 ps
+TT      207.9 / 222.4 / 236.7  28.8      123.4             174.1 ps
+FF      171.7 / 186.7 / 196.7  25.0      104.1             148.7 ps
 ======  =====================  ========  ================  ========
 
 These figures include the 5 % late derate of constraints/mbc_func.sdc and the
 slew of its driving cell at ``clk``. The limits (350 ps insertion, 80 ps skew)
 hold at SS. The SRAM clock pins are fed early on purpose and are listed apart.
-They arrive 13 to 46 ps ahead of the register mean at SS and 15 ps after it to
-22 ps ahead at FF.
+Six arrive 33 to 67 ps ahead of the register mean at SS and 13 to 38 ps ahead at
+FF. The two SRAMs at the south end of the east aisle (``g_b[2]`` and ``g_b[3]``)
+arrive 23 to 25 ps after the mean at SS and 31 to 33 ps after it at FF, and
+their inputs meet hold without delay cells.
 
 The Liberty views carry the insertion in their arcs. Every setup, hold and
 clock-to-output arc is taken from the ``clk`` or ``ring_clk`` pin and so
@@ -144,31 +146,37 @@ corner  clk max_clock_tree_path,    clk min_clock_tree_path,    ring_clk
         rise (ps)                   rise (ps)                   max_clock_tree_path,
                                                                 rise (ps)
 ======  ==========================  ==========================  ======================
-SS      280.12 to 300.36            208.41 to 228.60            125.70 to 143.20
-TT      215.45 to 228.94            165.58 to 179.08            101.84 to 112.84
-FF      182.72 to 192.45            143.09 to 152.84            88.64 to 96.36
+SS      310.42 to 329.54            199.57 to 218.79            128.18 to 145.73
+TT      254.64 to 266.99            158.60 to 171.03            103.07 to 114.51
+FF      224.93 to 233.51            136.99 to 145.64            90.12 to 98.08
 ======  ==========================  ==========================  ======================
 
-The maximum arc is the latest register clock pin and the minimum arc the
-earliest clock pin, which is an SRAM's. We ran flow/check_clock_tree.tcl once
-more at TT with build/mbc/views/mbc_model.sdc (no derate, no driving cell) and
-got a latest register arrival of 215.5 ps, the arc's value at zero transition.
+The minimum arc is the earliest clock pin, which is an SRAM's (``g_a[2]``). We
+ran flow/check_clock_tree.tcl once more at SS and TT with
+build/mbc/views/mbc_model.sdc (no derate, no driving cell). It found the
+earliest SRAM pin at 200.5 and 158.5 ps, the minimum arc's value at zero
+transition within 1 ps. The latest clock pin there is the SRAM ``g_b[2]`` (287.9
+and 233.1 ps) and the latest register 289.0 and 218.2 ps, while the maximum arc
+reads 310.4 and 254.6 ps at zero transition. In release 1.1 the maximum arc
+equalled the latest register. The 21 to 36 ps between them came with this
+layout and their cause was not traced, so a chip tree balanced to the maximum
+arc will clock the block that much early.
 
 The chip's tree should treat each copy's ``clk`` pin as a sink with the
 ``max_clock_tree_path`` as its own delay, so that the edge reaches the block's
 registers when it reaches the chip's registers that talk to the block. The port
 budgets below count from the block's registers and hold only then. A tree that
 balances the ``clk`` pin with the chip's registers leaves the block's registers
-about 280 ps late at SS. North input hold (0 ps budget, 3.5 ps margin at FF) and
+about 290 ps late at SS. North input hold (0 ps budget, 4.9 ps margin at FF) and
 south output setup then fail. The pair shows this at sign-off, where the budgets
-count from its clock port. Input hold misses by 233 ps and output setup by
-207 ps there (run 011). ``ring_clk`` is handled the same way.
+count from its clock port. Input hold misses by 245 ps and output setup by
+185 ps there (run 013). ``ring_clk`` is handled the same way.
 
 The six ``clk`` pins must also be balanced with each other. A seam path runs
 from a register in one copy to a register in the next with no wire between the
 pins, so the skew between neighbouring ``clk`` pins adds to it directly. In the
-pair's flat timing (``make check_seam``, run 011) the seam had +485.7 ps of setup
-at SS and +78.8 ps of hold at FF.
+pair's flat timing (``make check_seam``, run 013) the seam had +470.2 ps of setup
+at SS and +83.2 ps of hold at FF.
 
 
 Flat timing inside the block
@@ -202,15 +210,17 @@ both copies flat under the pair, the views' SPEF             33.8 ps  0.0 ps
 * The timer, 0.6 ps on that path. The router's timer and sign-off's differ on
   some cells with the same slews, loads and parasitics.
 
-On the release 1.2 layout the flat reading inside each copy is +31.8 ps at SS
-(``u_mix.side_read[0]`` to ``u_mix.beat[29]``) against +34.2 ps at the block's
-sign-off, whose worst path is ``u_mix.blended`` to ``u_mix.beat[6]`` (+33.7 ps
-flat). Sign-off times ``u_mix.side_read[0]`` to ``u_mix.beat[29]`` at
-+38.0 ps. The block alone in the router's timer gives the same +31.8 ps, so
-the pair adds nothing. 5.3 ps of the 6.2 ps come from one AO331x1 stage (A2
-to Y) whose delay differs between the two timers with the same input slew and
-load, which points at their choice among the cell's conditional arcs. A chip
-that times the block in another timer should expect differences of this size.
+On the release 1.2 layout (run 013) the flat reading inside each copy is
++106.1 ps at SS, on the same path and with the same slack as the block's
+sign-off (``u_gather_b.tap_data[282]`` to ``u_filter_b.sum[38]``). The block's
+worst setup, +97.1 ps, is the input path from ``n_vec_fid[0]`` into the
+working configuration's clock gate. The two timers do not always agree this
+well. On a candidate layout of run 013 the path ``u_mix.side_read[0]`` to
+``u_mix.beat[29]`` read +31.8 ps in the router's timer, flat and alone, and
++38.0 ps at sign-off. 5.3 ps of that came from one AO331x1 stage (A2 to Y)
+with the same input slew and load in both, which points at their choice among
+the cell's conditional arcs. A chip that times the block in another timer
+should expect differences of this size.
 
 
 Port budgets
@@ -250,9 +260,9 @@ ahead of the first register only behind ``n_refa_valid`` and ``n_refb_valid``
 (four gates), ``n_vec_valid``, ``n_vec_sof`` and ``n_vec_fid`` (four to seven
 gates, into the clock gate of the working configuration), ``n_vec_sol`` (two)
 and ``s_ready`` (six). The tightest hold of the block is at the vector inputs
-(``n_vec_conf``, ``n_vec_mvx``, ``n_vec_mvy``), +3.5 ps at FF in run 011.
-``make report_record`` on the run 011 block counted 443 hold cells behind the
-north inputs and 170 at the halo pins, mostly one delay cell (HB3xp67) a port.
+(``n_vec_conf``, ``n_vec_mvx``, ``n_vec_mvy``), +4.9 ps at FF in run 013.
+``make report_record`` on the run 013 block counted 430 hold cells behind the
+north inputs and 171 at the halo pins, mostly one delay cell (HB3xp67) a port.
 
 
 Power
@@ -282,10 +292,10 @@ and M7 straps at 12.96 um.
 
 The static drop limit of 3 % per rail is split between 2.5 % inside the block,
 fed at its M9 pins, and 0.5 % (3.5 mV at 0.70 V) for the chip's straps above it.
-Run 011 gave 1.19 % (8.33 mV) in the block and 0.44 % at the pair's level.
+Run 013 gave 1.08 % (7.56 mV) in the block and 0.46 % at the pair's level.
 Sign-off adds 5 mW for each of the eight SRAMs to the block's power and computes
-the drop at that power. Its power figure is 77.6 mW for one copy and 155.3 mW
-for the pair (run 011).
+the drop at that power. Its power figure is 77.6 mW for one copy and 155.4 mW
+for the pair (run 013).
 
 
 SRAM
@@ -339,7 +349,7 @@ Scan
 
 Each copy has 16 chains, stitched by location in the flow and ordered again by
 clock gate and leaf once the clock tree stands. The lengths come from
-build/mbc/results/asap7/mbc/base/scan_chains_cts.txt of the run 011 layout:
+build/mbc/results/asap7/mbc/base/scan_chains_cts.txt of the run 013 layout:
 
 ========  =============  ========  ==========================
 chains    flops a chain  clock     ``scan_out`` against
@@ -359,8 +369,28 @@ and ``scan_en`` = 1, both clocks at 100 MHz and asynchronous to each other, and
 4 ns budgets at every port (constraints/mbc_shift.sdc). In test mode the resets
 come straight from their pins, every clock gate is open and the SRAM enables are
 held low while ``scan_en`` is 1. ``make scan_shift`` shifted all 16 chains of the
-run 011 layout without a lost bit. Capture at speed in test mode has no
+run 013 layout without a lost bit. Capture at speed in test mode has no
 constraint set and is not timed.
+
+
+Spare cells
+-----------
+
+The block carries 50 clusters of spare cells for a later fix in the metal masks
+alone (the specification, section Spare cells). Each cluster holds 17 spares
+and two tie cells. The list build/mbc/results/asap7/mbc/eco/spares.txt names
+every one with its master, cluster, unit and location in the final layout. A
+fix reconnects spares and leaves the base layers unchanged.
+
+* Every spare input, the flops' clock pins included, is held low by one of the
+  cluster's two ``TIELOx1`` cells (nets ``spare_c<n>_low_gates`` and
+  ``spare_c<n>_low_flops``). Every output is open.
+* The spares are on no scan chain and no clock net, and carry no timing path.
+* In the netlists they stand as cells with open outputs. A tool that removes
+  dead logic would remove them, so the chip's flow must keep them
+  (``dont_touch`` in the block's database).
+* They take 950 of the block's 56,096 cells (1.7 %), 121.0 um2 of its
+  8,932.8 um2 (1.35 %) and 0.13 uW of its 64.9 uW of leakage at TT (0.20 %).
 
 
 Estimates and open points
@@ -371,17 +401,17 @@ FF too. Sign-off derates it by 10 % where the cells get 5 %. These figures rest
 on it and are estimates:
 
 * the setup and hold slack of every path to and from an SRAM, at all corners
-* the ``minimum_period`` arcs of ``clk`` in the Liberty views (879.9 ps in
+* the ``minimum_period`` arcs of ``clk`` in the Liberty views (816.1 ps in
   mbc_SS.lib), which count the SRAM's paths too
 * the SRAM clock arrivals and the ``min_clock_tree_path`` arcs, through the
   SRAM's clock pin load
 * the 5 mW per SRAM, which is a set figure, and with it the block's power and
   IR drop
 
-The port arcs and the ``max_clock_tree_path`` arcs do not pass through an SRAM.
+The port arcs do not pass through an SRAM.
 
 The following are not measured. Only two copies were abutted (``mbc_pair``), so
-the seam figures and the 0.38 % drop above the block come from the pair. The
+the seam figures and the 0.46 % drop above the block come from the pair. The
 pair's port slack stays open at sign-off, as described under Clock. Current
 density and dynamic drop are not checked. No layout was merged with an SRAM GDS,
 so DRC and LVS with the SRAM drawn in have not been run.

@@ -625,7 +625,8 @@ hold repair picks, and the tie cell is the one the floorplan step uses.
 * A cluster's cells must stay within 10 µm (half-perimeter of their
   box), so that a fix finds every kind in one place.
 * The clusters go in after global placement and before detailed
-  placement, which legalizes them with the rest.
+  placement, which legalizes them with the rest. Their supply pins join
+  the grid's nets when they are inserted.
 * Every input, the flops' clock, scan enable and scan input among them,
   is held low by one of the cluster's two tie cells (one for the gates,
   one for the delay cell and the flops). Every output is left open.

@@ -26,6 +26,7 @@ run   commit        stage     WNS         TNS         hold WNS  overflow  DRC   
 010   3a7c540       release   +34.0 ps    0           +7.4 ps   0         0      9,129     58,663
 011   e9f1a01       sign-off  +42.7 ps    0           +3.5 ps   0         0      8,815     55,317
 012   3e667d7       release   +42.7 ps    0           +3.5 ps   0         0      8,815     55,317
+013   33a9c55       sign-off  +97.1 ps    0           +4.9 ps   0         0      8,933     56,107
 ====  ============  ========  ==========  ==========  ========  ========  =====  ========  ======
 
 * 000: synthesis at REACH 2, 3 and 4; the slack is the synthesis tool's estimate, and the
@@ -55,6 +56,9 @@ run   commit        stage     WNS         TNS         hold WNS  overflow  DRC   
   (``011-hold-recovery.rst``).
 * 012: release 1.1 from a clean clone, ``make signoff`` and both levels with
   ``--release`` (``012-release.rst``).
+* 013: spare cells, 50 clusters of 17 sited by unit and coverage; tapped SRAM clock
+  branches; the views' SPEF and the ECO round on sign-off's extraction; both levels with
+  ``--record`` (``013-spares.rst``).
 
 The clock check and the SLVT check of the flow each failed once: the clock check on run
 005's layout (352.8 ps and 81.4 ps at SS) and again on run 006's with a skew limit of

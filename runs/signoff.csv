@@ -2,29 +2,29 @@ name,figure,value
 mbc,bench_band_pixels_per_kcycle,736.2
 mbc,bench_latency_cycles,18
 mbc,bench_pixels_per_kcycle,800
-mbc,cell_area_um2,8814.89
+mbc,cell_area_um2,8933.28
 mbc,core_area_um2,62495.7
 mbc,die_area_um2,63601.5
 mbc,excepted_endpoints,3268
 mbc,exceptions,16
-mbc,hold_slack_ns,0.003459
+mbc,hold_slack_ns,0.004927
 mbc,max_delays_ns,5
 mbc,period_ns,1
-mbc,power_mw,77.5794
-mbc,setup_slack_ns,0.042731
+mbc,power_mw,77.6175
+mbc,setup_slack_ns,0.097094
 mbc,synth_cells,47476
 mbc,timed_endpoints,52442
-mbc,wire_length_um,659203
-mbc_pair,cell_area_um2,131.687
+mbc,wire_length_um,662543
+mbc_pair,cell_area_um2,131.628
 mbc_pair,core_area_um2,138340
 mbc_pair,die_area_um2,139968
 mbc_pair,excepted_endpoints,16
 mbc_pair,exceptions,8
-mbc_pair,hold_slack_ns,-0.215661
+mbc_pair,hold_slack_ns,-0.244526
 mbc_pair,max_delays_ns,5
 mbc_pair,period_ns,1
-mbc_pair,power_mw,155.422
-mbc_pair,setup_slack_ns,-0.202758
+mbc_pair,power_mw,155.391
+mbc_pair,setup_slack_ns,-0.184664
 mbc_pair,synth_cells,0
 mbc_pair,timed_endpoints,3334
-mbc_pair,wire_length_um,29884.4
+mbc_pair,wire_length_um,29892.3
