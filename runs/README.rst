@@ -27,6 +27,7 @@ run   commit        stage     WNS         TNS         hold WNS  overflow  DRC   
 011   e9f1a01       sign-off  +42.7 ps    0           +3.5 ps   0         0      8,815     55,317
 012   3e667d7       release   +42.7 ps    0           +3.5 ps   0         0      8,815     55,317
 013   33a9c55       sign-off  +97.1 ps    0           +4.9 ps   0         0      8,933     56,107
+014   c5cfe3b       release   +97.1 ps    0           +4.9 ps   0         0      8,933     56,107
 ====  ============  ========  ==========  ==========  ========  ========  =====  ========  ======
 
 * 000: synthesis at REACH 2, 3 and 4; the slack is the synthesis tool's estimate, and the
@@ -59,6 +60,8 @@ run   commit        stage     WNS         TNS         hold WNS  overflow  DRC   
 * 013: spare cells, 50 clusters of 17 sited by unit and coverage; tapped SRAM clock
   branches; the views' SPEF and the ECO round on sign-off's extraction; both levels with
   ``--record`` (``013-spares.rst``).
+* 014: release 1.2 from a clean clone, ``make signoff`` and both levels with
+  ``--release`` (``014-release.rst``).
 
 The clock check and the SLVT check of the flow each failed once: the clock check on run
 005's layout (352.8 ps and 81.4 ps at SS) and again on run 006's with a skew limit of
