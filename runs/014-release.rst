@@ -59,4 +59,4 @@ spare check read the same 950 cells in 50 clusters, widest 7.5 um, farthest regi
 28.6 um.
 
 ``make ci`` passed all nine steps at commit c5cfe3b in the project's own folder
-(6.2 minutes). Not run here: the extra mutant and DRC draws.
+(6.2 minutes), and ``env -u HOME .ci/run`` passed all nine at a53f4e2 (4.6 minutes). Not run here: the extra mutant and DRC draws.
