@@ -175,6 +175,16 @@ Ring
 The ring protocol and the register map are in the specification
 (doc/plan.rst, Configuration). ``ring_out_*`` is low during ring reset.
 
+The field ``conf_hi`` (bits 34:27) is the pass-through threshold. A pixel
+whose ``conf`` is at least ``conf_hi`` leaves as the interpolated pixel,
+unchanged. From release 1.3 (ECO 1, doc/plan.rst), ``conf_hi = 255`` turns
+the pass-through off: every pixel is mixed by the ramp, ``conf = 255``
+included, and with ``conf_lo = 255`` as well the output is the blend. When
+``conf_hi <= conf_lo`` and ``conf_hi < 255``, the pass-through wins for
+``conf >= conf_hi``. A new ``conf_hi`` applies like any update, from the
+frame whose ``sof`` the core sees after the request (Outcomes where requests
+meet).
+
 
 Outcomes where requests meet
 ----------------------------

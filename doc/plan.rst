@@ -153,6 +153,28 @@ and otherwise::
 
 When ``conf_hi <= conf_lo`` the third row wins for ``conf >= conf_hi``.
 
+ECO 1
+~~~~~
+
+In the frozen design no configuration lets a pixel of full confidence be
+blended, because ``conf = 255`` meets ``conf >= conf_hi`` for every
+``conf_hi``. ECO 1 gives ``conf_hi = 255`` the meaning that no pixel passes
+through. It is the reason for the only RTL change after freeze, and it is
+made in metal alone on release 1.2's layout (release 1.3). The ramp
+becomes::
+
+    conf <= conf_lo                             : cw = 0
+    conf_lo < conf < conf_hi, or conf_hi = 255  : cw = min(255, ((conf - conf_lo) * conf_slope) >> 4)
+    conf >= conf_hi, and conf_hi < 255          : the output is the interpolated pixel, unchanged
+
+With ``conf_hi = 255`` every pixel takes the first two rows, ``conf = 255``
+included. With ``conf_lo = 255`` as well, ``cw = 0`` for every pixel and the
+output is the blend. When ``conf_hi <= conf_lo`` and ``conf_hi < 255`` the
+third row wins for ``conf >= conf_hi``. Every other value of ``conf_hi``, and
+every other field, keeps its meaning. An update of ``conf_hi`` applies as any
+update does (Crossing into the core), from the frame whose ``sof`` the core
+sees after the request.
+
 
 Line buffers
 ------------
@@ -240,7 +262,7 @@ bits     field            default  meaning
 10:3     ``phase``        128      temporal phase α·256
 18:11    ``weight_a``     128      blend weight of reference A, /256
 26:19    ``conf_lo``      64       mix ramp start
-34:27    ``conf_hi``      192      pass-through threshold
+34:27    ``conf_hi``      192      pass-through threshold (255: none, ECO 1)
 42:35    ``conf_slope``   32       mix ramp slope, /16
 50:43    ``mag_t1``       8        magnitude class bounds, quarter pixels
 58:51    ``mag_t2``       24
