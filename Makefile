@@ -244,13 +244,17 @@ check_spares_bad:
 # Share of SLVT cells
 SLVT_SHARE_MAX ?= 28
 
+CHECK_VT_DEF ?= $(FINAL)/$(DESIGN).def
+
 check_vt:
-	CHECK_DESIGN=$(FINAL)/$(DESIGN).def SLVT_SHARE_MAX=$(SLVT_SHARE_MAX) python3 flow/check_vt.py
+	CHECK_DESIGN=$(CHECK_VT_DEF) SLVT_SHARE_MAX=$(SLVT_SHARE_MAX) python3 flow/check_vt.py
 
 # Scan shift through every chain of the routed block, in the simulator, with the SRAM's
 # model from the bench. Fails on any bit lost.
+SCAN_OUT ?= $(BUILD)/scan
+
 scan_shift:
-	SCAN_SHIFT_DIR=$(CURDIR)/$(BUILD)/scan NUM_CORES=$(NUM_CORES) ROUTER_EXE=$(ROUTER_EXE) \
+	SCAN_SHIFT_DIR=$(CURDIR)/$(SCAN_OUT) NUM_CORES=$(NUM_CORES) ROUTER_EXE=$(ROUTER_EXE) \
 	  tools/scan_shift.sh $(ROUTED) $(RESULTS)/scan_chains_cts.txt tb/models/fakeram7_256x256.sv
 
 clean:
@@ -290,7 +294,14 @@ $(VIEWS)/mbc_model.sdc: constraints/mbc_func.sdc
 	mkdir -p $(@D)
 	grep -v -E '^set_(driving_cell|timing_derate|clock_uncertainty) ' $< > $@
 
-views: eco $(VIEWS)/mbc_model.sdc
+views: eco
+	$(MAKE) --no-print-directory views-write
+
+VIEW_GDS ?= $(FINAL)/$(DESIGN).gds
+
+.PHONY: views-write
+
+views-write: $(VIEWS)/mbc_model.sdc
 	mkdir -p $(VIEWS)/check
 	cp $(VIEW_SOURCE) $(VIEWS)/mbc.odb
 	echo $(abspath $(VIEW_SOURCE)) > $(VIEWS)/source.txt
@@ -306,7 +317,7 @@ views: eco $(VIEWS)/mbc_model.sdc
 	$(foreach mode,func shift,VIEW_LIBS="$(view_libs_SS)" VIEW_SDC=constraints/mbc_$(mode).sdc \
 	  VIEW_RESULT=$(VIEWS)/mbc_$(mode).sdc $(VIEW_ROUTER) flow/views/write_mode_sdc.tcl \
 	  > $(VIEWS)/check/$(mode).log 2>&1 &&) true
-	test ! -e $(FINAL)/$(DESIGN).gds || cp $(FINAL)/$(DESIGN).gds $(VIEWS)/$(DESIGN).gds
+	test ! -e $(VIEW_GDS) || cp $(VIEW_GDS) $(VIEWS)/$(DESIGN).gds
 
 # The views of a signed-off build, copied into views/ to be committed
 .PHONY: views-commit
@@ -328,7 +339,7 @@ check_views:
 # The flow part of CI builds in a folder of its own, so that it never meets a developer's build.
 CI_DIR := build/ci
 CI_BUILD := $(CI_DIR)/$(DESIGN)
-CI_STEPS := model function pair-function place equiv early pair-early floorplan xcheck
+CI_STEPS := model function pair-function eco1-function place equiv early pair-early floorplan xcheck
 ci_make = $(MAKE) --no-print-directory BUILD=$(CI_BUILD) NUM_CORES=$(NUM_CORES)
 
 # The function run takes the bench, its coverage and the mutants. CI_MUTANTS=0 leaves the
@@ -370,6 +381,10 @@ ci-function:
 
 ci-pair-function:
 	signoff run signoff/mbc_pair.toml --only lock,design,bench --out $(CI_DIR)/pair-function
+
+# The bench of ECO 1 on the patched copy of the sources
+ci-eco1-function: eco1-source
+	signoff run signoff/mbc_eco1.toml --only lock,design,bench --out $(CI_DIR)/eco1-function
 
 ci-place: place-ci
 
@@ -542,22 +557,31 @@ SIGNOFF_LOGS := build/signoff/logs
 
 .PHONY: signoff
 
+# After the base, ECO 1 is applied and its layout, views and pair are built and checked the same
+# way.
+ECO1_BUILDS := eco1-source eco1-synth eco1-layout eco1-views eco1-pair
+ECO1_CHECKS := signoff-eco1 signoff-pair-eco1 eco1-check_floorplan eco1-check_clock_tree \
+  eco1-check_ports eco1-check_vt eco1-check_views eco1-check_seam eco1-scan_shift eco1-check_spares \
+  eco1-check_spares_bad eco1-compare_layers
+
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
-	@for step in $(SIGNOFF_BUILDS); do \
-	  echo "build $$step"; \
-	  $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1 \
-	    || { echo "FAIL $$step (see $(SIGNOFF_LOGS)/$$step.log)"; exit 1; }; \
-	done
 	@failed=0; \
-	for step in $(SIGNOFF_CHECKS); do \
-	  log=$(SIGNOFF_LOGS)/$$step.log; \
-	  if $(MAKE) --no-print-directory $$step > $$log 2>&1; then \
-	    echo "PASS $$step"; \
-	  else \
-	    echo "FAIL $$step (see $$log)"; failed=$$((failed + 1)); \
-	  fi; \
-	  grep -h -E '^SIGNOFF ' $$log || true; \
+	for phase in "$(SIGNOFF_BUILDS)|$(SIGNOFF_CHECKS)" "$(ECO1_BUILDS)|$(ECO1_CHECKS)"; do \
+	  for step in $${phase%%|*}; do \
+	    echo "build $$step"; \
+	    $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1 \
+	      || { echo "FAIL $$step (see $(SIGNOFF_LOGS)/$$step.log)"; exit 1; }; \
+	  done; \
+	  for step in $${phase#*|}; do \
+	    log=$(SIGNOFF_LOGS)/$$step.log; \
+	    if $(MAKE) --no-print-directory $$step > $$log 2>&1; then \
+	      echo "PASS $$step"; \
+	    else \
+	      echo "FAIL $$step (see $$log)"; failed=$$((failed + 1)); \
+	    fi; \
+	    grep -h -E '^SIGNOFF ' $$log || true; \
+	  done; \
 	done; \
 	echo "$$failed checks failed"; \
 	test $$failed -eq 0
@@ -591,3 +615,172 @@ report_record:
 	  HOLD_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) $(ROUTER) flow/hold_causes.tcl \
 	  > $(RECORD)/mbc_hold_causes_$(mode).log 2>&1 || { tail -n 1 $(RECORD)/mbc_hold_causes_$(mode).log; exit 1; }; \
 	  sed -n 's/^hold_causes: //p' $(RECORD)/mbc_hold_causes_$(mode).log > $(RECORD)/mbc_hold_causes_$(mode).txt;)
+
+# ECO 1
+# conf_hi = 255 turns the pass-through off, made in metal alone on release 1.2's routed block.
+# The frozen design stays as released. The RTL, model, cases and bench of the change are a
+# patch that is applied to a copy of the sources.
+ECO1 := build/eco1
+ECO1_SOURCE := $(ECO1)/source
+ECO1_PATCH := eco/eco1/eco1.patch
+ECO1_SOURCE_DIRS := rtl tb model tests
+
+.PHONY: eco1-source
+
+eco1-source: $(ECO1_SOURCE)/applied
+
+$(ECO1_SOURCE)/applied: $(ECO1_PATCH) $(shell find $(ECO1_SOURCE_DIRS) -type f -not -name '*.pyc')
+	rm -rf $(ECO1_SOURCE)
+	mkdir -p $(ECO1_SOURCE)
+	cp -r $(ECO1_SOURCE_DIRS) $(ECO1_SOURCE)/
+	find $(ECO1_SOURCE) -name __pycache__ -prune -exec rm -rf {} +
+	patch -p1 -d $(ECO1_SOURCE) --no-backup-if-mismatch < $(ECO1_PATCH) > $(ECO1)/patch.log \
+	  || (cat $(ECO1)/patch.log; exit 1)
+	sed 's|^rtl/|$(ECO1_SOURCE)/rtl/|' $(ECO1_SOURCE)/rtl/files.f > $(ECO1_SOURCE)/files.f
+	touch $@
+
+# The change is made on the base's routed block and written as a flow variant of its own, whose
+# GDS the stock flow then streams.
+ECO1_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco1
+ECO1_ROUTED := $(ECO1_RESULTS)/6_final.odb
+ECO1_LOGS := $(BUILD)/logs/asap7/$(DESIGN)/eco1
+ECO1_FINAL := $(ECO1)/final
+
+.PHONY: eco1-layout
+
+$(ECO1_ROUTED): $(ROUTED) eco/spare_eco.tcl eco/eco1/change.txt tools/flow.mk
+	mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS)
+	ECO_DESIGN=$(ROUTED) ECO_CHANGE=eco/eco1/change.txt ECO_NAME=eco1 SPARE_LIST=$(ECO_RESULTS)/spares.txt \
+	  ECO_RESULT=$(ECO1_RESULTS)/6_final.tmp ECO_REPORT_DIR=$(ECO1_RESULTS) ECO_SDC=constraints/mbc_func.sdc \
+	  SCAN_ENABLE_FREE=1 PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(call flow_setting,RCX_RULES) \
+	  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+	  SLOW_LIB_FILES="$(call flow_setting,SLOW_LIB_FILES)" \
+	  FAST_LIB_FILES="$(call flow_setting,FAST_LIB_FILES)" $(ROUTER) eco/spare_eco.tcl \
+	  > $(ECO1_LOGS)/spare_eco.log 2>&1 || (tail -20 $(ECO1_LOGS)/spare_eco.log; exit 1)
+	for suffix in odb def v; do mv $(ECO1_RESULTS)/6_final.tmp.$$suffix $(ECO1_RESULTS)/6_final.$$suffix; done
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc
+	rm -f $(ECO1_RESULTS)/6_1_merged.gds $(ECO1_RESULTS)/6_final.gds
+	$(ORFS) FLOW_VARIANT=eco1 do-gds
+
+eco1-layout: $(ECO1_ROUTED)
+	mkdir -p $(ECO1_FINAL)
+	cp $(ECO1_RESULTS)/6_final.def $(ECO1_FINAL)/$(DESIGN).def
+	cp $(ECO1_RESULTS)/6_final.gds $(ECO1_FINAL)/$(DESIGN).gds
+
+# The patched RTL's netlist, which sign-off proves the patched layout against
+ECO1_NETLIST := $(ECO1)/synth/$(DESIGN).v
+
+.PHONY: eco1-synth
+
+eco1-synth: $(ECO1_NETLIST)
+
+$(ECO1_NETLIST): $(ECO1_SOURCE)/applied constraints/mbc_func.sdc $(SYNTH_SCRIPT) tools/flow.mk
+	mkdir -p $(@D)
+	$(call synthesize,$(ECO1_SOURCE)/files.f,constraints/mbc_func.sdc,$(@D)) > $(@D)/synth.log 2>&1 \
+	  || (tail -20 $(@D)/synth.log; exit 1)
+
+# SPARES AFTER ECO 1
+# The spares in use must be exactly those of the description, and every other one as the base
+# left it. The check must fail on a copy of the patched layout with one more spare wired in.
+ECO1_SPARES := $(ECO1_RESULTS)/spares.txt
+
+.PHONY: eco1-check_spares eco1-check_spares_bad
+
+eco1-check_spares:
+	CHECK_DESIGN=$(ECO1_ROUTED) SPARE_LIST=$(ECO1_SPARES) ECO_CHANGE=eco/eco1/change.txt ECO_NAME=eco1 \
+	  SPARE_REACH_MAX=$(SPARE_REACH_MAX) $(ROUTER) eco/check_spares.tcl
+
+eco1-check_spares_bad:
+	mkdir -p $(ECO1)/spares_bad
+	BREAK_DESIGN=$(ECO1_ROUTED) BREAK_LIST=$(ECO1_SPARES) BREAK_NET=eco1_pass \
+	  BREAK_RESULT=$(ECO1)/spares_bad/unlisted.odb $(ROUTER) eco/spare_break.tcl > $(ECO1)/spares_bad/unlisted.log 2>&1 \
+	  || { tail -n 3 $(ECO1)/spares_bad/unlisted.log; exit 1; }
+	if $(MAKE) --no-print-directory eco1-check_spares ECO1_ROUTED=$(ECO1)/spares_bad/unlisted.odb \
+	  > $(ECO1)/spares_bad/unlisted.check.log 2>&1; then \
+	  echo "eco1-check_spares_bad: the check passed a layout with an unlisted spare in use"; exit 1; \
+	fi
+	grep -E '^(MISS|check_spares: FAIL)' $(ECO1)/spares_bad/unlisted.check.log | head -n 4
+	@echo "eco1-check_spares_bad: the check failed the layout with an unlisted spare in use"
+
+# VIEWS AFTER ECO 1
+# Written from the patched layout by the same scripts, into a folder of their own. The copies
+# for chip integration stand in eco/eco1/views.
+ECO1_VIEWS := $(ECO1)/views
+
+.PHONY: eco1-views eco1-views-commit
+
+eco1-views: eco1-layout
+	$(MAKE) --no-print-directory views-write VIEWS=$(ECO1_VIEWS) VIEW_SOURCE=$(ECO1_ROUTED) \
+	  VIEW_DEF=$(ECO1_FINAL)/$(DESIGN).def VIEW_GDS=$(ECO1_FINAL)/$(DESIGN).gds
+
+eco1-views-commit:
+	mkdir -p eco/eco1/views
+	$(foreach view,$(COMMITTED_VIEWS),cp $(ECO1_VIEWS)/$(view) eco/eco1/views/$(view) &&) true
+
+# PAIR AFTER ECO 1
+# The pair is built again around the patched block's views and GDS, from the patched RTL.
+ECO1_PAIR := $(ECO1)/mbc_pair
+ECO1_PAIR_SETTINGS := PAIR_BUILD=$(ECO1_PAIR) VIEWS=$(ECO1_VIEWS) \
+  PAIR_NETLIST=$(ECO1_PAIR)/synth/mbc_pair.v RTL_LIST=$(ECO1_SOURCE)/files.f \
+  MBC_VIEWS=$(abspath $(ECO1_VIEWS)) MBC_GDS=$(abspath $(ECO1_FINAL))/$(DESIGN).gds
+
+.PHONY: eco1-pair eco1-check_seam
+
+eco1-pair: eco1-views eco1-source
+	$(MAKE) --no-print-directory pair-final $(ECO1_PAIR_SETTINGS)
+
+eco1-check_seam:
+	$(MAKE) --no-print-directory check_seam $(ECO1_PAIR_SETTINGS)
+
+# Which layers of the patched GDS differ from the base's, one XOR a layer. Only the signal
+# metals M1 to M7 and their vias may.
+ECO_MAY_DIFFER := M1,M2,M3,M4,M5,M6,M7,V1,V2,V3,V4,V5,V6
+
+.PHONY: eco1-compare_layers eco1-compare_layers_bad
+
+eco1-compare_layers:
+	python3 eco/compare_layers.py $(ECO_RESULTS)/6_final.gds $(ECO1_RESULTS)/6_final.gds \
+	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --may-differ $(ECO_MAY_DIFFER) --threads $(NUM_CORES)
+
+# The comparison must fail when no layer may differ.
+eco1-compare_layers_bad:
+	if python3 eco/compare_layers.py $(ECO_RESULTS)/6_final.gds $(ECO1_RESULTS)/6_final.gds \
+	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --may-differ "" --threads $(NUM_CORES) \
+	  > $(ECO1)/compare_layers_bad.log 2>&1; then \
+	  echo "eco1-compare_layers_bad: the comparison passed with no layer allowed to differ"; exit 1; \
+	fi
+	grep -E 'FAIL' $(ECO1)/compare_layers_bad.log
+	@echo "eco1-compare_layers_bad: the comparison failed the patched GDS with no layer allowed to differ"
+
+# OWN CHECKS AFTER ECO 1
+# The base's checks, run on the patched layout and its views.
+.PHONY: eco1-check_floorplan eco1-check_clock_tree eco1-check_ports eco1-check_vt eco1-check_views \
+  eco1-scan_shift
+
+eco1-check_floorplan:
+	$(MAKE) --no-print-directory check_floorplan CHECK_DESIGN=$(ECO1_ROUTED)
+
+eco1-check_clock_tree:
+	$(MAKE) --no-print-directory check_clock_tree CHECK_CLOCK_DESIGN=$(ECO1_ROUTED)
+
+eco1-check_ports:
+	$(MAKE) --no-print-directory check_ports VIEWS=$(ECO1_VIEWS) PORTS_OUT=$(ECO1)/ports
+
+eco1-check_vt:
+	$(MAKE) --no-print-directory check_vt CHECK_VT_DEF=$(ECO1_FINAL)/$(DESIGN).def
+
+eco1-check_views:
+	$(MAKE) --no-print-directory check_views VIEWS=$(ECO1_VIEWS)
+
+eco1-scan_shift:
+	$(MAKE) --no-print-directory scan_shift ROUTED=$(ECO1_ROUTED) SCAN_OUT=$(ECO1)/scan
+
+# SIGN-OFF AFTER ECO 1
+# The pair's levels check reads the block's run of the same GDS, so the block goes first.
+.PHONY: signoff-eco1 signoff-pair-eco1
+
+signoff-eco1:
+	signoff run signoff/mbc_eco1.toml --out build/signoff/mbc_eco1
+
+signoff-pair-eco1:
+	signoff run signoff/mbc_pair_eco1.toml --out build/signoff/mbc_pair_eco1

@@ -1,0 +1,84 @@
+include = "signoff/mbc_eco1.limits.toml"
+design = "designs/mbc_eco1.json"
+patience = 3
+
+[files]
+synth = "build/eco1/synth/mbc.v"
+def = "build/eco1/final/mbc.def"
+gds = "build/eco1/final/mbc.gds"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/mbc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mbc_shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_config.acknowledge", "u_config.want", "u_config.cfg_waiting", "u_writer.frame_locked",
+        "status_sync_error", "status_restart_seen"]
+reason = "request, acknowledge, refresh request and status bits each pass a two-stage synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.shadow"]
+reason = "the shadow stays stable while the request is up, and the pending copy loads only when the synchronized request is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func"]
+reason = "the core reset is asserted at once and released through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1", "u_ring_reset.stage2"]
+modes = ["func"]
+reason = "the ring reset is asserted at once and released through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "reset assertion: the synchronizer's clear reaches the domain's synchronous resets at any time, and the pin stays low for at least two more clock edges, so every register takes its reset value cleanly at the next edge"
+
+# METAL-ONLY CHANGE
+# Release 1.2's routed block is the start. Its cells and their places are the base masks. The
+# layers listed here are held unchanged: the patch routes on M2 to M5 and V1 to V4 alone. The
+# grid and the layers under M1 are held by the GDS comparison of make eco1-compare_layers.
+[frozen]
+start = "build/mbc/results/asap7/mbc/eco/6_final.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports"]
+layers = ["M1", "M6", "M7", "V5", "V6"]
+reason = "ECO 1 rewires spare cells of release 1.2 in metal alone"
+
+# HAND-OFF VIEWS
+# The copies in eco/eco1/views/ go to chip integration with release 1.3, so each must equal the
+# one that make writes from the patched layout.
+[[rebuilt]]
+committed = "eco/eco1/views/mbc.lef"
+built = "build/eco1/views/mbc.lef"
+
+[[rebuilt]]
+committed = "eco/eco1/views/mbc_*.lib"
+built = "build/eco1/views/mbc_*.lib"
+
+[[rebuilt]]
+committed = "eco/eco1/views/mbc_pins.txt"
+built = "build/eco1/views/mbc_pins.txt"

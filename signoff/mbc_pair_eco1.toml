@@ -1,0 +1,50 @@
+include = "signoff/mbc_pair_eco1.limits.toml"
+design = "designs/mbc_pair_eco1.json"
+
+[files]
+synth = "build/eco1/mbc_pair/synth/mbc_pair.v"
+def = "build/eco1/mbc_pair/final/mbc_pair.def"
+gds = "build/eco1/mbc_pair/final/mbc_pair.gds"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "mbc"
+lef = "build/eco1/views/mbc.lef"
+gds = "build/eco1/final/mbc.gds"
+lib = { slow = "build/eco1/views/mbc_SS.lib", typical = "build/eco1/views/mbc_TT.lib", fast = "build/eco1/views/mbc_FF.lib" }
+
+# METAL-ONLY CHANGE
+# The pair is built again around the patched block's views, against the pair of release 1.2.
+# The block's pins and outline are unchanged, so the pair's own cells and wires must be too.
+[frozen]
+start = "build/mbc_pair/results/asap7/mbc_pair/base/6_final.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "netlist"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
+reason = "ECO 1 changes the block's metal alone, and the pair only places the block's copies"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/mbc_pair_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mbc_pair_shift.sdc"]
+
+# CROSSINGS
+# Each copy takes both resets at its pins and releases them through its own two-stage
+# synchronizers, which the block's own sign-off checks. The synchronizers lie inside the
+# copies' views, so at this level the scheme is taken on its reason.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_west.rst_n", "u_east.rst_n"]
+reason = "the core reset goes straight to both copies, each of which asserts it at once and releases it through a two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "other"
+from = ["ring_rst_n"]
+to = ["u_west.ring_rst_n", "u_east.ring_rst_n"]
+reason = "the ring reset goes straight to both copies, each of which asserts it at once and releases it through a two-stage synchronizer on ring_clk"
