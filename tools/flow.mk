@@ -43,3 +43,7 @@ SYNTH_TOP=$(DESIGN) SYNTH_REACH=$(REACH) SYNTH_FILE_LIST=$(1) SYNTH_SDC=$(2) SYN
 SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" NUM_CORES=$(NUM_CORES) \
 $(SYNTH_EXE) $(SYNTH_SCRIPT)
 endef
+
+# ECO
+# Routing of the nets that a spare ECO changes, sourced by eco/spare_eco.tcl
+ECO_ROUTE_HOOK := tools/eco_route.tcl
