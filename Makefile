@@ -648,9 +648,10 @@ ECO1_FINAL := $(ECO1)/final
 
 .PHONY: eco1-layout
 
-$(ECO1_ROUTED): $(ROUTED) eco/spare_eco.tcl eco/eco1/change.txt tools/flow.mk
+$(ECO1_ROUTED): $(ROUTED) eco/spare_eco.tcl eco/eco1/change.txt $(ECO_ROUTE_HOOK) tools/flow.mk
 	mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS)
 	ECO_DESIGN=$(ROUTED) ECO_CHANGE=eco/eco1/change.txt ECO_NAME=eco1 SPARE_LIST=$(ECO_RESULTS)/spares.txt \
+	  ECO_ROUTE_HOOK=$(ECO_ROUTE_HOOK) \
 	  ECO_RESULT=$(ECO1_RESULTS)/6_final.tmp ECO_REPORT_DIR=$(ECO1_RESULTS) ECO_SDC=constraints/mbc_func.sdc \
 	  SCAN_ENABLE_FREE=1 PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(call flow_setting,RCX_RULES) \
 	  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
@@ -784,3 +785,42 @@ signoff-eco1:
 
 signoff-pair-eco1:
 	signoff run signoff/mbc_pair_eco1.toml --out build/signoff/mbc_pair_eco1
+
+# The worst setup path at SS and hold path at FF through the patched gates, on sign-off's
+# extraction, and the wire of the patch's nets.
+ECO1_SIGNOFF_OUT ?= build/signoff/mbc_eco1
+
+.PHONY: eco1-report_patch
+
+eco1-report_patch:
+	mkdir -p $(ECO1)/report
+	export REPORT_DESIGN=$(ECO1_ROUTED) REPORT_SDC=constraints/mbc_func.sdc SPARE_LIST=$(ECO1_SPARES) \
+	  ECO_NAME=eco1 && \
+	REPORT_CHECK=setup REPORT_CORNER=SS LIB_FILES="$(view_libs_SS)" \
+	  REPORT_SPEF=$(ECO1_SIGNOFF_OUT)/parasitics/SS.spef $(ROUTER) eco/report_patch.tcl \
+	  > $(ECO1)/report/setup_SS.log 2>&1 && \
+	REPORT_CHECK=hold REPORT_CORNER=FF LIB_FILES="$(view_libs_FF)" \
+	  REPORT_SPEF=$(ECO1_SIGNOFF_OUT)/parasitics/FF.spef $(ROUTER) eco/report_patch.tcl \
+	  > $(ECO1)/report/hold_FF.log 2>&1
+	grep -h '^report_patch: \(worst\|wire of\)' $(ECO1)/report/setup_SS.log $(ECO1)/report/hold_FF.log
+
+# The patched bench in gate simulation of release 1.2's final netlist and layout, which must
+# fail where the change shows.
+.PHONY: eco1-bench_on_base
+
+eco1-bench_on_base: eco1-source
+	if signoff run signoff/mbc_eco1.toml --only gatesim -D netlist=$(ECO_RESULTS)/6_final.v \
+	  -D layout=$(FINAL) --out $(ECO1)/bench_on_base > $(ECO1)/bench_on_base.log 2>&1; then \
+	  echo "eco1-bench_on_base: the patched bench passed on the base"; exit 1; \
+	fi
+	grep -h -m 1 'BENCH FAIL' $(ECO1)/bench_on_base/gatesim/*/*.log | sort -u
+	grep -E '^(FAIL|PASS) +gatesim|^SIGNOFF' $(ECO1)/bench_on_base.log
+
+# Pictures of the patched block and of the patch's nets
+.PHONY: eco1-image
+
+eco1-image:
+	$(MAKE) --no-print-directory image FINAL=$(ECO1_FINAL) IMAGE=$(ECO1_FINAL)/$(DESIGN).png
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
+	  IMAGE_DEF=$(ECO1_FINAL)/$(DESIGN).def SPARE_LIST=$(ECO1_SPARES) IMAGE_FILE=$(ECO1_FINAL)/patch.png \
+	  IMAGE_WIDTH=400 openroad -exit -no_init -no_splash eco/patch_image.tcl

@@ -213,7 +213,7 @@ ring reset and an update in flight                the request falls first and th
                                                   either captures the whole old shadow or
                                                   nothing
 a sof on a waiting stream newer than the frame    a restart (doc/plan.rst, Frame lock)
-both references' sof with different ``fid``      the newer one wins through a restart
+both references' sof with different ``fid``       the newer one wins through a restart
 a beat offered in the first cycle after the       waits: the readies rise once the working
 core reset ends                                   configuration has been copied from the ring
                                                   and ``enable`` is 1 (within four ``ring_clk``

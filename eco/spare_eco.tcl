@@ -189,11 +189,15 @@ report_worst_slack -max
 report_worst_slack -min
 
 # EDITS
+# The router's own commands for routing the changed nets alone stand in a hook of the tool
+# setup, which gives eco_route_begin, called before the edits, and eco_route_nets.
+source $::env(ECO_ROUTE_HOOK)
+eco_route_begin
+
 # New nets take the ECO's name as a prefix. The tie nets that lose a pin, and every net that
 # gains or loses one, are the only nets routed again.
 set prefix $::env(ECO_NAME)
 set touched [dict create]
-follow_edits
 # dont_touch is lifted for the edit alone, so that the router's repairs keep off the spares.
 dict for {name gate} $chosen {
   set inst [$block findInst $name]
@@ -236,19 +240,18 @@ foreach move $moves {
   $iterm connect [dict get $nets $net_name]
 }
 puts "spare_eco: [dict size $touched] nets changed: [lsort [dict keys $touched]]"
-if {[info exists new_net_layers]} {
-  set new_nets {}
-  foreach name [dict keys $touched] {
-    if {[string match ${prefix}_* $name]} {
-      lappend new_nets $name
-    }
-  }
-  set_net_routing -layers $new_net_layers [get_nets $new_nets]
-}
 
 # ROUTING
-set result [follow_edits -detailed -route_args "-output_drc $::env(ECO_REPORT_DIR)/route_drc.rpt"]
-puts "spare_eco: $result"
+set new_nets {}
+foreach name [dict keys $touched] {
+  if {[string match ${prefix}_* $name]} {
+    lappend new_nets $name
+  }
+}
+if {![info exists new_net_layers]} {
+  set new_net_layers ""
+}
+eco_route_nets [lsort [dict keys $touched]] $new_nets $new_net_layers $::env(ECO_REPORT_DIR)/route_drc.rpt
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_worst_slack -max
 report_worst_slack -min

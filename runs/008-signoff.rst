@@ -82,13 +82,13 @@ copies' registers. It failed once on the resets' bounded path through the block'
 bypass (-3.2 ps at SS, behind a port buffer and a repeater), so the resets now get the
 clocks' strong buffer at the seam. With a 900 ps input budget it fails (-464.9 ps).
 
-================================  ===============  ===============
-flat timing (``make check_seam``)  SS              FF
-================================  ===============  ===============
-seam setup / hold                 +485.7 / +228.1  +736.5 / +93.4
-input setup / hold                +34.6 / +48.2    +264.7 / +14.9
-output setup / hold               +83.5 / +105.0   +274.3 / +45.2
-================================  ===============  ===============
+==================================  ===============  ===============
+flat timing (``make check_seam``)   SS               FF
+==================================  ===============  ===============
+seam setup / hold                   +485.7 / +228.1  +736.5 / +93.4
+input setup / hold                  +34.6 / +48.2    +264.7 / +14.9
+output setup / hold                 +83.5 / +105.0   +274.3 / +45.2
+==================================  ===============  ===============
 
 The pair's port slack at sign-off remains open under a 'tool:' row: its budgets count
 from the pair's clock port, because the mean arrival finds no registers outside the

@@ -24,6 +24,27 @@ keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "ne
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
 reason = "ECO 1 changes the block's metal alone, and the pair only places the block's copies"
 
+# ECO TARGETS
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
 # MODES
 [[mode]]
 name = "func"
