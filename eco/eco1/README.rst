@@ -127,3 +127,14 @@ Open items
   A decoder that also took one of 253, 251, 247, 239, 223, 191 or 127 for
   255 would pass the testbench. The model's unit test covers every value of
   ``conf_hi``, but the testbench does not.
+
+
+Views
+-----
+
+``views/`` holds the hand-off views of the patched block (LEF, Liberty at
+SS, TT and FF, pin order), written by ``make eco1-views`` with the scripts
+that write the base's views, so that their first line names those scripts.
+``make eco1-views-commit`` copies them here, and the ``rebuilt`` check of
+``signoff/mbc_eco1.toml`` holds them to a rebuild. The LEF and the pin order
+equal the base's.
