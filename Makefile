@@ -382,8 +382,9 @@ ci-function:
 ci-pair-function:
 	signoff run signoff/mbc_pair.toml --only lock,design,bench --out $(CI_DIR)/pair-function
 
-# The bench of ECO 1 on the patched copy of the sources
+# The model tests and the bench of ECO 1 on the patched copy of the sources
 ci-eco1-function: eco1-source
+	python3 -m pytest -q -p no:cacheprovider $(ECO1_SOURCE)/model
 	signoff run signoff/mbc_eco1.toml --only lock,design,bench --out $(CI_DIR)/eco1-function
 
 ci-place: place-ci
@@ -562,7 +563,7 @@ SIGNOFF_LOGS := build/signoff/logs
 ECO1_BUILDS := eco1-source eco1-synth eco1-layout eco1-views eco1-pair
 ECO1_CHECKS := signoff-eco1 signoff-pair-eco1 eco1-check_floorplan eco1-check_clock_tree \
   eco1-check_ports eco1-check_vt eco1-check_views eco1-check_seam eco1-scan_shift eco1-check_spares \
-  eco1-check_spares_bad eco1-compare_layers
+  eco1-check_spares_bad eco1-compare_layers eco1-pair_frozen eco1-pair_frozen_bad
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -823,4 +824,27 @@ eco1-image:
 	$(MAKE) --no-print-directory image FINAL=$(ECO1_FINAL) IMAGE=$(ECO1_FINAL)/$(DESIGN).png
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
 	  IMAGE_DEF=$(ECO1_FINAL)/$(DESIGN).def SPARE_LIST=$(ECO1_SPARES) IMAGE_FILE=$(ECO1_FINAL)/patch.png \
-	  IMAGE_WIDTH=400 openroad -exit -no_init -no_splash eco/patch_image.tcl
+	  IMAGE_WIDTH=240 openroad -exit -no_init -no_splash eco/patch_image.tcl
+
+# The pair's own layout after ECO 1 against release 1.2's: the same DEF, and a GDS whose only
+# differing layers are the signal metals and vias that the copies' patch changes. It stands in
+# for sign-off's frozen check, which refuses a start equal to the final layout.
+PAIR_BASE_DEF := build/mbc_pair/results/asap7/mbc_pair/base/6_final.def
+PAIR_BASE_GDS := build/mbc_pair/results/asap7/mbc_pair/base/6_final.gds
+ECO1_PAIR_DEF := $(ECO1_PAIR)/final/mbc_pair.def
+ECO1_PAIR_GDS := $(ECO1_PAIR)/final/mbc_pair.gds
+
+.PHONY: eco1-pair_frozen eco1-pair_frozen_bad
+
+eco1-pair_frozen:
+	cmp $(PAIR_BASE_DEF) $(ECO1_PAIR_DEF)
+	@echo "eco1-pair_frozen: the pair's DEF equals release 1.2's"
+	python3 eco/compare_layers.py $(PAIR_BASE_GDS) $(ECO1_PAIR_GDS) \
+	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --may-differ $(ECO_MAY_DIFFER) --threads $(NUM_CORES)
+
+# The DEF comparison must fail on a layout that is not the pair's.
+eco1-pair_frozen_bad:
+	if cmp -s $(PAIR_BASE_DEF) $(ECO1_FINAL)/$(DESIGN).def; then \
+	  echo "eco1-pair_frozen_bad: the comparison passed the block's DEF for the pair's"; exit 1; \
+	fi
+	@echo "eco1-pair_frozen_bad: the comparison failed the block's DEF for the pair's"

@@ -18,32 +18,13 @@ lib = { slow = "build/eco1/views/mbc_SS.lib", typical = "build/eco1/views/mbc_TT
 # METAL-ONLY CHANGE
 # The pair is built again around the patched block's views, against the pair of release 1.2.
 # The block's pins and outline are unchanged, so the pair's own cells and wires must be too.
+# Its DEF comes out the same file as the base's, which this check refuses as a start (a
+# 'tool:' row in signoff/pending); make eco1-pair_frozen compares the two layouts instead.
 [frozen]
 start = "build/mbc_pair/results/asap7/mbc_pair/base/6_final.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "netlist"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
 reason = "ECO 1 changes the block's metal alone, and the pair only places the block's copies"
-
-# ECO TARGETS
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
 
 # MODES
 [[mode]]
