@@ -560,7 +560,7 @@ SIGNOFF_LOGS := build/signoff/logs
 
 # After the base, ECO 1 is applied and its layout, views and pair are built and checked the same
 # way.
-ECO1_BUILDS := eco1-source eco1-synth eco1-layout eco1-views eco1-pair
+ECO1_BUILDS := eco1-source eco1-synth eco1-layout eco1-views eco1-image eco1-pair
 ECO1_CHECKS := signoff-eco1 signoff-pair-eco1 eco1-check_floorplan eco1-check_clock_tree \
   eco1-check_ports eco1-check_vt eco1-check_views eco1-check_seam eco1-scan_shift eco1-check_spares \
   eco1-check_spares_bad eco1-compare_layers eco1-pair_frozen eco1-pair_frozen_bad

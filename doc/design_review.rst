@@ -162,3 +162,64 @@ Second review
      - On ring reset the request falls first and the shadow holds for two
        more ``ring_clk`` cycles.
      - ``test=ring_reset``. State: passes in run 010.
+
+ECO 1
+-----
+
+ECO 1 gives ``conf_hi = 255`` the meaning that no pixel passes through
+(specification, ECO 1). Its own cases are worked through the new ramp
+below, each with the test of the patched testbench that covers it. The
+frames are those of the case ``pass_off``, which the ring test runs after
+``cfg_change``. States are those of run 015.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 28 28
+
+   * - #
+     - case
+     - expected
+     - test or run, state
+   * - E1
+     - ``conf = 255`` and ``conf = 254`` at ``conf_hi = 255``
+       (``conf_lo = 127``, ``conf_slope = 32``).
+     - Both mixed: ``cw`` = 255 and 254.
+     - ``test=ring``, frame 2. State: passes in run 015, on the RTL and
+       in gate simulation. On release 1.2's netlists the test fails at the
+       frame's first group (``make eco1-bench_on_base``).
+   * - E2
+     - ``conf = 255`` and ``conf = 254`` at ``conf_hi = 254``.
+     - Both pass through.
+     - ``test=ring``, frame 3. State: passes in run 015, on the RTL and in gate simulation.
+   * - E3
+     - ``conf_hi = 255`` with ``conf_lo = 255``.
+     - ``cw = 0`` for every ``conf``: the output is the blend.
+     - ``test=ring``, frame 4. State: passes in run 015, on the RTL and in gate simulation.
+   * - E4
+     - ``conf_hi = 255`` with ``conf_lo = 254`` (``conf_slope = 255``).
+     - ``conf = 255`` mixed with ``cw = 15``, ``conf <= 254`` gives the
+       blend.
+     - ``test=ring``, frame 5. State: passes in run 015, on the RTL and in gate simulation.
+   * - E5
+     - A slope that makes the ramp clip at ``conf = 255``: ``conf_lo =
+       127``, ``conf_slope = 32`` gives (128 · 32) >> 4 = 256.
+     - ``cw = 255``.
+     - ``test=ring``, frame 2; model unit test (``conf_slope = 255``,
+       ``conf_lo = 0``). State: passes in run 015, on the RTL and in gate simulation.
+   * - E6
+     - ``conf_hi`` updated through the ring from 160 to 255, back to 254
+       and to 255 again while traffic flows, each update after an
+       accepted ``sof`` with the crossing idle, each after a decoy that it
+       replaces.
+     - Each update applies from the next frame, ``update_lost`` stays 0,
+       and no frame mixes two meanings.
+     - ``test=ring``, frames 1 to 5: read-back of ``update_lost`` and of
+       the working copy after each update, every output beat against the
+       model. State: passes in run 015, on the RTL and in gate simulation.
+   * - E7
+     - Every ``conf_hi`` below 255 against the old rule, at five values of
+       ``conf_lo`` and every ``conf``.
+     - The frozen design's ramp.
+     - Model unit test. Only 254 runs in the testbench, so a decoder that
+       also took 253, 251, 247, 239, 223, 191 or 127 for 255 would pass
+       it. State: the unit test passes (run 015, and CI on the patched copy).

@@ -393,6 +393,34 @@ fix reconnects spares and leaves the base layers unchanged.
   8,932.8 um2 (1.35 %) and 0.13 uW of its 64.9 uW of leakage at TT (0.20 %).
 
 
+ECO 1
+-----
+
+Release 1.3 is release 1.2 with ECO 1 made in metal alone (the specification,
+section ECO 1). From it, ``conf_hi = 255`` turns the pass-through off, so that
+firmware can blend pixels of full confidence. Every other field keeps its
+meaning, and the programming order is unchanged. For the chip:
+
+* Outline, pins, pin order, ports and port budgets are those of release 1.2.
+  The LEF and the pin order are the same files, and the Liberty views differ by
+  the patch's leakage and by arcs of a few tenths of a ps. The views of release
+  1.3 stand in eco/eco1/views; build/eco1/views holds its GDS, netlist, SPEF and
+  SDC, written by ``make eco1-views``.
+* The base layers, M1 and M6 to M9 with their vias are those of release 1.2.
+  Only M2 to M5 and V1 to V4 change, so a chip already taped out with release
+  1.2 needs those eight masks (run 015, layer-by-layer comparison of the two
+  GDS files).
+* Eight spares are in use. The list build/mbc/results/asap7/mbc/eco1/spares.txt
+  marks each spare used or unused. 942 spares are left for a later fix, and
+  140 of the 11,941 registers of ``u_config``, ``u_ring`` and ``u_sched`` no
+  longer have a NOR2x1 within 30 um (five of them no NAND2x1 and three no
+  OR2x2 either). ``make eco1-check_spares`` names them.
+* The netlist of the chip must take the patched block's netlist, which has
+  eight more cells in use and eight new nets (``eco1_*``).
+* Clock insertion and skew, port timing and the seam's flat timing are those of
+  release 1.2 within the figures given in the README (Release 1.3).
+
+
 Estimates and open points
 -------------------------
 

@@ -28,6 +28,7 @@ run   commit        stage     WNS         TNS         hold WNS  overflow  DRC   
 012   3e667d7       release   +42.7 ps    0           +3.5 ps   0         0      8,815     55,317
 013   33a9c55       sign-off  +97.1 ps    0           +4.9 ps   0         0      8,933     56,107
 014   c5cfe3b       release   +97.1 ps    0           +4.9 ps   0         0      8,933     56,107
+015   15fd6e4       ECO 1     +96.6 ps    0           +5.3 ps   0         0      8,933     56,107
 ====  ============  ========  ==========  ==========  ========  ========  =====  ========  ======
 
 * 000: synthesis at REACH 2, 3 and 4; the slack is the synthesis tool's estimate, and the
@@ -62,6 +63,9 @@ run   commit        stage     WNS         TNS         hold WNS  overflow  DRC   
   ``--record`` (``013-spares.rst``).
 * 014: release 1.2 from a clean clone, ``make signoff`` and both levels with
   ``--release`` (``014-release.rst``).
+* 015: ECO 1 in metal alone on run 014's routed block: eight spares rewired, 22 nets
+  rerouted, M2 to M5 and V1 to V4 changed; the block's ECO configuration with ``--record``
+  and the pair's (``015-eco1.rst``, picture of the patch's nets ``015-patch.png``).
 
 The clock check and the SLVT check of the flow each failed once: the clock check on run
 005's layout (352.8 ps and 81.4 ps at SS) and again on run 006's with a skew limit of

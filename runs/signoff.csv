@@ -15,6 +15,22 @@ mbc,setup_slack_ns,0.097094
 mbc,synth_cells,47476
 mbc,timed_endpoints,52442
 mbc,wire_length_um,662543
+mbc_eco1,bench_band_pixels_per_kcycle,736.2
+mbc_eco1,bench_latency_cycles,18
+mbc_eco1,bench_pixels_per_kcycle,800
+mbc_eco1,cell_area_um2,8933.28
+mbc_eco1,core_area_um2,62495.7
+mbc_eco1,die_area_um2,63601.5
+mbc_eco1,excepted_endpoints,3268
+mbc_eco1,exceptions,16
+mbc_eco1,hold_slack_ns,0.00529
+mbc_eco1,max_delays_ns,5
+mbc_eco1,period_ns,1
+mbc_eco1,power_mw,77.618
+mbc_eco1,setup_slack_ns,0.096599
+mbc_eco1,synth_cells,47732
+mbc_eco1,timed_endpoints,52442
+mbc_eco1,wire_length_um,662885
 mbc_pair,cell_area_um2,131.628
 mbc_pair,core_area_um2,138340
 mbc_pair,die_area_um2,139968
@@ -28,3 +44,16 @@ mbc_pair,setup_slack_ns,-0.184664
 mbc_pair,synth_cells,0
 mbc_pair,timed_endpoints,3334
 mbc_pair,wire_length_um,29892.3
+mbc_pair_eco1,cell_area_um2,131.628
+mbc_pair_eco1,core_area_um2,138340
+mbc_pair_eco1,die_area_um2,139968
+mbc_pair_eco1,excepted_endpoints,16
+mbc_pair_eco1,exceptions,8
+mbc_pair_eco1,hold_slack_ns,-0.244526
+mbc_pair_eco1,max_delays_ns,5
+mbc_pair_eco1,period_ns,1
+mbc_pair_eco1,power_mw,155.392
+mbc_pair_eco1,setup_slack_ns,-0.184664
+mbc_pair_eco1,synth_cells,0
+mbc_pair_eco1,timed_endpoints,3334
+mbc_pair_eco1,wire_length_um,29892.3
