@@ -29,6 +29,7 @@ run   commit        stage     WNS         TNS         hold WNS  overflow  DRC   
 013   33a9c55       sign-off  +97.1 ps    0           +4.9 ps   0         0      8,933     56,107
 014   c5cfe3b       release   +97.1 ps    0           +4.9 ps   0         0      8,933     56,107
 015   15fd6e4       ECO 1     +96.6 ps    0           +5.3 ps   0         0      8,933     56,107
+016   c2368c3       release   +96.6 ps    0           +5.3 ps   0         0      8,933     56,107
 ====  ============  ========  ==========  ==========  ========  ========  =====  ========  ======
 
 * 000: synthesis at REACH 2, 3 and 4; the slack is the synthesis tool's estimate, and the
@@ -66,6 +67,8 @@ run   commit        stage     WNS         TNS         hold WNS  overflow  DRC   
 * 015: ECO 1 in metal alone on run 014's routed block: eight spares rewired, 22 nets
   rerouted, M2 to M5 and V1 to V4 changed; the block's ECO configuration with ``--record``
   and the pair's (``015-eco1.rst``, picture of the patch's nets ``015-patch.png``).
+* 016: release 1.3 from a clean clone, ``make signoff`` with ECO 1 and all four
+  configurations with ``--release`` (``016-release.rst``).
 
 The clock check and the SLVT check of the flow each failed once: the clock check on run
 005's layout (352.8 ps and 81.4 ps at SS) and again on run 006's with a skew limit of
