@@ -47,3 +47,10 @@ endef
 # ECO
 # Routing of the nets that a spare ECO changes, sourced by eco/spare_eco.tcl
 ECO_ROUTE_HOOK := tools/eco_route.tcl
+
+# REPAIR SETTINGS
+# Sourced by the 1.2 GHz grade's floorplan hook. The block's flow does not read them.
+REPAIR_SETTINGS_HOOK := tools/repair_settings.tcl
+REPAIR_AREA_PER_PERIOD ?= 20
+ORFS_TOOLS += REPAIR_SETTINGS_HOOK=$(CURDIR)/$(REPAIR_SETTINGS_HOOK) \
+  REPAIR_AREA_PER_PERIOD=$(REPAIR_AREA_PER_PERIOD)
