@@ -2,7 +2,15 @@ DESIGN := mbc
 REACH ?= 3
 NUM_CORES ?= 4
 RTL_LIST ?= rtl/files.f
-BUILD := build/$(DESIGN)
+BUILD ?= build/$(DESIGN)
+
+# The flow settings and each mode's constraints. The 1.2 GHz grade gives its own; the defaults
+# are the block's.
+FLOW_CONFIG ?= flow/config.mk
+FUNC_SDC ?= constraints/mbc_func.sdc
+SHIFT_SDC ?= constraints/mbc_shift.sdc
+MODE_SDC_func = $(FUNC_SDC)
+MODE_SDC_shift = $(SHIFT_SDC)
 
 # The platform's list, and DFFHQx4, which has no scan twin. It is given on the flow's command
 # line because the platform's settings overwrite the design's.
@@ -15,7 +23,7 @@ NETLIST := $(BUILD)/synth/$(DESIGN).v
 OUTLINE := $(BUILD)/outline.mk
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) DESIGN_DIR=$(CURDIR)/flow WORK_HOME=$(CURDIR)/$(BUILD) \
   NUM_CORES=$(NUM_CORES) REACH=$(REACH) DONT_USE_CELLS="$(DONT_USE)" $(ORFS_TOOLS)
 
 # The netlist comes from our own synthesis step, so the stock flow must take it as it is.
@@ -37,15 +45,15 @@ $(REACH_STAMP):
 	rm -f $(BUILD)/synth/reach-*
 	touch $@
 
-$(NETLIST): $(RTL_LIST) $(RTL) $(REACH_STAMP) constraints/mbc_func.sdc $(SYNTH_SCRIPT) tools/flow.mk
+$(NETLIST): $(RTL_LIST) $(RTL) $(REACH_STAMP) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/flow.mk
 	mkdir -p $(@D)
-	$(call synthesize,$(RTL_LIST),constraints/mbc_func.sdc,$(@D)) > $(@D)/synth.log 2>&1 \
+	$(call synthesize,$(RTL_LIST),$(FUNC_SDC),$(@D)) > $(@D)/synth.log 2>&1 \
 	  || (tail -20 $(@D)/synth.log; exit 1)
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST)
 	mkdir -p $(@D)
 	cp $< $@
-	cp constraints/mbc_func.sdc $(RESULTS)/1_2_yosys.sdc
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 
 # Under -o the flow takes a new netlist for an old one, so its database goes first.
 $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v
@@ -116,7 +124,7 @@ $(ROUTED): $(RESULTS)/6_final.odb flow/eco.tcl flow/hold_repair.tcl flow/views/e
 	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/views/extract.tcl \
 	  > $(BUILD)/logs/asap7/$(DESIGN)/eco/extract.log 2>&1
 	ECO_DESIGN=$(RESULTS)/6_final.odb ECO_RESULT=$(ECO_RESULTS)/6_final.tmp ECO_REPORT_DIR=$(ECO_RESULTS) \
-	  ECO_SDC=constraints/mbc_func.sdc SCAN_ENABLE_FREE=1 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ECO_SDC=$(FUNC_SDC) SCAN_ENABLE_FREE=1 PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SPARE_LIST=$(RESULTS)/spares.txt ECO_SPEF=$(ECO_RESULTS)/eco.spef \
 	  HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" \
 	  RCX_RULES=$(call flow_setting,RCX_RULES) \
@@ -172,7 +180,7 @@ PORT_SPREAD_MAX ?= 50
 CHECK_CLOCK_DESIGN ?= $(ROUTED)
 
 check_clock_tree:
-	export CHECK_DESIGN=$(CHECK_CLOCK_DESIGN) CHECK_SDC=constraints/mbc_func.sdc \
+	export CHECK_DESIGN=$(CHECK_CLOCK_DESIGN) CHECK_SDC=$(FUNC_SDC) \
 	  RCX_RULES=$(call flow_setting,RCX_RULES) \
 	  CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) \
 	  PORT_SPREAD_MAX=$(PORT_SPREAD_MAX) && \
@@ -187,8 +195,8 @@ check_clock_tree:
 PORTS_OUT ?= $(BUILD)/ports
 PORTS_MODES ?= func shift
 PORTS_CORNERS ?= SS TT FF
-PORTS_SDC_func ?= constraints/mbc_func.sdc
-PORTS_SDC_shift ?= constraints/mbc_shift.sdc
+PORTS_SDC_func ?= $(FUNC_SDC)
+PORTS_SDC_shift ?= $(SHIFT_SDC)
 
 .PHONY: check_ports
 
@@ -290,7 +298,7 @@ view_libs_FF = $(call flow_setting,FAST_LIB_FILES)
 # The models are written without driving cells, derates and uncertainty. A driving cell would
 # count into every arc, and the top applies its own derates and uncertainty to the model.
 # scan_en stays free, so that the shift paths keep their arcs.
-$(VIEWS)/mbc_model.sdc: constraints/mbc_func.sdc
+$(VIEWS)/mbc_model.sdc: $(FUNC_SDC)
 	mkdir -p $(@D)
 	grep -v -E '^set_(driving_cell|timing_derate|clock_uncertainty) ' $< > $@
 
@@ -314,7 +322,7 @@ views-write: $(VIEWS)/mbc_model.sdc
 	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) VIEW_LIBS="$(view_libs_$(corner))" \
 	  VIEW_SDC=$(VIEWS)/mbc_model.sdc SCAN_ENABLE_FREE=1 \
 	  $(VIEW_ROUTER) flow/views/write_views.tcl > $(VIEWS)/check/$(corner).log 2>&1 &&) \
-	$(foreach mode,func shift,VIEW_LIBS="$(view_libs_SS)" VIEW_SDC=constraints/mbc_$(mode).sdc \
+	$(foreach mode,func shift,VIEW_LIBS="$(view_libs_SS)" VIEW_SDC=$(MODE_SDC_$(mode)) \
 	  VIEW_RESULT=$(VIEWS)/mbc_$(mode).sdc $(VIEW_ROUTER) flow/views/write_mode_sdc.tcl \
 	  > $(VIEWS)/check/$(mode).log 2>&1 &&) true
 	test ! -e $(VIEW_GDS) || cp $(VIEW_GDS) $(VIEWS)/$(DESIGN).gds
@@ -414,7 +422,7 @@ place-ci:
 	$(ci_make) check_place
 
 # Each mode's constraints are read as the flow reads them, with scan_en left free.
-MODE_SDCS := constraints/mbc_func.sdc constraints/mbc_shift.sdc
+MODE_SDCS := $(FUNC_SDC) $(SHIFT_SDC)
 
 check_place:
 	export CHECK_DESIGN=$(PLACED) SCAN_ENABLE_FREE=1 LIB_FILES="$(call flow_setting,SLOW_LIB_FILES)" && \
@@ -462,11 +470,13 @@ xcheck:
 
 # PAIR
 # Two copies of the routed block, abutted west to east, from the block's views.
-PAIR_BUILD := build/mbc_pair
+PAIR_BUILD ?= build/mbc_pair
+PAIR_CONFIG ?= flow/pair/config.mk
+PAIR_FLAT_SDC ?= constraints/mbc_pair_flat.sdc
 PAIR_RESULTS := $(PAIR_BUILD)/results/asap7/mbc_pair/base
 PAIR_FINAL := $(PAIR_BUILD)/final
 PAIR_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/pair/config.mk WORK_HOME=$(CURDIR)/$(PAIR_BUILD) \
+  DESIGN_CONFIG=$(CURDIR)/$(PAIR_CONFIG) DESIGN_DIR=$(CURDIR)/flow/pair WORK_HOME=$(CURDIR)/$(PAIR_BUILD) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(ORFS_TOOLS)
 PAIR_KEEP := -o $(abspath $(PAIR_RESULTS)/1_2_yosys.v) -o $(abspath $(PAIR_RESULTS)/1_2_yosys.sdc)
 
@@ -534,7 +544,7 @@ check_seam:
 	EXTRACT_DESIGN=$(PAIR_RESULTS)/6_final.odb EXTRACT_SPEF=$(SEAM_OUT)/mbc_pair.spef \
 	  RCX_RULES=$(call flow_setting,RCX_RULES) $(ROUTER) flow/pair/extract.tcl > $(SEAM_OUT)/extract.log
 	export CHECK_BLOCK_NETLIST=$(VIEWS)/mbc.v CHECK_PAIR_NETLIST=$(PAIR_RESULTS)/6_final.v \
-	  CHECK_PAIR_SPEF=$(SEAM_OUT)/mbc_pair.spef CHECK_FLAT_SDC=constraints/mbc_pair_flat.sdc && failed=0 && \
+	  CHECK_PAIR_SPEF=$(SEAM_OUT)/mbc_pair.spef CHECK_FLAT_SDC=$(PAIR_FLAT_SDC) && failed=0 && \
 	$(foreach mode,$(SEAM_MODES),$(foreach corner,$(SEAM_CORNERS), \
 	  log=$(SEAM_OUT)/$(mode)_$(corner).log; \
 	  CHECK_MODE=$(mode) CHECK_SDC=$(SEAM_SDC_$(mode)) CHECK_CORNER=$(corner) \
@@ -605,7 +615,7 @@ report_record:
 	  || (tail -n 1 $(RECORD)/mbc_hold_cells.log; exit 1)
 	HOLD_DESIGN=$(PAIR_RESULTS)/6_final.odb HOLD_CELLS_MIN=0 $(ROUTER) flow/hold_cells.tcl \
 	  > $(RECORD)/mbc_pair_hold_cells.log 2>&1 || (tail -n 1 $(RECORD)/mbc_pair_hold_cells.log; exit 1)
-	LIB_FILES="$(view_libs_TT)" SHARE_DESIGN=$(RECORD_DESIGN) SHARE_SDC=constraints/mbc_func.sdc \
+	LIB_FILES="$(view_libs_TT)" SHARE_DESIGN=$(RECORD_DESIGN) SHARE_SDC=$(FUNC_SDC) \
 	  $(ROUTER) flow/spare_share.tcl > $(RECORD)/mbc_spare_share.log 2>&1 \
 	  || (tail -n 1 $(RECORD)/mbc_spare_share.log; exit 1)
 	sed -n 's/^spare_share: //p' $(RECORD)/mbc_spare_share.log > $(RECORD)/mbc_spare_share.txt
@@ -653,7 +663,7 @@ $(ECO1_ROUTED): $(ROUTED) eco/spare_eco.tcl eco/eco1/change.txt $(ECO_ROUTE_HOOK
 	mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS)
 	ECO_DESIGN=$(ROUTED) ECO_CHANGE=eco/eco1/change.txt ECO_NAME=eco1 SPARE_LIST=$(ECO_RESULTS)/spares.txt \
 	  ECO_ROUTE_HOOK=$(ECO_ROUTE_HOOK) \
-	  ECO_RESULT=$(ECO1_RESULTS)/6_final.tmp ECO_REPORT_DIR=$(ECO1_RESULTS) ECO_SDC=constraints/mbc_func.sdc \
+	  ECO_RESULT=$(ECO1_RESULTS)/6_final.tmp ECO_REPORT_DIR=$(ECO1_RESULTS) ECO_SDC=$(FUNC_SDC) \
 	  SCAN_ENABLE_FREE=1 PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(call flow_setting,RCX_RULES) \
 	  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
 	  SLOW_LIB_FILES="$(call flow_setting,SLOW_LIB_FILES)" \
@@ -676,9 +686,9 @@ ECO1_NETLIST := $(ECO1)/synth/$(DESIGN).v
 
 eco1-synth: $(ECO1_NETLIST)
 
-$(ECO1_NETLIST): $(ECO1_SOURCE)/applied constraints/mbc_func.sdc $(SYNTH_SCRIPT) tools/flow.mk
+$(ECO1_NETLIST): $(ECO1_SOURCE)/applied $(FUNC_SDC) $(SYNTH_SCRIPT) tools/flow.mk
 	mkdir -p $(@D)
-	$(call synthesize,$(ECO1_SOURCE)/files.f,constraints/mbc_func.sdc,$(@D)) > $(@D)/synth.log 2>&1 \
+	$(call synthesize,$(ECO1_SOURCE)/files.f,$(FUNC_SDC),$(@D)) > $(@D)/synth.log 2>&1 \
 	  || (tail -20 $(@D)/synth.log; exit 1)
 
 # SPARES AFTER ECO 1
@@ -795,7 +805,7 @@ ECO1_SIGNOFF_OUT ?= build/signoff/mbc_eco1
 
 eco1-report_patch:
 	mkdir -p $(ECO1)/report
-	export REPORT_DESIGN=$(ECO1_ROUTED) REPORT_SDC=constraints/mbc_func.sdc SPARE_LIST=$(ECO1_SPARES) \
+	export REPORT_DESIGN=$(ECO1_ROUTED) REPORT_SDC=$(FUNC_SDC) SPARE_LIST=$(ECO1_SPARES) \
 	  ECO_NAME=eco1 && \
 	REPORT_CHECK=setup REPORT_CORNER=SS LIB_FILES="$(view_libs_SS)" \
 	  REPORT_SPEF=$(ECO1_SIGNOFF_OUT)/parasitics/SS.spef $(ROUTER) eco/report_patch.tcl \
@@ -848,3 +858,93 @@ eco1-pair_frozen_bad:
 	  echo "eco1-pair_frozen_bad: the comparison passed the block's DEF for the pair's"; exit 1; \
 	fi
 	@echo "eco1-pair_frozen_bad: the comparison failed the block's DEF for the pair's"
+
+# 1.2 GHZ GRADE
+# The same block with clk at 833.3 ps, in the same outline and pins. Its sources are release
+# 1.3's (the frozen design with ECO 1's patch) with the grade's own RTL patch applied after
+# ECO 1's, in a copy under build/. Its constraints, flow settings and views are its own; the
+# block's rules are reused with the grade's settings.
+GRADE ?= build/1g2
+GRADE_SOURCE := $(GRADE)/source
+GRADE_PATCH := grade/1g2/1g2.patch
+GRADE_PATCHES ?= $(ECO1_PATCH) $(GRADE_PATCH)
+GRADE_BUILD ?= $(GRADE)/mbc
+GRADE_RTL_LIST := $(GRADE_SOURCE)/rtl/files_1g2.f
+GRADE_FUNC_SDC := grade/1g2/mbc_1g2_func.sdc
+# The router's repair at the grade's settings took clock inverters (CKINVDC) for data
+# inverters, which the scan chain check does not walk through, so they are barred.
+GRADE_DONT_USE := $(DONT_USE) CKINVDC*_ASAP7*
+GRADE_SETTINGS = BUILD=$(GRADE_BUILD) FLOW_CONFIG=grade/1g2/config.mk FUNC_SDC=$(GRADE_FUNC_SDC) \
+  RTL_LIST=$(GRADE_RTL_LIST) DONT_USE="$(GRADE_DONT_USE)"
+
+.PHONY: 1g2-source 1g2-synth 1g2-place
+
+1g2-source: $(GRADE_SOURCE)/applied
+
+$(GRADE_SOURCE)/applied: $(GRADE_PATCHES) $(shell find $(ECO1_SOURCE_DIRS) -type f -not -name '*.pyc')
+	rm -rf $(GRADE_SOURCE)
+	mkdir -p $(GRADE_SOURCE)
+	cp -r $(ECO1_SOURCE_DIRS) $(GRADE_SOURCE)/
+	find $(GRADE_SOURCE) -name __pycache__ -prune -exec rm -rf {} +
+	rm -f $(GRADE)/patch.log
+	$(foreach patch,$(GRADE_PATCHES),patch -p1 -d $(GRADE_SOURCE) --no-backup-if-mismatch \
+	  < $(patch) >> $(GRADE)/patch.log || { cat $(GRADE)/patch.log; exit 1; };)
+	sed 's|^rtl/|$(GRADE_SOURCE)/rtl/|' $(GRADE_SOURCE)/rtl/files.f > $(GRADE_RTL_LIST)
+	touch $@
+
+1g2-synth: 1g2-source
+	$(MAKE) --no-print-directory synth $(GRADE_SETTINGS)
+
+1g2-place: 1g2-source
+	$(MAKE) --no-print-directory place $(GRADE_SETTINGS)
+
+# Failing setup paths by class at SS, on the placed block by default
+CLASS_STAGE ?= 3_place
+CLASS_OUT ?= $(GRADE_BUILD)/path_classes_$(CLASS_STAGE).txt
+
+.PHONY: 1g2-path_classes
+
+1g2-path_classes:
+	CLASS_DESIGN=$(GRADE_BUILD)/results/asap7/mbc/base/$(CLASS_STAGE).odb CLASS_SDC=$(GRADE_FUNC_SDC) \
+	  $(if $(filter 3_%,$(CLASS_STAGE)),,CLASS_PROPAGATED=1) \
+	  LIB_FILES="$(call flow_setting,SLOW_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(ROUTER) grade/1g2/path_classes.tcl > $(CLASS_OUT) 2>&1 || { tail -n 5 $(CLASS_OUT); exit 1; }
+	grep -E '^path_class(es)?:|^(worst slack|tns)' $(CLASS_OUT) | head -n 60
+
+# Every other step of the block, with the grade's settings: 1g2-cts, 1g2-eco, 1g2-views,
+# 1g2-check_ports and so on.
+1g2-%: 1g2-source
+	$(MAKE) --no-print-directory $* $(GRADE_SETTINGS)
+
+# SIGN-OFF OF THE GRADE
+.PHONY: signoff-1g2 signoff-pair-1g2 1g2-pair 1g2-check_seam
+
+signoff-1g2:
+	signoff run signoff/mbc_1g2.toml --out build/signoff/mbc_1g2
+
+signoff-pair-1g2:
+	signoff run signoff/mbc_pair_1g2.toml --out build/signoff/mbc_pair_1g2
+
+# PAIR OF THE GRADE
+# Built around the grade's views and GDS, from the grade's RTL, with the pair's constraints at
+# 833.3 ps.
+GRADE_PAIR := $(GRADE)/mbc_pair
+GRADE_VIEWS := $(GRADE_BUILD)/views
+GRADE_PAIR_SETTINGS = PAIR_BUILD=$(GRADE_PAIR) VIEWS=$(GRADE_VIEWS) \
+  PAIR_NETLIST=$(GRADE_PAIR)/synth/mbc_pair.v RTL_LIST=$(GRADE_RTL_LIST) \
+  MBC_VIEWS=$(abspath $(GRADE_VIEWS)) MBC_GDS=$(abspath $(GRADE_BUILD))/final/$(DESIGN).gds \
+  PAIR_CONFIG=grade/1g2/pair.mk PAIR_SDC=grade/1g2/mbc_pair_1g2_func.sdc \
+  SEAM_SDC_func=grade/1g2/mbc_pair_1g2_func.sdc PAIR_FLAT_SDC=grade/1g2/mbc_pair_1g2_flat.sdc
+
+1g2-pair: 1g2-views
+	$(MAKE) --no-print-directory pair-final $(GRADE_PAIR_SETTINGS)
+
+1g2-check_seam:
+	$(MAKE) --no-print-directory check_seam $(GRADE_PAIR_SETTINGS)
+
+# The grade's views for chip integration, committed in grade/1g2/views
+.PHONY: 1g2-views-commit
+
+1g2-views-commit:
+	mkdir -p grade/1g2/views
+	$(foreach view,$(COMMITTED_VIEWS),cp $(GRADE_VIEWS)/$(view) grade/1g2/views/$(view) &&) true

@@ -1,0 +1,87 @@
+include = "signoff/mbc_1g2.limits.toml"
+design = "designs/mbc_1g2.json"
+patience = 3
+
+# The grade's netlist and layout
+[vars]
+netlist = "build/1g2/mbc/synth/mbc.v"
+layout = "build/1g2/mbc/final"
+
+[files]
+synth = "$netlist"
+def = "$layout/mbc.def"
+gds = "$layout/mbc.gds"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["grade/1g2/mbc_1g2_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mbc_shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_config.acknowledge", "u_config.want", "u_config.cfg_waiting", "u_writer.frame_locked",
+        "status_sync_error", "status_restart_seen"]
+reason = "request, acknowledge, refresh request and status bits each pass a two-stage synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.shadow"]
+reason = "the shadow stays stable while the request is up, and the pending copy loads only when the synchronized request is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func"]
+reason = "the core reset is asserted at once and released through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1", "u_ring_reset.stage2"]
+modes = ["func"]
+reason = "the ring reset is asserted at once and released through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "reset assertion: the synchronizer's clear reaches the domain's synchronous resets at any time, and the pin stays low for at least two more clock edges, so every register takes its reset value cleanly at the next edge"
+
+# DROP-IN
+# The grade must drop into release 1.3's place in the chip: the same ports, pins, pin order and
+# outline as the routed block of ECO 1. Its cells, wires and layers are its own.
+[frozen]
+start = "build/mbc/results/asap7/mbc/eco1/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 1.2 GHz grade must drop into release 1.3's place in the chip, with the same LEF abstract and pin-order file"
+
+# HAND-OFF VIEWS
+# The copies in grade/1g2/views/ go to chip integration with release 1.4, so each must equal the
+# one that make writes from the grade's layout.
+[[rebuilt]]
+committed = "grade/1g2/views/mbc.lef"
+built = "build/1g2/mbc/views/mbc.lef"
+
+[[rebuilt]]
+committed = "grade/1g2/views/mbc_*.lib"
+built = "build/1g2/mbc/views/mbc_*.lib"
+
+[[rebuilt]]
+committed = "grade/1g2/views/mbc_pins.txt"
+built = "build/1g2/mbc/views/mbc_pins.txt"

@@ -1,0 +1,77 @@
+# Two abutted Horsens-MBC blocks of the 1.2 GHz grade, timed from the grade's block views: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 200   # the pair adds no logic of its own
+
+[limits]
+ir_drop_pct = 0.5   # share of 3% per rail; mbc_1g2 holds the other 2.5
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# CLOCKS
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.8333   # 1.2 GHz
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# PORTS
+# North and south budgets stay as at 1.0 GHz; the halo takes half the period each way, as for the block.
+[[timing.port]]
+name = ["n_*", "s_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["hw_*", "he_*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]   # every other port in shift, the scan ports among them
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
