@@ -347,7 +347,8 @@ check_views:
 # The flow part of CI builds in a folder of its own, so that it never meets a developer's build.
 CI_DIR := build/ci
 CI_BUILD := $(CI_DIR)/$(DESIGN)
-CI_STEPS := model function pair-function eco1-function place equiv early pair-early floorplan xcheck
+CI_STEPS := model function pair-function eco1-function 1g2-function place equiv early pair-early floorplan \
+  xcheck
 ci_make = $(MAKE) --no-print-directory BUILD=$(CI_BUILD) NUM_CORES=$(NUM_CORES)
 
 # The function run takes the bench, its coverage and the mutants. CI_MUTANTS=0 leaves the
@@ -394,6 +395,10 @@ ci-pair-function:
 ci-eco1-function: eco1-source
 	python3 -m pytest -q -p no:cacheprovider $(ECO1_SOURCE)/model
 	signoff run signoff/mbc_eco1.toml --only lock,design,bench --out $(CI_DIR)/eco1-function
+
+# The bench of the 1.2 GHz grade on its patched copy of the sources
+ci-1g2-function: 1g2-source
+	signoff run signoff/mbc_1g2.toml --only lock,design,bench --out $(CI_DIR)/1g2-function
 
 ci-place: place-ci
 
@@ -575,10 +580,16 @@ ECO1_CHECKS := signoff-eco1 signoff-pair-eco1 eco1-check_floorplan eco1-check_cl
   eco1-check_ports eco1-check_vt eco1-check_views eco1-check_seam eco1-scan_shift eco1-check_spares \
   eco1-check_spares_bad eco1-compare_layers eco1-pair_frozen eco1-pair_frozen_bad
 
+# Then the 1.2 GHz grade, whose [frozen] check starts from ECO 1's layout.
+GRADE_BUILDS := 1g2-source 1g2-eco 1g2-views 1g2-image 1g2-pair
+GRADE_CHECKS := signoff-1g2 signoff-pair-1g2 1g2-check_floorplan 1g2-check_clock_tree 1g2-check_ports \
+  1g2-check_vt 1g2-check_views 1g2-check_seam 1g2-scan_shift 1g2-check_spares
+
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=0; \
-	for phase in "$(SIGNOFF_BUILDS)|$(SIGNOFF_CHECKS)" "$(ECO1_BUILDS)|$(ECO1_CHECKS)"; do \
+	for phase in "$(SIGNOFF_BUILDS)|$(SIGNOFF_CHECKS)" "$(ECO1_BUILDS)|$(ECO1_CHECKS)" \
+	  "$(GRADE_BUILDS)|$(GRADE_CHECKS)"; do \
 	  for step in $${phase%%|*}; do \
 	    echo "build $$step"; \
 	    $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1 \
