@@ -225,3 +225,37 @@ after the ring reset ends                         at the second ``ring_clk`` edg
 an update sent to the ring during a core reset    captured once the core reset ends; a second
                                                   one during the same reset is lost
 ================================================  ============================================
+
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade (doc/plan.rst, 1.2 GHz grade) has the same ports, pins,
+protocols and function. ``clk`` runs at 833.3 ps. The differences that can
+be seen at the ports, cycle by cycle, are these:
+
+==============================  ==================================================
+port                            grade against release 1.3
+==============================  ==================================================
+``s_*`` output beats            each leaves 4 cycles later after its vector. The
+                                latency without back-pressure is 22 cycles
+                                (18 in release 1.3, limit 24).
+``s_valid`` under               after a transfer ``s_valid`` is low for at least
+back-pressure                   one cycle, so a backlog drains at one beat every
+                                two cycles (one a cycle in release 1.3). Groups
+                                arrive at one in five cycles at most, so this
+                                never limits throughput.
+``n_vec_ready``                 the same rule and the same spacing of one cycle
+                                in five, one cycle earlier in the block's
+                                five-cycle frame
+``n_vec_ready`` while waiting   high at most one cycle in three, where release
+for ``sof``                     1.3 allowed one in two; the beats are dropped
+                                as before
+halo inputs                     the west halo may run two rows ahead of the
+                                block's own reference part, one in release 1.3
+every other port                no change
+==============================  ==================================================
+
+The output stream's rule is unchanged: ``s_valid`` stays high until the beat
+transfers, and a beat transfers in a cycle in which ``s_valid`` and
+``s_ready`` are both high.

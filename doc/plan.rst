@@ -673,3 +673,101 @@ east. Its ports are the copies' outer ports, with ``_0`` (west copy) and
 ``_1`` (east copy) after the name where both copies have one. The seam
 nets (``u_west.he_*`` to ``u_east.hw_*``, and the ring) connect pin to
 pin. It is timed from the block's Liberty views.
+
+
+1.2 GHz grade
+-------------
+
+The grade is the same block with ``clk`` at 1.2 GHz (833.3 ps). At 664
+pixels per 1,000 cycles over bands it carries 797 million pixels per second
+in a stripe, an 8K panel at 144 Hz (7,680 × 4,320 × 144 / 6). Its function
+is release 1.3's, with the same testbench and cases. Its outline, pins, pin
+order, port layers and M8/M9 grid are release 1.3's, so a chip that holds
+release 1.3 takes the grade with the same LEF abstract and pin-order file.
+The grade's constraints, flow settings, RTL patch and views are kept in
+grade/1g2. The released design is built as before.
+
+=============================  ============================================
+item                           value
+=============================  ============================================
+``clk``                        1.2 GHz (833.3 ps), uncertainty 30 ps setup,
+                               8 ps hold
+``ring_clk``, shift mode       100 MHz, as in the block
+north inputs, ``s_ready``      400 ps outside, 433 ps inside
+south outputs, north readies   450 ps outside, 383 ps inside
+scan ports in ``func``         as north inputs and south outputs
+halo in and out                416.65 ps outside each way (half the
+                               period), minimum 0 ps
+ring in and out, shift mode    4 ns outside
+resets, configuration          bounded to one period (833.3 ps)
+crossing
+clock tree                     insertion ≤ 350 ps, skew ≤ 80 ps
+SRAM power                     6 mW each
+block power                    ≤ 97.8 mW at TT on the workload
+=============================  ============================================
+
+The fetch unit and the output composer keep their timing in the same chip,
+so the north and south budgets outside stay as at 1.0 GHz. A share of the
+period (40 % and 45 %) would leave them 333 and 375 ps. The halo's
+neighbour is this block at the same clock, so the halo takes half the
+period each way and the two sides still add up to one period.
+
+Each SRAM is taken at 6 mW, its 5 mW at 1.0 GHz scaled with the clock, for
+power and for IR drop. The power limit is release 1.3's 77.62 mW scaled to
+1.2 GHz, plus 5 %. The IR-drop shares stay 2.5 % in the block and 0.5 % in
+the pair.
+
+Spares, scan (16 chains), clock gating, the SRAM clock taps, the hold-cell
+allowance of 2,000 and the SLVT share of 28 % are as in the block.
+
+RTL changes
+~~~~~~~~~~~
+
+A synthesis and placement of release 1.3's RTL at 833.3 ps missed setup in
+the classes below. The grade's patch, applied after ECO 1's, cuts each at
+its cause. It keeps four pixels every five cycles and the protocols of the
+interface notes.
+
+=========================================  ==============  ============================================  ======
+class                                      unit            change                                        cycles
+=========================================  ==============  ============================================  ======
+``n_vec_*`` into the intake, the frame     ``mbc_sched``   every vector input registered at the pin;     +1
+state and the configuration clock gate                     the intake judges a beat a cycle after it
+                                                           transferred
+``in_mvx``, ``in_mvy`` into stage 2        ``mbc_sched``   absolute values registered beside them        0
+``stage2_minor`` into the tap steps        ``mbc_sched``,  the step product registered in stage 2,       0
+                                           ``mbc_gather``  shifted and clipped in stage 3; tap
+                                                           positions registered at issue
+``step`` into the lane controls            ``mbc_gather``  ``late_rows`` and ``second_beat`` registered  0
+``tap_data`` and ``step`` into the box     ``mbc_filter``  lanes added into ``total`` a cycle ahead of   +1
+sums                                                       the sum
+``tap_count`` into the normalization       ``mbc_filter``  count decoded into registers at ``tap_last``  0
+``side_read`` into the blend and mix       ``mbc_mix``     sideband head registered; blend and mix each  +2
+                                                           a product stage and a sum stage
+``s_ready`` into the output register       ``mbc_mix``     the output register loads only while empty,   0
+                                                           so ``s_ready`` reaches ``s_valid`` alone
+=========================================  ==============  ============================================  ======
+
+The latency from the vector handshake to the output handshake is 22
+cycles without back-pressure (18 in release 1.3, limit 24).
+
+The writer also keeps the west-halo part of word 5 for two rows a
+reference, where release 1.3 kept one. The west halo can then run two rows
+ahead of the own stream. At 833.3 ps the testbench's ``lag`` run holds
+reference A two rows before a frame's end until both halo inputs have
+finished, and with one part the link stopped for good (grade/1g2/README.rst).
+
+Layout
+~~~~~~
+
+The grade's flow reads the block's settings and changes three of them:
+
+* Each core scan chain ends on the free flop nearest its ``scan_out`` pin.
+  The stitch deals chains out in bands from the south edge up, and the
+  upper chains ended up to 290 µm from their pins, which the 383 ps inside
+  the output budget does not cover.
+* The repair after the floorplan, the tree and global routing, and the ECO
+  round, run at a higher price of period against area, so that sizing and
+  restructuring go on while the core has room.
+* Clock inverters (CKINVDC) are not used on data nets, since the scan chain
+  check walks only through buffers and plain inverters.
