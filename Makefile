@@ -9,6 +9,8 @@ BUILD ?= build/$(DESIGN)
 FLOW_CONFIG ?= flow/config.mk
 FUNC_SDC ?= constraints/mbc_func.sdc
 SHIFT_SDC ?= constraints/mbc_shift.sdc
+# The ECO round repairs against the flow's constraints, which may aim tighter.
+ECO_SDC_FILE ?= $(FUNC_SDC)
 MODE_SDC_func = $(FUNC_SDC)
 MODE_SDC_shift = $(SHIFT_SDC)
 
@@ -116,7 +118,7 @@ final: route
 ECO_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco
 ROUTED := $(ECO_RESULTS)/6_final.odb
 
-$(ROUTED): $(RESULTS)/6_final.odb flow/eco.tcl flow/hold_repair.tcl flow/views/extract.tcl tools/flow.mk
+$(ROUTED): $(RESULTS)/6_final.odb flow/eco.tcl flow/hold_repair.tcl flow/views/extract.tcl tools/flow.mk $(ECO_SDC_FILE)
 	mkdir -p $(ECO_RESULTS) $(BUILD)/logs/asap7/$(DESIGN)/eco
 	EXTRACT_LEFS="$(LEFS) $(addprefix $(PLATFORM_DIR)/lef/,$(VIEW_EXTRACT_LEFS))" \
 	  EXTRACT_DEF=$(RESULTS)/6_final.def EXTRACT_SPEF=$(ECO_RESULTS)/eco.spef \
@@ -124,7 +126,7 @@ $(ROUTED): $(RESULTS)/6_final.odb flow/eco.tcl flow/hold_repair.tcl flow/views/e
 	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/views/extract.tcl \
 	  > $(BUILD)/logs/asap7/$(DESIGN)/eco/extract.log 2>&1
 	ECO_DESIGN=$(RESULTS)/6_final.odb ECO_RESULT=$(ECO_RESULTS)/6_final.tmp ECO_REPORT_DIR=$(ECO_RESULTS) \
-	  ECO_SDC=$(FUNC_SDC) SCAN_ENABLE_FREE=1 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ECO_SDC=$(ECO_SDC_FILE) SCAN_ENABLE_FREE=1 PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SPARE_LIST=$(RESULTS)/spares.txt ECO_SPEF=$(ECO_RESULTS)/eco.spef \
 	  HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" \
 	  RCX_RULES=$(call flow_setting,RCX_RULES) \
@@ -886,7 +888,7 @@ GRADE_FUNC_SDC := grade/1g2/mbc_1g2_func.sdc
 # inverters, which the scan chain check does not walk through, so they are barred.
 GRADE_DONT_USE := $(DONT_USE) CKINVDC*_ASAP7*
 GRADE_SETTINGS = BUILD=$(GRADE_BUILD) FLOW_CONFIG=grade/1g2/config.mk FUNC_SDC=$(GRADE_FUNC_SDC) \
-  RTL_LIST=$(GRADE_RTL_LIST) DONT_USE="$(GRADE_DONT_USE)"
+  RTL_LIST=$(GRADE_RTL_LIST) DONT_USE="$(GRADE_DONT_USE)" ECO_SDC_FILE=grade/1g2/mbc_1g2_flow.sdc
 
 .PHONY: 1g2-source 1g2-synth 1g2-place
 

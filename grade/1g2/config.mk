@@ -5,7 +5,8 @@ include $(DESIGN_DIR)/config.mk
 GRADE_DIR := $(DESIGN_DIR)/../grade/1g2
 
 # CONSTRAINTS
-export SDC_FILE = $(GRADE_DIR)/mbc_1g2_func.sdc
+# The grade's constraints with a tighter aim for the core reset's tree
+export SDC_FILE = $(GRADE_DIR)/mbc_1g2_flow.sdc
 export MBC_SDC_FILE = $(SDC_FILE)
 
 # REPAIR
