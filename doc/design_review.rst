@@ -223,3 +223,55 @@ frames are those of the case ``pass_off``, which the ring test runs after
      - Model unit test. Only 254 runs in the testbench, so a decoder that
        also took 253, 251, 247, 239, 223, 191 or 127 for 255 would pass
        it. State: the unit test passes (run 015, and CI on the patched copy).
+
+
+Speed grade 1.2 GHz
+-------------------
+
+The review of the grade's plan and limits found three faults. Each row gives
+the fix and the test or run that covers it. Runs 017 and 018 are in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 14 24 24
+
+   * - #
+     - finding and failing case
+     - severity
+     - fix
+     - test or run, state
+   * - G1
+     - North and south budgets as shares of the period (40 % and 45 %)
+       would leave 333 and 375 ps outside, though the fetch unit and the
+       output composer keep their timing. ``n_vec_fid`` into the
+       configuration clock-gate enable would pass against the share and miss
+       by about 70 ps against 400 ps, and ``s_ready`` into the output register
+       by about 55 ps.
+     - high
+     - North inputs 400 ps and south outputs 450 ps outside, as at 1.0 GHz,
+       in both grade limits. Only the halo takes 50 % of the period each way.
+     - Locked port budgets of ``mbc_1g2`` and ``mbc_pair_1g2``; port budgets
+       by interface at 833.3 ps (``make 1g2-check_ports``). State: every
+       interface passes in run 017, and the release 1.3 RTL missed at
+       ``n_vec_fid`` into both configuration clock gates after the tree
+       (−112.9 and −80.1 ps).
+   * - G2
+     - Every register path loses 166.7 ps, so every class under +167 ps at
+       1.0 GHz fails, and SLVT within 28 % does not close the gather.
+     - high
+     - A placement of release 1.3's RTL at 833.3 ps lists the failing
+       classes, and the grade's patch fixes each at its cause, with latency
+       at most 24 cycles and the testbench unchanged.
+     - Placed and post-tree classes of release 1.3's RTL and of the patched
+       RTL in run 017 (``make 1g2-path_classes``); bench, gate simulation and
+       ``bench_latency_cycles`` of ``mbc_1g2``. State: 22 cycles, bench 12
+       of 12, gate simulation 24 of 24, setup met at sign-off (run 017).
+   * - G3
+     - A shared script may change only where the released layouts stay the
+       same, and no test says so; router results depend on the thread count.
+     - medium
+     - The released paths stay as in release 1.3, the grade's files are its
+       own, and a shared script gains only settings whose defaults keep the
+       released layouts, shown by the DEF digests at eight threads.
+     - Lock check; ``git diff c2368c3`` over the released paths and the base's
+       and ECO 1's DEF digests in run 018. State: see run 018.
