@@ -421,6 +421,50 @@ meaning, and the programming order is unchanged. For the chip:
   release 1.2 within the figures given in the README (Release 1.3).
 
 
+1.2 GHz grade
+-------------
+
+Release 1.4 adds a second grade of the block with ``clk`` at 1.2 GHz (833.3 ps),
+for an 8K panel at 144 Hz (the specification, section 1.2 GHz grade). It has
+release 1.3's function, including ECO 1, and the same testbench and cases. A
+chip that holds release 1.3 takes the grade as follows:
+
+* Keep the LEF abstract and the pin order. grade/1g2/views/mbc.lef and
+  mbc_pins.txt equal release 1.3's byte for byte, and sign-off's ``frozen``
+  check finds the grade's ports, pins, pin order and outline equal to release
+  1.3's routed block (run 017). Port layers and the M8/M9 grid are the same.
+* Swap the Liberty views for grade/1g2/views/mbc_SS.lib, mbc_TT.lib and
+  mbc_FF.lib, and the GDS, netlist, SPEF and mode SDCs for those that ``make
+  1g2-views`` writes into build/1g2/mbc/views. The cells, their places and the
+  wiring inside the outline are the grade's own.
+* Clock the chip at 833.3 ps. North inputs keep 400 ps and south outputs 450 ps
+  outside, as at 1.0 GHz. The halo budgets become 416.65 ps each way. The
+  chip's tree treats each ``clk`` pin as a sink with the Liberty view's
+  ``max_clock_tree_path`` as its delay, as for release 1.3.
+* The feed of ``rst_n`` to each copy must arrive within the reset's one-period
+  bound with the block's reserve. The routed block keeps 176.1 ps of it at SS
+  (``make 1g2-check_ports``, run 017), and the pair's feed took 151 ps.
+* Output beats leave 22 cycles after their vector (18 in release 1.3), and the
+  other cycle-by-cycle differences at the ports are listed in the interface
+  notes (section 1.2 GHz grade). Protocols are unchanged.
+* Each SRAM is taken at 6 mW, and the block's power at TT on the workload is
+  given in the README (Release 1.4).
+* The grade's spares are all free: ECO 1 is part of its RTL, so no spare is
+  used. build/1g2/mbc/results/asap7/mbc/base/spares.txt lists them.
+
+The clock tree of the grade's routed block (``make 1g2-check_clock_tree``, run
+017):
+
+======  =====================  ========  ================
+corner  clk min / mean / max   clk skew  ring_clk max
+        (ps)                   (ps)      (ps)
+======  =====================  ========  ================
+SS      291.1 / 303.2 / 334.4  43.3      149.2
+TT      223.1 / 233.0 / 261.7  38.6      118.4
+FF      184.8 / 195.8 / 223.0  38.2      102.1
+======  =====================  ========  ================
+
+
 Estimates and open points
 -------------------------
 

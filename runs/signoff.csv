@@ -15,6 +15,22 @@ mbc,setup_slack_ns,0.097094
 mbc,synth_cells,47476
 mbc,timed_endpoints,52442
 mbc,wire_length_um,662543
+mbc_1g2,bench_band_pixels_per_kcycle,735.9
+mbc_1g2,bench_latency_cycles,22
+mbc_1g2,bench_pixels_per_kcycle,800
+mbc_1g2,cell_area_um2,9709.96
+mbc_1g2,core_area_um2,62495.7
+mbc_1g2,die_area_um2,63601.5
+mbc_1g2,excepted_endpoints,3328
+mbc_1g2,exceptions,16
+mbc_1g2,hold_slack_ns,0.008264
+mbc_1g2,max_delays_ns,5.8333
+mbc_1g2,period_ns,0.8333
+mbc_1g2,power_mw,93.2026
+mbc_1g2,setup_slack_ns,0.018029
+mbc_1g2,synth_cells,51835
+mbc_1g2,timed_endpoints,55726
+mbc_1g2,wire_length_um,680609
 mbc_eco1,bench_band_pixels_per_kcycle,736.2
 mbc_eco1,bench_latency_cycles,18
 mbc_eco1,bench_pixels_per_kcycle,800
@@ -44,6 +60,19 @@ mbc_pair,setup_slack_ns,-0.184664
 mbc_pair,synth_cells,0
 mbc_pair,timed_endpoints,3334
 mbc_pair,wire_length_um,29892.3
+mbc_pair_1g2,cell_area_um2,131.803
+mbc_pair_1g2,core_area_um2,138340
+mbc_pair_1g2,die_area_um2,139968
+mbc_pair_1g2,excepted_endpoints,16
+mbc_pair_1g2,exceptions,8
+mbc_pair_1g2,hold_slack_ns,-0.25347
+mbc_pair_1g2,max_delays_ns,4.8333
+mbc_pair_1g2,period_ns,0.8333
+mbc_pair_1g2,power_mw,186.584
+mbc_pair_1g2,setup_slack_ns,-0.248487
+mbc_pair_1g2,synth_cells,0
+mbc_pair_1g2,timed_endpoints,3334
+mbc_pair_1g2,wire_length_um,29897.5
 mbc_pair_eco1,cell_area_um2,131.628
 mbc_pair_eco1,core_area_um2,138340
 mbc_pair_eco1,die_area_um2,139968
