@@ -31,6 +31,7 @@ run   commit        stage     WNS         TNS         hold WNS  overflow  DRC   
 015   15fd6e4       ECO 1     +96.6 ps    0           +5.3 ps   0         0      8,933     56,107
 016   c2368c3       release   +96.6 ps    0           +5.3 ps   0         0      8,933     56,107
 017   0fb41c5       1.2 GHz   +18.0 ps    0           +8.3 ps   0         0      9,710     61,178
+018   4ea3093       release   +18.0 ps    0           +8.3 ps   0         0      9,710     61,178
 ====  ============  ========  ==========  ==========  ========  ========  =====  ========  ======
 
 * 000: synthesis at REACH 2, 3 and 4; the slack is the synthesis tool's estimate, and the
@@ -74,6 +75,8 @@ run   commit        stage     WNS         TNS         hold WNS  overflow  DRC   
   placement and after the tree, the grade's flow settings, RTL patch and reset aim, the
   grade's configuration with ``--record`` and its pair (``017-1g2.rst``, picture
   ``017-layout.png``). Area and cells are the grade's; WNS at SS is against 833.3 ps.
+* 018: release 1.4 from a clean clone, ``make signoff`` with ECO 1 and the grade, both
+  grade configurations with ``--release`` and ``make ci`` (``018-release.rst``).
 
 The clock check and the SLVT check of the flow each failed once: the clock check on run
 005's layout (352.8 ps and 81.4 ps at SS) and again on run 006's with a skew limit of
