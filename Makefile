@@ -349,8 +349,8 @@ check_views:
 # The flow part of CI builds in a folder of its own, so that it never meets a developer's build.
 CI_DIR := build/ci
 CI_BUILD := $(CI_DIR)/$(DESIGN)
-CI_STEPS := model function pair-function eco1-function 1g2-function place equiv early pair-early floorplan \
-  xcheck
+CI_STEPS := model function pair-function eco1-function 1g2-function live live-bad gates gates-bad place equiv \
+  early pair-early floorplan xcheck
 ci_make = $(MAKE) --no-print-directory BUILD=$(CI_BUILD) NUM_CORES=$(NUM_CORES)
 
 # The function run takes the bench, its coverage and the mutants. CI_MUTANTS=0 leaves the
@@ -401,6 +401,15 @@ ci-eco1-function: eco1-source
 # The bench of the 1.2 GHz grade on its patched copy of the sources
 ci-1g2-function: 1g2-source
 	signoff run signoff/mbc_1g2.toml --only lock,design,bench --out $(CI_DIR)/1g2-function
+
+# The cases at the source rule's bounds and the clock gate check, on the RTL of every configuration
+ci-live: live
+
+ci-live-bad: live_bad
+
+ci-gates: check_gates
+
+ci-gates-bad: check_gates_bad
 
 ci-place: place-ci
 
@@ -474,6 +483,27 @@ $(PAIR_NETLIST): $(RTL_LIST) $(RTL) $(PAIR_SDC) $(SYNTH_SCRIPT) tools/flow.mk
 # FOUR-STATE RESET CHECK
 xcheck:
 	tools/xcheck.sh $(RTL_LIST)
+
+# CLOCK GATE RULE
+# Every bench run outside sign-off carries the gate check, which is bound into every clock gate.
+# On a copy whose descriptor gates have their enable tied high, the bench's own checks pass and
+# the gate check must fail the run.
+GATES_BAD := build/gates_bad
+
+.PHONY: check_gates_bad
+
+check_gates_bad:
+	rm -rf $(GATES_BAD)
+	mkdir -p $(GATES_BAD)
+	cp -r rtl tb $(GATES_BAD)/
+	patch -s -p1 -d $(GATES_BAD) < tests/gates/enable_high.patch
+	if $(BENCH_RUN) $(GATES_BAD) mbc_tb $(GATES_BAD)/ring.log +test=ring +period_ns=1 \
+	  +cases=$(CURDIR)/tests/cases; then \
+	  echo "check_gates_bad: the run passed with a gate's enable tied high"; exit 1; \
+	fi
+	grep -m 2 'gate rule: ' $(GATES_BAD)/ring.log \
+	  || { echo "check_gates_bad: the run failed without the gate check's message"; exit 1; }
+	@echo "check_gates_bad: the gate check failed the copy with an enable tied high"
 
 # PAIR
 # Two copies of the routed block, abutted west to east, from the block's views.
@@ -961,3 +991,98 @@ GRADE_PAIR_SETTINGS = PAIR_BUILD=$(GRADE_PAIR) VIEWS=$(GRADE_VIEWS) \
 1g2-views-commit:
 	mkdir -p grade/1g2/views
 	$(foreach view,$(COMMITTED_VIEWS),cp $(GRADE_VIEWS)/$(view) grade/1g2/views/$(view) &&) true
+
+# BENCH RUNS BEYOND SIGN-OFF
+# Sign-off keeps the bench's twelve runs of record. The cases at the source rule's bounds and the
+# directed cases for the mutant draws run here, on the base, ECO 1 and the grade at their own
+# clocks. The sweep repeats lag and the bound cases over a range of clock periods, because the
+# ring clock's fixed 10 ns makes the period change the order of arrivals. Every run carries the
+# clock gate check. A test word may add plusargs after commas (stalls,seed=1).
+BENCH_OUT := build/bench
+RECORD_BLOCK := workload stalls,seed=1 extremes edge_west edge_east bursts ring core_reset ring_reset \
+  frame_lock enable lag
+RECORD_PAIR := pair pair_stalls,seed=2 outer_edges outer_edges_stalls,seed=3 outer_edges_lag ring resets \
+  restart restart_east errors pair_lag extremes
+LIVE_BLOCK := live_late_first live_band_inside live_band_start live_frame_start live_frame_end \
+  live_edge_west live_edge_east live_stop_lead_3
+# A lead of two rows is the grade's bound and one beyond release 1.3's.
+LIVE_BLOCK_ONE := live_stop_lead_2
+LIVE_BLOCK_TWO := live_band_inside_2 live_band_start_2 live_frame_start_2 live_frame_end_2 live_edge_east_2
+LIVE_PAIR := live_band live_band_east live_band_start live_frame_end live_edges live_late_first
+LIVE_PAIR_ONE :=
+LIVE_PAIR_TWO := live_band_2 live_band_start_2 live_frame_end_2 live_edges_2 live_band_chain_2
+DIRECTED_BLOCK := directed_west_merge
+DIRECTED_PAIR := directed_west_merge directed_seam_merge
+SWEEP_PERIODS := 0.80 0.85 0.90 1.0 1.1 1.25
+# Runs whose sources lie outside the source rule are reported and not judged: lag's reference A
+# waits for a lead of two rows, outside release 1.3's rule, and live_band_chain_2 chains that lead
+# through both copies of the pair, outside the grade's rule for a row of copies.
+BENCH_REPORTED := base:mbc_tb:lag eco1:mbc_tb:lag 1g2:mbc_pair_tb:live_band_chain_2
+
+bench_root_base := .
+bench_root_eco1 := $(ECO1_SOURCE)
+bench_root_1g2 := $(GRADE_SOURCE)
+bench_period_base := 1.0
+bench_period_eco1 := 1.0
+bench_period_1g2 := 0.8333
+bench_lead_base := ONE
+bench_lead_eco1 := ONE
+bench_lead_1g2 := TWO
+live_block = $(LIVE_BLOCK) $(LIVE_BLOCK_$(bench_lead_$(1)))
+live_pair = $(LIVE_PAIR) $(LIVE_PAIR_$(bench_lead_$(1)))
+bench_block = $(call live_block,$(1)) $(DIRECTED_BLOCK)
+bench_pair = $(call live_pair,$(1)) $(DIRECTED_PAIR)
+sweep_block = lag $(call live_block,$(1))
+sweep_pair = pair_lag outer_edges_lag $(call live_pair,$(1))
+gates_block = $(RECORD_BLOCK)
+gates_pair = $(RECORD_PAIR)
+
+# One word a run: configuration, source folder, bench, test and period
+bench_runs = $(foreach config,base eco1 1g2,$(foreach test,$(call $(1)_block,$(config)),\
+  $(config):$(bench_root_$(config)):mbc_tb:$(test):$(or $(2),$(bench_period_$(config)))) \
+  $(foreach test,$(call $(1)_pair,$(config)),\
+  $(config):$(bench_root_$(config)):mbc_pair_tb:$(test):$(or $(2),$(bench_period_$(config)))))
+
+# Each run's result goes into a table.
+define run_benches
+	@mkdir -p $(BENCH_OUT); rm -f $(BENCH_OUT)/$(1).txt
+	@failed=0; \
+	for run in $(2); do \
+	  config=$${run%%:*}; rest=$${run#*:}; root=$${rest%%:*}; rest=$${rest#*:}; \
+	  top=$${rest%%:*}; rest=$${rest#*:}; test=$${rest%%:*}; period=$${rest#*:}; \
+	  plusargs=$$(echo "+test=$$test" | sed 's/,/ +/g'); \
+	  result=$$($(BENCH_RUN) $$root $$top $(BENCH_OUT)/$(1)/$$config/$$top-$$test-$$period.log \
+	    $$plusargs +period_ns=$$period); \
+	  judged=yes; \
+	  case " $(BENCH_REPORTED) " in *" $$config:$$top:$$test "*) judged=no;; esac; \
+	  if [ "$${result%% *}" != PASS ] && [ $$judged = yes ]; then failed=$$((failed + 1)); fi; \
+	  printf '%-5s %-12s %-26s %-7s %s%s\n' $$config $$top $$test $$period "$$result" \
+	    "$$([ $$judged = no ] && echo ' (outside the source rule, not judged)')" | tee -a $(BENCH_OUT)/$(1).txt; \
+	done; \
+	echo "$$failed runs failed"; \
+	test $$failed -eq 0
+endef
+
+.PHONY: live live_bad period_sweep check_gates
+
+live: eco1-source 1g2-source
+	$(call run_benches,live,$(call bench_runs,bench))
+
+# The grade's cases at a lead of two rows must stop release 1.3.
+live_bad: eco1-source
+	@mkdir -p $(BENCH_OUT)/live_bad
+	@for run in $(addprefix mbc_tb:,$(LIVE_BLOCK_TWO)) $(addprefix mbc_pair_tb:,$(LIVE_PAIR_TWO)); do \
+	  top=$${run%%:*}; test=$${run#*:}; \
+	  if $(BENCH_RUN) $(ECO1_SOURCE) $$top $(BENCH_OUT)/live_bad/$$top-$$test.log +test=$$test \
+	    +period_ns=1.0 > $(BENCH_OUT)/live_bad/$$top-$$test.txt; then \
+	    echo "live_bad: $$test passed on release 1.3 with a lead beyond its bound"; exit 1; \
+	  fi; \
+	  echo "live_bad: $$test stops release 1.3: $$(cut -c6- $(BENCH_OUT)/live_bad/$$top-$$test.txt)"; \
+	done
+
+period_sweep: eco1-source 1g2-source
+	$(call run_benches,sweep,$(foreach period,$(SWEEP_PERIODS),$(call bench_runs,sweep,$(period))))
+
+# The bench's runs of record with the clock gate check, which sign-off's bench may not carry
+check_gates: eco1-source 1g2-source
+	$(call run_benches,gates,$(call bench_runs,gates))

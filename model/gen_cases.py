@@ -534,12 +534,73 @@ def check_flat(frame, flat, reach):
     assert checked
 
 
+# WEST HALO MERGE
+
+# Group 0 puts reference A's single tap on columns -4..-1, the west halo part
+# of word 5, and group 1 does the same for reference B.
+MERGE_TAPS = (1, 2, 0, 0, 0, 1, 2, 3)
+MERGE_VECTORS = [(32, 0), (-64, 0)]
+
+
+def merge_frame(rng, fid, copies):
+    """A frame whose west halo columns of every copy change at random from row to row."""
+    frame = natural_frame(rng, fid, 1, copies, [(0, 0)])
+    for image in (frame.image_a, frame.image_b):
+        for row in image:
+            for copy in range(copies):
+                for index in range(copy * STRIPE, copy * STRIPE + HALO):
+                    row[index] = make_pixel(rng.randint(0, 1023), rng.randint(0, 1023))
+    for r in range(BAND_ROWS):
+        for copy in range(copies):
+            for g, (mvx, mvy) in enumerate(MERGE_VECTORS):
+                column = copy * GROUPS + g
+                frame.vectors[r][column] = (mvx, mvy, 0, frame.vectors[r][column][3])
+    return frame
+
+
+def check_merge(frame, config, copy):
+    """Word 5 with the previous row's west halo part must change every pixel of
+    groups 0 and 1 in each output row below the rows that the top pads alike."""
+    stored = []
+    for reference in (0, 1):
+        rows = delivered_rows(frame, 0, 3, reference)
+        stored.append([model.stripe_row(config, own, west, east)
+                       for west, own, east in (copy_row(row, copy) for row in rows)])
+    for reference in (0, 1):
+        for r in range(1, BAND_ROWS):
+            stale = [list(line) for line in stored[reference]]
+            stale[r + 3][HALO - 4:HALO] = stored[reference][r + 2][HALO - 4:HALO]
+            rows_a, rows_b = (stale, stored[1]) if reference == 0 else (stored[0], stale)
+            vector = frame.vectors[r][copy * GROUPS + reference]
+            good = model.group(config, 3, vector, stored[0], stored[1], r + 3, 4 * reference)
+            bad = model.group(config, 3, vector, rows_a, rows_b, r + 3, 4 * reference)
+            assert all(a != b for a, b in zip(good, bad)), (copy, r, reference)
+
+
+def west_merge():
+    """West halo parts against the own stream, in a block and in a pair."""
+    rng = random.Random(41)
+    config = Config(enable=1, taps=MERGE_TAPS)
+    frames = [merge_frame(rng, fid, 1) for fid in (0, 1)]
+    for frame in frames:
+        check_merge(frame, config, 0)
+    write_case("west_merge", 3, [config], frames)
+
+    west = Config(enable=1, taps=MERGE_TAPS)
+    east = Config(enable=1, edge_east=1, weight_a=96, taps=MERGE_TAPS)
+    frame = merge_frame(rng, 2, 2)
+    check_merge(frame, west, 0)
+    check_merge(frame, east, 1)
+    write_case("pair_merge", 3, [west, east], [frame])
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     workload(3, "workload")
     workload(2, "workload_r2")
     workload(4, "workload_r4")
     extremes()
+    west_merge()
     edge("west")
     edge("east")
     frames3()

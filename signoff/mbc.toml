@@ -10,6 +10,28 @@ gds = "build/mbc/final/mbc.gds"
 [[macro]]
 name = "fakeram7_256x256"
 
+
+# CASES AT THE SOURCE RULE'S BOUNDS AND DIRECTED CASES
+# They count for coverage and the mutant draws. Sign-off's own bench keeps its twelve runs of
+# record, and make live runs these as a check of their own.
+[[extra_bench]]
+top = "mbc_tb"
+files = ["tb/mbc_tb_source.sv",
+         "tb/mbc_tb_halo_source.sv",
+         "tb/mbc_tb_sink.sv",
+         "tb/mbc_tb_halo_sink.sv",
+         "tb/mbc_tb_ring.sv",
+         "tb/mbc_tb.sv"]
+plusargs = ["+test=live_late_first",
+            "+test=live_band_inside",
+            "+test=live_band_start",
+            "+test=live_frame_start",
+            "+test=live_frame_end",
+            "+test=live_edge_west",
+            "+test=live_edge_east",
+            "+test=live_stop_lead_3",
+            "+test=live_stop_lead_2",
+            "+test=directed_west_merge"]
 # MODES
 [[mode]]
 name = "func"

@@ -15,6 +15,32 @@ gds = "$layout/mbc.gds"
 [[macro]]
 name = "fakeram7_256x256"
 
+
+# CASES AT THE SOURCE RULE'S BOUNDS AND DIRECTED CASES
+# They count for coverage and the mutant draws. Sign-off's own bench keeps its twelve runs of
+# record, and make live runs these as a check of their own.
+[[extra_bench]]
+top = "mbc_tb"
+files = ["build/1g2/source/tb/mbc_tb_source.sv",
+         "build/1g2/source/tb/mbc_tb_halo_source.sv",
+         "build/1g2/source/tb/mbc_tb_sink.sv",
+         "build/1g2/source/tb/mbc_tb_halo_sink.sv",
+         "build/1g2/source/tb/mbc_tb_ring.sv",
+         "build/1g2/source/tb/mbc_tb.sv"]
+plusargs = ["+test=live_late_first +cases=build/1g2/source/tests/cases",
+            "+test=live_band_inside +cases=build/1g2/source/tests/cases",
+            "+test=live_band_start +cases=build/1g2/source/tests/cases",
+            "+test=live_frame_start +cases=build/1g2/source/tests/cases",
+            "+test=live_frame_end +cases=build/1g2/source/tests/cases",
+            "+test=live_edge_west +cases=build/1g2/source/tests/cases",
+            "+test=live_edge_east +cases=build/1g2/source/tests/cases",
+            "+test=live_stop_lead_3 +cases=build/1g2/source/tests/cases",
+            "+test=live_band_inside_2 +cases=build/1g2/source/tests/cases",
+            "+test=live_band_start_2 +cases=build/1g2/source/tests/cases",
+            "+test=live_frame_start_2 +cases=build/1g2/source/tests/cases",
+            "+test=live_frame_end_2 +cases=build/1g2/source/tests/cases",
+            "+test=live_edge_east_2 +cases=build/1g2/source/tests/cases",
+            "+test=directed_west_merge +cases=build/1g2/source/tests/cases"]
 # MODES
 [[mode]]
 name = "func"

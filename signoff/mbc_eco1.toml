@@ -16,6 +16,28 @@ gds = "$layout/mbc.gds"
 [[macro]]
 name = "fakeram7_256x256"
 
+
+# CASES AT THE SOURCE RULE'S BOUNDS AND DIRECTED CASES
+# They count for coverage and the mutant draws. Sign-off's own bench keeps its twelve runs of
+# record, and make live runs these as a check of their own.
+[[extra_bench]]
+top = "mbc_tb"
+files = ["build/eco1/source/tb/mbc_tb_source.sv",
+         "build/eco1/source/tb/mbc_tb_halo_source.sv",
+         "build/eco1/source/tb/mbc_tb_sink.sv",
+         "build/eco1/source/tb/mbc_tb_halo_sink.sv",
+         "build/eco1/source/tb/mbc_tb_ring.sv",
+         "build/eco1/source/tb/mbc_tb.sv"]
+plusargs = ["+test=live_late_first +cases=build/eco1/source/tests/cases",
+            "+test=live_band_inside +cases=build/eco1/source/tests/cases",
+            "+test=live_band_start +cases=build/eco1/source/tests/cases",
+            "+test=live_frame_start +cases=build/eco1/source/tests/cases",
+            "+test=live_frame_end +cases=build/eco1/source/tests/cases",
+            "+test=live_edge_west +cases=build/eco1/source/tests/cases",
+            "+test=live_edge_east +cases=build/eco1/source/tests/cases",
+            "+test=live_stop_lead_3 +cases=build/eco1/source/tests/cases",
+            "+test=live_stop_lead_2 +cases=build/eco1/source/tests/cases",
+            "+test=directed_west_merge +cases=build/eco1/source/tests/cases"]
 # MODES
 [[mode]]
 name = "func"

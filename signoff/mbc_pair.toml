@@ -15,6 +15,26 @@ lef = "build/mbc/views/mbc.lef"
 gds = "build/mbc/final/mbc.gds"
 lib = { slow = "build/mbc/views/mbc_SS.lib", typical = "build/mbc/views/mbc_TT.lib", fast = "build/mbc/views/mbc_FF.lib" }
 
+
+# CASES AT THE SOURCE RULE'S BOUNDS AND DIRECTED CASES
+# They count for coverage and the mutant draws. Sign-off's own bench keeps its twelve runs of
+# record, and make live runs these as a check of their own.
+[[extra_bench]]
+top = "mbc_pair_tb"
+files = ["tb/mbc_tb_source.sv",
+         "tb/mbc_tb_halo_source.sv",
+         "tb/mbc_tb_sink.sv",
+         "tb/mbc_tb_halo_sink.sv",
+         "tb/mbc_tb_ring.sv",
+         "tb/mbc_pair_tb.sv"]
+plusargs = ["+test=live_band",
+            "+test=live_band_east",
+            "+test=live_band_start",
+            "+test=live_frame_end",
+            "+test=live_edges",
+            "+test=live_late_first",
+            "+test=directed_west_merge",
+            "+test=directed_seam_merge"]
 # MODES
 [[mode]]
 name = "func"

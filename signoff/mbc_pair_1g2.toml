@@ -15,6 +15,30 @@ lef = "build/1g2/mbc/views/mbc.lef"
 gds = "build/1g2/mbc/final/mbc.gds"
 lib = { slow = "build/1g2/mbc/views/mbc_SS.lib", typical = "build/1g2/mbc/views/mbc_TT.lib", fast = "build/1g2/mbc/views/mbc_FF.lib" }
 
+
+# CASES AT THE SOURCE RULE'S BOUNDS AND DIRECTED CASES
+# They count for coverage and the mutant draws. Sign-off's own bench keeps its twelve runs of
+# record, and make live runs these as a check of their own.
+[[extra_bench]]
+top = "mbc_pair_tb"
+files = ["build/1g2/source/tb/mbc_tb_source.sv",
+         "build/1g2/source/tb/mbc_tb_halo_source.sv",
+         "build/1g2/source/tb/mbc_tb_sink.sv",
+         "build/1g2/source/tb/mbc_tb_halo_sink.sv",
+         "build/1g2/source/tb/mbc_tb_ring.sv",
+         "build/1g2/source/tb/mbc_pair_tb.sv"]
+plusargs = ["+test=live_band +cases=build/1g2/source/tests/cases",
+            "+test=live_band_east +cases=build/1g2/source/tests/cases",
+            "+test=live_band_start +cases=build/1g2/source/tests/cases",
+            "+test=live_frame_end +cases=build/1g2/source/tests/cases",
+            "+test=live_edges +cases=build/1g2/source/tests/cases",
+            "+test=live_late_first +cases=build/1g2/source/tests/cases",
+            "+test=live_band_2 +cases=build/1g2/source/tests/cases",
+            "+test=live_band_start_2 +cases=build/1g2/source/tests/cases",
+            "+test=live_frame_end_2 +cases=build/1g2/source/tests/cases",
+            "+test=live_edges_2 +cases=build/1g2/source/tests/cases",
+            "+test=directed_west_merge +cases=build/1g2/source/tests/cases",
+            "+test=directed_seam_merge +cases=build/1g2/source/tests/cases"]
 # MODES
 [[mode]]
 name = "func"

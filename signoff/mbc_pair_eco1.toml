@@ -26,6 +26,26 @@ keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "ne
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
 reason = "ECO 1 changes the block's metal alone, and the pair only places the block's copies"
 
+
+# CASES AT THE SOURCE RULE'S BOUNDS AND DIRECTED CASES
+# They count for coverage and the mutant draws. Sign-off's own bench keeps its twelve runs of
+# record, and make live runs these as a check of their own.
+[[extra_bench]]
+top = "mbc_pair_tb"
+files = ["build/eco1/source/tb/mbc_tb_source.sv",
+         "build/eco1/source/tb/mbc_tb_halo_source.sv",
+         "build/eco1/source/tb/mbc_tb_sink.sv",
+         "build/eco1/source/tb/mbc_tb_halo_sink.sv",
+         "build/eco1/source/tb/mbc_tb_ring.sv",
+         "build/eco1/source/tb/mbc_pair_tb.sv"]
+plusargs = ["+test=live_band +cases=build/eco1/source/tests/cases",
+            "+test=live_band_east +cases=build/eco1/source/tests/cases",
+            "+test=live_band_start +cases=build/eco1/source/tests/cases",
+            "+test=live_frame_end +cases=build/eco1/source/tests/cases",
+            "+test=live_edges +cases=build/eco1/source/tests/cases",
+            "+test=live_late_first +cases=build/eco1/source/tests/cases",
+            "+test=directed_west_merge +cases=build/eco1/source/tests/cases",
+            "+test=directed_seam_merge +cases=build/eco1/source/tests/cases"]
 # MODES
 [[mode]]
 name = "func"

@@ -368,6 +368,8 @@ module mbc_pair_tb;
   int   halo_lag_percent [2] = '{0, 0};
   int   refa_stop [2] = '{NEVER, NEVER};      // one copy's reference stops before this beat
   int   refb_stop [2] = '{NEVER, NEVER};
+  int   refa_wait [2];                        // the source rule holds a source before this beat
+  int   refb_wait [2];
   int   halo_stop [2] = '{NEVER, NEVER};      // the outer halo source stops before this beat
   int   lead [2] = '{0, 0};
   int   ref_end [2] = '{0, 0};
@@ -470,13 +472,13 @@ module mbc_pair_tb;
 
     mbc_tb_source #(.WIDTH(164)) u_refa (
       .clk (clk), .seed (seed + 11 + 100 * copy), .gap_percent (largest(gap_percent, refa_lag_percent[copy])),
-      .limit (smallest(ref_end[copy], refa_stop[copy])),
+      .limit (smallest(smallest(ref_end[copy], refa_stop[copy]), refa_wait[copy])),
       .beat (refa_beat), .index (refa_index), .data (refa_word), .valid (n_refa_valid[copy]), .ready (n_refa_ready[copy])
     );
 
     mbc_tb_source #(.WIDTH(164)) u_refb (
       .clk (clk), .seed (seed + 23 + 100 * copy), .gap_percent (largest(gap_percent, refb_lag_percent[copy])),
-      .limit (smallest(ref_end[copy], refb_stop[copy])),
+      .limit (smallest(smallest(ref_end[copy], refb_stop[copy]), refb_wait[copy])),
       .beat (refb_beat), .index (refb_index), .data (refb_word), .valid (n_refb_valid[copy]), .ready (n_refb_ready[copy])
     );
 
@@ -1190,6 +1192,12 @@ module mbc_pair_tb;
     finish_run();
   endtask
 
+  // CASES AT THE SOURCE RULE'S BOUNDS AND DIRECTED CASES
+  // Each file gives a task that runs the tests it knows and says whether it
+  // knew the name.
+  `include "mbc_pair_tb_live.svh"
+  `include "mbc_pair_tb_directed.svh"
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1215,7 +1223,14 @@ module mbc_pair_tb;
       "errors":             run_errors();
       "pair_lag":           run_pair_lag();
       "extremes":           run_extremes();
-      default:              fail($sformatf("unknown test %s", test_name));
+      default: begin
+        automatic bit known = 1'b0;
+        live_test(test_name, known);
+        if (!known)
+          directed_test(test_name, known);
+        if (!known)
+          fail($sformatf("unknown test %s", test_name));
+      end
     endcase
     $display("BENCH PASS");
     $finish;

@@ -293,6 +293,7 @@ module mbc_tb;
   int   west_gap_percent = 0, east_gap_percent = 0;
   int   stall_percent = 0, halo_stall_percent = 0;
   int   west_lead = 0;                    // frames the west neighbour runs ahead
+  int   east_lead = 0;                    // frames the east neighbour runs ahead
   logic neighbours_active = 1'b0;         // neighbours out of core reset
   logic source_jump = 1'b0;
   int   west_jump_index = 0, east_jump_index = 0;
@@ -330,7 +331,7 @@ module mbc_tb;
   assign halo_open_frame = (cycle - refa_sof_cycle >= 8) ? refa_sof_frame : refa_sof_frame - 1;
   assign vec_limit = smallest(smallest(vec_end, vec_hold), (vec_open_frame + 1) * vec_frame);
   assign hw_in_limit = smallest(hw_in_end, (halo_open_frame + 1 + west_lead) * halo_frame);
-  assign he_in_limit = smallest(he_in_end, (halo_open_frame + 1) * halo_frame);
+  assign he_in_limit = smallest(he_in_end, (halo_open_frame + 1 + east_lead) * halo_frame);
 
   mbc_tb_source #(.WIDTH(164)) u_refa (
     .clk (clk), .seed (seed + 11), .gap_percent (refa_gap_percent), .limit (smallest(ref_end, refa_stop)),
@@ -1175,6 +1176,12 @@ module mbc_tb;
     finish_run();
   endtask
 
+  // CASES AT THE SOURCE RULE'S BOUNDS AND DIRECTED CASES
+  // Each file gives a task that runs the tests it knows and says whether it
+  // knew the name.
+  `include "mbc_tb_live.svh"
+  `include "mbc_tb_directed.svh"
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1196,7 +1203,14 @@ module mbc_tb;
       "ring_reset": run_ring_reset();
       "frame_lock": run_frame_lock();
       "enable":     run_enable();
-      default:      fail($sformatf("unknown test %s", test_name));
+      default: begin
+        automatic bit known = 1'b0;
+        live_test(test_name, known);
+        if (!known)
+          directed_test(test_name, known);
+        if (!known)
+          fail($sformatf("unknown test %s", test_name));
+      end
     endcase
     pass();
   end
