@@ -275,3 +275,73 @@ the fix and the test or run that covers it. Runs 017 and 018 are in runs/.
        released layouts, shown by the DEF digests at eight threads.
      - Lock check; ``git diff c2368c3`` over the released paths and the base's
        and ECO 1's DEF digests in run 018. State: see run 018.
+
+
+Halo-link liveness
+------------------
+
+The review of the plan for the ``lag`` stop on release 1.3's RTL found five
+faults. Each row gives the fix and the test or run that covers it. Runs 019
+and 020 are in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 14 24 24
+
+   * - #
+     - finding and failing case
+     - severity
+     - fix
+     - test or run, state
+   * - H1
+     - The hold is the source's, not the writer's: ``lag`` stops reference A
+       before the last two rows until both neighbours have sent all their
+       halo, while nothing in the writer's own stream waits on a halo input.
+       A source that waits on the halo and stops A three rows before the end
+       stops the block at any queue depth (row 41 is refused by the row
+       release), so no fix can make every order of the inputs live.
+     - high
+     - The interface states what a reference source may wait on, as a
+       requirement on the fetch unit, and the specification argues liveness
+       under that rule. An ECO follows only if a case within the rule stops
+       release 1.3.
+     - Source rule (interface specification), Liveness (specification);
+       ``live_late_first`` in both benches; ``live_stop_lead_3``. State: no
+       case within the rule stops any release (run 019).
+   * - H2
+     - The lead depends on the band position: at a band's last group the
+       scheduler adds 2·REACH+1 to ``released``. Holding A at the third band's
+       first row until three halo rows are in stops the grade too.
+     - high
+     - The bound is derived by band row from the row release and the merge
+       queue, for the base and the grade, and tested at the bound.
+     - ``live_band_inside``, ``live_band_start``, ``live_frame_start``,
+       ``live_frame_end`` and their ``_2`` forms on the grade;
+       ``live_stop_lead_3`` holds A at row 28 with a lead of three and must
+       stop every release. State: all as expected at 1.0 GHz, 833.3 ps and
+       0.80 to 1.25 ns (run 019).
+   * - H3
+     - The grade's queue state is untested: a west part arriving in the cycle
+       that the waiting part merges must load the head. Mutant 103 ties that
+       term low and survived the grade pair's draw.
+     - high
+     - A directed case steps the west halo's last beat of row k+1 across
+       reference A's and B's first beat of row k, with vectors that read
+       columns −4 to −1.
+     - ``directed_west_merge`` (both benches) and ``directed_seam_merge``
+       (pair). State: mutant 103 caught in the grade pair's draw (run 019).
+   * - H4
+     - A combined patch cannot stack on the grade's writer hunk, and new cases
+       run on the grade would change its design file.
+     - medium
+     - No ECO patch in this release. The new cases are bench files and new
+       case folders, run on every configuration.
+     - DEF digests of all four layouts equal run 018's (runs 019 and 020);
+       every configuration's verdict as in release 1.4 (run 020).
+   * - H5
+     - Exact ECO goals before an all-layer ECO come only from a recorded
+       trial.
+     - medium
+     - For a later ECO only. No case within the rule stopped a release, so
+       none is planned.
+     - Not applicable in this release.

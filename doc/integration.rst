@@ -110,6 +110,30 @@ The fetch unit feeds each copy its own reference A, reference B and vector
 streams, by bands (the specification, section Pixels and streams, and the
 interface specification, sections Reference streams and Vector stream).
 
+The fetch unit must keep to the source rule (the interface specification,
+section Source rule). It should serve the reference rows in order: row k
+of all six copies, west to east, before row k+1 of any copy, each copy's
+160 beats in order, and it should wait on a copy whose ``ready`` is low.
+Each copy is then offered row k when its west neighbour has taken row k
+and its east neighbour row k−1. That is a lead of one row from the west
+and none from the east, which every release allows. References A and B may
+follow the order each on its own stream.
+
+=================================================  ===================  ==========
+fetch unit                                         releases 1.2, 1.3    grade
+=================================================  ===================  ==========
+row k of every copy, west to east, before row k+1  goes on              goes on
+of any copy
+one copy served row k+1 before its east            can stop             goes on
+neighbour's row k
+every copy served row k+1 before its east          can stop             can stop
+neighbour's row k
+=================================================  ===================  ==========
+
+A fetch unit that makes a copy's reference wait for more halo than the rule
+allows can stop the whole row of copies, since each copy's west halo waits
+in that copy for its own reference part.
+
 
 Clock
 -----

@@ -169,6 +169,50 @@ fills that side's halo words itself, keeping the 4:2:2 parity:
   ``1278 + c mod 2``
 
 
+Source rule
+-----------
+
+A reference source may wait on its own ``ready`` and, before the first
+beat of a row, on halo that the neighbours have delivered. Beats after the
+first of a row wait on ``ready`` alone. The halo that a source may wait for
+is counted as a lead: a source with a lead of L rows holds the first beat
+of its row k until the neighbour has delivered every halo beat of rows up
+to k+L−1.
+
+=========================================  ====================  ====================
+source                                     releases 1.2, 1.3     1.2 GHz grade
+=========================================  ====================  ====================
+a copy in a row of copies                  1 row from the west   1 row from the west
+                                           neighbour, none from  neighbour, none from
+                                           the east              the east
+a copy whose neighbours wait on nothing    1 row from each side  2 rows from each side
+of it (as the testbench's neighbours)
+=========================================  ====================  ====================
+
+The mirror image, one row from the east and none from the west, is allowed
+as well. A source must never wait for more halo, for a vector or for an
+output. The vector source waits on ``n_vec_ready`` alone. ``s_ready`` and
+the halo outputs' ``ready`` may be low for bounded times only and must not
+wait on anything that the block gives later. Within the rule the block
+never stops (the specification, section Liveness).
+
+The bound holds at every row of a band. The west halo's last beat of a
+reference's row waits in a queue for the copy's own part, and that queue
+holds one part in releases 1.2 and 1.3 and two in the grade. The row
+release takes two rows beyond the lowest incomplete one inside a band and
+up to 2·REACH+2 at a band's start, which bounds the east halo. In a row of
+copies the leads chain: a copy whose west neighbour runs two rows ahead
+while its east neighbour runs behind must take rows that its row release
+refuses, so the grade keeps the base's rule there.
+
+The chip's fetch unit meets the rule by serving each reference row to all
+six copies, west to east, before the next row (the integration notes,
+section Six copies abutted). The testbench's ``lag`` run holds reference A
+before the frame's last two rows until the neighbours have sent all their
+halo, a lead of two rows. That lies outside the rule of releases 1.2 and
+1.3, which then stop at some clock periods, and inside the grade's.
+
+
 Ring
 ----
 
@@ -252,7 +296,12 @@ back-pressure                   one cycle, so a backlog drains at one beat every
 for ``sof``                     1.3 allowed one in two; the beats are dropped
                                 as before
 halo inputs                     the west halo may run two rows ahead of the
-                                block's own reference part, one in release 1.3
+                                block's own reference part, one in release 1.3.
+                                A source whose neighbours wait on nothing of it
+                                may wait for a lead of two rows (see Source
+                                rule), and a single copy may run a row ahead of
+                                its east neighbour. A row of copies keeps
+                                release 1.3's rule
 every other port                no change
 ==============================  ==================================================
 

@@ -439,6 +439,151 @@ than the first of a row, misses it on the first beat of a row, sees
 ``fid`` is not its frame + 1.
 
 
+Liveness
+--------
+
+The block takes five input streams (references A and B, the vectors and
+the two halo links) and gives three (the output and the two halo outputs).
+Each input can wait on state that only another input changes, so a source
+that waits on the wrong thing can stop the block for good. The table lists
+every wait. Row k counts delivered reference rows from the lock, across
+bands and frames, and i is its band row (k mod 8+2·REACH).
+
+====  ================================  ========================================  ==========================================
+#     who waits                         on what                                   what ends the wait
+====  ================================  ========================================  ==========================================
+W1    ``n_refa_ready``,                 the reference's input queue (head and     the writer takes the head (W2 to W6)
+      ``n_refb_ready``                  skid) is full
+W2    an own beat of row k              row k is writable:                        the scheduler raises ``released`` (W12)
+                                        (k − ``released``) mod 64 < 2·REACH+2
+W3    own beat 0 of row k               the merge slot is empty, so word 5 of     the west halo part of row k−1 arrives
+                                        row k−1 has merged                        (W8), or the west fill in an edge copy
+W4    own beats 0 to 7 and 152 to 159   the link's turn (A's edge beats of a      the other reference's edge beats of
+                                        row go before B's) and a free halo        the row; the neighbour's ready (W10)
+                                        output stage
+W5    own beat 159, east edge copy      the east fill of the previous row         six fill words are written
+W6    a line buffer write               the write register, in the order word     the SRAM's read ends in the same cycle,
+                                        5, west, east, own, and no read of        and higher classes take one cycle each
+                                        the same SRAM
+W7    a halo beat of row k              row k is writable                         ``released`` (W12)
+W8    the west halo's last beat of a    release 1.3: no west part waits for       the waiting part merges, which needs own
+      reference's part (word 5)         its own part; grade: fewer than two       beat 0 of that part's row (W3)
+                                        wait
+W9    ``hw_in_ready``, ``he_in_ready``  four or fewer of the receive FIFO's       the writer takes the head (W7, W8)
+                                        eight entries are free
+W10   ``hw_out_valid``,                 the neighbour's ready, registered         the neighbour's FIFO drains (its W9)
+      ``he_out_valid``
+W11   ``n_vec_ready`` (a group's        the rows the group reads are complete     the four parts of each row are written;
+      issue)                            in both references, an output FIFO        credits come back with ``s_ready``
+                                        credit, the group's slot                  (W13)
+W12   ``released``                      groups issue: +1 at each output row's     vectors arrive and issue (W11)
+                                        last group, +2·REACH+1 at a band's
+                                        last group
+W13   an output FIFO credit             ``s_valid`` and ``s_ready``               the sink takes the beat
+W14   a halo ``sof`` before the lock,   the first reference ``sof``; the          both end by themselves
+      a restart                         scheduler idle
+====  ================================  ========================================  ==========================================
+
+W2 and W7 set how far ahead of the lowest incomplete row k the block takes
+rows. Once every group that can issue has issued, ``released`` stands at the
+first row of k's band while i ≤ 2·REACH, and at k − 2·REACH after that, and
+it jumps by 2·REACH+1 when the band's last group issues. At REACH 3:
+
+==============  ============================================
+band row i      rows writable from k on
+==============  ============================================
+0               8 (the band's rows 0 to 7)
+1 to 5          8 − i
+6 to 13         2 (rows k and k+1)
+==============  ============================================
+
+W3 and W8 couple the own streams to the west halo. The own part of row k
+waits for row k−1's west part, and the west part of a later row waits for
+the own part of the row whose part is queued. Release 1.3 queues one west
+part per reference and the grade two, so the west halo can lead the own
+part by one row in release 1.3 and by two in the grade, wherever the row
+falls. The east halo is held by W7 alone.
+
+We measured the largest lead that still lets the block go on with a bench
+source that holds reference A before row k until both neighbours have
+delivered all halo beats of rows k to k+L−1:
+
+=====================  ===============  ===============  ====================
+lead L (rows)          at a band start  inside a band    at a frame's end
+=====================  ===============  ===============  ====================
+west, release 1.3      1                1                1
+west, grade            2                2                2
+east, both             8                2 (8 − i while   2
+                                        i ≤ 5)
+both neighbours,       1                1                1
+release 1.3
+both neighbours,       2                2                2
+grade
+=====================  ===============  ===============  ====================
+
+ECO 1 changes no wait, and release 1.2 behaves as release 1.3 cycle for
+cycle. Reference B stands one beat later on the link and tolerates one row
+more at the pins, which the rule does not use.
+
+One block
+~~~~~~~~~
+
+Take the lowest incomplete row c under the source rule (the interface
+specification, section Reference streams). Rows c and c+1 are always
+writable, so W2 and W7 never hold them.
+
+* The own part of row c. Row c−1 is complete, so its word 5 has merged
+  (W3), and the other reference has sent row c−1's edge beats (W4). A
+  source that waits for halo up to row c (release 1.3) or c+1 (grade)
+  sees that halo arrive, because the west part of row c finds the slot
+  empty, the grade's second slot takes row c+1, and the east halo needs
+  only rows c and c+1 writable.
+* A halo part of row c. The row is writable and the queue holds nothing
+  older than row c, so it goes in.
+* Word 5. Both parts are present, and the merge has the first turn at the
+  write port (W6).
+
+So row c completes. Every group whose rows are complete then issues, its
+credits come back because ``s_ready`` is low for bounded times only, and
+``released`` reaches its value for c+1. No wait in the chain points back
+to a later event, so none closes on itself.
+
+With a lead of two rows in release 1.3 the first case fails: the source
+waits for the west halo of row c+1, whose last beat waits on the slot that
+row c's west part holds until own beat 0 of row c, which the source holds.
+That is the stop of the bench's ``lag`` run. A lead of three rows stops
+both releases inside a band on W7, and the grade at a band start on W8.
+
+Six copies
+~~~~~~~~~~
+
+The fetch unit serves row k of all six stripes before row k+1 of any
+(the integration notes, section Six copies abutted, give the order). Assume row k−1 is complete in every
+copy. When stripe s is served row k, its own beats pass W2, W3 and W4. Its
+west edge beats pass W10, because the west neighbour's east input takes
+row k (writable there). Its east edge beats pass W10, because the east
+neighbour's west slot is empty, its row k−1 having merged. Stripe s so
+takes row k whatever the other stripes do with theirs, and the fetch unit
+moves on. No wait of stripe s at row k depends on a row k beat of another
+stripe, so no cycle runs through the fetch unit.
+
+A fetch unit that serves stripe s row k+1 before stripe s+1 row k closes a
+loop in release 1.3: s's east edge beats of row k+1 wait on the west slot of
+s+1, which holds row k until s+1's own row k arrives, and the fetch unit holds
+that behind stripe s. The grade's second slot takes that skew at one seam but
+not at every seam. A copy whose west neighbour runs two rows ahead and whose
+east neighbour runs behind holds its own row k for west halo of row k+1.
+Inside a band its row release takes row k+1 only once the east halo of row
+k−1 is in, and the east neighbour's source holds that row for this copy's
+row k. So the rule
+for a row of copies is release 1.3's in the grade as well: a lead of one row
+from the west and none from the east.
+
+The benches check every bound in the table at 1.0 GHz on releases 1.2 and
+1.3 and at 833.3 ps on the grade, and over clock periods of 0.80 to 1.25 ns
+(``make live`` and ``make period_sweep``, see the README).
+
+
 Units and pipeline
 ------------------
 
@@ -755,7 +900,10 @@ The writer also keeps the west-halo part of word 5 for two rows a
 reference, where release 1.3 kept one. The west halo can then run two rows
 ahead of the own stream. At 833.3 ps the testbench's ``lag`` run holds
 reference A two rows before a frame's end until both halo inputs have
-finished, and with one part the link stopped for good (grade/1g2/README.rst).
+finished, and with one part the link stopped for good. That source waits for
+a lead of two rows, which lies outside release 1.3's source rule and inside
+the grade's (section Liveness). A chip whose fetch unit keeps to the rule
+needs neither.
 
 Layout
 ~~~~~~

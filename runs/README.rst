@@ -32,6 +32,7 @@ run   commit        stage     WNS         TNS         hold WNS  overflow  DRC   
 016   c2368c3       release   +96.6 ps    0           +5.3 ps   0         0      8,933     56,107
 017   0fb41c5       1.2 GHz   +18.0 ps    0           +8.3 ps   0         0      9,710     61,178
 018   4ea3093       release   +18.0 ps    0           +8.3 ps   0         0      9,710     61,178
+019   89e62d2       bench     +18.0 ps    0           +8.3 ps   0         0      9,710     61,178
 ====  ============  ========  ==========  ==========  ========  ========  =====  ========  ======
 
 * 000: synthesis at REACH 2, 3 and 4; the slack is the synthesis tool's estimate, and the
@@ -77,6 +78,11 @@ run   commit        stage     WNS         TNS         hold WNS  overflow  DRC   
   ``017-layout.png``). Area and cells are the grade's; WNS at SS is against 833.3 ps.
 * 018: release 1.4 from a clean clone, ``make signoff`` with ECO 1 and the grade, both
   grade configurations with ``--release`` and ``make ci`` (``018-release.rst``).
+* 019: the source rule, the cases at its bounds on release 1.2, release 1.3 and the grade
+  at their own clocks and at 0.80 to 1.25 ns, the clock gate check, and every
+  configuration's mutant draws before and after (``019-liveness.rst``). No layout changed;
+  the figures are the grade's of run 017, and the DEF digests of a clean build equal run
+  018's.
 
 The clock check and the SLVT check of the flow each failed once: the clock check on run
 005's layout (352.8 ps and 81.4 ps at SS) and again on run 006's with a skew limit of
