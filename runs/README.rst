@@ -33,6 +33,7 @@ run   commit        stage     WNS         TNS         hold WNS  overflow  DRC   
 017   0fb41c5       1.2 GHz   +18.0 ps    0           +8.3 ps   0         0      9,710     61,178
 018   4ea3093       release   +18.0 ps    0           +8.3 ps   0         0      9,710     61,178
 019   89e62d2       bench     +18.0 ps    0           +8.3 ps   0         0      9,710     61,178
+020   6ef67e4       release   +18.0 ps    0           +8.3 ps   0         0      9,710     61,178
 ====  ============  ========  ==========  ==========  ========  ========  =====  ========  ======
 
 * 000: synthesis at REACH 2, 3 and 4; the slack is the synthesis tool's estimate, and the
@@ -83,6 +84,8 @@ run   commit        stage     WNS         TNS         hold WNS  overflow  DRC   
   configuration's mutant draws before and after (``019-liveness.rst``). No layout changed;
   the figures are the grade's of run 017, and the DEF digests of a clean build equal run
   018's.
+* 020: release 1.5 from a clean clone, ``make signoff`` with ECO 1 and the grade, ECO 1's
+  and the grade's configurations with ``--release`` and ``make ci`` (``020-release.rst``).
 
 The clock check and the SLVT check of the flow each failed once: the clock check on run
 005's layout (352.8 ps and 81.4 ps at SS) and again on run 006's with a skew limit of
