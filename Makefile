@@ -23,6 +23,7 @@ include tools/flow.mk
 RESULTS := $(BUILD)/results/asap7/$(DESIGN)/base
 NETLIST := $(BUILD)/synth/$(DESIGN).v
 OUTLINE := $(BUILD)/outline.mk
+OUTLINE_SOURCE ?= flow/outline.mk
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) DESIGN_DIR=$(CURDIR)/flow WORK_HOME=$(CURDIR)/$(BUILD) \
@@ -63,9 +64,9 @@ $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v
 	$(ORFS) $(ORFS_KEEP) synth
 
 # FLOORPLAN
-# The outline is frozen in flow/outline.mk. A changed outline invalidates every floorplan
+# The outline is frozen in flow/outline.mk, or in the derivative's own file. A changed outline invalidates every floorplan
 # stage; the same one keeps them.
-$(OUTLINE): flow/outline.mk
+$(OUTLINE): $(OUTLINE_SOURCE)
 	mkdir -p $(@D)
 	cmp -s $< $@ || (cp $< $@ && rm -f $(RESULTS)/2_*)
 	touch $@
@@ -74,7 +75,7 @@ $(OUTLINE): flow/outline.mk
 .PHONY: outline
 outline: $(RESULTS)/1_synth.odb
 	RESULTS_DIR=$(RESULTS) OUTLINE_FILE=$(BUILD)/outline-computed.mk $(ROUTER) flow/outline.tcl
-	diff flow/outline.mk $(BUILD)/outline-computed.mk | grep '^[<>] export' || true
+	diff $(OUTLINE_SOURCE) $(BUILD)/outline-computed.mk | grep '^[<>] export' || true
 
 floorplan: $(OUTLINE) $(RESULTS)/1_synth.odb
 	$(ORFS) $(ORFS_KEEP) floorplan
@@ -165,12 +166,16 @@ CHECK_DESIGN ?= $(RESULTS)/3_place.odb
 # A setting as the flow reads it.
 flow_setting = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
+# The derivative brings a check of its own for its SRAM arrangement.
+FLOORPLAN_CHECK ?= flow/check_floorplan.tcl
+
 check_floorplan:
 	CHECK_DESIGN=$(CHECK_DESIGN) CHECK_LEFS="$(LEFS)" REACH=$(REACH) \
 	  MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
 	  MACRO_ROWS_HALO_X=$(call flow_setting,MACRO_ROWS_HALO_X) \
 	  MACRO_ROWS_HALO_Y=$(call flow_setting,MACRO_ROWS_HALO_Y) \
-	  $(ROUTER) flow/check_floorplan.tcl
+	  SRAM_ARRANGEMENT=$(call flow_setting,SRAM_ARRANGEMENT) \
+	  $(ROUTER) $(FLOORPLAN_CHECK)
 
 # Clock insertion and skew at every corner, and the spread of port registers, on the routed
 # block with extracted parasitics.
@@ -204,11 +209,11 @@ PORTS_SDC_shift ?= $(SHIFT_SDC)
 
 check_ports:
 	mkdir -p $(PORTS_OUT)
-	export CHECK_NETLIST=$(VIEWS)/mbc.v && failed=0 && \
+	export CHECK_NETLIST=$(VIEWS)/$(DESIGN).v CHECK_TOP=$(DESIGN) && failed=0 && \
 	$(foreach mode,$(PORTS_MODES),$(foreach corner,$(PORTS_CORNERS), \
 	  log=$(PORTS_OUT)/$(mode)_$(corner).log; \
 	  CHECK_MODE=$(mode) CHECK_SDC=$(PORTS_SDC_$(mode)) CHECK_CORNER=$(corner) \
-	  LIB_FILES="$(view_libs_$(corner))" CHECK_SPEF=$(VIEWS)/mbc_$(corner).spef \
+	  LIB_FILES="$(view_libs_$(corner))" CHECK_SPEF=$(VIEWS)/$(DESIGN)_$(corner).spef \
 	  $(ROUTER) flow/check_ports.tcl > $$log 2>&1; \
 	  status=$$?; grep '^check_ports:' $$log; \
 	  if test $$status -ne 0 || ! grep -q '^check_ports: PASS at $(corner) $(mode)$$' $$log; then \
@@ -284,7 +289,7 @@ VIEW_THREADS := 8
 VIEW_ROUTER := $(ROUTER_EXE) -exit -no_init -threads $(VIEW_THREADS)
 
 # Committed copies of the views for chip integration, held to a rebuild by sign-off
-COMMITTED_VIEWS := mbc.lef mbc_SS.lib mbc_TT.lib mbc_FF.lib mbc_pins.txt
+COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_TT.lib $(DESIGN)_FF.lib $(DESIGN)_pins.txt
 
 # The SPEF is extracted by the open extractor from the DEF, as sign-off extracts it, so that flat
 # timing of the block sees the parasitics it was signed off with. The router's own extraction
@@ -319,7 +324,8 @@ views-write: $(VIEWS)/mbc_model.sdc
 	  EXTRACT_SPEF=$(VIEWS)/mbc.spef RCX_RULES=$(call flow_setting,RCX_RULES) \
 	  openroad -exit -no_init -no_splash -threads $(VIEW_THREADS) flow/views/extract.tcl \
 	  > $(VIEWS)/check/extract.log 2>&1
-	export VIEW_DESIGN=$(VIEWS)/mbc.odb VIEW_DIR=$(VIEWS) VIEW_HARNESS=$(VIEWS)/check/mbc_view_check.v \
+	export VIEW_DESIGN=$(VIEWS)/mbc.odb VIEW_DIR=$(VIEWS) VIEW_NAME=$(DESIGN) \
+	  VIEW_HARNESS=$(VIEWS)/check/mbc_view_check.v \
 	  VIEW_SPEF=$(VIEWS)/mbc.spef && \
 	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) VIEW_LIBS="$(view_libs_$(corner))" \
 	  VIEW_SDC=$(VIEWS)/mbc_model.sdc SCAN_ENABLE_FREE=1 \
@@ -340,9 +346,9 @@ VIEW_CHECK ?= $(VIEWS)
 check_views:
 	$(foreach corner,$(VIEW_CORNERS),export CHECK_CORNER=$(corner) LIB_FILES="$(view_libs_$(corner))" \
 	  CHECK_TABLE=$(VIEWS)/check/ports_$(corner).txt CHECK_LIMIT=$(VIEW_CHECK_LIMIT) && \
-	  CHECK_SIDE=layout CHECK_DESIGN=$(VIEWS)/mbc.odb CHECK_SPEF=$(VIEWS)/mbc_$(corner).spef \
+	  CHECK_SIDE=layout CHECK_DESIGN=$(VIEWS)/mbc.odb CHECK_SPEF=$(VIEWS)/$(DESIGN)_$(corner).spef \
 	  $(ROUTER) flow/views/check_views.tcl && \
-	  CHECK_SIDE=model CHECK_VIEW=$(VIEW_CHECK)/mbc_$(corner).lib CHECK_HARNESS=$(VIEWS)/check/mbc_view_check.v \
+	  CHECK_SIDE=model CHECK_VIEW=$(VIEW_CHECK)/$(DESIGN)_$(corner).lib CHECK_HARNESS=$(VIEWS)/check/mbc_view_check.v \
 	  $(ROUTER) flow/views/check_views.tcl &&) true
 
 # CONTINUOUS INTEGRATION
@@ -473,10 +479,10 @@ synth_pair: $(PAIR_NETLIST)
 
 # The timer reads no parameters on an instance. The copies take the values that the block is
 # hardened with, so the parameters are dropped from the netlist.
-$(PAIR_NETLIST): DESIGN := mbc_pair
+$(PAIR_NETLIST): DESIGN = $(PAIR_NAME)
 $(PAIR_NETLIST): $(RTL_LIST) $(RTL) $(PAIR_SDC) $(SYNTH_SCRIPT) tools/flow.mk
 	mkdir -p $(@D)
-	SYNTH_BLACKBOXES=mbc $(call synthesize,$(RTL_LIST),$(PAIR_SDC),$(@D)) > $(@D)/synth.log 2>&1 \
+	SYNTH_BLACKBOXES=$(PAIR_BLOCK) $(call synthesize,$(RTL_LIST),$(PAIR_SDC),$(@D)) > $(@D)/synth.log 2>&1 \
 	  || (tail -20 $(@D)/synth.log; exit 1)
 	sed -i 's/^\( *mbc\) #(.*) \(u_[a-z]*\) (/\1 \2 (/' $@
 
@@ -508,9 +514,11 @@ check_gates_bad:
 # PAIR
 # Two copies of the routed block, abutted west to east, from the block's views.
 PAIR_BUILD ?= build/mbc_pair
+PAIR_NAME ?= mbc_pair
+PAIR_BLOCK ?= mbc
 PAIR_CONFIG ?= flow/pair/config.mk
 PAIR_FLAT_SDC ?= constraints/mbc_pair_flat.sdc
-PAIR_RESULTS := $(PAIR_BUILD)/results/asap7/mbc_pair/base
+PAIR_RESULTS := $(PAIR_BUILD)/results/asap7/$(PAIR_NAME)/base
 PAIR_FINAL := $(PAIR_BUILD)/final
 PAIR_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(PAIR_CONFIG) DESIGN_DIR=$(CURDIR)/flow/pair WORK_HOME=$(CURDIR)/$(PAIR_BUILD) \
@@ -535,7 +543,7 @@ $(PAIR_RESULTS)/1_synth.odb: $(PAIR_RESULTS)/1_2_yosys.v
 # margin holds the port buffers and the straps that join the copies' grids.
 PAIR_MARGIN := 8.64
 
-$(PAIR_BUILD)/outline.mk: $(VIEWS)/mbc.lef
+$(PAIR_BUILD)/outline.mk: $(VIEWS)/$(PAIR_BLOCK).lef
 	mkdir -p $(@D)
 	awk -v margin=$(PAIR_MARGIN) '/^ *SIZE / { \
 	  width = 2 * $$2 + 2 * margin; height = $$4 + 2 * margin; \
@@ -554,16 +562,16 @@ pair-route: pair-place
 pair-final: pair-route
 	$(PAIR_ORFS) $(PAIR_KEEP) finish
 	mkdir -p $(PAIR_FINAL)
-	cp $(PAIR_RESULTS)/6_final.def $(PAIR_FINAL)/mbc_pair.def
-	cp $(PAIR_RESULTS)/6_final.gds $(PAIR_FINAL)/mbc_pair.gds
+	cp $(PAIR_RESULTS)/6_final.def $(PAIR_FINAL)/$(PAIR_NAME).def
+	cp $(PAIR_RESULTS)/6_final.gds $(PAIR_FINAL)/$(PAIR_NAME).gds
 
 signoff-pair:
 	signoff run signoff/mbc_pair.toml --out build/signoff/mbc_pair
 
 pair-image:
 	QT_QPA_PLATFORM=offscreen \
-	  IMAGE_LEFS="$(LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(VIEWS)/mbc.lef" \
-	  IMAGE_DEF=$(PAIR_FINAL)/mbc_pair.def IMAGE_FILE=$(PAIR_FINAL)/mbc_pair.png IMAGE_WIDTH=400 \
+	  IMAGE_LEFS="$(LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(VIEWS)/$(PAIR_BLOCK).lef" \
+	  IMAGE_DEF=$(PAIR_FINAL)/$(PAIR_NAME).def IMAGE_FILE=$(PAIR_FINAL)/$(PAIR_NAME).png IMAGE_WIDTH=400 \
 	  openroad -exit -no_init -no_splash flow/layout_image.tcl
 
 # Flat timing across the seam, at the pair's ports and inside the copies: both copies' routed
@@ -580,12 +588,13 @@ check_seam:
 	mkdir -p $(SEAM_OUT)
 	EXTRACT_DESIGN=$(PAIR_RESULTS)/6_final.odb EXTRACT_SPEF=$(SEAM_OUT)/mbc_pair.spef \
 	  RCX_RULES=$(call flow_setting,RCX_RULES) $(ROUTER) flow/pair/extract.tcl > $(SEAM_OUT)/extract.log
-	export CHECK_BLOCK_NETLIST=$(VIEWS)/mbc.v CHECK_PAIR_NETLIST=$(PAIR_RESULTS)/6_final.v \
+	export CHECK_BLOCK_NETLIST=$(VIEWS)/$(PAIR_BLOCK).v CHECK_PAIR_NETLIST=$(PAIR_RESULTS)/6_final.v \
+	  CHECK_PAIR_TOP=$(PAIR_NAME) \
 	  CHECK_PAIR_SPEF=$(SEAM_OUT)/mbc_pair.spef CHECK_FLAT_SDC=$(PAIR_FLAT_SDC) && failed=0 && \
 	$(foreach mode,$(SEAM_MODES),$(foreach corner,$(SEAM_CORNERS), \
 	  log=$(SEAM_OUT)/$(mode)_$(corner).log; \
 	  CHECK_MODE=$(mode) CHECK_SDC=$(SEAM_SDC_$(mode)) CHECK_CORNER=$(corner) \
-	  LIB_FILES="$(view_libs_$(corner))" CHECK_BLOCK_SPEF=$(VIEWS)/mbc_$(corner).spef \
+	  LIB_FILES="$(view_libs_$(corner))" CHECK_BLOCK_SPEF=$(VIEWS)/$(PAIR_BLOCK)_$(corner).spef \
 	  $(ROUTER) flow/pair/check_seam.tcl > $$log; \
 	  status=$$?; grep '^check_seam:' $$log; \
 	  if test $$status -ne 0 || ! grep -q '^check_seam: PASS at $(corner) $(mode)$$' $$log; then \
@@ -1086,3 +1095,6 @@ period_sweep: eco1-source 1g2-source
 # The bench's runs of record with the clock gate check, which sign-off's bench may not carry
 check_gates: eco1-source 1g2-source
 	$(call run_benches,gates,$(call bench_runs,gates))
+
+# DERIVATIVES
+include derivative/r4/r4.mk

@@ -53,7 +53,7 @@ foreach file $::env(LIB_FILES) {
   read_liberty $file
 }
 read_verilog $::env(CHECK_NETLIST)
-link_design mbc
+link_design $::env(CHECK_TOP)
 read_spef $::env(CHECK_SPEF)
 
 # CONSTRAINTS

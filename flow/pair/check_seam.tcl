@@ -54,7 +54,7 @@ foreach file $::env(LIB_FILES) {
 }
 read_verilog $::env(CHECK_BLOCK_NETLIST)
 read_verilog $::env(CHECK_PAIR_NETLIST)
-link_design mbc_pair
+link_design $::env(CHECK_PAIR_TOP)
 read_spef $::env(CHECK_PAIR_SPEF)
 foreach copy {u_west u_east} {
   read_spef -path $copy $::env(CHECK_BLOCK_SPEF)

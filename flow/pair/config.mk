@@ -1,8 +1,9 @@
-export DESIGN_NAME = mbc_pair
-export DESIGN_NICKNAME = mbc_pair
+export DESIGN_NAME ?= mbc_pair
+export DESIGN_NICKNAME ?= mbc_pair
 export PLATFORM = asap7
 
 # BLOCK VIEWS
+export PAIR_BLOCK ?= mbc
 export MBC_VIEWS ?= $(DESIGN_DIR)/../../build/mbc/views
 export MBC_GDS ?= $(DESIGN_DIR)/../../build/mbc/final/mbc.gds
 
@@ -10,11 +11,11 @@ export MBC_GDS ?= $(DESIGN_DIR)/../../build/mbc/final/mbc.gds
 # The copies are timed by their own Liberty views at each corner.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
-export ADDITIONAL_LEFS = $(MBC_VIEWS)/mbc.lef
-export ADDITIONAL_LIBS = $(MBC_VIEWS)/mbc_SS.lib
+export ADDITIONAL_LEFS = $(MBC_VIEWS)/$(PAIR_BLOCK).lef
+export ADDITIONAL_LIBS = $(MBC_VIEWS)/$(PAIR_BLOCK)_SS.lib
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MBC_VIEWS)/mbc_SS.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MBC_VIEWS)/mbc_FF.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MBC_VIEWS)/$(PAIR_BLOCK)_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MBC_VIEWS)/$(PAIR_BLOCK)_FF.lib
 
 # CONSTRAINTS
 export SDC_FILE = $(DESIGN_DIR)/../../constraints/mbc_pair_func.sdc

@@ -1,7 +1,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set margin $::env(PAIR_MARGIN)
-set block_width [expr {double([[[ord::get_db] findMaster mbc] getWidth]) / $dbu}]
+set block_width [expr {double([[[ord::get_db] findMaster $::env(PAIR_BLOCK)] getWidth]) / $dbu}]
 
 # COPIES
 # Abutted west to east in the same orientation, so that each east pin of the west copy meets

@@ -7,14 +7,14 @@ set die_top [expr {double([$die yMax]) / $dbu}]
 # PLANNED COPIES
 # Origins as the floorplan places them, west copy first.
 set margin $::env(PAIR_MARGIN)
-set master [[ord::get_db] findMaster mbc]
+set master [[ord::get_db] findMaster $::env(PAIR_BLOCK)]
 set block_width [expr {double([$master getWidth]) / $dbu}]
 set origins [dict create u_west [list $margin $margin] u_east [list [expr {$margin + $block_width}] $margin]]
 
 # Edge, layer and position along the edge of a copy's pin, in the pair's coordinates. The
 # flow sources this script inside a procedure, so the copy's origin is passed in.
 proc block_pin {origin pin_name} {
-  set master [[ord::get_db] findMaster mbc]
+  set master [[ord::get_db] findMaster $::env(PAIR_BLOCK)]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set box [lindex [[lindex [[$master findMTerm $pin_name] getMPins] 0] getGeometry] 0]
   set layer_name [[$box getTechLayer] getName]

@@ -1,0 +1,57 @@
+# DERIVATIVE AT REACH 4
+# Release 1.3's function (the frozen design with ECO 1's patch) at REACH 4, with ten SRAMs, on an
+# outline of its own. Its sources are a copy under build/ with ECO 1's patch applied and the
+# derivative's own tops added. Its flow settings, floorplan, constraints and views are its own;
+# the block's rules are reused with the derivative's settings.
+R4 ?= build/r4
+R4_DIR := derivative/r4
+R4_SOURCE := $(R4)/source
+R4_PATCHES := $(ECO1_PATCH)
+R4_TOPS := $(R4_DIR)/rtl/mbc_r4.sv $(R4_DIR)/rtl/mbc_pair_r4.sv
+R4_RTL_LIST := $(R4_SOURCE)/rtl/files_r4.f
+
+.PHONY: r4-source
+
+r4-source: $(R4_SOURCE)/applied
+
+$(R4_SOURCE)/applied: $(R4_PATCHES) $(R4_TOPS) $(shell find $(ECO1_SOURCE_DIRS) -type f -not -name '*.pyc')
+	rm -rf $(R4_SOURCE)
+	mkdir -p $(R4_SOURCE)
+	cp -r $(ECO1_SOURCE_DIRS) $(R4_SOURCE)/
+	find $(R4_SOURCE) -name __pycache__ -prune -exec rm -rf {} +
+	rm -f $(R4)/patch.log
+	$(foreach patch,$(R4_PATCHES),patch -p1 -d $(R4_SOURCE) --no-backup-if-mismatch \
+	  < $(patch) >> $(R4)/patch.log || { cat $(R4)/patch.log; exit 1; };)
+	cp $(R4_TOPS) $(R4_SOURCE)/rtl/
+	$(foreach top,$(R4_TOPS),echo rtl/$(notdir $(top)) >> $(R4_SOURCE)/rtl/files.f;)
+	sed 's|^rtl/|$(R4_SOURCE)/rtl/|' $(R4_SOURCE)/rtl/files.f > $(R4_RTL_LIST)
+	touch $@
+
+# BLOCK FLOW
+R4_BUILD := $(R4)/mbc_r4
+R4_SETTINGS = BUILD=$(R4_BUILD) DESIGN=mbc_r4 REACH=4 FLOW_CONFIG=$(R4_DIR)/config.mk \
+  RTL_LIST=$(R4_RTL_LIST) OUTLINE_SOURCE=$(R4_DIR)/outline.mk FLOORPLAN_CHECK=$(R4_DIR)/check_floorplan.tcl
+
+# Every step of the block with the derivative's settings: r4-synth, r4-place, r4-route and so on
+r4-%: r4-source
+	$(MAKE) --no-print-directory $* $(R4_SETTINGS)
+
+# FLOORPLAN COMPARISON
+# The read-data wires and the failing setup paths by class at SS, on the placed block.
+R4_COMPARE_BUILD ?= $(R4_BUILD)
+R4_PLACED = $(R4_COMPARE_BUILD)/results/asap7/mbc_r4/base/3_place.odb
+
+.PHONY: r4-read_wires r4-path_classes
+
+r4-read_wires:
+	WIRES_DESIGN=$(R4_PLACED) $(ROUTER) $(R4_DIR)/read_wires.tcl | grep '^read_wires:'
+
+r4-path_classes:
+	CLASS_DESIGN=$(R4_PLACED) CLASS_SDC=$(FUNC_SDC) CLASS_SLACK_MAX=$(R4_CLASS_SLACK_MAX) \
+	  LIB_FILES="$(call flow_setting,SLOW_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(ROUTER) grade/1g2/path_classes.tcl > $(R4_COMPARE_BUILD)/path_classes.txt 2>&1 \
+	  || { tail -n 5 $(R4_COMPARE_BUILD)/path_classes.txt; exit 1; }
+	grep -E '^path_class(es)?:|^(worst slack|tns)' $(R4_COMPARE_BUILD)/path_classes.txt | head -n 60
+
+# Classes within 50 ps of failing, for the run record
+R4_CLASS_SLACK_MAX ?= 50

@@ -1,0 +1,92 @@
+include = "signoff/mbc_r4.limits.toml"
+design = "designs/mbc_r4.json"
+patience = 3
+
+# The derivative's netlist and layout
+[vars]
+netlist = "build/r4/mbc_r4/synth/mbc_r4.v"
+layout = "build/r4/mbc_r4/final"
+
+[files]
+synth = "$netlist"
+def = "$layout/mbc_r4.def"
+gds = "$layout/mbc_r4.gds"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/mbc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mbc_shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# CROSSINGS
+# The block is the one instance u_mbc of the derivative's top.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbc.u_ring.request", "u_mbc.u_config.acknowledge", "u_mbc.u_config.want", "u_mbc.u_config.cfg_waiting", "u_mbc.u_writer.frame_locked",
+        "u_mbc.status_sync_error", "u_mbc.status_restart_seen"]
+reason = "request, acknowledge, refresh request and status bits each pass a two-stage synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbc.u_ring.shadow"]
+reason = "the shadow stays stable while the request is up, and the pending copy loads only when the synchronized request is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_mbc.u_core_reset.stage1", "u_mbc.u_core_reset.stage2"]
+modes = ["func"]
+reason = "the core reset is asserted at once and released through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_mbc.u_ring_reset.stage1", "u_mbc.u_ring_reset.stage2"]
+modes = ["func"]
+reason = "the ring reset is asserted at once and released through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "reset assertion: the synchronizer's clear reaches the domain's synchronous resets at any time, and the pin stays low for at least two more clock edges, so every register takes its reset value cleanly at the next edge"
+
+
+# CASES AT THE SOURCE RULE'S BOUNDS AND DIRECTED CASES
+# They count for coverage and the mutant draws at REACH 4. Sign-off's own bench keeps its twelve
+# runs of record, and make r4-live runs these as a check of their own.
+[[extra_bench]]
+top = "mbc_tb"
+files = ["build/r4/source/tb/mbc_tb_source.sv",
+         "build/r4/source/tb/mbc_tb_halo_source.sv",
+         "build/r4/source/tb/mbc_tb_sink.sv",
+         "build/r4/source/tb/mbc_tb_halo_sink.sv",
+         "build/r4/source/tb/mbc_tb_ring.sv",
+         "build/r4/source/tb/mbc_tb.sv"]
+plusargs = ["+test=live_late_first +cases=build/r4/source/tests/cases",
+            "+test=live_band_inside +cases=build/r4/source/tests/cases",
+            "+test=live_band_start +cases=build/r4/source/tests/cases",
+            "+test=live_frame_start +cases=build/r4/source/tests/cases",
+            "+test=live_frame_end +cases=build/r4/source/tests/cases",
+            "+test=live_edge_west +cases=build/r4/source/tests/cases",
+            "+test=live_edge_east +cases=build/r4/source/tests/cases",
+            "+test=live_stop_lead_3 +cases=build/r4/source/tests/cases",
+            "+test=live_stop_lead_2 +cases=build/r4/source/tests/cases",
+            "+test=live_stop_east_1 +cases=build/r4/source/tests/cases",
+            "+test=live_stop_east_7 +cases=build/r4/source/tests/cases",
+            "+test=live_stop_east_10 +cases=build/r4/source/tests/cases",
+            "+test=directed_west_merge +cases=build/r4/source/tests/cases"]
+defines = ["MBC_R4"]
