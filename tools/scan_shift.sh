@@ -41,7 +41,10 @@ for vt in $(grep -o '_ASAP7_75t_[A-Z]*\b' "$netlist" | sort -u | sed 's/_ASAP7_7
 done
 
 # SIMULATION
+# SCAN_BLOCK names the block's module where it is not mbc.
+defines=()
+[ -n "${SCAN_BLOCK:-}" ] && defines=("+define+SCAN_BLOCK=$SCAN_BLOCK")
 cd "$work"
-poppy sim -nospecify --timescale 1ns/1ps --threads 1 --top scan_shift_tb \
+poppy sim -nospecify --timescale 1ns/1ps --threads 1 --top scan_shift_tb "${defines[@]}" \
   "${models[@]}" "${extra[@]}" \
   "$root/tests/scan/scan_shift_tb.sv" "$netlist" "+chains=$chains"
