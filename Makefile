@@ -270,6 +270,7 @@ SCAN_OUT ?= $(BUILD)/scan
 
 scan_shift:
 	SCAN_SHIFT_DIR=$(CURDIR)/$(SCAN_OUT) NUM_CORES=$(NUM_CORES) ROUTER_EXE=$(ROUTER_EXE) \
+	  $(if $(filter-out mbc,$(DESIGN)),SCAN_BLOCK=$(DESIGN)) \
 	  tools/scan_shift.sh $(ROUTED) $(RESULTS)/scan_chains_cts.txt tb/models/fakeram7_256x256.sv
 
 clean:

@@ -28,13 +28,78 @@ $(R4_SOURCE)/applied: $(R4_PATCHES) $(R4_TOPS) $(shell find $(ECO1_SOURCE_DIRS) 
 	touch $@
 
 # BLOCK FLOW
+# As for the grade, clock inverters are barred from data paths, because placement repair took
+# them for scan hops, which the scan chain check does not walk through.
 R4_BUILD := $(R4)/mbc_r4
 R4_SETTINGS = BUILD=$(R4_BUILD) DESIGN=mbc_r4 REACH=4 FLOW_CONFIG=$(R4_DIR)/config.mk \
-  RTL_LIST=$(R4_RTL_LIST) OUTLINE_SOURCE=$(R4_DIR)/outline.mk FLOORPLAN_CHECK=$(R4_DIR)/check_floorplan.tcl
+  RTL_LIST=$(R4_RTL_LIST) OUTLINE_SOURCE=$(R4_DIR)/outline.mk FLOORPLAN_CHECK=$(R4_DIR)/check_floorplan.tcl \
+  DONT_USE="$(GRADE_DONT_USE)"
 
 # Every step of the block with the derivative's settings: r4-synth, r4-place, r4-route and so on
 r4-%: r4-source
 	$(MAKE) --no-print-directory $* $(R4_SETTINGS)
+
+# PAIR
+# Two copies of the derivative, built around its views and GDS, with the pair's constraints
+R4_PAIR := $(R4)/mbc_pair_r4
+R4_VIEWS := $(R4_BUILD)/views
+R4_PAIR_SETTINGS = PAIR_BUILD=$(R4_PAIR) PAIR_NAME=mbc_pair_r4 PAIR_BLOCK=mbc_r4 VIEWS=$(R4_VIEWS) \
+  PAIR_NETLIST=$(R4_PAIR)/synth/mbc_pair_r4.v RTL_LIST=$(R4_RTL_LIST) REACH= \
+  MBC_VIEWS=$(abspath $(R4_VIEWS)) MBC_GDS=$(abspath $(R4_BUILD))/final/mbc_r4.gds \
+  PAIR_CONFIG=$(R4_DIR)/pair.mk
+
+.PHONY: r4-pair r4-pair-image r4-check_seam r4-views-commit signoff-r4 signoff-pair-r4 r4
+
+r4-pair: r4-source
+	$(MAKE) --no-print-directory pair-final $(R4_PAIR_SETTINGS)
+
+r4-pair-image:
+	$(MAKE) --no-print-directory pair-image $(R4_PAIR_SETTINGS)
+
+r4-check_seam:
+	$(MAKE) --no-print-directory check_seam $(R4_PAIR_SETTINGS)
+
+# HAND-OFF VIEWS
+# Committed in a folder named after the macro
+r4-views-commit:
+	mkdir -p $(R4_DIR)/mbc_r4
+	$(foreach view,lef _SS.lib _TT.lib _FF.lib _pins.txt, \
+	  cp $(R4_VIEWS)/mbc_r4$(if $(filter lef,$(view)),.lef,$(view)) $(R4_DIR)/mbc_r4/ &&) true
+
+# SIGN-OFF
+signoff-r4:
+	signoff run signoff/mbc_r4.toml --out build/signoff/mbc_r4
+
+signoff-pair-r4:
+	signoff run signoff/mbc_pair_r4.toml --out build/signoff/mbc_pair_r4
+
+# The derivative and its pair from the sources to GDS and views, then both sign-offs and the
+# block's own checks on the derivative's layout. The builds stop at the first failure; every
+# check then runs.
+R4_BUILDS := r4-source r4-eco r4-views r4-image r4-pair r4-pair-image
+R4_CHECKS := signoff-r4 signoff-pair-r4 r4-check_floorplan r4-check_clock_tree r4-check_ports r4-check_vt \
+  r4-check_views r4-check_seam r4-scan_shift r4-check_spares
+R4_LOGS := build/signoff/logs-r4
+
+r4:
+	@mkdir -p $(R4_LOGS)
+	@for step in $(R4_BUILDS); do \
+	  echo "build $$step"; \
+	  $(MAKE) --no-print-directory $$step > $(R4_LOGS)/$$step.log 2>&1 \
+	    || { echo "FAIL $$step (see $(R4_LOGS)/$$step.log)"; exit 1; }; \
+	done; \
+	failed=0; \
+	for step in $(R4_CHECKS); do \
+	  log=$(R4_LOGS)/$$step.log; \
+	  if $(MAKE) --no-print-directory $$step > $$log 2>&1; then \
+	    echo "PASS $$step"; \
+	  else \
+	    echo "FAIL $$step (see $$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	  grep -h -E '^SIGNOFF ' $$log || true; \
+	done; \
+	echo "$$failed checks failed"; \
+	test $$failed -eq 0
 
 # FLOORPLAN COMPARISON
 # The read-data wires and the failing setup paths by class at SS, on the placed block.
@@ -55,3 +120,4 @@ r4-path_classes:
 
 # Classes within 50 ps of failing, for the run record
 R4_CLASS_SLACK_MAX ?= 50
+

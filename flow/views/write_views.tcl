@@ -1,6 +1,6 @@
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
-set name $::env(VIEW_NAME)
+set block_name $::env(VIEW_NAME)
 
 # The committed copies of the views must equal a rebuild, so the writer's own first line,
 # which names its version, gives way to a line that names the generator.
@@ -26,12 +26,12 @@ read_sdc $::env(VIEW_SDC)
 
 # PARASITICS
 # The rules hold one model, so one extraction serves every corner.
-file copy -force $::env(VIEW_SPEF) $views/${name}_$corner.spef
-read_spef $views/${name}_$corner.spef
+file copy -force $::env(VIEW_SPEF) $views/${block_name}_$corner.spef
+read_spef $views/${block_name}_$corner.spef
 
 # TIMING MODEL
-write_timing_model -library_name ${name}_$corner -cell_name $name $views/${name}_$corner.lib
-stamp_view $views/${name}_$corner.lib "/*" " */"
+write_timing_model -library_name ${block_name}_$corner -cell_name $block_name $views/${block_name}_$corner.lib
+stamp_view $views/${block_name}_$corner.lib "/*" " */"
 
 # ABSTRACT AND NETLIST
 # Written once, from the session of the slow corner. M1 to M7 are blocked over the whole die,
@@ -39,11 +39,11 @@ stamp_view $views/${name}_$corner.lib "/*" " */"
 if {$corner ne "SS"} {
   exit
 }
-write_abstract_lef -bloat_occupied_layers $views/$name.lef
+write_abstract_lef -bloat_occupied_layers $views/$block_name.lef
 
 # M8 and M9 hold only the supply straps, which are pins. Their obstructions are taken out of
 # the abstract, so that the top can lay its own straps onto the block's.
-set handle [open $views/$name.lef]
+set handle [open $views/$block_name.lef]
 set lines [split [read $handle] "\n"]
 close $handle
 set kept {}
@@ -62,11 +62,11 @@ foreach line $lines {
     lappend kept $line
   }
 }
-set handle [open $views/$name.lef w]
+set handle [open $views/$block_name.lef w]
 puts -nonewline $handle [join $kept "\n"]
 close $handle
-stamp_view $views/$name.lef "#" ""
-write_verilog $views/$name.v
+stamp_view $views/$block_name.lef "#" ""
+write_verilog $views/$block_name.v
 
 # PIN ORDER
 # Offsets are the pin centres along the edge, from the die's south-west corner.
@@ -97,7 +97,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-set handle [open $views/${name}_pins.txt w]
+set handle [open $views/${block_name}_pins.txt w]
 puts $handle "# Generated file, written by make views (flow/views/write_views.tcl) from the routed block."
 puts $handle [format "%-24s %-6s %-6s %10s" pin edge layer offset_um]
 foreach row [lsort -index 0 [lsort -real -index 2 $rows]] {
@@ -135,6 +135,6 @@ foreach name [lsort [dict keys $buses]] {
 set handle [open $::env(VIEW_HARNESS) w]
 puts $handle "module mbc_view_check ("
 puts $handle "[join $declarations ",\n"]\n);"
-puts $handle "  $name u_block (\n[join $connections ",\n"]\n  );"
+puts $handle "  $block_name u_block (\n[join $connections ",\n"]\n  );"
 puts $handle "endmodule"
 close $handle

@@ -18,7 +18,11 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
+`ifdef SCAN_BLOCK
+  `SCAN_BLOCK dut (
+`else
   mbc dut (
+`endif
     .clk        (clk),
     .ring_clk   (ring_clk),
     .rst_n      (rst_n),
