@@ -60,7 +60,11 @@ module mbc_pair_tb;
   logic               ring_in_data, ring_in_shift, ring_in_update;
   logic               ring_out_data, ring_out_shift, ring_out_update;
 
+`ifdef MBC_R4
+  mbc_pair_r4 dut (
+`else
   mbc_pair dut (
+`endif
     .clk             (clk),
     .ring_clk        (ring_clk),
     .rst_n           (rst_n),
@@ -181,11 +185,18 @@ module mbc_pair_tb;
 
   string       test_name;
   string       cases_folder = "tests/cases";
+`ifdef MBC_R4
+  localparam string CASE_SUFFIX = "_r4";  // the derivative's own cases
+`endif
   int          seed = 1;
   int          ref_count, vec_count;
   int          ref_frame, vec_frame, halo_frame;   // beats per frame
   int          case_frames = 1;
+`ifdef MBC_R4
+  int          band_rows = 16;                     // delivered rows per band
+`else
   int          band_rows = 14;                     // delivered rows per band
+`endif
   int          halo_count [2] = '{0, 0};           // outer link beats of each copy's case
   logic [1:0]  outer_edge = 2'b11;                 // the outer side of a copy is an edge
   logic [98:0] copy_config [2];
@@ -239,7 +250,11 @@ module mbc_pair_tb;
 
   // Suffix _0 is the west copy, _1 the east copy.
   task automatic load_case(input string name);
+`ifdef MBC_R4
+    automatic string prefix = {cases_folder, "/", name, CASE_SUFFIX, "/"};
+`else
     automatic string prefix = {cases_folder, "/", name, "/"};
+`endif
     $readmemh({prefix, "meta_0.hex"}, west_meta);
     $readmemh({prefix, "meta_1.hex"}, east_meta);
     if (!fits(west_meta, 0) || !fits(east_meta, 1) || west_meta[1] != east_meta[1] || west_meta[2] != east_meta[2])
@@ -283,8 +298,13 @@ module mbc_pair_tb;
   // Two block cases side by side, each an edge toward the seam, so the
   // outer halo links carry the cases' halo and the seam stays idle.
   task automatic load_copies(input string west_name, input string east_name);
+`ifdef MBC_R4
+    automatic string west_folder = {cases_folder, "/", west_name, CASE_SUFFIX, "/"};
+    automatic string east_folder = {cases_folder, "/", east_name, CASE_SUFFIX, "/"};
+`else
     automatic string west_folder = {cases_folder, "/", west_name, "/"};
     automatic string east_folder = {cases_folder, "/", east_name, "/"};
+`endif
     $readmemh({west_folder, "meta.hex"}, west_meta);
     $readmemh({east_folder, "meta.hex"}, east_meta);
     if (!block_fits(west_meta) || !block_fits(east_meta) || west_meta[0] != east_meta[0])

@@ -64,7 +64,11 @@ module mbc_tb;
   logic         ring_in_data, ring_in_shift, ring_in_update;
   logic         ring_out_data, ring_out_shift, ring_out_update;
 
+`ifdef MBC_R4
+  mbc_r4 dut (
+`else
   mbc dut (
+`endif
     .clk             (clk),
     .ring_clk        (ring_clk),
     .rst_n           (rst_n),
@@ -150,6 +154,9 @@ module mbc_tb;
 
   string       test_name;
   string       cases_folder = "tests/cases";
+`ifdef MBC_R4
+  localparam string CASE_SUFFIX = "_r4";  // the derivative's own cases
+`endif
   int          seed = 1;
   int          reach, frames, bands, rows;
   int          ref_count, vec_count, out_count;
@@ -174,7 +181,11 @@ module mbc_tb;
   endtask
 
   task automatic load_case(input string name);
+`ifdef MBC_R4
+    automatic string folder = {cases_folder, "/", name, CASE_SUFFIX, "/"};
+`else
     automatic string folder = {cases_folder, "/", name, "/"};
+`endif
     $readmemh({folder, "meta.hex"}, meta);
     reach = int'(meta[0]);
     ref_count = int'(meta[1]);
@@ -804,6 +815,13 @@ module mbc_tb;
   // block waits on that part of each row. Reference A then stops before the
   // last two rows until both neighbours have sent all their halo, so those
   // rows finish on their own part after the halo parts are long written.
+`ifdef MBC_R4
+  // Reference A holds before the last row, a lead of one row. The released two rows lie
+  // outside the source rule, which at REACH 4 stops the block at every clock period, so that
+  // hold runs as lag_lead_2 and must stop.
+  int lag_rows = 1;
+
+`endif
   task automatic run_lag();
     load_case("frames3");
     plan(frames);
@@ -826,8 +844,13 @@ module mbc_tb;
         wait_cycles(4000);
         east_gap_percent = 0;
       end
+`ifdef MBC_R4
+      while (refa_index < ref_end - lag_rows * 160)
+        @(negedge clk);
+`else
       while (refa_index < ref_end - 2 * 160)
         @(negedge clk);
+`endif
     join_any
     disable fork;
     refb_gap_percent = 0;
@@ -955,7 +978,11 @@ module mbc_tb;
     automatic logic [98:0] lost;
     automatic status_t     status;
     load_case("cfg_change");
+`ifdef MBC_R4
+    $readmemh({cases_folder, "/cfg_change", CASE_SUFFIX, "/cfg_frames.hex"}, frame_configs);
+`else
     $readmemh({cases_folder, "/cfg_change/cfg_frames.hex"}, frame_configs);
+`endif
     if (frames != 2 || bands != 1 || case_config !== frame_configs[0][98:0])
       fail("case cfg_change needs two frames of one band, with the first frame's configuration in meta.hex");
     plan(2);
@@ -1198,6 +1225,12 @@ module mbc_tb;
       "edge_east":  run_stream("edge_east", 1'b0, 1'b1);
       "bursts":     run_bursts();
       "lag":        run_lag();
+`ifdef MBC_R4
+      "lag_lead_2": begin
+        lag_rows = 2;
+        run_lag();
+      end
+`endif
       "ring":       run_ring();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();

@@ -105,6 +105,27 @@ endtask
 task automatic live_test(input string name, output bit known);
   known = 1'b1;
   case (name)
+`ifdef MBC_R4
+    // A band is 16 rows, so bands start at rows 16 and 32. The row release takes 10 rows at a
+    // band start and 10 - i at band row i up to 8, which bounds the east lead of a west edge copy.
+    "live_late_first":    run_holds("workload", '{'{10, 0, 4000}, '{16, 0, 4000}, '{31, 0, 4000}});
+    "live_band_inside":   run_holds("workload", '{'{7, 1, 0}, '{10, 1, 0}, '{24, 1, 0}});
+    "live_band_inside_2": run_holds("workload", '{'{7, 2, 0}, '{10, 2, 0}, '{24, 2, 0}});
+    "live_band_start":    run_holds("workload", '{'{16, 1, 0}});
+    "live_band_start_2":  run_holds("workload", '{'{16, 2, 0}});
+    "live_frame_start":   run_holds("frames3", '{'{16, 1, 0}, '{32, 1, 0}});
+    "live_frame_start_2": run_holds("frames3", '{'{16, 2, 0}, '{32, 2, 0}});
+    "live_frame_end":     run_holds("frames3", '{'{15, 1, 0}, '{31, 1, 0}, '{47, 1, 0}});
+    "live_frame_end_2":   run_holds("frames3", '{'{14, 2, 0}, '{30, 2, 0}, '{46, 2, 0}});
+    "live_edge_west":     run_holds("edge_west", '{'{1, 9, 0}, '{7, 3, 0}, '{10, 2, 0}, '{14, 2, 0}});
+    "live_edge_east":     run_holds("edge_east", '{'{1, 1, 0}, '{8, 1, 0}, '{15, 1, 0}});
+    "live_edge_east_2":   run_holds("edge_east", '{'{1, 2, 0}, '{8, 2, 0}, '{14, 2, 0}});
+    "live_stop_lead_2":   run_stop("workload", 10, 2);
+    "live_stop_lead_3":   run_stop("frames3", 32, 3);
+    "live_stop_east_1":   run_stop("edge_west", 1, 10);
+    "live_stop_east_7":   run_stop("edge_west", 7, 4);
+    "live_stop_east_10":  run_stop("edge_west", 10, 3);
+`else
     "live_late_first":    run_holds("workload", '{'{10, 0, 4000}, '{14, 0, 4000}, '{27, 0, 4000}});
     "live_band_inside":   run_holds("workload", '{'{5, 1, 0}, '{10, 1, 0}, '{20, 1, 0}});
     "live_band_inside_2": run_holds("workload", '{'{5, 2, 0}, '{10, 2, 0}, '{20, 2, 0}});
@@ -119,6 +140,7 @@ task automatic live_test(input string name, output bit known);
     "live_edge_east_2":   run_holds("edge_east", '{'{1, 2, 0}, '{8, 2, 0}, '{12, 2, 0}});
     "live_stop_lead_2":   run_stop("workload", 10, 2);
     "live_stop_lead_3":   run_stop("frames3", 28, 3);
+`endif
     default:              known = 1'b0;
   endcase
 endtask

@@ -6,7 +6,7 @@
 R4 ?= build/r4
 R4_DIR := derivative/r4
 R4_SOURCE := $(R4)/source
-R4_PATCHES := $(ECO1_PATCH)
+R4_PATCHES := $(ECO1_PATCH) $(R4_DIR)/bench.patch
 R4_TOPS := $(R4_DIR)/rtl/mbc_r4.sv $(R4_DIR)/rtl/mbc_pair_r4.sv
 R4_RTL_LIST := $(R4_SOURCE)/rtl/files_r4.f
 
@@ -121,3 +121,4 @@ r4-path_classes:
 # Classes within 50 ps of failing, for the run record
 R4_CLASS_SLACK_MAX ?= 50
 
+include $(R4_DIR)/bench.mk
