@@ -357,7 +357,7 @@ check_views:
 CI_DIR := build/ci
 CI_BUILD := $(CI_DIR)/$(DESIGN)
 CI_STEPS := model function pair-function eco1-function 1g2-function live live-bad gates gates-bad place equiv \
-  early pair-early floorplan xcheck
+  early pair-early floorplan xcheck r4-function r4-cases r4-live
 ci_make = $(MAKE) --no-print-directory BUILD=$(CI_BUILD) NUM_CORES=$(NUM_CORES)
 
 # The function run takes the bench, its coverage and the mutants. CI_MUTANTS=0 leaves the
@@ -408,6 +408,16 @@ ci-eco1-function: eco1-source
 # The bench of the 1.2 GHz grade on its patched copy of the sources
 ci-1g2-function: 1g2-source
 	signoff run signoff/mbc_1g2.toml --only lock,design,bench --out $(CI_DIR)/1g2-function
+
+# The derivative's bench on its patched copy of the sources, its cases against their generator,
+# and its cases at the source rule's bounds
+ci-r4-function: r4-source
+	signoff run signoff/mbc_r4.toml --only lock,design,bench --out $(CI_DIR)/r4-function
+	signoff run signoff/mbc_pair_r4.toml --only design,bench --out $(CI_DIR)/r4-pair-function
+
+ci-r4-cases: r4-cases r4-cases_bad
+
+ci-r4-live: r4-live r4-live_bad
 
 # The cases at the source rule's bounds and the clock gate check, on the RTL of every configuration
 ci-live: live

@@ -345,3 +345,62 @@ and 020 are in runs/.
      - For a later ECO only. No case within the rule stopped a release, so
        none is planned.
      - Not applicable in this release.
+
+
+Derivative at REACH 4
+---------------------
+
+The review of the derivative's plan and limits found four faults. Each row
+gives the fix and the test or run that covers it. Run 022 is in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 14 24 24
+
+   * - #
+     - finding and failing case
+     - severity
+     - fix
+     - test or run, state
+   * - D1
+     - REACH 4 cannot be chosen where sign-off simulates. The benches place
+       ``mbc`` without parameters, sign-off's bench may not override one and
+       a hardened block is placed without one, so the bench, gate simulation,
+       coverage and mutants would run REACH 3 against a REACH 4 netlist.
+     - high
+     - A top ``mbc_r4`` holds one ``mbc`` and passes REACH 4 as its default,
+       ``mbc_pair_r4`` abuts two of them, the benches choose by the define
+       ``MBC_R4``, and crossings and floorplan queries take the path
+       ``u_mbc``.
+     - Sign-off's bench of ``mbc_r4`` and ``mbc_pair_r4`` on the RTL, with
+       coverage and the mutant draws; design check of both (run 022), pass.
+       Gate simulation of both netlists at sign-off (run 022).
+   * - D2
+     - Insertion with ten SRAMs. A copy of the base's tree lands near 333 ps
+       at SS, above the 330 ps trigger, and the Liberty's clock-tree arc near
+       347 ps.
+     - high
+     - The own checks hold 350 ps, 80 ps and 28% SLVT at every corner with
+       no derivative setting, and the tree is to be designed for ten SRAMs.
+     - ``make r4-check_clock_tree`` (run 022): fails, 356.4 ps at SS. The
+       tree is a copy of the base's and has not been designed again yet;
+       open.
+   * - D3
+     - The far macro's geometry. With the base's flipping the third macro of
+       a stack has its read pins 131 to 168 µm from the meeting point of
+       the top two, and a fifth macro at the aisle's north end would fail
+       the base's floorplan check.
+     - medium
+     - Two arrangements placed and compared from the macro's LEF, with a
+       floorplan script and check of the derivative's own.
+     - Run 022: stacked and middle arrangements placed, middle kept;
+       ``make r4-check_floorplan`` passes; the base's DEF digests equal
+       run 018's (run 021).
+   * - D4
+     - Sign-off takes ``cells`` as the planned size and fails above 1.5
+       times it, so 120,000 is a bar of 180,000.
+     - medium
+     - The setting stays twice the estimate, and the synthesized count is
+       reported against the estimate of about 60,000.
+     - Sign-off's size check of ``mbc_r4`` (run 022); 60,687 cells
+       synthesized.

@@ -511,3 +511,27 @@ the seam figures and the 0.46 % drop above the block come from the pair. The
 pair's port slack stays open at sign-off, as described under Clock. Current
 density and dynamic drop are not checked. No layout was merged with an SRAM GDS,
 so DRC and LVS with the SRAM drawn in have not been run.
+
+
+Six copies of the derivative
+----------------------------
+
+``mbc_r4`` is abutted six times as the block is, with its own outline
+(224.640 × 341.280 µm), views and pin offsets. Its halo and ring pins lie at
+identical offsets and layers on the west and east edges, so each seam joins
+two copies of the same macro. The fetch unit must deliver 16 rows of each
+reference a band, four above and four below the band's eight output rows,
+clamped into the frame. The source rule is release 1.3's: serving row k to
+all six copies from west to east before row k+1 keeps every copy within one
+row of its west neighbour and none of its east one. A west-halo lead of two
+rows can stop a copy at REACH 4 (the released ``lag`` hold does, at every
+period from 0.80 to 1.25 ns), so the rule must be kept exactly.
+
+======================  =====================  ====================
+item                    ``mbc`` (release 1.3)  ``mbc_r4``
+======================  =====================  ====================
+die (µm)                207.360 × 306.720      224.640 × 341.280
+SRAMs                   8                      10
+rows a band             14                     16
+band rate (px/kcycle)   736.2 measured         717.6 measured
+======================  =====================  ====================

@@ -308,3 +308,29 @@ every other port                no change
 The output stream's rule is unchanged: ``s_valid`` stays high until the beat
 transfers, and a beat transfers in a cycle in which ``s_valid`` and
 ``s_ready`` are both high.
+
+
+Derivative at REACH 4
+---------------------
+
+``mbc_r4`` has the block's ports, edges, protocols and budgets. What
+differs at the ports:
+
+==============================  ==================================================
+item                            ``mbc_r4``
+==============================  ==================================================
+reference rows a band           16 delivered rows: the band's eight output rows
+                                and four rows above and below it, each clamped
+                                into the frame
+horizontal reach                columns −64 to 1343, the stored row's first and
+                                last pixels
+taps                            n = min(4, table entry), one to nine taps
+latency                         18 cycles measured, at most 24
+row release                     10 rows writable at a band start, 10 − i at band
+                                row i ≤ 7, then 2
+source rule                     release 1.3's: one row from the west neighbour
+                                and none from the east in a row of copies, one
+                                row from each side for a copy whose neighbours
+                                wait on nothing of it
+halo beats a band               16 rows of 32 beats on each link
+==============================  ==================================================

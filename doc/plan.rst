@@ -919,3 +919,115 @@ The grade's flow reads the block's settings and changes three of them:
   restructuring go on while the core has room.
 * Clock inverters (CKINVDC) are not used on data nets, since the scan chain
   check walks only through buffers and plain inverters.
+
+
+Derivative at REACH 4
+---------------------
+
+The derivative ``mbc_r4`` serves the premium set with a blur reach of ±4
+taps. It runs release 1.3's function (the frozen RTL with ECO 1's patch) with
+``REACH`` = 4, at 1.0 GHz, with the base's ports, protocols and budgets, on an
+outline of its own. Its top holds one instance ``u_mbc`` of ``mbc`` and
+passes ``REACH`` = 4 down as its own default, because the testbench may not
+override a parameter and a hardened block is placed without one.
+``mbc_pair_r4`` abuts two ``mbc_r4``. The benches choose the design under test
+by the define ``MBC_R4``, and every hierarchical name in the constraints,
+crossings and floorplan queries gains the prefix ``u_mbc``.
+
+What REACH 4 changes
+~~~~~~~~~~~~~~~~~~~~
+
+=====================  ==========================  ==========================
+item                   release 1.3 (REACH 3)       ``mbc_r4`` (REACH 4)
+=====================  ==========================  ==========================
+SRAMs                  8, four a reference         10, five a reference
+rows delivered a band  14                          16
+band restart           960 cycles                  1,280 cycles
+rate over a band       744 px/kcycle planned       727 planned, limit 664
+group window           10 pixels                   12 pixels, two words
+horizontal reach       columns −63 to 1342         columns −64 to 1343
+taps                   1 to 7                      1 to 9, n = min(4, entry)
+box sums               up to 7 terms               up to 9 terms
+latency                18 cycles                   at most 24
+row release            8 rows at a band start      10 at a band start,
+                                                   10 − i at band row
+                                                   i ≤ 7, then 2
+=====================  ==========================  ==========================
+
+The horizontal reach now takes the stored row's first and last pixels
+(index 0 and 1,407), so no margin is left. The table's 3-bit tap entries
+and the ring are unchanged, and the normalization for nine taps is already
+in the factor table. Every width in the RTL follows ``REACH``. The bench at
+REACH 4 passes on the RTL without an RTL change, so the derivative has no
+RTL patch of its own.
+
+Netlist and outline
+~~~~~~~~~~~~~~~~~~~
+
+The first synthesis at REACH 4 gives 60,687 cells against the estimate of
+about 60,000, and 36,562 µm² with the SRAMs (9,044 µm² of cells and
+27,930 µm² of SRAMs). At 48% and a height of 1.5 times the width, with the
+base's steps of 8.64 µm in width and 2.16 µm in height, the outline is:
+
+=========  ======================  ==========
+item       size (µm)               area (µm²)
+=========  ======================  ==========
+die        224.640 × 341.280       76,665.1
+core       222.480 × 339.120       75,447.4
+=========  ======================  ==========
+
+The height is 1.52 times the width, and the synthesized area fills 49.0%
+of the core.
+
+Floorplan
+~~~~~~~~~
+
+The SRAMs keep the base's four columns, A in the west pair and B in the
+east pair, back to back in the middle, with their pin edges facing the
+aisle between the pair of columns. Each reference has a stack of three
+(even j) and one of two (odd j), centred in the core height. A macro is
+33.25 µm wide and 84 µm tall, its read-data pins span the lower 0.05 to
+36.8 µm of its pin edge, and its clock pin sits at 83.7 µm. Two
+arrangements were placed:
+
+* Stacked: the three-high stacks stand in the outer columns and every
+  second macro from the top is flipped, as in the base. The read pins of
+  the top two rows meet at their boundary, and the third row's lie at its
+  foot, 131 to 168 µm below that point.
+* Middle: the three-high stacks stand in the inner columns, the top macro
+  upright and the two below it flipped. The read pins of all three rows then
+  face the middle row, at most 79 µm from its centre, and the third row's
+  lie 84 to 121 µm below the top pair's meeting point.
+
+We keep the middle arrangement. Its worst read pin lies 79 µm from the
+middle row, against 168 µm from the meeting point in the stacked one, and
+its placed slack at SS is better (+9.3 ps against −3.4 ps). Measured on
+the placed blocks, the longest read-data wire is 163 µm in the middle
+arrangement and 148 µm in the stacked one, because the placer moves part of
+reference B's capture registers into the space below the two-high stack.
+Run 022 gives both. Placed timing at SS, with scan flops, clock gates,
+OCV and uncertainty, leaves no path class below zero, so no long path
+called for an RTL change and the gather keeps its stages.
+
+The halo and ring pins run down from the top of the core at the base's
+pitch and alternating layers, each east pin at the offset and layer of its
+west partner. The grid, taps, spare cells, clock gating, SRAM clock taps
+and hold margin are the base's. The spares are sized by the same reach
+rule, which gives 58 clusters. The derivative's floorplan script and
+floorplan check are its own, so the base's stay as released.
+
+Clock
+~~~~~
+
+The target is 320 ps of insertion at SS. The first tree is a copy of the
+base's, with the SRAM clock pins hung on the register tree afterwards. It
+reaches 356.4 ps at the slowest register (311.6 ps at the fastest, skew
+44.8 ps), above the 330 ps at which the structure was to change and above
+the 350 ps limit of the own check. The tree builder's own figures are 310
+to 327 ps, against 272 to 292 ps in the base, for 13,365 sinks (11,713)
+and 31.1 mm of tree wire (25.7 mm). The slowest registers hang three
+levels below a leaf buffer near the north edge, and the root enters at
+the north pin, so the tree runs to the centre of each half and back up.
+The SRAM taps of the far macros land on tree nets up to 76 ps after their
+registers, where the base keeps them about 40 ps ahead. The tree is to be
+designed again at these causes before the derivative is closed.

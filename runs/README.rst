@@ -86,6 +86,13 @@ run   commit        stage     WNS         TNS         hold WNS  overflow  DRC   
   018's.
 * 020: release 1.5 from a clean clone, ``make signoff`` with ECO 1 and the grade, ECO 1's
   and the grade's configurations with ``--release`` and ``make ci`` (``020-release.rst``).
+* 021: the released configurations from a clean clone of the commit that adds the
+  derivative, with ``make signoff``, their DEF digests, and the view checks again after the
+  harness fix (``021-released.rst``).
+* 022: the derivative ``mbc_r4`` and its pair, first full pass: bench at REACH 4, first
+  synthesis, both SRAM arrangements placed, clock tree, routing, views, both sign-offs and
+  the own checks (``022-r4-first-pass.rst``, with ``022-layout.png``, ``022-middle.png``
+  and ``022-stacked.png``).
 
 The clock check and the SLVT check of the flow each failed once: the clock check on run
 005's layout (352.8 ps and 81.4 ps at SS) and again on run 006's with a skew limit of
