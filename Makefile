@@ -186,15 +186,18 @@ PORT_SPREAD_MAX ?= 50
 # One session a corner, so that no corner's latency leaks into another.
 CHECK_CLOCK_DESIGN ?= $(ROUTED)
 
+CLOCK_CORNERS ?= slow typical fast
+clock_libs_slow = $(call flow_setting,SLOW_LIB_FILES)
+clock_libs_typical = $(call flow_setting,TC_NLDM_LIB_FILES) $(call flow_setting,ADDITIONAL_LIBS)
+clock_libs_fast = $(call flow_setting,FAST_LIB_FILES)
+
 check_clock_tree:
 	export CHECK_DESIGN=$(CHECK_CLOCK_DESIGN) CHECK_SDC=$(FUNC_SDC) \
 	  RCX_RULES=$(call flow_setting,RCX_RULES) \
 	  CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) \
-	  PORT_SPREAD_MAX=$(PORT_SPREAD_MAX) && \
-	CHECK_CORNER=slow LIB_FILES="$(call flow_setting,SLOW_LIB_FILES)" $(ROUTER) flow/check_clock_tree.tcl && \
-	CHECK_CORNER=typical LIB_FILES="$(call flow_setting,TC_NLDM_LIB_FILES) $(call flow_setting,ADDITIONAL_LIBS)" \
-	  $(ROUTER) flow/check_clock_tree.tcl && \
-	CHECK_CORNER=fast LIB_FILES="$(call flow_setting,FAST_LIB_FILES)" $(ROUTER) flow/check_clock_tree.tcl
+	  PORT_SPREAD_MAX=$(PORT_SPREAD_MAX) $(if $(CLOCK_SINKS_ALL),CLOCK_SINKS_ALL=1) && \
+	$(foreach corner,$(CLOCK_CORNERS),CHECK_CORNER=$(corner) LIB_FILES="$(clock_libs_$(corner))" \
+	  $(ROUTER) flow/check_clock_tree.tcl &&) true
 
 # PORT SLACK
 # Worst setup and hold slack of the block's ports by interface, on the views' netlist and SPEF.

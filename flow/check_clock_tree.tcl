@@ -13,7 +13,9 @@ set spread_max $::env(PORT_SPREAD_MAX)
 
 # REGISTER ARRIVALS
 # Latest arrival of the rising edge at each register's clock pin, by clock. SRAM clock pins
-# are fed early on purpose and are listed apart.
+# are fed early on purpose and are listed apart. With CLOCK_SINKS_ALL set they count as sinks
+# of clk too, and the limits hold at every corner.
+set all_sinks [info exists ::env(CLOCK_SINKS_ALL)]
 set arrivals [dict create]
 set srams {}
 foreach pin [all_registers -clock_pins] {
@@ -26,7 +28,9 @@ foreach pin [all_registers -clock_pins] {
   set master [[[ord::get_db_block] findInst [get_full_name $cell]] getMaster]
   if {[$master isBlock]} {
     lappend srams [list [get_full_name $cell] $arrival]
-    continue
+    if {!$all_sinks} {
+      continue
+    }
   }
   foreach clock $clocks {
     dict set arrivals [get_name $clock] [get_full_name $pin] $arrival
@@ -86,7 +90,7 @@ dict for {clock pins} $arrivals {
   }
 
   # The limits hold at the slow corner, for the core clock.
-  if {$corner ne "slow" || $clock ne "clk"} {
+  if {($corner ne "slow" && !$all_sinks) || $clock ne "clk"} {
     continue
   }
   if {$high > $insertion_max} {

@@ -120,7 +120,7 @@ foreach entry $::sram_clock_pins {
 set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 set ahead_target 40.0
 set buffer_delay 20.0
-set wire_delay 0.1
+set wire_delay [expr {[info exists ::env(SRAM_WIRE_DELAY)] ? $::env(SRAM_WIRE_DELAY) : 0.1}]
 set distance_cost 0.05
 set buffers [dict create]
 foreach entry $::sram_clock_pins {
@@ -202,6 +202,26 @@ proc nearest_pin {net x y} {
     }
   }
   return $best
+}
+
+# NEARBY NETS
+# With SRAM_TAP_REACH set, an SRAM hangs on any ungated, upright net with a pin within that
+# many microns of its buffer, because the nets above its own registers can lie far across a
+# tall core.
+if {[info exists ::env(SRAM_TAP_REACH)]} {
+  set reach_limit [expr {$::env(SRAM_TAP_REACH) * $dbu}]
+  foreach entry $::sram_clock_pins {
+    set name [lindex $entry 0]
+    lassign [[[dict get $buffers $name] findITerm Y] getAvgXY] ok x y
+    set nearby {}
+    dict for {net above} $parent {
+      if {![dict get $inverted $net] && [reach $net $x $y] <= $reach_limit} {
+        lappend nearby $net
+      }
+    }
+    puts "cts_post: $name has [llength $nearby] ungated nets within $::env(SRAM_TAP_REACH) um"
+    dict set candidates $name $nearby
+  }
 }
 
 # TAPS

@@ -30,6 +30,7 @@ set die [$block getDieArea]
 set m8_offset [expr {double([tcl::mathfunc::min {*}$m8_centres] - [$core yMin]) / $dbu}]
 set m9_offset [expr {double([tcl::mathfunc::min {*}$m9_centres] - [$core xMin]) / $dbu}]
 set m9_pairs [llength [lsort -unique $m9_centres]]   ;# one copy's straps, the pair's pairs
+set m8_pairs [expr {[llength [lsort -unique $m8_centres]] / 2}]
 
 # PAIR GRID
 # M1 and M2 rails for the port buffers in the margins. The M8 and M9 straps take the copies'
@@ -39,10 +40,26 @@ set m9_pairs [llength [lsort -unique $m9_centres]]   ;# one copy's straps, the p
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+# With PAIR_M8_IN_COPIES set, the M8 pattern also stops at the copies' last strap. Where the
+# copies' height leaves room for one more strap in the north margin, that strap blocks the
+# stacks from the margin's rails to M9, and the rails are then fed from the side margins alone.
+set m8_count [expr {[info exists ::env(PAIR_M8_IN_COPIES)] ? [list -number_of_straps $m8_pairs] : {}}]
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.92 -offset $m8_offset \
-  -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.92 -offset $m9_offset \
-  -number_of_straps $m9_pairs -extend_to_boundary
+  {*}$m8_count -extend_to_boundary
+# With PAIR_M9_PER_COPY set, each copy gets its own M9 pattern. A copy whose width is no whole
+# number of pitches puts the east copy's pins off the one pattern, and its straps then stop at
+# the north margin, far from the rails of the port buffers at the seam.
+if {[info exists ::env(PAIR_M9_PER_COPY)]} {
+  lassign [[$block findInst u_east] getLocation] east_x east_y
+  set copy_pairs [expr {$m9_pairs / 2}]
+  foreach offset [list $m9_offset [expr {$m9_offset + double($east_x - $copy_x) / $dbu}]] {
+    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.92 -offset $offset \
+      -number_of_straps $copy_pairs -extend_to_boundary
+  }
+} else {
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.92 -offset $m9_offset \
+    -number_of_straps $m9_pairs -extend_to_boundary
+}
 
 # The rows in the side margins lie under no M9 strap. A pair of M5 straps 2.76 um in from each
 # side takes their rails to the M8 straps. With M9 straps there instead, the grid generator
