@@ -91,4 +91,7 @@ min = 664
 figure = "bench_latency_cycles"
 max = 24
 
-# The die area becomes a goal when the derivative's outline is frozen at its RTL freeze.
+[[goal]]
+figure = "die_area_um2"   # outline fixed at the derivative's RTL freeze: 224.640 x 341.280 um, 48% starting utilization, height 1.52 x width
+min = 76665
+max = 76666

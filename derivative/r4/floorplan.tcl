@@ -111,3 +111,79 @@ foreach reference {a b} {
       [expr {double($x) / $dbu}] [expr {double([lindex $row_y $row]) / $dbu}]]
   }
 }
+
+# EMPTY SLOTS
+# Where a column holds one SRAM fewer than the others, its empty slot gets a soft blockage,
+# which keeps global placement out and leaves taps and legalization free. Left open, it drew
+# reference B's capture registers 140 um below their SRAM in run 022, since it lies beside
+# the filters that they feed.
+foreach reference {a b} {
+  set column [dict get $columns $reference,1]
+  set filled [expr {($reach + 1) / 2}]
+  for {set row $filled} {$row < $rows} {incr row} {
+    set x [lindex $column 0]
+    set y [lindex $row_y $row]
+    set blockage [odb::dbBlockage_create $block $x $y [expr {$x + $sram_width}] [expr {$y + $sram_height}]]
+    $blockage setSoft
+    puts [format "floorplan: slot of g_%s row %d blocked at %8.3f %8.3f" $reference $row \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+}
+
+# READ CAPTURE
+# With CAPTURE_ROWS set (rows from the top), the read-data gates and capture registers of each
+# reference are kept in a region over its aisle at those rows, and with CAPTURE_CELLS set to
+# registers only the registers. Each capture register takes one bit from every SRAM of its
+# reference. The region shortens the read wires but lengthens the row alignment behind them
+# (run 023), so the default leaves it out.
+if {[info exists ::env(CAPTURE_ROWS)]} {
+  set capture_rows [expr {$::env(CAPTURE_ROWS)}]
+  set region_bottom [lindex $row_y [tcl::mathfunc::max {*}$capture_rows]]
+  set region_top [expr {[lindex $row_y [tcl::mathfunc::min {*}$capture_rows]] + $sram_height}]
+  set registers_only [expr {[info exists ::env(CAPTURE_CELLS)] && $::env(CAPTURE_CELLS) eq "registers"}]
+  foreach reference {a b} {
+    set edges {}
+    foreach j {0 1} {
+      set x [lindex [dict get $columns $reference,$j] 0]
+      lappend edges $x [expr {$x + $sram_width}]
+    }
+    set edges [lsort -integer $edges]
+    set aisle_left [lindex $edges 1]
+    set aisle_right [lindex $edges 2]
+    set members [dict create]
+    dict for {j inst} [dict get $srams $reference] {
+      foreach iterm [$inst getITerms] {
+        if {![string match rd_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach sink [[$iterm getNet] getITerms] {
+          set cell [$sink getInst]
+          if {$cell eq $inst || [[$cell getMaster] isBlock]} continue
+          set sequential [[$cell getMaster] isSequential]
+          if {$sequential || !$registers_only} {
+            dict set members [$cell getName] $cell
+          }
+          if {$sequential} continue
+          foreach output [$cell getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            foreach next [[$output getNet] getITerms] {
+              set next_cell [$next getInst]
+              if {![[$next_cell getMaster] isBlock] &&
+                  (!$registers_only || [[$next_cell getMaster] isSequential])} {
+                dict set members [$next_cell getName] $next_cell
+              }
+            }
+          }
+        }
+      }
+    }
+    set region [odb::dbRegion_create $block read_capture_$reference]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $aisle_left $region_bottom $aisle_right $region_top
+    set group [odb::dbGroup_create $region read_capture_$reference]
+    dict for {name cell} $members {
+      $group addInst $cell
+    }
+    puts [format "floorplan: %d cells of reference %s in %.3f %.3f %.3f %.3f" [dict size $members] $reference \
+      [expr {double($aisle_left) / $dbu}] [expr {double($region_bottom) / $dbu}] \
+      [expr {double($aisle_right) / $dbu}] [expr {double($region_top) / $dbu}]]
+  }
+}

@@ -29,11 +29,17 @@ $(R4_SOURCE)/applied: $(R4_PATCHES) $(R4_TOPS) $(shell find $(ECO1_SOURCE_DIRS) 
 
 # BLOCK FLOW
 # As for the grade, clock inverters are barred from data paths, because placement repair took
-# them for scan hops, which the scan chain check does not walk through.
+# them for scan hops, which the scan chain check does not walk through. The tree builder may
+# size the clock gates, which drive up to 1,200 registers each from an ICGx1. The DC gates
+# stay barred, since they bring a latch output that no check reads.
+R4_DONT_USE := $(filter-out ICG*,$(GRADE_DONT_USE)) ICGx*DC*_ASAP7*
+# The tree pads with BUFx6f at the least. BUFx4 stages took 38 to 53 ps each on the latest
+# registers of run 022.
+R4_CTS_BUFFERS := $(foreach size,6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
 R4_BUILD := $(R4)/mbc_r4
 R4_SETTINGS = BUILD=$(R4_BUILD) DESIGN=mbc_r4 REACH=4 FLOW_CONFIG=$(R4_DIR)/config.mk \
   RTL_LIST=$(R4_RTL_LIST) OUTLINE_SOURCE=$(R4_DIR)/outline.mk FLOORPLAN_CHECK=$(R4_DIR)/check_floorplan.tcl \
-  DONT_USE="$(GRADE_DONT_USE)"
+  DONT_USE="$(R4_DONT_USE)" CTS_BUFFERS="$(R4_CTS_BUFFERS)" ECO_SDC_FILE=$(R4_DIR)/mbc_r4_eco.sdc
 
 # Every step of the block with the derivative's settings: r4-synth, r4-place, r4-route and so on
 r4-%: r4-source
@@ -122,3 +128,48 @@ r4-path_classes:
 R4_CLASS_SLACK_MAX ?= 50
 
 include $(R4_DIR)/bench.mk
+
+# CLOCK PATHS
+# Sinks of clk by arrival at SS on the routed block, and the stages from the port to the latest ones.
+R4_PATHS_DESIGN ?= $(R4_BUILD)/results/asap7/mbc_r4/eco/6_final.odb
+
+.PHONY: r4-clock_paths
+
+r4-clock_paths:
+	PATHS_DESIGN=$(R4_PATHS_DESIGN) PATHS_SDC=$(FUNC_SDC) PATHS_SINKS="$(R4_PATHS_SINKS)" \
+	  RCX_RULES=$(call flow_setting,RCX_RULES) \
+	  LIB_FILES="$(call flow_setting,SLOW_LIB_FILES)" \
+	  $(ROUTER) $(R4_DIR)/clock_paths.tcl > $(R4_BUILD)/clock_paths.log 2>&1 || { tail -n 5 $(R4_BUILD)/clock_paths.log; exit 1; }
+	grep -E "^(clock_paths:|  )" $(R4_BUILD)/clock_paths.log
+
+# CLOCK TREE CHECK
+# The SRAM clock pins count as sinks, the limits hold at SS, TT and FF, and each corner runs even
+# after a failure. The Liberty view's insertion arc at SS is held to the same limit.
+R4_CLOCK_VIEW ?= $(R4_VIEWS)/mbc_r4_SS.lib
+R4_CLOCK_DESIGN ?= $(R4_BUILD)/results/asap7/mbc_r4/eco/6_final.odb
+
+.PHONY: r4-check_clock_tree r4-check_liberty_clock
+
+r4-check_clock_tree: r4-source
+	@failed=0; for corner in slow typical fast; do \
+	  $(MAKE) --no-print-directory check_clock_tree $(R4_SETTINGS) CHECK_CLOCK_DESIGN=$(R4_CLOCK_DESIGN) \
+	    CLOCK_CORNERS=$$corner CLOCK_SINKS_ALL=1 || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory r4-check_liberty_clock || failed=1; \
+	test $$failed -eq 0
+
+r4-check_liberty_clock:
+	python3 $(R4_DIR)/check_liberty_clock.py $(R4_CLOCK_VIEW) $(CLOCK_INSERTION_MAX)
+
+# SRAM PATH SLACK
+# Read and write paths of each SRAM at SS, on the routed block.
+R4_SLACK_DESIGN ?= $(R4_BUILD)/results/asap7/mbc_r4/eco/6_final.odb
+
+.PHONY: r4-read_slack
+
+r4-read_slack:
+	SLACK_DESIGN=$(R4_SLACK_DESIGN) SLACK_SDC=$(FUNC_SDC) RCX_RULES=$(call flow_setting,RCX_RULES) \
+	  LIB_FILES="$(call flow_setting,SLOW_LIB_FILES)" \
+	  $(ROUTER) $(R4_DIR)/read_slack.tcl > $(R4_BUILD)/read_slack.log 2>&1 \
+	  || { tail -n 5 $(R4_BUILD)/read_slack.log; exit 1; }
+	grep '^read_slack:' $(R4_BUILD)/read_slack.log
