@@ -65,6 +65,22 @@ modes = ["func"]
 reason = "reset assertion: the synchronizer's clear reaches the domain's synchronous resets at any time, and the pin stays low for at least two more clock edges, so every register takes its reset value cleanly at the next edge"
 
 
+# HAND-OFF VIEWS
+# The copies in derivative/r4/mbc_r4/ go to chip integration with release 1.6, so each must
+# equal the one that make writes from the derivative's layout.
+[[rebuilt]]
+committed = "derivative/r4/mbc_r4/mbc_r4.lef"
+built = "build/r4/mbc_r4/views/mbc_r4.lef"
+
+[[rebuilt]]
+committed = "derivative/r4/mbc_r4/mbc_r4_*.lib"
+built = "build/r4/mbc_r4/views/mbc_r4_*.lib"
+
+[[rebuilt]]
+committed = "derivative/r4/mbc_r4/mbc_r4_pins.txt"
+built = "build/r4/mbc_r4/views/mbc_r4_pins.txt"
+
+
 # CASES AT THE SOURCE RULE'S BOUNDS AND DIRECTED CASES
 # They count for coverage and the mutant draws at REACH 4. Sign-off's own bench keeps its twelve
 # runs of record, and make r4-live runs these as a check of their own.

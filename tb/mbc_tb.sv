@@ -39,8 +39,14 @@ module mbc_tb;
     cycle <= cycle + 1;
 
   // DUT
-  logic         rst_n = 1'b0;
+  logic         rst_n = 1'b1;
   logic         ring_rst_n = 1'b0;
+
+  // The core reset falls 1 ps into the run. Held low from time zero it makes no event, so
+  // a random start state would stay in the reset synchronizer until the first clk edge, and
+  // the readies would take beats before the reset reached them.
+  initial #1ps rst_n = 1'b0;
+
   logic         test_mode = 1'b0;
   logic [159:0] n_refa_data, n_refb_data;
   logic         n_refa_sof, n_refa_sol, n_refa_valid, n_refa_ready;
