@@ -58,5 +58,6 @@ plusargs = ["+test=live_band +cases=build/r4/source/tests/cases",
             "+test=live_edges +cases=build/r4/source/tests/cases",
             "+test=live_late_first +cases=build/r4/source/tests/cases",
             "+test=directed_west_merge +cases=build/r4/source/tests/cases",
-            "+test=directed_seam_merge +cases=build/r4/source/tests/cases"]
+            "+test=directed_seam_merge +cases=build/r4/source/tests/cases",
+            "+test=directed_first_row +cases=build/r4/source/tests/cases"]
 defines = ["MBC_R4"]

@@ -64,7 +64,6 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "reset assertion: the synchronizer's clear reaches the domain's synchronous resets at any time, and the pin stays low for at least two more clock edges, so every register takes its reset value cleanly at the next edge"
 
-
 # HAND-OFF VIEWS
 # The copies in derivative/r4/mbc_r4/ go to chip integration with release 1.6, so each must
 # equal the one that make writes from the derivative's layout.
@@ -104,5 +103,7 @@ plusargs = ["+test=live_late_first +cases=build/r4/source/tests/cases",
             "+test=live_stop_east_1 +cases=build/r4/source/tests/cases",
             "+test=live_stop_east_7 +cases=build/r4/source/tests/cases",
             "+test=live_stop_east_10 +cases=build/r4/source/tests/cases",
-            "+test=directed_west_merge +cases=build/r4/source/tests/cases"]
+            "+test=live_band_start_east +cases=build/r4/source/tests/cases",
+            "+test=directed_west_merge +cases=build/r4/source/tests/cases",
+            "+test=directed_config_waiting +cases=build/r4/source/tests/cases"]
 defines = ["MBC_R4"]

@@ -144,12 +144,69 @@ task automatic run_seam_merge();
   finish_run();
 endtask
 
+`ifdef MBC_R4
+// FIRST ROW AFTER THE UPDATE
+// Every reference waits until the readies have risen, and the east copy's
+// wait on at the frame start, so nothing crosses the seam while the west copy
+// writes its first row. Between the west fill and word 5 at the row start and
+// the beats that feed the east link, each beat of the west copy's references
+// must transfer in the cycle it is offered. The update enabled both copies
+// while their working enable was 0, so neither may report a configuration
+// waiting. The vectors stay held until the status has been read, because the
+// first vector sof would clear that flag anyway.
+localparam int STEADY_FIRST_BEAT = 16;
+localparam int STEADY_LAST_BEAT = 144;
+
+logic steady_check = 1'b0;
+int   steady_refused [2] = '{0, 0};       // cycles with a beat on offer and ready low
+
+always_ff @(posedge clk)
+  if (steady_check) begin
+    if (n_refa_valid[0] && !n_refa_ready[0] && refa_at[0] >= STEADY_FIRST_BEAT && refa_at[0] < STEADY_LAST_BEAT)
+      steady_refused[0] <= steady_refused[0] + 1;
+    if (n_refb_valid[0] && !n_refb_ready[0] && refb_at[0] >= STEADY_FIRST_BEAT && refb_at[0] < STEADY_LAST_BEAT)
+      steady_refused[1] <= steady_refused[1] + 1;
+  end
+
+task automatic run_first_row();
+  automatic status_t status = '{default: 1'b0};
+  load_case("pair_default");
+  if (!outer_edge[0])
+    fail("case pair_default needs a west edge on the west copy");
+  plan(0, 1);
+  plan(1, 1);
+  vec_hold = '{0, 0};
+  refa_stop = '{0, 0};
+  refb_stop = '{0, 0};
+  bring_up();
+  steady_check = 1'b1;
+  refa_stop[0] = NEVER;
+  refb_stop[0] = NEVER;
+
+  while (refa_at[0] < STEADY_LAST_BEAT || refb_at[0] < STEADY_LAST_BEAT)
+    @(negedge clk);
+  steady_check = 1'b0;
+  if (steady_refused[0] != 0 || steady_refused[1] != 0)
+    fail($sformatf("the west copy's references waited %0d and %0d cycles in the middle of their first row",
+                   steady_refused[0], steady_refused[1]));
+
+  read_copies("after the update that enables both copies", status, status);
+  refa_stop[1] = NEVER;
+  refb_stop[1] = NEVER;
+  vec_hold = '{NEVER, NEVER};
+  finish_run();
+endtask
+
+`endif
 // DISPATCH
 task automatic directed_test(input string name, output bit known);
   known = 1'b1;
   case (name)
     "directed_west_merge": run_west_merge();
     "directed_seam_merge": run_seam_merge();
+`ifdef MBC_R4
+    "directed_first_row":  run_first_row();
+`endif
     default:               known = 1'b0;
   endcase
 endtask

@@ -75,11 +75,34 @@ task automatic run_west_merge();
   finish_run();
 endtask
 
+`ifdef MBC_R4
+// WAITING FLAG AFTER AN UPDATE
+// An update taken while the working enable is 0 is copied at once, so no
+// configuration waits behind it. The vectors stay held until the status has
+// been read, because the first vector sof would clear a waiting flag anyway.
+task automatic run_config_waiting();
+  automatic status_t status = '{default: 1'b0};
+  load_case("workload");
+  plan(frames);
+  check_latency = 1'b1;
+  check_order = 1'b1;
+  vec_hold = 0;
+  bring_up(0);
+  u_ring.hold(12);
+  read_ring("after the update that enables the block", case_config, status, case_config);
+  vec_hold = NEVER;
+  finish_run();
+endtask
+
+`endif
 // DISPATCH
 task automatic directed_test(input string name, output bit known);
   known = 1'b1;
   case (name)
     "directed_west_merge": run_west_merge();
+`ifdef MBC_R4
+    "directed_config_waiting": run_config_waiting();
+`endif
     default:               known = 1'b0;
   endcase
 endtask

@@ -108,6 +108,7 @@ task automatic live_test(input string name, output bit known);
 `ifdef MBC_R4
     // A band is 16 rows, so bands start at rows 16 and 32. The row release takes 10 rows at a
     // band start and 10 - i at band row i up to 8, which bounds the east lead of a west edge copy.
+    // edge_west_bands gives that copy a band start at row 16 inside its frame.
     "live_late_first":    run_holds("workload", '{'{10, 0, 4000}, '{16, 0, 4000}, '{31, 0, 4000}});
     "live_band_inside":   run_holds("workload", '{'{7, 1, 0}, '{10, 1, 0}, '{24, 1, 0}});
     "live_band_inside_2": run_holds("workload", '{'{7, 2, 0}, '{10, 2, 0}, '{24, 2, 0}});
@@ -125,6 +126,8 @@ task automatic live_test(input string name, output bit known);
     "live_stop_east_1":   run_stop("edge_west", 1, 10);
     "live_stop_east_7":   run_stop("edge_west", 7, 4);
     "live_stop_east_10":  run_stop("edge_west", 10, 3);
+    "live_band_start_east": run_holds("edge_west_bands", '{'{16, 10, 0}});
+    "live_band_start_east_11": run_holds("edge_west_bands", '{'{16, 11, 0}});
 `else
     "live_late_first":    run_holds("workload", '{'{10, 0, 4000}, '{14, 0, 4000}, '{27, 0, 4000}});
     "live_band_inside":   run_holds("workload", '{'{5, 1, 0}, '{10, 1, 0}, '{20, 1, 0}});

@@ -57,15 +57,16 @@ R4_RECORD_BLOCK := $(RECORD_BLOCK)
 R4_RECORD_PAIR := $(RECORD_PAIR)
 R4_LIVE_BLOCK := live_late_first live_band_inside live_band_start live_frame_start live_frame_end \
   live_edge_west live_edge_east live_stop_lead_2 live_stop_lead_3 live_stop_east_1 live_stop_east_7 \
-  live_stop_east_10
+  live_stop_east_10 live_band_start_east
 R4_LIVE_PAIR := live_band live_band_east live_band_start live_frame_end live_edges live_late_first
-R4_DIRECTED_BLOCK := directed_west_merge
-R4_DIRECTED_PAIR := directed_west_merge directed_seam_merge
+R4_DIRECTED_BLOCK := directed_west_merge directed_config_waiting
+R4_DIRECTED_PAIR := directed_west_merge directed_seam_merge directed_first_row
 
 # A lead of two rows from the west lies one row beyond the bound, so each of these must stop.
 # lag_lead_2 is the released lag run, whose reference A waits two rows for the halo.
+# live_band_start_east_11 waits for 11 east halo rows at a band start, one beyond the row release.
 R4_STOP_BLOCK := live_band_inside_2 live_band_start_2 live_frame_start_2 live_frame_end_2 \
-  live_edge_east_2 lag_lead_2
+  live_edge_east_2 lag_lead_2 live_band_start_east_11
 R4_STOP_PAIR := live_band_2 live_band_start_2 live_frame_end_2 live_edges_2 live_band_chain_2
 
 # One word a run: bench, test and period
@@ -118,3 +119,11 @@ r4-period_sweep: r4-source
 	    "$$($(BENCH_RUN) $(R4_SOURCE) mbc_tb $(R4_BENCH_OUT)/sweep/mbc_tb-lag_lead_2-$$period.log \
 	      +test=lag_lead_2 +define+MBC_R4 +period_ns=$$period) (outside the source rule, not judged)"; \
 	done | tee -a $(R4_BENCH_OUT)/sweep.txt
+
+# LOCKSTEP
+# The block beside hand-made copies of its two surviving mutants, every output compared in every
+# cycle. Only the run that breaks the halo link rule on purpose may differ.
+.PHONY: r4-lockstep
+
+r4-lockstep: r4-source
+	BENCH_RUN=$(BENCH_RUN) $(R4_DIR)/proof_lockstep.sh $(R4_BENCH_OUT)/lockstep $(R4_SOURCE)

@@ -126,6 +126,13 @@ def edge(side):
     write_case(f"edge_{side}", [config], [frame])
 
 
+def edge_west_bands():
+    """Two bands of a west edge copy, so that the east halo can lead at a band start inside the frame."""
+    rng = random.Random(43)
+    frame = gen.natural_frame(rng, 1, 2, 1, [(-1, 2), (3, -1)])
+    write_case("edge_west_bands", [model.Config(enable=1, edge_west=1)], [frame])
+
+
 def pair_default():
     rng = random.Random(23)
     frame = gen.natural_frame(rng, 2, 1, 2, [(2, -2)])
@@ -455,6 +462,7 @@ def main():
     pair_default()
     pair_extremes()
     pass_off(ring_frame)
+    edge_west_bands()
 
 
 if __name__ == "__main__":
