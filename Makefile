@@ -640,11 +640,13 @@ GRADE_BUILDS := 1g2-source 1g2-eco 1g2-views 1g2-image 1g2-pair
 GRADE_CHECKS := signoff-1g2 signoff-pair-1g2 1g2-check_floorplan 1g2-check_clock_tree 1g2-check_ports \
   1g2-check_vt 1g2-check_views 1g2-check_seam 1g2-scan_shift 1g2-check_spares
 
+# Last the derivative and its pair, with R4_BUILDS and R4_CHECKS from derivative/r4/r4.mk.
+
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=0; \
 	for phase in "$(SIGNOFF_BUILDS)|$(SIGNOFF_CHECKS)" "$(ECO1_BUILDS)|$(ECO1_CHECKS)" \
-	  "$(GRADE_BUILDS)|$(GRADE_CHECKS)"; do \
+	  "$(GRADE_BUILDS)|$(GRADE_CHECKS)" "$(R4_BUILDS)|$(R4_CHECKS)"; do \
 	  for step in $${phase%%|*}; do \
 	    echo "build $$step"; \
 	    $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1 \
