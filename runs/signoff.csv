@@ -86,3 +86,32 @@ mbc_pair_eco1,setup_slack_ns,-0.184664
 mbc_pair_eco1,synth_cells,0
 mbc_pair_eco1,timed_endpoints,3334
 mbc_pair_eco1,wire_length_um,29892.3
+mbc_pair_r4,cell_area_um2,132.182
+mbc_pair_r4,core_area_um2,165512
+mbc_pair_r4,die_area_um2,167290
+mbc_pair_r4,excepted_endpoints,16
+mbc_pair_r4,exceptions,8
+mbc_pair_r4,hold_slack_ns,-0.253875
+mbc_pair_r4,max_delays_ns,5
+mbc_pair_r4,period_ns,1
+mbc_pair_r4,power_mw,195.942
+mbc_pair_r4,setup_slack_ns,-0.264587
+mbc_pair_r4,synth_cells,0
+mbc_pair_r4,timed_endpoints,3334
+mbc_pair_r4,wire_length_um,27296.1
+mbc_r4,bench_band_pixels_per_kcycle,717.6
+mbc_r4,bench_latency_cycles,18
+mbc_r4,bench_pixels_per_kcycle,800
+mbc_r4,cell_area_um2,11066.5
+mbc_r4,core_area_um2,75447.4
+mbc_r4,die_area_um2,76665.1
+mbc_r4,excepted_endpoints,3272
+mbc_r4,exceptions,16
+mbc_r4,hold_slack_ns,0.008055
+mbc_r4,max_delays_ns,5
+mbc_r4,period_ns,1
+mbc_r4,power_mw,97.8915
+mbc_r4,setup_slack_ns,0.038316
+mbc_r4,synth_cells,60506
+mbc_r4,timed_endpoints,60036
+mbc_r4,wire_length_um,918952
