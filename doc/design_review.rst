@@ -382,9 +382,11 @@ gives the fix and the test or run that covers it. Run 022 is in runs/.
      - high
      - The own checks hold 350 ps, 80 ps and 28% SLVT at every corner with
        no derivative setting, and the tree is to be designed for ten SRAMs.
-     - ``make r4-check_clock_tree`` (run 022): fails, 356.4 ps at SS. The
-       tree is a copy of the base's and has not been designed again yet;
-       open.
+     - ``make r4-check_clock_tree`` (run 022): fails, 356.4 ps at SS. Run
+       023: the builder sizes the clock gates and pads with BUFx6f at the
+       least, each SRAM hangs on a tree net within 50 µm, and the check
+       counts the SRAM clock pins at SS, TT and FF and the Liberty arc:
+       316.7 ps at SS, skew 65.4 ps, arc 300.0 ps; pass.
    * - D3
      - The far macro's geometry. With the base's flipping the third macro of
        a stack has its read pins 131 to 168 µm from the meeting point of

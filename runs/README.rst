@@ -93,7 +93,13 @@ run   commit        stage     WNS         TNS         hold WNS  overflow  DRC   
   synthesis, both SRAM arrangements placed, clock tree, routing, views, both sign-offs and
   the own checks (``022-r4-first-pass.rst``, with ``022-layout.png``, ``022-middle.png``
   and ``022-stacked.png``).
+* 023: the derivative and its pair closed: clock tree for ten SRAMs, ``test_mode``, read-data
+  placement trials, the benches' reset, the pair's grid and port slack, directed cases, views,
+  both sign-offs with ``--record`` (``023-r4-closure.rst``, with ``023-layout.png``,
+  ``023-clock.png`` and ``023-pair.png``).
 
 The clock check and the SLVT check of the flow each failed once: the clock check on run
 005's layout (352.8 ps and 81.4 ps at SS) and again on run 006's with a skew limit of
-40 ps, the SLVT check on run 006's with a limit of 1%.
+40 ps, the SLVT check on run 006's with a limit of 1%. The derivative's clock check, which
+counts the SRAM clock pins and the Liberty arc, failed on run 022's layout (402.1 ps and
+116.3 ps at SS, 399.5 ps on the arc) in run 023.
