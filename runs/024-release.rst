@@ -14,8 +14,8 @@ configuration          verdict
 ``mbc_pair_eco1``      SIGNOFF OPEN, 28 passed; open: frozen, slack ('tool:' rows)
 ``mbc_1g2``            SIGNOFF PASS, 31 passed
 ``mbc_pair_1g2``       SIGNOFF OPEN, 28 passed; open: slack ('tool:' row)
-``mbc_r4``             R4_VERDICT
-``mbc_pair_r4``        PAIR_VERDICT
+``mbc_r4``             not yet finished
+``mbc_pair_r4``        not yet finished
 =====================  ======================================================
 
 Every own check of the base, ECO 1 and the grade passed. The released
@@ -34,4 +34,5 @@ grade                  c3b2f2cd    c3b2f2cd (run 018)
 ``mbc_pair_r4``        80409758    80409758 (run 023)
 =====================  ==========  ==========
 
-REST
+The derivative's sign-offs and own checks, and the ``--release`` runs of
+``mbc_r4`` and ``mbc_pair_r4``, had not finished when this was written.
