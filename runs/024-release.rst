@@ -14,11 +14,13 @@ configuration          verdict
 ``mbc_pair_eco1``      SIGNOFF OPEN, 28 passed; open: frozen, slack ('tool:' rows)
 ``mbc_1g2``            SIGNOFF PASS, 31 passed
 ``mbc_pair_1g2``       SIGNOFF OPEN, 28 passed; open: slack ('tool:' row)
-``mbc_r4``             not yet finished
-``mbc_pair_r4``        not yet finished
+``mbc_r4``             SIGNOFF PASS, 30 passed (``record`` compared)
+``mbc_pair_r4``        SIGNOFF OPEN, 28 passed; open: slack ('tool:' row)
 =====================  ======================================================
 
-Every own check of the base, ECO 1 and the grade passed. The released
+``make signoff`` ended with 0 checks failed in 192 minutes: every own check of
+the base, ECO 1, the grade and the derivative passed, the derivative's clock
+check at SS, TT and FF with the SRAM clock pins and the Liberty arc. The released
 configurations keep their release 1.5 verdicts with the benches' reset fix of
 release 1.6. The DEF digests (SHA-1) equal run 018's for the released layouts
 and run 023's for the derivative:
@@ -34,5 +36,10 @@ grade                  c3b2f2cd    c3b2f2cd (run 018)
 ``mbc_pair_r4``        80409758    80409758 (run 023)
 =====================  ==========  ==========
 
-The derivative's sign-offs and own checks, and the ``--release`` runs of
-``mbc_r4`` and ``mbc_pair_r4``, had not finished when this was written.
+In the same clone, ``signoff run signoff/mbc_r4.toml --release`` gave SIGNOFF
+PASS (19 minutes, ``record`` 18 of 18 items within 2 % of run 023's rows).
+The ``--release`` run of ``mbc_pair_r4`` had not finished when this was
+written; a release run fails on any open item, so its 'tool:' row will fail it,
+as it does for the released pairs. ``make ci`` was not run in the clone. Its
+derivative steps (``r4-function``, ``r4-cases``, ``r4-live``) passed in the
+working tree at 8c26b4a.

@@ -97,6 +97,8 @@ run   commit        stage     WNS         TNS         hold WNS  overflow  DRC   
   placement trials, the benches' reset, the pair's grid and port slack, directed cases, views,
   both sign-offs with ``--record`` (``023-r4-closure.rst``, with ``023-layout.png``,
   ``023-clock.png`` and ``023-pair.png``).
+* 024: release 1.6 from a clean clone: ``make signoff`` with the derivative's phase, DEF
+  digests, ``--release`` (``024-release.rst``).
 
 The clock check and the SLVT check of the flow each failed once: the clock check on run
 005's layout (352.8 ps and 81.4 ps at SS) and again on run 006's with a skew limit of
