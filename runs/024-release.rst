@@ -38,8 +38,18 @@ grade                  c3b2f2cd    c3b2f2cd (run 018)
 
 In the same clone, ``signoff run signoff/mbc_r4.toml --release`` gave SIGNOFF
 PASS (19 minutes, ``record`` 18 of 18 items within 2 % of run 023's rows).
-The ``--release`` run of ``mbc_pair_r4`` had not finished when this was
-written; a release run fails on any open item, so its 'tool:' row will fail it,
-as it does for the released pairs. ``make ci`` was not run in the clone. Its
+The first ``--release`` run of ``mbc_pair_r4`` stopped when the disk filled
+(``OSError: [Errno 28] No space left on device``); old build folders were
+removed and it ran again in 29 minutes. It gives SIGNOFF FAIL, 27 passed,
+failed on ``slack`` and ``mutants``::
+
+    fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+
+``slack`` fails on its 'tool:' row, since a release run fails on any open
+item, as for the released pairs. ``mutants`` fails because at a release only
+the design's own bench counts: the directed cases that catch pair mutants 20
+and 107 run as an extra bench, so the pair's own bench catches 25 of 30
+against the release bar of 85 %. This is a miss of release 1.6 and stays open.
+``make ci`` was not run in the clone. Its
 derivative steps (``r4-function``, ``r4-cases``, ``r4-live``) passed in the
 working tree at 8c26b4a.
