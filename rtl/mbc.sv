@@ -85,25 +85,44 @@ module mbc #(
 
   // RESETS AND TEST
   logic core_rst_n;
+  logic core_port_enable;
   logic ring_domain_rst_n;
   logic shift_hold;
 
-  mbc_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_pin_n (rst_n),
-    .test_mode (test_mode),
-    .rst_n     (core_rst_n)
+  mbc_reset_sync #(
+    .PORT_STAGE (1'b1)
+  ) u_core_reset (
+    .clk         (clk),
+    .rst_pin_n   (rst_n),
+    .test_mode   (test_mode),
+    .rst_n       (core_rst_n),
+    .port_enable (core_port_enable)
   );
 
   mbc_reset_sync u_ring_reset (
-    .clk       (ring_clk),
-    .rst_pin_n (ring_rst_n),
-    .test_mode (test_mode),
-    .rst_n     (ring_domain_rst_n)
+    .clk         (ring_clk),
+    .rst_pin_n   (ring_rst_n),
+    .test_mode   (test_mode),
+    .rst_n       (ring_domain_rst_n),
+    .port_enable ()
   );
 
   assign shift_hold = test_mode & scan_en;
   assign scan_out   = '0;
+
+  // INPUT READIES
+  // Low from the moment rst_n falls, so that no beat transfers into a unit in reset.
+  logic refa_ready;
+  logic refb_ready;
+  logic vec_ready;
+  logic west_pin_ready;
+  logic east_pin_ready;
+
+  assign n_refa_ready = refa_ready & core_port_enable;
+  assign n_refb_ready = refb_ready & core_port_enable;
+  assign n_vec_ready  = vec_ready & core_port_enable;
+  assign hw_in_ready  = west_pin_ready & core_port_enable;
+  assign he_in_ready  = east_pin_ready & core_port_enable;
 
   // CONFIGURATION
   logic [98:0] shadow;
@@ -214,7 +233,7 @@ module mbc #(
     .in_sol    (hw_in_sol),
     .in_fid    (hw_in_fid),
     .in_valid  (hw_in_valid),
-    .in_ready  (hw_in_ready),
+    .in_ready  (west_pin_ready),
     .out_data  (west_in_data),
     .out_ref   (west_in_ref),
     .out_sof   (west_in_sof),
@@ -235,7 +254,7 @@ module mbc #(
     .in_sol    (he_in_sol),
     .in_fid    (he_in_fid),
     .in_valid  (he_in_valid),
-    .in_ready  (he_in_ready),
+    .in_ready  (east_pin_ready),
     .out_data  (east_in_data),
     .out_ref   (east_in_ref),
     .out_sof   (east_in_sof),
@@ -279,13 +298,13 @@ module mbc #(
     .refa_sol       (n_refa_sol),
     .refa_fid       (n_refa_fid),
     .refa_valid     (n_refa_valid),
-    .refa_ready     (n_refa_ready),
+    .refa_ready     (refa_ready),
     .refb_data      (n_refb_data),
     .refb_sof       (n_refb_sof),
     .refb_sol       (n_refb_sol),
     .refb_fid       (n_refb_fid),
     .refb_valid     (n_refb_valid),
-    .refb_ready     (n_refb_ready),
+    .refb_ready     (refb_ready),
     .west_in_data   (west_in_data),
     .west_in_ref    (west_in_ref),
     .west_in_sof    (west_in_sof),
@@ -404,7 +423,7 @@ module mbc #(
     .vec_sol         (n_vec_sol),
     .vec_fid         (n_vec_fid),
     .vec_valid       (n_vec_valid),
-    .vec_ready       (n_vec_ready),
+    .vec_ready       (vec_ready),
     .cfg_enable      (cfg_enable),
     .cfg_phase       (cfg_phase),
     .cfg_weight_a    (cfg_weight_a),

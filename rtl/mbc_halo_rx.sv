@@ -45,8 +45,12 @@ module mbc_halo_rx (
   logic        push;
   logic        pop;
   logic [84:0] head;
+  logic [2:0]  ready_history;           // in_ready of the last three cycles
 
-  assign push = pin_valid && accept;
+  // A beat at the pin register was sent two cycles after the ready it counts on, so it is kept
+  // whenever the ready was high three cycles ago, even if accept has fallen since. Beats without
+  // that credit, such as the noise on a tied-off edge input, are dropped.
+  assign push = pin_valid && ready_history[2];
   assign pop = out_valid && out_ready;
   assign next_count = count + 4'(push) - 4'(pop);
 
@@ -56,7 +60,9 @@ module mbc_halo_rx (
       read_pointer <= '0;
       count <= '0;
       in_ready <= 1'b0;
+      ready_history <= '0;
     end else begin
+      ready_history <= {ready_history[1:0], in_ready};
       if (push)
         write_pointer <= write_pointer + 3'd1;
       if (pop)

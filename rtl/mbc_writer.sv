@@ -207,6 +207,11 @@ module mbc_writer #(
   logic [1:0]       causer;
   logic [1:0]       new_target;
   logic             flush_q;
+  logic [1:0]       edge_q;             // edge flags of the previous cycle
+  logic [5:0]       frame_row;          // row and slot at which reference A began its frame
+  logic [3:0]       frame_slot;
+  logic [1:0][1:0][5:0] skip_rows;      // [side][reference] filled rows a joining halo passes
+  logic [1:0]       west_words_done;    // the next west fill owes only the merge half
 
   logic [1:0][7:0]  own_beat;
   logic [1:0][1:0]  own_phase;
@@ -278,26 +283,40 @@ module mbc_writer #(
     stream_valid = {side_valid, own_valid};
     stream_sof = {side_sof, own_sof};
     stream_fid = {side_fid, own_fid};
-    stream_ignored = {edge_side, 2'b00};
+    // A side stays ignored for one cycle after its edge flag clears, while its counters join
+    stream_ignored = {edge_side | edge_q, 2'b00};
   end
 
   // FRAME LOCK JUDGE
   logic [3:0] discard;
   logic [3:0] match;
   logic [3:0] claim;
+  logic [3:0] jump;                     // a running stream that restarts the block
+  logic [3:0] stream_misplaced;         // a sof here is not the first beat of a band
+  logic [1:0] own_misplaced;
+  logic [1:0] side_misplaced;
+
+  assign stream_misplaced = {side_misplaced, own_misplaced};
   logic       pick_valid;
   logic [1:0] pick;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       logic       waiting;
+      logic       running;
       logic [1:0] ahead;
+      logic [1:0] step;
       waiting = stream_state[s] == WAIT && !stopping && stream_valid[s] && !stream_ignored[s];
+      running = stream_state[s] == RUN && !stopping && stream_valid[s] && !stream_ignored[s];
       ahead = stream_fid[s] - target;
+      step = stream_fid[s] - stream_frame[s];
       discard[s] = waiting && (!stream_sof[s] || (target_valid && ahead == 2'd3));
       match[s] = waiting && stream_sof[s] && target_valid && ahead == 2'd0;
-      // Before the target is set, only a reference sof sets it and a halo sof waits
-      claim[s] = waiting && stream_sof[s] && (target_valid ? (ahead == 2'd1 || ahead == 2'd2) : s < 2);
+      // The first sof of any stream sets the target. A running stream restarts the block on a
+      // newer sof in mid-band, which is how a neighbour's restart reaches a copy that already
+      // runs.
+      jump[s] = running && stream_sof[s] && stream_misplaced[s] && (step == 2'd1 || step == 2'd2);
+      claim[s] = (waiting && stream_sof[s] && (!target_valid || ahead == 2'd1 || ahead == 2'd2)) || jump[s];
     end
     pick_valid = |claim;
     pick = 2'd0;
@@ -329,7 +348,8 @@ module mbc_writer #(
       logic link_ok;
       logic merge_ok;
       logic fill_ok;
-      own_active[r] = own_valid[r] && !stopping && (stream_state[r] == START || stream_state[r] == RUN);
+      own_active[r] = own_valid[r] && !stopping && !jump[r]
+                      && (stream_state[r] == START || stream_state[r] == RUN);
       own_first[r] = own_beat[r] == 8'd0;
       own_last[r] = own_beat[r] == 8'd159;
       own_emit[r] = own_phase[r] != 2'd1 && !own_first[r];
@@ -345,6 +365,7 @@ module mbc_writer #(
       own_go[r] = own_active[r] && own_room[r] && link_ok
                   && (!own_first[r] || merge_ok) && (!own_last[r] || fill_ok);
       own_request[r] = own_go[r] && own_emit[r];
+      own_misplaced[r] = !own_first[r] || stream_band_row[r] != 4'd0;
       own_error[r] = own_sol[r] != own_first[r]
                      || (own_sof[r] && (!own_first[r] || stream_band_row[r] != 4'd0))
                      || (own_sof[r] && stream_state[r] == RUN && own_fid[r] != stream_frame[r] + 2'd1);
@@ -361,6 +382,7 @@ module mbc_writer #(
   logic [1:0]       side_emit;
   logic [1:0]       side_merge;
   logic [1:0]       side_go;
+  logic [1:0]       side_skip;          // a filled row's part, taken without a write
   logic [1:0][1:0]  side_request;       // [side][reference]
   logic [1:0][1:0]  side_grant;
   logic [1:0]       side_take;
@@ -374,16 +396,18 @@ module mbc_writer #(
       logic [1:0] stream;
       stream = 2'(e + 2);
       last_beat = side_count[e][3:0] == 4'd15;
-      side_active[e] = side_valid[e] && !stopping && !edge_side[e]
+      side_active[e] = side_valid[e] && !stopping && !edge_side[e] && !jump[stream]
                        && (stream_state[stream] == START || stream_state[stream] == RUN);
       side_first[e] = side_count[e] == 5'd0;
       side_emit[e] = side_phase[e] == 2'd2 || (e == 1 && last_beat);
       side_merge[e] = e == 0 && last_beat;
-      side_go[e] = side_active[e] && side_room[e]
-                   && (!side_merge[e] || !merge_halo_full[side_ref[e]]);
+      side_skip[e] = skip_rows[e][side_ref[e]] != 6'd0;
+      side_go[e] = side_active[e]
+                   && (side_skip[e] || (side_room[e] && (!side_merge[e] || !merge_halo_full[side_ref[e]])));
       for (int r = 0; r < 2; r++) begin
-        side_request[e][r] = side_go[e] && side_emit[e] && side_ref[e] == 1'(r);
+        side_request[e][r] = side_go[e] && side_emit[e] && !side_skip[e] && side_ref[e] == 1'(r);
       end
+      side_misplaced[e] = !side_first[e] || stream_band_row[stream] != 4'd0;
       side_error[e] = side_sol[e] != side_first[e]
                       || (side_sof[e] && (!side_first[e] || stream_band_row[stream] != 4'd0))
                       || (side_sof[e] && stream_state[stream] == RUN && side_fid[e] != stream_frame[stream] + 2'd1);
@@ -484,7 +508,7 @@ module mbc_writer #(
       own_pop[r] = discard[r] || own_take[r];
     end
     for (int e = 0; e < 2; e++) begin
-      side_take[e] = side_go[e] && (!side_emit[e] || side_grant[e][side_ref[e]]);
+      side_take[e] = side_go[e] && (!side_emit[e] || side_skip[e] || side_grant[e][side_ref[e]]);
       side_pop[e] = edge_side[e] || discard[e + 2] || side_take[e];
     end
   end
@@ -645,6 +669,55 @@ module mbc_writer #(
     assign own_acc[r] = {high, low};
   end
 
+  // EDGE SWITCHES
+  // A side whose edge flag clears joins the running frame at its first row. The rows that were
+  // filled meanwhile are passed over when the neighbour's halo for them arrives.
+  logic [1:0] side_join;
+
+  assign side_join = edge_q & ~edge_side & {2{stream_state[0] == RUN}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      edge_q <= '0;
+    end else begin
+      edge_q <= edge_side;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush_q) begin
+      frame_row <= '0;
+      frame_slot <= '0;
+    end else if (own_take[0] && own_sof[0]) begin
+      frame_row <= own_row[0];
+      frame_slot <= own_slot[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush_q) begin
+      skip_rows <= '0;
+      west_words_done <= '0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        for (int r = 0; r < 2; r++) begin
+          logic [5:0] first_open;
+          first_open = own_row[r] + 6'(e == 0 && own_beat[r] != 8'd0);
+          if (side_join[e])
+            skip_rows[e][r] <= first_open - frame_row;
+          else if (side_take[e] && side_skip[e] && side_ref[e] == 1'(r) && side_count[e][3:0] == 4'd15)
+            skip_rows[e][r] <= skip_rows[e][r] - 6'd1;
+        end
+      end
+      for (int r = 0; r < 2; r++) begin
+        if (own_fill[r] || side_join[0])
+          west_words_done[r] <= 1'b0;
+        else if (west_cover && halo_at_last[r] && !(merge_own_full[r] && !merge_halo_full[r]))
+          west_words_done[r] <= 1'b1;
+      end
+    end
+  end
+
   // HALO INPUT COUNTERS
   always_ff @(posedge clk) begin
     if (!rst_n || flush_q) begin
@@ -655,7 +728,13 @@ module mbc_writer #(
       side_slot <= '0;
     end else begin
       for (int e = 0; e < 2; e++) begin
-        if (side_take[e]) begin
+        if (side_join[e]) begin
+          side_count[e] <= '0;
+          side_phase[e] <= '0;
+          side_word[e] <= '0;
+          side_row[e] <= frame_row;
+          side_slot[e] <= frame_slot;
+        end else if (side_take[e]) begin
           side_count[e] <= side_count[e] + 5'd1;
           if (side_count[e][3:0] == 4'd15) begin
             side_phase[e] <= 2'd0;
@@ -711,14 +790,31 @@ module mbc_writer #(
   logic [1:0] merge_halo_load;
   logic [1:0] west_fill_load;
   logic [1:0] east_fill_load;
+  logic [1:0] own_fill;                 // own beat 0 of an edge row
+  logic [1:0] cover_fill;               // edge_west set while a merge waits for its halo
+  logic [1:0] halo_at_last;             // the halo waits on this reference's merge half
+  logic [1:0] words_from_halo;
+  logic [1:0][39:0] cover_pair;
+  logic       west_cover;
+
+  assign west_cover = edge_side[0] && !edge_q[0];
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
+      logic merge_waits;
+      merge_waits = merge_own_full[r] && !merge_halo_full[r];
+      halo_at_last[r] = side_count[0] == {1'(r), 4'd15};
+      cover_pair[r] = {merge_own[r][39:30], merge_own[r][9:0], merge_own[r][19:0]};
       merge_own_load[r] = own_take[r] && own_first[r];
-      west_fill_load[r] = merge_own_load[r] && edge_side[0];
+      cover_fill[r] = west_cover && merge_waits;
+      words_from_halo[r] = west_words_done[r] || (west_cover && halo_at_last[r] && !merge_waits);
+      own_fill[r] = merge_own_load[r] && edge_side[0] && !merge_halo_full[r];
+      // Words 0 to 4 of a row whose halo delivered them are not written again, so that the
+      // part is counted once.
+      west_fill_load[r] = (own_fill[r] && !words_from_halo[r]) || (cover_fill[r] && !halo_at_last[r]);
       east_fill_load[r] = own_take[r] && own_last[r] && edge_side[1];
-      merge_halo_load[r] = west_fill_load[r]
-                           || (side_take[0] && side_merge[0] && side_ref[0] == 1'(r));
+      merge_halo_load[r] = own_fill[r] || cover_fill[r]
+                           || (side_take[0] && side_merge[0] && !side_skip[0] && side_ref[0] == 1'(r));
     end
   end
 
@@ -747,7 +843,12 @@ module mbc_writer #(
     end
 
     always_ff @(posedge halo_clk) begin
-      halo_part <= edge_side[0] ? {2{west_fill_pair[r]}} : side_data[0];
+      if (cover_fill[r])
+        halo_part <= {2{cover_pair[r]}};
+      else if (edge_side[0])
+        halo_part <= {2{west_fill_pair[r]}};
+      else
+        halo_part <= side_data[0];
     end
 
     assign merge_own[r] = own_part;
@@ -807,8 +908,8 @@ module mbc_writer #(
   always_ff @(posedge clk) begin
     for (int r = 0; r < 2; r++) begin
       if (west_fill_load[r]) begin
-        fill_pair[0][r] <= west_fill_pair[r];
-        fill_slot[0][r] <= own_slot[r];
+        fill_pair[0][r] <= cover_fill[r] ? cover_pair[r] : west_fill_pair[r];
+        fill_slot[0][r] <= cover_fill[r] ? merge_slot[r] : own_slot[r];
       end
       if (east_fill_load[r]) begin
         fill_pair[1][r] <= east_fill_pair[r];
@@ -979,6 +1080,7 @@ module mbc_writer #(
           stream_band_row[s] <= 4'd0;
         end else if (stream_ignored[s]) begin
           stream_state[s] <= WAIT;
+          stream_band_row[s] <= 4'd0;
         end else if (match[s] || (!target_valid && pick_valid && pick == 2'(s))) begin
           stream_state[s] <= START;
         end else if (stream_take[s]) begin
@@ -993,11 +1095,14 @@ module mbc_writer #(
           stream_frame[s] <= stream_fid[s];
       end
 
+      // A joining halo stream waits for the frame that reference A runs
       if (!target_valid && pick_valid) begin
         target_valid <= 1'b1;
         target <= stream_fid[pick];
       end else if (flush_q) begin
         target <= new_target;
+      end else if (|side_join) begin
+        target <= stream_frame[0];
       end
 
       // The scheduler sees frame_run a cycle late, so idle is trusted only after the wait

@@ -1083,9 +1083,10 @@ module mbc_tb;
     status = '{frame_locked: 1'b1, default: 1'b0};
     read_ring("after the core resets", case_config, status, case_config);
 
-    // A west halo sof on the second row of a band sets sync_error, even with
-    // the next fid. The neighbour runs a frame ahead for it, which is safe
-    // because no reference of that frame comes before the next core reset.
+    // A west halo sof of the next frame on the second row of a band restarts
+    // the block on that frame, as a neighbour's restart does. The neighbour
+    // runs a frame ahead for it, and no reference of that frame comes before
+    // the next core reset, so the block stays unlocked.
     wait_for_output(5 * vec_frame);
     west_lead = 1;
     bad_sof_index = 5 * halo_frame + 32;
@@ -1093,7 +1094,7 @@ module mbc_tb;
     while (hw_in_index < hw_in_end)
       @(negedge clk);
     u_ring.hold(4);
-    status = '{frame_locked: 1'b1, sync_error: 1'b1, default: 1'b0};
+    status = '{restart_seen: 1'b1, default: 1'b0};
     read_ring("after a west halo sof inside a band", case_config, status, case_config);
     west_lead = 0;
     bad_sof_index = NEVER;
