@@ -103,7 +103,12 @@ master drives ``ring_in_*`` of copy 0, and ``ring_out_*`` of copy 5 returns to i
 ``rst_n`` of all six copies must come from one source and be asserted together,
 because a copy held in reset alone stops its neighbours' halo. Copies that leave
 the shared reset on different frames fall into step through the frame lock (the
-specification, section Frame lock). ``ring_rst_n`` is best shared as well, since
+specification, section Frame lock). A reset that comes while the first row of a
+frame is partly fetched is the exception: a copy that had taken that frame's
+``sof`` waits for the next frame, and its east neighbour, which takes the frame
+from its ``sof``, waits for that copy's halo, so the row of copies stops. After a
+shared core reset the fetch unit must therefore start every copy at the first
+row of a frame. ``ring_rst_n`` is best shared as well, since
 a copy in ring reset holds its ``ring_out_*`` low and so breaks the chain.
 
 The fetch unit feeds each copy its own reference A, reference B and vector
@@ -350,10 +355,13 @@ copies up in this order:
 4. Release ``rst_n`` of all six copies together. Each core fetches the
    configuration from its ring, and the readies rise within four ``ring_clk``
    and 20 ``clk`` cycles.
-5. Start the streams. Each copy locks onto the first reference ``sof``.
+5. Start the streams. Each copy locks onto the first reference or halo ``sof``.
 
 Step 3 may also come after step 4, because ``enable`` is 0 by default and a
-copy takes no traffic until its update has arrived. An update sent during the
+copy takes no traffic until its update has arrived. The update must then come
+at least eight ``ring_clk`` cycles after ``rst_n`` rises, because the core's
+fetch of the shadow holds the crossing until then. An earlier one is lost and
+sets ``update_lost``. An update sent during the
 core reset is captured when the reset ends, and a second one during the same
 reset is lost. The register map, the commands and the read-back are in the
 specification, sections Configuration, Ring commands and Crossing into the core.
@@ -363,7 +371,8 @@ Copy 5 receives the command ten ``ring_clk`` cycles after copy 0, since it passe
 two registers in each copy. To apply it in the same frame in all six copies, the
 chip sends it away from the vector ``sof``, and it can read ``cfg_waiting`` to
 see which copies wait. Two updates must be at least eight ``ring_clk`` cycles
-apart. An earlier one is lost and sets ``update_lost``. A status read shifts the
+apart. One that comes sooner may be lost, and ``update_lost`` is set when it
+is. A status read shifts the
 whole chain out, so the chip shifts the configuration back in during the read,
 or again before its next update.
 

@@ -128,7 +128,8 @@ pixels of its group and the vector's ``sof``, ``sol`` and ``fid``.
 ``s_valid`` stays high until the beat transfers. Without back-pressure
 the output handshake comes at most 24 cycles after the vector handshake.
 When ``s_ready`` is low the block stops taking vectors once the output
-FIFO's free entries are reserved; no beat is lost.
+FIFO's free entries are reserved; no beat is lost. At most eight accepted
+vector beats (``OUT_DEPTH``) are not yet out.
 
 
 Halo links
@@ -152,7 +153,9 @@ registers every halo input, holds a FIFO of eight beats and drives
 ``*_in_ready`` from a register. It lowers ready while four or fewer
 entries are free, which covers the registered round trip (our ready
 register, the sender's input register, the sender's output register and
-our input register).
+our input register). Every beat sent under this rule is kept, also when
+ready fell because ``enable`` went to 0 or an edge flag was set. A beat
+sent without it is dropped.
 
 The writer stops taking north reference beats while the halo output that
 the beat feeds is back-pressured. On a link, the 16 A beats of a row come
@@ -250,13 +253,15 @@ a second update before the ``sof``                replaces the first; the latest
 an update while the crossing is busy              lost; ``update_lost`` is set
 core reset and beats in flight                    beats not yet transferred are not taken;
                                                   the output FIFO and every group in flight
-                                                  are dropped; ``s_valid`` falls with the
-                                                  reset
+                                                  are dropped; the readies fall with
+                                                  ``rst_n``, and ``s_valid`` at the next
+                                                  ``clk`` edge (the specification, Resets)
 ring reset and an update in flight                the request falls first and the shadow stays
                                                   for two more ``ring_clk`` cycles; the core
                                                   either captures the whole old shadow or
                                                   nothing
-a sof on a waiting stream newer than the frame    a restart (doc/plan.rst, Frame lock)
+a sof on a waiting stream newer than the frame,   a restart (the specification, Frame lock)
+or a newer sof in mid-band on a running stream
 both references' sof with different ``fid``       the newer one wins through a restart
 a beat offered in the first cycle after the       waits: the readies rise once the working
 core reset ends                                   configuration has been copied from the ring
@@ -268,6 +273,8 @@ after the ring reset ends                         at the second ``ring_clk`` edg
                                                   ``ring_rst_n`` rises (doc/plan.rst, Resets)
 an update sent to the ring during a core reset    captured once the core reset ends; a second
                                                   one during the same reset is lost
+an update in the first eight ``ring_clk`` cycles  lost, ``update_lost`` is set (the core's
+after the core reset ends                         fetch of the shadow holds the crossing)
 ================================================  ============================================
 
 

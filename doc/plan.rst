@@ -282,7 +282,7 @@ bit    name              meaning
 99     ``update_lost``   an update arrived while the crossing was busy
                          (ring domain, sticky until ring reset)
 100    ``cfg_waiting``   a received update waits for the next vector sof
-101    ``frame_locked``  every stream of the block runs in the same frame
+101    ``frame_locked``  every stream runs (none waits for a sof)
 102    ``sync_error``    a sof or sol came where the counts did not expect
                          one, or was missing (sticky until core reset)
 103    ``restart_seen``  a frame restart happened since the core reset
@@ -292,7 +292,9 @@ bit    name              meaning
 Bits 100..103 come from the ``clk`` domain through two-stage
 synchronizers, which a ring reset does not clear; they are quasi-static
 and read as a snapshot. A status bit follows its event in the core within
-two ``clk`` and three ``ring_clk`` cycles.
+two ``clk`` and three ``ring_clk`` cycles. For ``sync_error`` the event is
+the core taking the beat from its input queue or halo FIFO, which can come
+later than the beat's transfer at the pins.
 
 Ring commands
 ~~~~~~~~~~~~~
@@ -326,7 +328,7 @@ The shadow register (ring domain) feeds a four-phase request and
 acknowledge, each through ``mbc_sync``. The shadow is held stable while the
 request is up. The core captures the shadow into a pending copy as soon as
 it sees the request, and acknowledges. The crossing is idle again once
-request and acknowledge are both low, about eight ``ring_clk`` cycles
+request and acknowledge are both low, within eight ``ring_clk`` cycles
 after the update. An update that arrives while it is busy is lost and
 sets ``update_lost``.
 
@@ -338,8 +340,12 @@ The core moves the pending copy into the working copy:
 
 A later update before that sof replaces the pending copy, so the latest
 one applies. The writer takes ``enable``, ``edge_west`` and
-``edge_east`` from the working copy at the same moment; rows already
-written keep what was written.
+``edge_east`` from the working copy at the same moment. Rows already
+written keep what was written. When ``edge_west`` or ``edge_east`` goes to
+0, that side's halo stream joins at the first row of the frame whose sof
+applied the change, without a restart. Rows already filled keep their fill.
+When either goes to 1, the rows whose halo part on that side is still
+incomplete are filled.
 
 While the working ``enable`` is 0, ``n_refa_ready``, ``n_refb_ready``,
 ``n_vec_ready``, ``hw_in_ready`` and ``he_in_ready`` stay low. Because the
@@ -371,6 +377,11 @@ Core reset alone:
   ``hw_in_ready``, ``he_in_ready``, ``hw_out_valid``, ``he_out_valid`` and
   ``s_valid`` low while it is asserted
 * leaves the ring, its shadow and ``update_lost`` as they are
+
+The readies fall as ``rst_n`` falls, so no beat is taken at the next
+``clk`` edge. ``s_valid``, ``hw_out_valid`` and ``he_out_valid`` fall at
+that edge, and a beat that transfers there is the correct next beat of its
+stream.
 
 The six copies share one core reset, since a copy in reset alone stops
 its neighbours' halo.
@@ -410,8 +421,8 @@ Each copy runs its four input streams (references A and B, west and east
 halo) and the vector stream in one frame, named by the 2-bit ``fid``.
 After a core reset every stream waits, discarding beats, for a ``sof``.
 
-* The first reference ``sof`` accepted sets the target frame T to its
-  ``fid``.
+* The first ``sof`` of a reference or halo stream sets the target frame
+  T to its ``fid``.
 * Each stream discards beats until a ``sof`` with ``fid`` = T, which it
   takes as the first beat of the frame; from then on it runs.
 * A waiting stream that sees a ``sof`` whose ``fid`` is newer than T
@@ -420,23 +431,30 @@ After a core reset every stream waits, discarding beats, for a ``sof``.
   state, sets T to that ``fid`` and returns every stream to waiting. The
   stream that caused it takes that beat as its frame's first beat.
 * A ``sof`` with an older ``fid`` on a waiting stream is discarded.
-* A running stream takes a ``sof`` with ``fid`` = its frame + 1 as the
-  next frame.
+* A running stream takes a ``sof`` with ``fid`` = its frame + 1 on the
+  first beat of a band as the next frame.
+* A running stream that sees a ``sof`` of a newer frame (its frame + 1
+  or + 2) on a beat other than the first of a band starts a restart in the
+  same way.
 
-A halo stream of an edge side is ignored. The vector stream waits for
-the ``sof`` with ``fid`` = T and never starts a restart. A halo or vector
-``sof`` that arrives before any reference has set T is held, not taken,
-until T is set, and is then judged as above.
+A halo stream of an edge side is ignored, and joins as described under
+Crossing into the core when its flag is cleared. The vector stream waits
+for the ``sof`` with ``fid`` = T and never starts a restart. A vector
+``sof`` that arrives before T is set is held, not taken, until T is set,
+and is then judged as above.
 
 So when copies come out of a shared reset on different frames, the copy
 that sees its neighbour's halo one frame ahead abandons its own frame,
-and the neighbour discards the older halo. ``frame_locked`` is 1 while
+and the neighbour discards the older halo. A copy whose streams already
+run restarts as well when the neighbour's new frame arrives in mid-band,
+so a restart passes along the row of copies. ``frame_locked`` is 1 while
 every stream runs. Every restart sets ``restart_seen``.
 
-``sync_error`` is set when a running stream sees ``sol`` on a beat other
-than the first of a row, misses it on the first beat of a row, sees
-``sof`` on a beat other than the first of a band, or sees a ``sof`` whose
-``fid`` is not its frame + 1.
+``sync_error`` is set when a running stream takes a beat with ``sol`` other
+than the first of a row, misses it on the first beat of a row, or takes a
+``sof`` on a beat other than the first of a band or with a ``fid`` other
+than its frame + 1. A ``sof`` that starts a restart is taken as the first
+beat of the new frame and sets no error.
 
 
 Liveness
@@ -480,8 +498,8 @@ W12   ``released``                      groups issue: +1 at each output row's   
                                         last group, +2·REACH+1 at a band's
                                         last group
 W13   an output FIFO credit             ``s_valid`` and ``s_ready``               the sink takes the beat
-W14   a halo ``sof`` before the lock,   the first reference ``sof``; the          both end by themselves
-      a restart                         scheduler idle
+W14   a vector ``sof`` before the       the first reference or halo ``sof``;      both end by themselves
+      lock, a restart                   the scheduler idle
 ====  ================================  ========================================  ==========================================
 
 W2 and W7 set how far ahead of the lowest incomplete row k the block takes
@@ -647,7 +665,8 @@ Clocks and timing budgets
 item                           value
 =============================  ============================================
 ``clk``                        1.0 GHz, uncertainty 30 ps setup, 8 ps hold
-``ring_clk``                   100 MHz, asynchronous to ``clk``
+``ring_clk``                   100 MHz, asynchronous to ``clk``; runs
+                               whenever ``clk`` runs
 shift mode                     both clocks at 100 MHz
 north inputs, ``s_ready``      400 ps outside, from the mean clock arrival
 south outputs, north readies   450 ps outside
@@ -661,7 +680,9 @@ clock tree                     insertion ≤ 350 ps, skew ≤ 80 ps (SS)
 
 The halo budgets add up to one period because the neighbour across each
 seam is the same macro. Every halo and ring port is registered at the pin
-on both sides, and each copy closes the seam's hold on its own side.
+on both sides, and each copy closes the seam's hold on its own side. The
+halo readies pass one AND gate after their register, with the core reset's
+port stage, so that they fall as ``rst_n`` falls.
 
 The configuration crossing is the only clock-domain crossing. Its data
 (the shadow) is held stable from one ``ring_clk`` cycle before the request
