@@ -63,6 +63,12 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 # Timing is repaired only then, with the constraints read again for the built tree.
 export PRE_CTS_TCL = $(DESIGN_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/cts_post.tcl
+# Each SRAM hangs on an ungated net within 50 um of its buffer, with the branch wire counted at
+# 0.5 ps a micron. The nets above its own registers lie far across the core, and such branches
+# put the SRAM clock pins 66 ps ahead of the register mean to 44 ps after it (110 ps of skew at
+# SS with every sink counted, release 1.2's layout).
+export SRAM_TAP_REACH ?= 50
+export SRAM_WIRE_DELAY ?= 0.5
 export SKIP_CTS_REPAIR_TIMING = 1
 export MBC_SDC_FILE = $(SDC_FILE)
 # The last repair works on global-route estimates, which read hold up to 2.6 ps better
