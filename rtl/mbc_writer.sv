@@ -212,6 +212,10 @@ module mbc_writer #(
   logic [3:0]       frame_slot;
   logic [1:0][1:0][5:0] skip_rows;      // [side][reference] filled rows a joining halo passes
   logic [1:0]       west_words_done;    // the next west fill owes only the merge half
+  logic [1:0]       side_join;          // edge flag cleared, the halo stream joins
+  logic             west_cover;         // edge_west set
+  logic [1:0]       own_fill;           // own beat 0 of a row that the west fill covers
+  logic [1:0]       halo_at_last;       // the west halo waits on this reference's merge half
 
   logic [1:0][7:0]  own_beat;
   logic [1:0][1:0]  own_phase;
@@ -296,6 +300,13 @@ module mbc_writer #(
   logic [1:0] own_misplaced;
   logic [1:0] side_misplaced;
 
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      own_misplaced[r] = own_beat[r] != 8'd0 || stream_band_row[r] != 4'd0;
+      side_misplaced[r] = side_count[r] != 5'd0 || stream_band_row[r + 2] != 4'd0;
+    end
+  end
+
   assign stream_misplaced = {side_misplaced, own_misplaced};
   logic       pick_valid;
   logic [1:0] pick;
@@ -365,7 +376,6 @@ module mbc_writer #(
       own_go[r] = own_active[r] && own_room[r] && link_ok
                   && (!own_first[r] || merge_ok) && (!own_last[r] || fill_ok);
       own_request[r] = own_go[r] && own_emit[r];
-      own_misplaced[r] = !own_first[r] || stream_band_row[r] != 4'd0;
       own_error[r] = own_sol[r] != own_first[r]
                      || (own_sof[r] && (!own_first[r] || stream_band_row[r] != 4'd0))
                      || (own_sof[r] && stream_state[r] == RUN && own_fid[r] != stream_frame[r] + 2'd1);
@@ -407,7 +417,6 @@ module mbc_writer #(
       for (int r = 0; r < 2; r++) begin
         side_request[e][r] = side_go[e] && side_emit[e] && !side_skip[e] && side_ref[e] == 1'(r);
       end
-      side_misplaced[e] = !side_first[e] || stream_band_row[stream] != 4'd0;
       side_error[e] = side_sol[e] != side_first[e]
                       || (side_sof[e] && (!side_first[e] || stream_band_row[stream] != 4'd0))
                       || (side_sof[e] && stream_state[stream] == RUN && side_fid[e] != stream_frame[stream] + 2'd1);
@@ -672,8 +681,6 @@ module mbc_writer #(
   // EDGE SWITCHES
   // A side whose edge flag clears joins the running frame at its first row. The rows that were
   // filled meanwhile are passed over when the neighbour's halo for them arrives.
-  logic [1:0] side_join;
-
   assign side_join = edge_q & ~edge_side & {2{stream_state[0] == RUN}};
 
   always_ff @(posedge clk) begin
@@ -790,12 +797,9 @@ module mbc_writer #(
   logic [1:0] merge_halo_load;
   logic [1:0] west_fill_load;
   logic [1:0] east_fill_load;
-  logic [1:0] own_fill;                 // own beat 0 of an edge row
   logic [1:0] cover_fill;               // edge_west set while a merge waits for its halo
-  logic [1:0] halo_at_last;             // the halo waits on this reference's merge half
   logic [1:0] words_from_halo;
   logic [1:0][39:0] cover_pair;
-  logic       west_cover;
 
   assign west_cover = edge_side[0] && !edge_q[0];
 
