@@ -166,38 +166,116 @@ CHECK_DESIGN ?= $(RESULTS)/3_place.odb
 # A setting as the flow reads it.
 flow_setting = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
-# The derivative brings a check of its own for its SRAM arrangement.
+# The derivative brings a check of its own for its SRAM arrangement. Both hold the scan chains
+# to the netlist's flops, with the spares among the exceptions.
 FLOORPLAN_CHECK ?= flow/check_floorplan.tcl
 
 check_floorplan:
-	CHECK_DESIGN=$(CHECK_DESIGN) CHECK_LEFS="$(LEFS)" REACH=$(REACH) \
+	CHECK_DESIGN=$(CHECK_DESIGN) CHECK_LEFS="$(LEFS)" REACH=$(REACH) SPARE_LIST=$(CHECK_SPARES_LIST) \
 	  MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
 	  MACRO_ROWS_HALO_X=$(call flow_setting,MACRO_ROWS_HALO_X) \
 	  MACRO_ROWS_HALO_Y=$(call flow_setting,MACRO_ROWS_HALO_Y) \
 	  SRAM_ARRANGEMENT=$(call flow_setting,SRAM_ARRANGEMENT) \
 	  $(ROUTER) $(FLOORPLAN_CHECK)
 
-# Clock insertion and skew at every corner, and the spread of port registers, on the routed
-# block with extracted parasitics.
+# The floorplan check on a copy of the layout with one flop taken off its chain, which it must
+# fail naming that flop.
+SCAN_BAD := $(BUILD)/scan_bad
+
+.PHONY: check_floorplan_bad scan_stitch_bad
+
+check_floorplan_bad:
+	mkdir -p $(SCAN_BAD)
+	BREAK_DESIGN=$(CHECK_DESIGN) BREAK_FAULT=unchained BREAK_RESULT=$(SCAN_BAD)/unchained \
+	  $(ROUTER) tests/scan/break.tcl > $(SCAN_BAD)/unchained.log 2>&1 \
+	  || { tail -n 3 $(SCAN_BAD)/unchained.log; exit 1; }
+	if $(MAKE) --no-print-directory check_floorplan CHECK_DESIGN=$(SCAN_BAD)/unchained.odb \
+	  > $(SCAN_BAD)/unchained.check.log 2>&1; then \
+	  echo "check_floorplan_bad: the check passed a layout with a flop off its chain"; exit 1; \
+	fi
+	flop=$$(sed -n 's/^break: unchained //p' $(SCAN_BAD)/unchained.log); \
+	grep -F "MISS: $$flop " $(SCAN_BAD)/unchained.check.log \
+	  || { echo "check_floorplan_bad: the check failed without naming $$flop"; exit 1; }
+	grep '^scan chains: [0-9]* flops' $(SCAN_BAD)/unchained.check.log
+	@echo "check_floorplan_bad: the check failed the layout with a flop off its chain"
+
+# The stitch, run again on the database of the first global placement with one scan flop cut
+# from its clock, must stop on that flop.
+STITCH_BAD_DESIGN ?= $(RESULTS)/3_1_place_gp_skip_io.odb
+
+scan_stitch_bad:
+	mkdir -p $(SCAN_BAD)
+	if BREAK_DESIGN=$(STITCH_BAD_DESIGN) BREAK_FAULT=unclocked SCAN_CHAINS_FILE=$(SCAN_BAD)/unclocked_chains.txt \
+	  $(ROUTER) tests/scan/break.tcl > $(SCAN_BAD)/unclocked.log 2>&1; then \
+	  echo "scan_stitch_bad: the stitch passed a scan flop that no clock reaches"; exit 1; \
+	fi
+	flop=$$(sed -n 's/^break: unclocked //p' $(SCAN_BAD)/unclocked.log); \
+	grep -F "scan stitch: no clock port reaches $$flop" $(SCAN_BAD)/unclocked.log \
+	  || { echo "scan_stitch_bad: the stitch failed without naming $$flop"; tail -n 3 $(SCAN_BAD)/unclocked.log; exit 1; }
+	grep '^Error' $(SCAN_BAD)/unclocked.log
+	@echo "scan_stitch_bad: the stitch stopped on the scan flop without a clock"
+
+# Clock insertion and skew at every corner, over every sink of the tree with the SRAM clock
+# pins, and the spread of port registers, on the routed block.
 CLOCK_INSERTION_MAX ?= 350
 CLOCK_SKEW_MAX ?= 80
 PORT_SPREAD_MAX ?= 50
 
-# One session a corner, so that no corner's latency leaks into another.
+# The parasitics are the open extractor's, from the DEF written beside the database, as for
+# the views and sign-off. The router's own extraction read the latest SRAM clock pin 22 ps
+# early at SS, about half of it in the cut resistances that it leaves out.
 CHECK_CLOCK_DESIGN ?= $(ROUTED)
+CLOCK_OUT ?= $(BUILD)/clock_tree
+CLOCK_SPEF = $(CLOCK_OUT)/$(DESIGN).spef
 
+# One session a corner, so that no corner's latency leaks into another. Each corner runs even
+# after a failure.
 CLOCK_CORNERS ?= slow typical fast
 clock_libs_slow = $(call flow_setting,SLOW_LIB_FILES)
 clock_libs_typical = $(call flow_setting,TC_NLDM_LIB_FILES) $(call flow_setting,ADDITIONAL_LIBS)
 clock_libs_fast = $(call flow_setting,FAST_LIB_FILES)
 
 check_clock_tree:
-	export CHECK_DESIGN=$(CHECK_CLOCK_DESIGN) CHECK_SDC=$(FUNC_SDC) \
+	mkdir -p $(CLOCK_OUT)
+	EXTRACT_LEFS="$(LEFS) $(addprefix $(PLATFORM_DIR)/lef/,$(VIEW_EXTRACT_LEFS))" \
+	  EXTRACT_DEF=$(basename $(CHECK_CLOCK_DESIGN)).def EXTRACT_SPEF=$(CLOCK_SPEF) \
 	  RCX_RULES=$(call flow_setting,RCX_RULES) \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/views/extract.tcl \
+	  > $(CLOCK_OUT)/extract.log 2>&1 || { tail -n 5 $(CLOCK_OUT)/extract.log; exit 1; }
+	export CHECK_DESIGN=$(CHECK_CLOCK_DESIGN) CHECK_SDC=$(FUNC_SDC) CHECK_SPEF=$(CLOCK_SPEF) \
 	  CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) \
-	  PORT_SPREAD_MAX=$(PORT_SPREAD_MAX) $(if $(CLOCK_SINKS_ALL),CLOCK_SINKS_ALL=1) && \
-	$(foreach corner,$(CLOCK_CORNERS),CHECK_CORNER=$(corner) LIB_FILES="$(clock_libs_$(corner))" \
-	  $(ROUTER) flow/check_clock_tree.tcl &&) true
+	  PORT_SPREAD_MAX=$(PORT_SPREAD_MAX) && failed=0 && \
+	$(foreach corner,$(CLOCK_CORNERS), \
+	  log=$(CLOCK_OUT)/$(corner).log; \
+	  CHECK_CORNER=$(corner) LIB_FILES="$(clock_libs_$(corner))" \
+	  $(ROUTER) flow/check_clock_tree.tcl > $$log 2>&1; \
+	  status=$$?; grep -E '^(corner |$(corner) |FAIL|check_clock_tree:)' $$log; \
+	  if test $$status -ne 0 || ! grep -q '^check_clock_tree: pass at the $(corner) corner$$' $$log; then \
+	    failed=1; grep -q '^check_clock_tree: FAIL at' $$log || \
+	      echo "check_clock_tree: FAIL at the $(corner) corner, the session stopped (exit $$status, $$log)"; \
+	  fi;) \
+	test $$failed -eq 0
+
+# The check on a copy of the routed block with one SRAM's clock pin cut from the tree, which it
+# must fail at every corner naming that SRAM.
+CLOCK_BAD := $(BUILD)/clock_bad
+
+.PHONY: check_clock_tree_bad
+
+check_clock_tree_bad:
+	mkdir -p $(CLOCK_BAD)
+	BREAK_DESIGN=$(CHECK_CLOCK_DESIGN) BREAK_RESULT=$(CLOCK_BAD)/sram \
+	  $(ROUTER) tests/clock/break.tcl > $(CLOCK_BAD)/sram.log 2>&1 || { tail -n 3 $(CLOCK_BAD)/sram.log; exit 1; }
+	if $(MAKE) --no-print-directory check_clock_tree CHECK_CLOCK_DESIGN=$(CLOCK_BAD)/sram.odb \
+	  CLOCK_OUT=$(CLOCK_BAD)/check > $(CLOCK_BAD)/sram.check.log 2>&1; then \
+	  echo "check_clock_tree_bad: the check passed a layout with an SRAM off the tree"; exit 1; \
+	fi
+	sram=$$(sed -n 's/^break: unclocked //p' $(CLOCK_BAD)/sram.log); \
+	for corner in $(CLOCK_CORNERS); do \
+	  grep -F "FAIL: no clock reaches the clock pin of SRAM $$sram" $(CLOCK_BAD)/check/$$corner.log \
+	    || { echo "check_clock_tree_bad: the check at $$corner did not name $$sram"; exit 1; }; \
+	done
+	@echo "check_clock_tree_bad: the check failed the layout with an SRAM off the tree at every corner"
 
 # PORT SLACK
 # Worst setup and hold slack of the block's ports by interface, on the views' netlist and SPEF.
@@ -344,23 +422,53 @@ views-write: $(VIEWS)/mbc_model.sdc
 views-commit:
 	$(foreach view,$(COMMITTED_VIEWS),cp $(VIEWS)/$(view) views/$(view) &&) true
 
-# Each port's arcs in each Liberty view against the routed block with that corner's SPEF.
+# Each port's arcs in each Liberty view against the routed block with that corner's SPEF, the
+# clock pins' clock tree arcs and the resets' arcs among them. Each corner runs even after a
+# failure.
 VIEW_CHECK ?= $(VIEWS)
+VIEW_TABLES ?= $(VIEWS)/check
 
 check_views:
+	mkdir -p $(VIEW_TABLES)
+	failed=0; \
 	$(foreach corner,$(VIEW_CORNERS),export CHECK_CORNER=$(corner) LIB_FILES="$(view_libs_$(corner))" \
-	  CHECK_TABLE=$(VIEWS)/check/ports_$(corner).txt CHECK_LIMIT=$(VIEW_CHECK_LIMIT) && \
-	  CHECK_SIDE=layout CHECK_DESIGN=$(VIEWS)/mbc.odb CHECK_SPEF=$(VIEWS)/$(DESIGN)_$(corner).spef \
-	  $(ROUTER) flow/views/check_views.tcl && \
-	  CHECK_SIDE=model CHECK_VIEW=$(VIEW_CHECK)/$(DESIGN)_$(corner).lib CHECK_HARNESS=$(VIEWS)/check/mbc_view_check.v \
-	  $(ROUTER) flow/views/check_views.tcl &&) true
+	  CHECK_TABLE=$(VIEW_TABLES)/ports_$(corner).txt CHECK_LIMIT=$(VIEW_CHECK_LIMIT); \
+	  log=$(VIEW_TABLES)/check_$(corner).log; \
+	  { CHECK_SIDE=layout CHECK_DESIGN=$(VIEWS)/mbc.odb CHECK_SPEF=$(VIEWS)/$(DESIGN)_$(corner).spef \
+	    $(ROUTER) flow/views/check_views.tcl && \
+	    CHECK_SIDE=model CHECK_VIEW=$(VIEW_CHECK)/$(DESIGN)_$(corner).lib \
+	    CHECK_HARNESS=$(VIEWS)/check/mbc_view_check.v $(ROUTER) flow/views/check_views.tcl; } > $$log 2>&1; \
+	  status=$$?; grep '^check_views:' $$log; \
+	  if test $$status -ne 0 || ! grep -q '^check_views: PASS at $(corner)$$' $$log; then \
+	    failed=1; grep -q '^check_views: FAIL' $$log || \
+	      echo "check_views: FAIL at $(corner), the session stopped (exit $$status, $$log)"; \
+	  fi;) \
+	test $$failed -eq 0
+
+# The check on a copy of the SS view whose clk max_clock_tree_path arc is 6 ps late, which it
+# must fail on that arc.
+VIEWS_BAD := $(VIEWS)/check_bad
+
+.PHONY: check_views_bad
+
+check_views_bad:
+	mkdir -p $(VIEWS_BAD)
+	python3 tests/views/shift_arc.py $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS_BAD)/$(DESIGN)_SS.lib \
+	  clk max_clock_tree_path 6
+	if $(MAKE) --no-print-directory check_views VIEW_CHECK=$(VIEWS_BAD) VIEW_TABLES=$(VIEWS_BAD) \
+	  VIEW_CORNERS=SS > $(VIEWS_BAD)/check.log 2>&1; then \
+	  echo "check_views_bad: the check passed a view with a shifted clock tree arc"; exit 1; \
+	fi
+	grep '^check_views: clk max_clock_tree_path_rise: view' $(VIEWS_BAD)/check.log \
+	  || { echo "check_views_bad: the check failed without naming the shifted arc"; exit 1; }
+	@echo "check_views_bad: the check failed the view with a shifted clock tree arc"
 
 # CONTINUOUS INTEGRATION
 # The flow part of CI builds in a folder of its own, so that it never meets a developer's build.
 CI_DIR := build/ci
 CI_BUILD := $(CI_DIR)/$(DESIGN)
-CI_STEPS := model function pair-function eco1-function 1g2-function live live-bad gates gates-bad place equiv \
-  early pair-early floorplan xcheck r4-function r4-cases r4-live
+CI_STEPS := model function pair-function eco1-function 1g2-function live live-bad gates gates-bad place \
+  place-bad equiv early pair-early floorplan floorplan-bad xcheck r4-function r4-cases r4-live
 ci_make = $(MAKE) --no-print-directory BUILD=$(CI_BUILD) NUM_CORES=$(NUM_CORES)
 
 # The function run takes the bench, its coverage and the mutants. CI_MUTANTS=0 leaves the
@@ -433,6 +541,9 @@ ci-gates-bad: check_gates_bad
 
 ci-place: place-ci
 
+ci-place-bad:
+	$(ci_make) scan_stitch_bad
+
 ci-equiv:
 	$(ci_make) equiv
 
@@ -443,6 +554,9 @@ ci-pair-early: early_pair
 
 ci-floorplan:
 	$(ci_make) check_floorplan
+
+ci-floorplan-bad:
+	$(ci_make) check_floorplan_bad
 
 ci-xcheck: xcheck
 
@@ -622,8 +736,8 @@ check_seam:
 # sign-off and the project's own checks. The builds stop at the first failure; every check
 # then runs, and the summary lists each one's result with its log.
 SIGNOFF_BUILDS := final eco views image pair-final
-SIGNOFF_CHECKS := signoff-mbc signoff-pair check_floorplan check_clock_tree check_ports check_vt \
-  check_views check_seam scan_shift check_spares
+SIGNOFF_CHECKS := signoff-mbc signoff-pair check_floorplan check_floorplan_bad check_clock_tree \
+  check_clock_tree_bad check_ports check_vt check_views check_views_bad check_seam scan_shift check_spares
 SIGNOFF_LOGS := build/signoff/logs
 
 .PHONY: signoff
@@ -841,7 +955,7 @@ eco1-check_floorplan:
 	$(MAKE) --no-print-directory check_floorplan CHECK_DESIGN=$(ECO1_ROUTED)
 
 eco1-check_clock_tree:
-	$(MAKE) --no-print-directory check_clock_tree CHECK_CLOCK_DESIGN=$(ECO1_ROUTED)
+	$(MAKE) --no-print-directory check_clock_tree CHECK_CLOCK_DESIGN=$(ECO1_ROUTED) CLOCK_OUT=$(ECO1)/clock_tree
 
 eco1-check_ports:
 	$(MAKE) --no-print-directory check_ports VIEWS=$(ECO1_VIEWS) PORTS_OUT=$(ECO1)/ports

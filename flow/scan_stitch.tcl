@@ -51,18 +51,25 @@ set ring_clock ring_clk
 set domain [trace_clock [dict create] $core_clock core]
 set domain [trace_clock $domain $ring_clock ring]
 
+# A scan flop that no clock port reaches can never shift. The stitch stops on it rather than
+# leave it out of the chains.
 set core_flops {}
 set ring_flops {}
-set orphans 0
+set orphans {}
 foreach inst $scan_flops {
   if {![dict exists $domain $inst]} {
-    puts "scan stitch: no clock port reaches [$inst getName], left out of the chains"
-    incr orphans
+    lappend orphans [string map {\\ {}} [$inst getName]]
   } elseif {[dict get $domain $inst] eq "ring"} {
     lappend ring_flops $inst
   } else {
     lappend core_flops $inst
   }
+}
+if {[llength $orphans]} {
+  foreach name [lrange $orphans 0 19] {
+    puts "scan stitch: no clock port reaches $name"
+  }
+  error "scan stitch: no clock port reaches [llength $orphans] scan flops"
 }
 
 # ORDER
@@ -155,4 +162,4 @@ foreach inst $scan_flops {
   }
 }
 
-puts "scan stitch: [llength $scan_flops] scan flops, $orphans outside the chains, chains in $chain_file"
+puts "scan stitch: [llength $scan_flops] scan flops, chains in $chain_file"

@@ -196,9 +196,11 @@ dict for {name pin} $pins {
 }
 
 # SCAN CHAINS
-# Once the flow stitches the chains, SCAN_CHECK_TCL names their check.
-if {[info exists ::env(SCAN_CHECK_TCL)] && $::env(SCAN_CHECK_TCL) ne ""} {
-  source $::env(SCAN_CHECK_TCL)
+# The chains as the database connects them, against every flop of the netlist. Only the
+# exceptions listed in scan_procs.tcl may stay out.
+source [file join [file dirname [info script]] .. .. flow scan_procs.tcl]
+foreach message [check_scan_chains $::env(SPARE_LIST)] {
+  miss $message
 }
 
 if {$::misses} {

@@ -1,0 +1,34 @@
+read_db $::env(BREAK_DESIGN)
+set block [ord::get_db_block]
+set fault $::env(BREAK_FAULT)
+source flow/scan_procs.tcl
+lassign [connected_chains] chains
+
+# UNCHAINED
+# The middle flop of chain 3 leaves its chain. Its follower's SI takes the net that fed it,
+# and its own SI goes back to its D net, as before the stitch.
+if {$fault eq "unchained"} {
+  set flops [dict get $chains 3]
+  set middle [expr {[llength $flops] / 2}]
+  set inst [lindex $flops $middle]
+  set follower [lindex $flops $middle+1]
+  set feed [[$inst findITerm SI] getNet]
+  [$follower findITerm SI] disconnect
+  [$follower findITerm SI] connect $feed
+  [$inst findITerm SI] disconnect
+  [$inst findITerm SI] connect [[$inst findITerm D] getNet]
+  puts "break: unchained [plain_name $inst]"
+  write_db $::env(BREAK_RESULT).odb
+}
+
+# UNCLOCKED
+# The first flop of chain 5 loses its clock to an open net, and the chains are stitched again.
+# The stitch must stop on it.
+if {$fault eq "unclocked"} {
+  set inst [lindex [dict get $chains 5] 0]
+  set open [odb::dbNet_create $block break_open_clock]
+  [$inst findITerm CLK] disconnect
+  [$inst findITerm CLK] connect $open
+  puts "break: unclocked [plain_name $inst]"
+  source flow/scan_stitch.tcl
+}
