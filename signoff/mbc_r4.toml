@@ -47,9 +47,9 @@ reason = "the shadow stays stable while the request is up, and the pending copy 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_mbc.u_core_reset.stage1", "u_mbc.u_core_reset.stage2"]
+to = ["u_mbc.u_core_reset.stage1", "u_mbc.u_core_reset.stage2", "u_mbc.u_core_reset.g_port.ready_stage"]
 modes = ["func"]
-reason = "the core reset is asserted at once and released through a two-stage synchronizer"
+reason = "the core reset is asserted at once and released through a two-stage synchronizer; a copy of its second stage gates the input readies"
 
 [[crossing]]
 scheme = "reset"
