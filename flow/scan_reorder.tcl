@@ -197,8 +197,8 @@ puts "scan reorder: $removed repeaters without loads removed"
 
 # CHECK
 # Each chain is walked from its scan_in port through buffers to its scan_out port.
-# Repair may have put buffers or pairs of inverters on a hop. A load counts only with an
-# even number of inverters before it.
+# Repair may have put buffers or pairs of inverters on a hop, clock inverters among them. A
+# load counts only with an even number of inverters before it.
 proc scan_loads {net {inverted 0}} {
   set loads {}
   foreach bterm [$net getBTerms] {
@@ -212,9 +212,9 @@ proc scan_loads {net {inverted 0}} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|HB|INV)} $master]} {
+    if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       lappend loads {*}[scan_loads [[$inst findITerm Y] getNet] \
-        [expr {$inverted ^ [string match INV* $master]}]]
+        [expr {$inverted ^ [regexp {^(CKINV|INV)} $master]}]]
     } elseif {[regexp {^SDFH} $master] && [[$iterm getMTerm] getName] eq "SI" && !$inverted} {
       lappend loads [list flop $inst]
     }
