@@ -213,6 +213,7 @@ module mbc_writer #(
   logic [1:0][1:0][5:0] skip_rows;      // [side][reference] filled rows a joining halo passes
   logic [1:0]       west_words_done;    // the next west fill owes only the merge half
   logic [1:0]       side_join;          // edge flag cleared, the halo stream joins
+  logic [1:0][1:0][1:0] feed_skip;      // [side][reference] own rows that feed no halo output
   logic             west_cover;         // edge_west set
   logic [1:0]       own_fill;           // own beat 0 of a row that the west fill covers
   logic [1:0]       halo_at_last;       // the west halo waits on this reference's merge half
@@ -359,13 +360,13 @@ module mbc_writer #(
       logic link_ok;
       logic merge_ok;
       logic fill_ok;
-      own_active[r] = own_valid[r] && !stopping && !jump[r]
+      own_active[r] = own_valid[r] && !stopping && !jump[r] && side_join == 2'b00
                       && (stream_state[r] == START || stream_state[r] == RUN);
       own_first[r] = own_beat[r] == 8'd0;
       own_last[r] = own_beat[r] == 8'd159;
       own_emit[r] = own_phase[r] != 2'd1 && !own_first[r];
-      own_feeds[r][0] = !edge_side[0] && own_beat[r] < 8'd8;
-      own_feeds[r][1] = !edge_side[1] && own_beat[r] >= 8'd152;
+      own_feeds[r][0] = !edge_side[0] && feed_skip[0][r] == 2'd0 && own_beat[r] < 8'd8;
+      own_feeds[r][1] = !edge_side[1] && feed_skip[1][r] == 2'd0 && own_beat[r] >= 8'd152;
       link_ok = 1'b1;
       for (int e = 0; e < 2; e++) begin
         if (own_feeds[r][e] && (link_turn[e] != 1'(r) || !stage_free[e]))
@@ -701,6 +702,37 @@ module mbc_writer #(
     end
   end
 
+  // The halo output of a joining side starts at the first row that both references begin
+  // after the switch, reference A first, so that neither sends part of a row.
+  logic [1:0][5:0] feed_start;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      logic [1:0][5:0] first_full;
+      logic [5:0]      lead;
+      for (int r = 0; r < 2; r++) begin
+        first_full[r] = own_row[r] + 6'(e == 0 ? own_beat[r] != 8'd0 : own_beat[r] > 8'd152);
+      end
+      lead = first_full[1] - first_full[0];
+      feed_start[e] = (lead != 6'd0 && !lead[5]) ? first_full[1] : first_full[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush_q) begin
+      feed_skip <= '0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        for (int r = 0; r < 2; r++) begin
+          if (side_join[e])
+            feed_skip[e][r] <= 2'(feed_start[e] - own_row[r]);
+          else if (own_take[r] && own_last[r] && feed_skip[e][r] != 2'd0)
+            feed_skip[e][r] <= feed_skip[e][r] - 2'd1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || flush_q) begin
       skip_rows <= '0;
@@ -1014,6 +1046,10 @@ module mbc_writer #(
       link_beats <= '0;
     end else begin
       for (int e = 0; e < 2; e++) begin
+        if (side_join[e]) begin
+          link_turn[e] <= 1'b0;
+          link_beats[e] <= '0;
+        end
         if (stage_load[e]) begin
           stage_halves[e] <= 2'd2;
           link_beats[e] <= link_beats[e] + 3'd1;

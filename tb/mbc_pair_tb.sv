@@ -224,8 +224,8 @@ module mbc_pair_tb;
   endfunction
 
   task automatic fail(input string reason);
-    $display("BENCH FAIL %s", reason);
-    $error("%s", reason);
+    $display("BENCH FAIL %s: %s", test_name, reason);
+    $error("%s: %s", test_name, reason);
     $finish;
   endtask
 
@@ -398,6 +398,7 @@ module mbc_pair_tb;
   int   refb_wait [2];
   int   halo_stop [2] = '{NEVER, NEVER};      // the outer halo source stops before this beat
   int   lead [2] = '{0, 0};
+  int   halo_ahead [2] = '{0, 0};             // frames the outer neighbour may run ahead of our references
   int   ref_end [2] = '{0, 0};
   int   vec_end [2] = '{0, 0};
   int   out_end [2] = '{0, 0};
@@ -411,6 +412,10 @@ module mbc_pair_tb;
   int   lock_start [2] = '{0, 0};              // running vector index of the locked frame's sof
   int   out_jump_index [2] = '{0, 0};
   int   halo_jump_index [2] = '{0, 0};
+  logic [1:0] out_restart = 2'b00;             // the output may leave its frame for the one at out_restart_index
+  int   out_restart_index [2] = '{0, 0};
+  logic [1:0] halo_restart = 2'b00;            // the same for the outer halo output
+  int   halo_restart_index [2] = '{0, 0};
   logic source_jump = 1'b0;
   logic sink_jump = 1'b0;
   logic check_latency = 1'b1;
@@ -439,8 +444,8 @@ module mbc_pair_tb;
     int           vec_cycle [0:VEC_DEPTH-1];
     logic [163:0] refa_case, refb_case, refa_beat, refb_beat, refa_word, refb_word;
     logic [113:0] vec_case, vec_beat, vec_word;
-    logic [83:0]  out_case, out_expected;
-    logic [84:0]  halo_case, halo_beat, halo_expected_case, halo_expected;
+    logic [83:0]  out_case, out_expected, out_restart_case, out_restart_beat;
+    logic [84:0]  halo_case, halo_beat, halo_expected_case, halo_expected, halo_restart_case, halo_restart_beat;
     logic [3:0]   vec_ready_history = '0;
     logic         vec_locked = 1'b0;
 
@@ -449,15 +454,19 @@ module mbc_pair_tb;
       assign refb_case = west_refb[wrap(refb_index, ref_count)];
       assign vec_case = west_vec[wrap(vec_index, vec_count)];
       assign out_case = west_out[wrap(out_index[copy], vec_count)];
+      assign out_restart_case = west_out[wrap(out_restart_index[copy], vec_count)];
       assign halo_case = west_halo_in[wrap(halo_in_index[copy], halo_count[copy])];
       assign halo_expected_case = west_halo_out[wrap(halo_out_index[copy], halo_count[copy])];
+      assign halo_restart_case = west_halo_out[wrap(halo_restart_index[copy], halo_count[copy])];
     end else begin : g_east
       assign refa_case = east_refa[wrap(refa_index, ref_count)];
       assign refb_case = east_refb[wrap(refb_index, ref_count)];
       assign vec_case = east_vec[wrap(vec_index, vec_count)];
       assign out_case = east_out[wrap(out_index[copy], vec_count)];
+      assign out_restart_case = east_out[wrap(out_restart_index[copy], vec_count)];
       assign halo_case = east_halo_in[wrap(halo_in_index[copy], halo_count[copy])];
       assign halo_expected_case = east_halo_out[wrap(halo_out_index[copy], halo_count[copy])];
+      assign halo_restart_case = east_halo_out[wrap(halo_restart_index[copy], halo_count[copy])];
     end
 
     // flag faults
@@ -482,6 +491,12 @@ module mbc_pair_tb;
     assign halo_expected = {halo_expected_case[84:83]
                             + 2'((frame_of(halo_out_index[copy], halo_count[copy]) + lead[copy]) * case_frames),
                             halo_expected_case[82:0]};
+    assign out_restart_beat = {out_restart_case[83:82]
+                               + 2'((frame_of(out_restart_index[copy], vec_count) + lead[copy]) * case_frames),
+                               out_restart_case[81:0]};
+    assign halo_restart_beat = {halo_restart_case[84:83]
+                                + 2'((frame_of(halo_restart_index[copy], halo_count[copy]) + lead[copy]) * case_frames),
+                                halo_restart_case[82:0]};
 
     // Vectors and the outer neighbour's halo follow the reference sof of
     // their frame, as at the chip.
@@ -494,7 +509,8 @@ module mbc_pair_tb;
     assign vec_open_frame = (cycle - refa_sof_cycle >= 64) ? refa_sof_frame : refa_sof_frame - 1;
     assign halo_open_frame = (cycle - refa_sof_cycle >= 8) ? refa_sof_frame : refa_sof_frame - 1;
     assign vec_limit = smallest(smallest(vec_end[copy], vec_hold[copy]), (vec_open_frame + 1) * vec_frame);
-    assign halo_limit = smallest(smallest(halo_end[copy], halo_stop[copy]), (halo_open_frame + 1) * halo_frame);
+    assign halo_limit = smallest(smallest(halo_end[copy], halo_stop[copy]),
+                                 (largest(halo_open_frame, -1) + 1 + halo_ahead[copy]) * halo_frame);
 
     mbc_tb_source #(.WIDTH(164)) u_refa (
       .clk (clk), .seed (seed + 11 + 100 * copy), .gap_percent (largest(gap_percent, refa_lag_percent[copy])),
@@ -517,7 +533,8 @@ module mbc_pair_tb;
       .clk (clk), .cycle (cycle), .seed (seed + 67 + 100 * copy), .stall_percent (stall_percent), .flush (!rst_n),
       .jump (sink_jump), .jump_index (out_jump_index[copy]), .limit (out_end[copy]),
       .got ({s_fid[copy], s_sol[copy], s_sof[copy], s_pix[copy]}), .valid (s_valid[copy]), .ready (s_ready[copy]),
-      .expected (out_expected), .index (out_index[copy])
+      .expected (out_expected), .allow_restart (out_restart[copy]), .restart_index (out_restart_index[copy]),
+      .restart_beat (out_restart_beat), .index (out_index[copy])
     );
 
     // outer halo link: the west copy's hw_*, the east copy's he_*
@@ -531,10 +548,11 @@ module mbc_pair_tb;
 
     mbc_tb_halo_sink #(.NAME(copy == 0 ? "west halo output" : "east halo output")) u_outer_sink (
       .clk (clk), .cycle (cycle), .seed (seed + 71 + 100 * copy), .stall_percent (halo_stall_percent),
-      .flush (!rst_n), .idle_side (outer_edge[copy]), .jump (sink_jump), .jump_index (halo_jump_index[copy]),
-      .allow_restart (1'b0), .restart_index (0), .limit (halo_end[copy]),
+      .flush (!rst_n), .idle_side (outer_edge[copy]), .unchecked (1'b0), .jump (sink_jump),
+      .jump_index (halo_jump_index[copy]), .allow_restart (halo_restart[copy]),
+      .restart_index (halo_restart_index[copy]), .limit (halo_end[copy]),
       .got (outer_out_word[copy]), .valid (outer_out_valid[copy]), .ready (outer_out_ready[copy]),
-      .expected (halo_expected), .restart_beat (85'h0), .index (halo_out_index[copy]), .restarted ()
+      .expected (halo_expected), .restart_beat (halo_restart_beat), .index (halo_out_index[copy]), .restarted ()
     );
 
     assign refa_at[copy] = refa_index;

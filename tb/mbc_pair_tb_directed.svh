@@ -198,12 +198,232 @@ task automatic run_first_row();
 endtask
 
 `endif
+// STOPS
+// Within the source rule the pair must go on, so a run names a stop once no
+// stream of either copy has moved for STOP_CYCLES cycles.
+localparam int STOP_CYCLES = 15000;
+localparam int ORDER_WAIT = 10000;
+
+function automatic string copy_report(input int copy);
+  return $sformatf("copy %0d: refa %0d (row %0d beat %0d), refb %0d (row %0d beat %0d), vec %0d, out %0d of %0d, outer halo in %0d; readies refa %b refb %b vec %b",
+                   copy, g_copy_index(copy, 0), g_copy_index(copy, 0) / 160, g_copy_index(copy, 0) % 160,
+                   g_copy_index(copy, 1), g_copy_index(copy, 1) / 160, g_copy_index(copy, 1) % 160,
+                   vector_index(copy), out_index[copy], out_end[copy], halo_in_index[copy], n_refa_ready[copy],
+                   n_refb_ready[copy], n_vec_ready[copy]);
+endfunction
+
+function automatic string pair_report();
+  return {copy_report(0), "; ", copy_report(1)};
+endfunction
+
+task automatic finish_or_stop();
+  automatic int moved = cycle;
+  automatic int seen = -1;
+  for (int copy = 0; copy < 2; copy++)
+    while (out_index[copy] < out_end[copy] || halo_in_index[copy] < halo_end[copy]
+           || halo_out_index[copy] < halo_end[copy] || g_copy_index(copy, 0) < ref_end[copy]
+           || g_copy_index(copy, 1) < ref_end[copy]) begin
+      automatic int sum = out_index[0] + out_index[1] + halo_in_index[0] + halo_in_index[1] + halo_out_index[0]
+                          + halo_out_index[1] + refa_at[0] + refa_at[1] + refb_at[0] + refb_at[1];
+      if (sum != seen) begin
+        seen = sum;
+        moved = cycle;
+      end
+      if (cycle - moved > STOP_CYCLES)
+        fail($sformatf("the pair stopped: nothing moved from cycle %0d to %0d; %s", moved, cycle, pair_report()));
+      @(negedge clk);
+    end
+  finish_run();
+endtask
+
+// FETCH ORDER
+// The fetch unit of the integration notes serves row k to every stripe, west
+// to east, before row k+1 to any, and waits on a stripe whose ready is low.
+// Stripes 0 and 3 are the outer neighbours, which stand for copies -1 and 2:
+// such a stripe has taken row k once its halo source has sent all 32 beats
+// of it. A neighbour that discards a frame has its source moved past it, so
+// it takes that frame's rows at once.
+localparam string STRIPE_NAMES [4] = '{"the west neighbour", "the west copy", "the east copy", "the east neighbour"};
+
+int   order_row = 0;                      // running row being served
+int   order_stripe = 0;
+int   order_free_rows = 0;                // rows offered to every stripe at once before the order starts
+
+function automatic int stripe_taken(input int stripe);
+  if (stripe == 0 || stripe == 3)
+    return halo_in_index[stripe / 3];
+  return g_copy_index(stripe - 1, 0) + g_copy_index(stripe - 1, 1);
+endfunction
+
+task automatic serve_row(input int stripe, input int row);
+  automatic int moved = cycle;
+  automatic int seen = stripe_taken(stripe);
+  automatic int copy = (stripe == 0 || stripe == 1) ? 0 : 1;
+  order_stripe = stripe;
+  if (stripe == 0 || stripe == 3) begin
+    if (outer_edge[copy])
+      return;
+    halo_stop[copy] = (row + 1) * 32;
+  end else begin
+    refa_stop[copy] = (row + 1) * 160;
+    refb_stop[copy] = (row + 1) * 160;
+  end
+  while ((stripe == 0 || stripe == 3) ? halo_in_index[copy] < (row + 1) * 32
+         : g_copy_index(copy, 0) < (row + 1) * 160 || g_copy_index(copy, 1) < (row + 1) * 160) begin
+    @(negedge clk);
+    if (stripe_taken(stripe) != seen || !rst_n)
+      moved = cycle;
+    seen = stripe_taken(stripe);
+    if (cycle - moved > ORDER_WAIT)
+      fail($sformatf("%s did not take row %0d (frame %0d row %0d) under the fetch order: nothing came in from cycle %0d to %0d, and %s waits to be served; %s",
+                     STRIPE_NAMES[stripe], row, row / (ref_frame / 160), row % (ref_frame / 160), moved, cycle,
+                     stripe == 3 ? "the next row" : STRIPE_NAMES[stripe + 1], pair_report()));
+  end
+endtask
+
+// The free rows let the outer neighbours wait for our reference sof, as
+// the bench's neighbours do elsewhere.
+task automatic serve_rows(input int end_row);
+  if (order_free_rows > 0) begin
+    refa_stop = '{order_free_rows * 160, order_free_rows * 160};
+    refb_stop = '{order_free_rows * 160, order_free_rows * 160};
+    halo_stop = '{order_free_rows * 32, order_free_rows * 32};
+    order_row = order_free_rows - 1;
+    for (int stripe = 0; stripe < 4; stripe++)
+      serve_row(stripe, order_free_rows - 1);
+  end
+  for (int row = order_free_rows; row < end_row; row++) begin
+    order_row = row;
+    for (int stripe = 0; stripe < 4; stripe++)
+      serve_row(stripe, row);
+  end
+endtask
+
+// Every reference and outer halo source waits for the fetch order.
+task automatic order_setup(input int repeats);
+  plan(0, repeats);
+  plan(1, repeats);
+  check_latency = 1'b1;
+  refa_stop = '{0, 0};
+  refb_stop = '{0, 0};
+  halo_stop = '{0, 0};
+endtask
+
+// From power-up, with no wait at the pair's outer sides.
+task automatic run_fetch_order();
+  load_case("pair_default");
+  if (!outer_edge[0] || !outer_edge[1])
+    fail("case pair_default needs an edge on each outer side");
+  order_setup(2);
+  bring_up();
+  fork
+    serve_rows(ref_end[0] / 160);
+  join_none
+  finish_or_stop();
+  disable fork;
+endtask
+
+// SHARED RESET BETWEEN TWO FRAME STARTS
+// Frames are one band each and every stripe is served in the fetch order.
+// The core reset comes once the west copy has taken the first beats of frame
+// 1's first row, sof included, and before the east copy has any. The west
+// neighbour has taken frame 1's sof as well and the east neighbour has not,
+// so after the reset the west neighbour discards frame 1 and the east
+// neighbour runs it. The fetch unit then goes on where it was, and the
+// copies must fall into step. Each output may leave the frame it started
+// after the reset for the next one. +free_rows=1 offers the first row to
+// every stripe at once, which keeps a halo sof from coming before the first
+// reference sof at power-up.
+task automatic run_fetch_order_reset();
+  automatic int frame_rows;
+  automatic int start;
+  load_case("pair_extremes");
+  if (outer_edge != 2'b00 || case_frames != 1 || ref_frame != band_rows * 160)
+    fail("case pair_extremes needs one frame of one band and a neighbour on each outer side");
+  frame_rows = ref_frame / 160;
+  void'($value$plusargs("free_rows=%d", order_free_rows));
+  order_setup(4);
+  halo_ahead[0] = (order_free_rows > 0) ? 0 : 1;
+  bring_up();
+  fork
+    serve_rows(ref_end[0] / 160);
+    begin
+      while (g_copy[0].refa_sof_cycle == NEVER)
+        @(negedge clk);
+      wait_cycles(10);
+      halo_ahead[0] = 1;
+    end
+  join_none
+
+  start = cycle;
+  while (!(order_row == frame_rows && order_stripe == 1 && g_copy_index(0, 0) >= ref_frame + 2
+           && g_copy_index(0, 1) >= ref_frame + 2)) begin
+    @(negedge clk);
+    if (cycle - start > 3 * STOP_CYCLES)
+      fail($sformatf("the west copy was not served frame 1's first row; %s", pair_report()));
+  end
+  if (g_copy_index(1, 0) != ref_frame || g_copy_index(1, 1) != ref_frame)
+    fail($sformatf("bench: the east copy has beats of frame 1 before the reset; %s", pair_report()));
+  assert_core();
+  wait_cycles(8);
+  $display("core reset at cycle %0d; %s", cycle, pair_report());
+  out_jump_index = '{2 * vec_frame, vec_frame};
+  out_restart_index = '{3 * vec_frame, 2 * vec_frame};
+  out_restart = 2'b11;
+  halo_jump_index = '{2 * halo_frame, halo_frame};
+  halo_restart_index = '{3 * halo_frame, 2 * halo_frame};
+  halo_restart = 2'b11;
+  lock_start = '{2 * vec_frame, 2 * vec_frame};
+  pulse_jumps(1'b1, 1'b1);
+  release_core();
+  finish_or_stop();
+  disable fork;
+endtask
+
+// RESTART BESIDE A RUNNING COPY
+// Both copies and the east neighbour start frame F after the shared reset.
+// The west neighbour runs F+1 from its first row, with its first beat 1,500
+// cycles after our references start, so the west copy restarts on F+1 once
+// the east copy's seam link already runs F. Every copy must fall into step
+// on the newest frame. Each output may leave F for F+1 once.
+localparam int LATE_NEIGHBOUR_CYCLES = 1500;
+
+task automatic run_restart_chain();
+  load_case("pair_extremes");
+  if (outer_edge != 2'b00 || case_frames != 1)
+    fail("case pair_extremes needs one frame and a neighbour on each outer side");
+  plan(0, 3);
+  plan(1, 3);
+  check_latency = 1'b1;
+  halo_ahead[0] = 1;
+  halo_stop[0] = halo_frame;
+  halo_jump_index = '{halo_frame, 0};
+  pulse_jumps(1'b1, 1'b0);
+  halo_jump_index = '{0, 0};
+  out_restart = 2'b11;
+  out_restart_index = '{vec_frame, vec_frame};
+  halo_restart = 2'b11;
+  halo_restart_index = '{halo_frame, halo_frame};
+  lock_start = '{vec_frame, vec_frame};
+  bring_up();
+
+  while (g_copy[0].refa_sof_cycle == NEVER)
+    @(negedge clk);
+  wait_cycles(LATE_NEIGHBOUR_CYCLES);
+  halo_stop[0] = NEVER;
+  $display("the west neighbour starts frame F+1 at cycle %0d; %s", cycle, pair_report());
+  finish_or_stop();
+endtask
+
 // DISPATCH
 task automatic directed_test(input string name, output bit known);
   known = 1'b1;
   case (name)
     "directed_west_merge": run_west_merge();
     "directed_seam_merge": run_seam_merge();
+    "fetch_order":         run_fetch_order();
+    "fetch_order_reset":   run_fetch_order_reset();
+    "restart_chain":       run_restart_chain();
 `ifdef MBC_R4
     "directed_first_row":  run_first_row();
 `endif

@@ -181,8 +181,8 @@ module mbc_tb;
   endfunction
 
   task automatic fail(input string reason);
-    $display("BENCH FAIL %s", reason);
-    $error("%s", reason);
+    $display("BENCH FAIL %s: %s", test_name, reason);
+    $error("%s: %s", test_name, reason);
     $finish;
   endtask
 
@@ -390,6 +390,8 @@ module mbc_tb;
   logic [83:0] out_expected;
   logic [84:0] hw_out_expected, he_out_expected, hw_restart_beat, he_restart_beat;
   logic        hw_restarted, he_restarted;
+  logic        west_unchecked = 1'b0;     // halo output beats taken without a comparison
+  logic        east_unchecked = 1'b0;
 
   assign out_expected = out_beats[wrap(out_index, out_count)] ^ {2'b0, out_index == bad_sol_index, 81'b0};
   assign hw_out_expected = hw_out_beats[wrap(hw_out_index, hw_out_count)];
@@ -401,12 +403,14 @@ module mbc_tb;
     .clk (clk), .cycle (cycle), .seed (seed + 67), .stall_percent (stall_percent), .flush (!rst_n),
     .jump (sink_jump), .jump_index (out_jump_index), .limit (out_end),
     .got ({s_fid, s_sol, s_sof, s_pix}), .valid (s_valid), .ready (s_ready),
-    .expected (out_expected), .index (out_index)
+    .expected (out_expected), .allow_restart (1'b0), .restart_index (0), .restart_beat (84'h0),
+    .index (out_index)
   );
 
   mbc_tb_halo_sink #(.NAME("west halo output")) u_west_sink (
     .clk (clk), .cycle (cycle), .seed (seed + 71), .stall_percent (halo_stall_percent),
-    .flush (!neighbours_active), .idle_side (west_edge), .jump (sink_jump), .jump_index (halo_jump_index),
+    .flush (!neighbours_active), .idle_side (west_edge), .unchecked (west_unchecked), .jump (sink_jump),
+    .jump_index (halo_jump_index),
     .allow_restart (allow_restart), .restart_index (restart_index), .limit (hw_out_end),
     .got ({hw_out_fid, hw_out_sol, hw_out_sof, hw_out_ref, hw_out_data}), .valid (hw_out_valid),
     .ready (hw_out_ready), .expected (hw_out_expected), .restart_beat (hw_restart_beat),
@@ -415,7 +419,8 @@ module mbc_tb;
 
   mbc_tb_halo_sink #(.NAME("east halo output")) u_east_sink (
     .clk (clk), .cycle (cycle), .seed (seed + 83), .stall_percent (halo_stall_percent),
-    .flush (!neighbours_active), .idle_side (east_edge), .jump (sink_jump), .jump_index (halo_jump_index),
+    .flush (!neighbours_active), .idle_side (east_edge), .unchecked (east_unchecked), .jump (sink_jump),
+    .jump_index (halo_jump_index),
     .allow_restart (allow_restart), .restart_index (restart_index), .limit (he_out_end),
     .got ({he_out_fid, he_out_sol, he_out_sof, he_out_ref, he_out_data}), .valid (he_out_valid),
     .ready (he_out_ready), .expected (he_out_expected), .restart_beat (he_restart_beat),

@@ -95,6 +95,428 @@ task automatic run_config_waiting();
 endtask
 
 `endif
+// STOPS
+// Within the source rule the block must go on, so a run names a stop once
+// no stream has moved for STOP_CYCLES cycles.
+localparam int STOP_CYCLES = 10000;
+localparam int HALO_WAIT = 2000;
+localparam int SOF_WAIT = 20000;
+
+// The report is joined from two format strings, because one built by concatenation reads as
+// a number in Verilator.
+function automatic string stream_report();
+  automatic string streams = $sformatf("refa %0d (row %0d beat %0d), refb %0d (row %0d beat %0d), vec %0d, ",
+                                       refa_index, refa_index / 160, refa_index % 160, refb_index, refb_index / 160,
+                                       refb_index % 160, vec_index);
+  return {streams, $sformatf("hw_in %0d, he_in %0d, out %0d of %0d; readies refa %b refb %b vec %b hw_in %b he_in %b",
+                             hw_in_index, he_in_index, out_index, out_end, n_refa_ready, n_refb_ready, n_vec_ready,
+                             hw_in_ready, he_in_ready)};
+endfunction
+
+task automatic finish_or_stop();
+  automatic int moved = cycle;
+  automatic int seen = -1;
+  while (out_index < out_end || hw_out_index < hw_out_end || he_out_index < he_out_end
+         || refa_index < ref_end || refb_index < ref_end || vec_index < vec_end
+         || hw_in_index < hw_in_end || he_in_index < he_in_end) begin
+    automatic int sum = out_index + hw_out_index + he_out_index + refa_index + refb_index + vec_index
+                        + hw_in_index + he_in_index;
+    if (sum != seen) begin
+      seen = sum;
+      moved = cycle;
+    end
+    if (cycle - moved > STOP_CYCLES)
+      fail($sformatf("the block stopped: nothing moved from cycle %0d to %0d; %s", moved, cycle, stream_report()));
+    @(negedge clk);
+  end
+  finish_run();
+endtask
+
+// Each present neighbour must deliver every halo beat of the rows below
+// row_count.
+task automatic wait_halo_rows(input int row_count, input string what);
+  automatic int moved = cycle;
+  automatic int west_seen = hw_in_index;
+  automatic int east_seen = he_in_index;
+  while (!halo_delivered(row_count)) begin
+    @(negedge clk);
+    if (hw_in_index != west_seen || he_in_index != east_seen)
+      moved = cycle;
+    west_seen = hw_in_index;
+    east_seen = he_in_index;
+    if (cycle - moved > HALO_WAIT)
+      fail($sformatf("the halo of %s stopped at west beat %0d and east beat %0d of %0d each, %0d cycles before cycle %0d; %s",
+                     what, hw_in_index, he_in_index, row_count * 32, HALO_WAIT, cycle, stream_report()));
+  end
+endtask
+
+int vec_sof_cycle = 0;                    // cycle of the latest vector sof transfer
+
+always_ff @(posedge clk)
+  if (n_vec_valid && n_vec_ready && n_vec_sof)
+    vec_sof_cycle <= cycle;
+
+task automatic reach_output(input int index);
+  automatic int moved = cycle;
+  automatic int seen = out_index;
+  while (out_index < index) begin
+    @(negedge clk);
+    if (out_index != seen)
+      moved = cycle;
+    seen = out_index;
+    if (cycle - moved > STOP_CYCLES)
+      fail($sformatf("the output stopped before beat %0d: none from cycle %0d to %0d; %s", index, moved, cycle,
+                     stream_report()));
+  end
+endtask
+
+task automatic wait_vector_sof(input int frame);
+  automatic int start = cycle;
+  while (vec_index <= frame * vec_frame) begin
+    @(negedge clk);
+    if (cycle - start > SOF_WAIT)
+      fail($sformatf("the vector sof of frame %0d did not transfer within %0d cycles; %s", frame, SOF_WAIT,
+                     stream_report()));
+  end
+endtask
+
+// HALO BEFORE THE FIRST REFERENCE
+// Both neighbours send row 0 before either reference sends a beat, and the
+// references hold their first beat until all 32 halo beats of row 0 have
+// come from each side, as the source rule allows.
+task automatic run_first_row_halo();
+  load_case("workload");
+  if (west_edge || east_edge)
+    fail("case workload needs a neighbour on each side");
+  plan(frames);
+  check_latency = 1'b1;
+  check_order = 1'b1;
+  west_lead = 1;
+  east_lead = 1;
+  refa_stop = 0;
+  refb_stop = 0;
+  bring_up(0);
+
+  wait_halo_rows(1, "row 0, sent before the first reference beat,");
+  refa_stop = NEVER;
+  refb_stop = NEVER;
+  while (refa_sof_frame < 0)
+    @(negedge clk);
+  wait_cycles(10);
+  west_lead = 0;
+  east_lead = 0;
+  finish_or_stop();
+endtask
+
+// ENABLE OFF AT A VECTOR SOF
+// An update with enable 0 applies at frame 1's vector sof while the west
+// neighbour streams as fast as the credit rule allows, so beats are still on
+// the link as the readies fall. Every beat sent under the rule must be kept.
+// The next update, 500 cycles on, sets enable again, and the outputs stay
+// bit-exact.
+localparam int DISABLED_CYCLES = 500;
+
+task automatic run_enable_off_halo();
+  automatic logic [98:0] disabled;
+  automatic int          streaming_row;
+  automatic int          link_beats = 0;
+  load_case("frames3");
+  if (frames < 2 || bands != 1 || west_edge)
+    fail("case frames3 needs two frames of one band and a west neighbour");
+  plan(2);
+  check_latency = 1'b1;
+  check_order = 1'b1;
+  bring_up(0);
+
+  // the update waits in the core for frame 1's vector sof
+  reach_output(400);
+  vec_hold = vec_frame;
+  disabled = case_config;
+  disabled[0] = 1'b0;
+  write_config(disabled);
+  u_ring.write(chain_of(case_config), 104);
+
+  // Frame 1's first 2R+1 rows complete, and the west halo holds before the B part of the next row.
+  streaming_row = rows + 2 * reach + 1;
+  hw_in_end = streaming_row * 32 + 16;
+  reach_output(vec_frame);
+  while (refa_index < streaming_row * 160 || refb_index < streaming_row * 160 || hw_in_index < hw_in_end
+         || he_in_index < streaming_row * 32) begin
+    @(negedge clk);
+    if (cycle - vec_cycle[(vec_frame - 1) % VEC_DEPTH] > SOF_WAIT)
+      fail($sformatf("frame 1's first rows did not come in; %s", stream_report()));
+  end
+  wait_cycles(200);
+
+  vec_hold = NEVER;
+  hw_in_end = 2 * halo_frame;
+  wait_vector_sof(1);
+  repeat (3) begin
+    link_beats += int'(hw_in_valid);
+    @(negedge clk);
+  end
+  if (link_beats == 0)
+    fail($sformatf("bench: no west halo beat was on the link in the three cycles after the vector sof at cycle %0d",
+                   vec_sof_cycle));
+
+  // The readies must stay low while enable is 0.
+  while (cycle < vec_sof_cycle + DISABLED_CYCLES) begin
+    if (cycle > vec_sof_cycle + 3 && (n_refa_ready || n_refb_ready || n_vec_ready || hw_in_ready || he_in_ready))
+      fail($sformatf("a ready is high at cycle %0d, %0d cycles after enable 0 applied at the vector sof; %s",
+                     cycle, cycle - vec_sof_cycle, stream_report()));
+    @(negedge clk);
+  end
+  $display("enable 0 from the vector sof at cycle %0d, with %0d west halo beats on the link after it; %s",
+           vec_sof_cycle, link_beats, stream_report());
+  u_ring.update();
+  finish_or_stop();
+endtask
+
+// CORE RESET IN MID-CYCLE
+// rst_n falls half a period after a clk edge, while beats are on offer with
+// their readies high. Every ready must be low from that instant, so that the
+// beats stay on offer through the reset and transfer after it.
+task automatic reset_mid_cycle(input string what);
+  automatic logic [4:0] earlier = {n_refa_ready, n_refb_ready, n_vec_ready, hw_in_ready, he_in_ready};
+  automatic logic [4:0] readies;
+  automatic int         refa_held = refa_index;
+  automatic int         refb_held = refb_index;
+  automatic int         vec_held = vec_index;
+  automatic int         fall_cycle = cycle;
+  rst_n = 1'b0;
+  neighbours_active = 1'b0;
+  #(period_ns * 0.05);
+  readies = {n_refa_ready, n_refb_ready, n_vec_ready, hw_in_ready, he_in_ready};
+  if (readies != 5'b0)
+    fail($sformatf("readies %b (refa, refb, vec, hw_in, he_in) %0.0f ps after rst_n fell in mid-cycle %0d, at %s; %b before",
+                   readies, period_ns * 50.0, fall_cycle, what, earlier));
+
+  repeat (6) begin
+    @(negedge clk);
+    if (refa_index != refa_held || refb_index != refb_held || vec_index != vec_held)
+      fail($sformatf("beats on offer as rst_n fell in cycle %0d, at %s, transferred during the core reset: refa %0d to %0d, refb %0d to %0d, vec %0d to %0d by cycle %0d",
+                     fall_cycle, what, refa_held, refa_index, refb_held, refb_index, vec_held, vec_index, cycle));
+  end
+  relock();
+  release_core();
+  expect_readies(what);
+  $display("reset in mid-cycle %0d at %s: readies %b before, low after; beats held at refa %0d, refb %0d, vec %0d",
+           fall_cycle, what, earlier, refa_held, refb_held, vec_held);
+endtask
+
+task automatic run_reset_readies();
+  automatic int start;
+  load_case("frames3");
+  if (frames != 3 || bands != 1 || west_edge || east_edge)
+    fail("case frames3 needs three frames of one band and a neighbour on each side");
+  plan(frames);
+  check_latency = 1'b1;
+  bring_up(0);
+
+  // frame 1's sof on offer on both references
+  refa_stop = ref_frame;
+  refb_stop = ref_frame;
+  start = cycle;
+  while (refa_index < ref_frame || refb_index < ref_frame || !n_refa_ready || !n_refb_ready) begin
+    @(negedge clk);
+    if (cycle - start > SOF_WAIT)
+      fail($sformatf("bench: the references did not reach frame 1 with their readies high; %s", stream_report()));
+  end
+  refa_stop = NEVER;
+  refb_stop = NEVER;
+  @(negedge clk);
+  if (!(n_refa_valid && n_refb_valid && n_refa_ready && n_refb_ready))
+    fail($sformatf("bench: frame 1's sof is not on offer with both readies high; %s", stream_report()));
+  reset_mid_cycle("frame 1's sof on both references");
+
+  // a vector, both halo links and reference A in mid-frame
+  reach_output(vec_frame + 1000);
+  start = cycle;
+  while (!(n_vec_valid && n_vec_ready && n_refa_valid && n_refa_ready && hw_in_ready && he_in_ready)) begin
+    @(negedge clk);
+    if (cycle - start > SOF_WAIT)
+      fail($sformatf("bench: found no cycle with a vector and reference A on offer and every ready high; %s",
+                     stream_report()));
+  end
+  reset_mid_cycle("a vector and reference A on offer in mid-frame");
+  finish_or_stop();
+endtask
+
+// FRAMES OF A ONE-FRAME CASE
+// Frame f repeats the case with every fid moved on by f.
+task automatic repeat_frames(input int count);
+  if (frames != 1 || count * ref_count > REF_DEPTH || count * vec_count > VEC_DEPTH
+      || count * halo_frame > HALO_DEPTH)
+    fail($sformatf("bench: the case cannot run as %0d frames", count));
+  for (int f = 1; f < count; f++) begin
+    for (int i = 0; i < ref_frame; i++) begin
+      refa_beats[f * ref_frame + i] = {refa_beats[i][163:162] + 2'(f), refa_beats[i][161:0]};
+      refb_beats[f * ref_frame + i] = {refb_beats[i][163:162] + 2'(f), refb_beats[i][161:0]};
+    end
+    for (int i = 0; i < vec_frame; i++) begin
+      vec_beats[f * vec_frame + i] = {vec_beats[i][113:112] + 2'(f), vec_beats[i][111:0]};
+      out_beats[f * vec_frame + i] = {out_beats[i][83:82] + 2'(f), out_beats[i][81:0]};
+    end
+    for (int i = 0; i < halo_frame; i++) begin
+      hw_in_beats[f * halo_frame + i] = {hw_in_beats[i][84:83] + 2'(f), hw_in_beats[i][82:0]};
+      hw_out_beats[f * halo_frame + i] = {hw_out_beats[i][84:83] + 2'(f), hw_out_beats[i][82:0]};
+      he_in_beats[f * halo_frame + i] = {he_in_beats[i][84:83] + 2'(f), he_in_beats[i][82:0]};
+      he_out_beats[f * halo_frame + i] = {he_out_beats[i][84:83] + 2'(f), he_out_beats[i][82:0]};
+    end
+  end
+  frames = count;
+  ref_count *= count;
+  vec_count *= count;
+  out_count *= count;
+  hw_in_count *= count;
+  hw_out_count *= count;
+  he_in_count *= count;
+  he_out_count *= count;
+endtask
+
+// A neighbour on an edge side (0 west, 1 east) whose halo carries exactly
+// the edge fill of our own rows, so that every output is the edge case's
+// whichever rows take the fill. The halo output beats are our own columns.
+function automatic logic [79:0] fill_beat(input int side, input logic [159:0] edge_beat);
+  automatic logic [39:0] pair = (side == 0)
+                                ? {edge_beat[39:30], edge_beat[9:0], edge_beat[19:0]}
+                                : {edge_beat[159:140], edge_beat[139:130], edge_beat[149:140]};
+  return {pair, pair};
+endfunction
+
+task automatic edge_neighbour(input int side);
+  for (int i = 0; i < frames * halo_frame; i++) begin
+    automatic int          row = i / 32;
+    automatic int          reference = (i % 32) / 16;
+    automatic int          part_beat = i % 16;
+    automatic logic [1:0]  fid = refa_beats[row * 160][163:162];
+    automatic logic        sol = i % 32 == 0;
+    automatic logic        sof = i % halo_frame == 0;
+    automatic logic [159:0] edge_beat = reference ? refb_beats[row * 160 + (side == 0 ? 0 : 159)][159:0]
+                                                  : refa_beats[row * 160 + (side == 0 ? 0 : 159)][159:0];
+    automatic logic [159:0] own_beat = reference ? refb_beats[row * 160 + (side == 0 ? 0 : 152) + part_beat / 2][159:0]
+                                                 : refa_beats[row * 160 + (side == 0 ? 0 : 152) + part_beat / 2][159:0];
+    automatic logic [84:0] halo_in = {fid, sol, sof, 1'(reference), fill_beat(side, edge_beat)};
+    automatic logic [84:0] halo_out = {fid, sol, sof, 1'(reference), own_beat[80 * (part_beat % 2) +: 80]};
+    if (side == 0) begin
+      hw_in_beats[i] = halo_in;
+      hw_out_beats[i] = halo_out;
+    end else begin
+      he_in_beats[i] = halo_in;
+      he_out_beats[i] = halo_out;
+    end
+  end
+  if (side == 0) begin
+    hw_in_count = frames * halo_frame;
+    hw_out_count = hw_in_count;
+  end else begin
+    he_in_count = frames * halo_frame;
+    he_out_count = he_in_count;
+  end
+endtask
+
+// EDGE FLAG CLEARED
+// A copy locked as an edge copy on one side gets a neighbour there from
+// frame k. The update that clears the flag is written during frame k-1 and
+// applies at frame k's vector sof, and the neighbour starts with frame k's
+// first row once that sof has transferred. No frame may be lost. The halo
+// output of that side is taken unchecked from the switch on.
+task automatic run_edge_clear(input int side, input int switch_frame);
+  automatic logic [98:0] cleared;
+  automatic string       name = (side == 0) ? "edge_west" : "edge_east";
+  load_case(name);
+  if (frames != 1 || bands != 1 || !case_config[1 + side] || case_config[2 - side])
+    fail($sformatf("case %s needs one frame of one band and an edge on that side alone", name));
+  repeat_frames(switch_frame + 2);
+  edge_neighbour(side);
+  plan(frames);
+  check_latency = 1'b1;
+  // A lost frame shows at the output. The vector spacing check stays off, since it
+  // would fire first, at the restart that loses it.
+  lock_start = NEVER;
+  if (side == 0)
+    west_jump_index = switch_frame * halo_frame;
+  else
+    east_jump_index = switch_frame * halo_frame;
+  pulse_jumps(1'b1, 1'b0);
+  bring_up(0);
+
+  reach_output((switch_frame - 1) * vec_frame + 400);
+  vec_hold = switch_frame * vec_frame;
+  cleared = case_config;
+  cleared[1 + side] = 1'b0;
+  write_config(cleared);
+  vec_hold = NEVER;
+
+  wait_vector_sof(switch_frame);
+  if (side == 0) begin
+    west_edge = 1'b0;
+    west_unchecked = 1'b1;
+    hw_in_end = frames * halo_frame;
+  end else begin
+    east_edge = 1'b0;
+    east_unchecked = 1'b1;
+    he_in_end = frames * halo_frame;
+  end
+  $display("%s cleared at the vector sof of frame %0d, cycle %0d", side == 0 ? "edge_west" : "edge_east",
+           switch_frame, vec_sof_cycle);
+  finish_or_stop();
+endtask
+
+// EDGE FLAG SET
+// A copy runs with a neighbour on one side. That neighbour delivers frame 1's
+// first 2R+1 rows, then the A part and five B beats of the next row, and
+// stops, as a neighbour does whose own edge flag is set at its sof. Our
+// update that sets the flag applies at frame 1's vector sof, so the fill
+// must complete the rows that lack their halo. The halo output of that side
+// is compared up to the switch.
+task automatic run_edge_set(input int side);
+  automatic logic [98:0] set;
+  automatic string       name = (side == 0) ? "edge_west" : "edge_east";
+  automatic int          halo_stop;
+  load_case(name);
+  if (frames != 1 || bands != 1 || !case_config[1 + side] || case_config[2 - side])
+    fail($sformatf("case %s needs one frame of one band and an edge on that side alone", name));
+  halo_stop = (rows + 2 * reach + 1) * 32 + 21;
+  repeat_frames(3);
+  edge_neighbour(side);
+  set = case_config;
+  case_config[1 + side] = 1'b0;
+  if (side == 0)
+    west_edge = 1'b0;
+  else
+    east_edge = 1'b0;
+  plan(frames);
+  check_latency = 1'b1;
+  if (side == 0)
+    hw_in_end = halo_stop;
+  else
+    he_in_end = halo_stop;
+  bring_up(0);
+
+  reach_output(400);
+  vec_hold = vec_frame;
+  write_config(set);
+  vec_hold = NEVER;
+
+  wait_vector_sof(1);
+  if (side == 0) begin
+    west_unchecked = 1'b1;
+    hw_out_end = hw_out_index;
+  end else begin
+    east_unchecked = 1'b1;
+    he_out_end = he_out_index;
+  end
+  wait_cycles(4);
+  if (side == 0)
+    west_edge = 1'b1;
+  else
+    east_edge = 1'b1;
+  $display("%s set at the vector sof of frame 1, cycle %0d; %s", side == 0 ? "edge_west" : "edge_east",
+           vec_sof_cycle, stream_report());
+  finish_or_stop();
+endtask
+
 // DISPATCH
 task automatic directed_test(input string name, output bit known);
   known = 1'b1;
@@ -103,6 +525,15 @@ task automatic directed_test(input string name, output bit known);
 `ifdef MBC_R4
     "directed_config_waiting": run_config_waiting();
 `endif
+    "first_row_halo":      run_first_row_halo();
+    "enable_off_halo":     run_enable_off_halo();
+    "reset_readies":       run_reset_readies();
+    "edge_west_clear_1":   run_edge_clear(0, 1);
+    "edge_west_clear_4":   run_edge_clear(0, 4);
+    "edge_east_clear_2":   run_edge_clear(1, 2);
+    "edge_east_clear_3":   run_edge_clear(1, 3);
+    "edge_west_set":       run_edge_set(0);
+    "edge_east_set":       run_edge_set(1);
     default:               known = 1'b0;
   endcase
 endtask

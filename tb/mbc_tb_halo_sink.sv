@@ -8,6 +8,7 @@ module mbc_tb_halo_sink #(
   input  int          stall_percent,
   input  logic        flush,          // neighbour in reset
   input  logic        idle_side,      // edge side: ready stays low, valid must too
+  input  logic        unchecked,      // beats are taken but not compared
   input  logic        jump,
   input  int          jump_index,
   input  logic        allow_restart,  // the next sof may start the restart frame
@@ -31,6 +32,10 @@ module mbc_tb_halo_sink #(
   logic [1:0]  ready_history = '0;     // ready one and two cycles back
   logic        jumped = 1'b0;
   logic [31:0] state = 32'h0;
+  string       test_name = "";
+
+  initial
+    void'($value$plusargs("test=%s", test_name));
 
   assign index = position;
   assign ready = accepting;
@@ -45,8 +50,8 @@ module mbc_tb_halo_sink #(
   endfunction
 
   task automatic fail(input string reason);
-    $display("BENCH FAIL %s: %s", NAME, reason);
-    $error("%s: %s", NAME, reason);
+    $display("BENCH FAIL %s: %s: %s", test_name, NAME, reason);
+    $error("%s: %s: %s", test_name, NAME, reason);
     $finish;
   endtask
 
@@ -73,20 +78,23 @@ module mbc_tb_halo_sink #(
       accepting <= !idle_side && DEPTH - next_fill > 4 && int'(random[15:8] % 100) >= stall_percent / 2;
 
       if (valid) begin
-        if (idle_side)
+        if (idle_side && !unchecked)
           fail($sformatf("valid high at cycle %0d on an edge side", cycle));
         if (!ready_history[1])
           fail($sformatf("beat %0d sent at cycle %0d without ready two cycles before", position, cycle));
-        if (position >= limit)
+        if (unchecked) begin
+          position <= position + 1;
+        end else if (position >= limit) begin
           fail($sformatf("unexpected beat %0d at cycle %0d: %h", position, cycle, got));
-        if (got === expected) begin
+        end else if (got === expected) begin
           position <= position + 1;
         end else if (allow_restart && !jumped && got[81] && got === restart_beat) begin
           position <= restart_index + 1;
           jumped <= 1'b1;
         end else begin
-          fail($sformatf("beat %0d (fid %0d row %0d beat %0d) at cycle %0d: expected %h, got %h",
-                         position, expected[84:83], position / 32, position % 32, cycle, expected, got));
+          fail($sformatf("beat %0d (fid %0d row %0d beat %0d) at cycle %0d: expected %h, got %h (fid %0d, sof %b, sol %b, ref %b)",
+                         position, expected[84:83], position / 32, position % 32, cycle, expected, got, got[84:83],
+                         got[81], got[82], got[80]));
         end
       end
     end

@@ -20,6 +20,10 @@ module mbc_tb_ring #(
   int               settled = 0;      // ring_clk edges since ring_rst_n rose
   logic [1:0]       reset_history = '0;  // the last two edges saw the reset
   logic             released = 1'b0;  // the ring reset has ended once
+  string            test_name = "";
+
+  initial
+    void'($value$plusargs("test=%s", test_name));
 
   initial begin
     ring_in_data = 1'b0;
@@ -28,8 +32,8 @@ module mbc_tb_ring #(
   end
 
   task automatic fail(input string reason);
-    $display("BENCH FAIL ring: %s", reason);
-    $error("ring: %s", reason);
+    $display("BENCH FAIL %s: ring: %s", test_name, reason);
+    $error("%s: ring: %s", test_name, reason);
     $finish;
   endtask
 

@@ -14,6 +14,9 @@ module mbc_tb_sink #(
   input  logic        valid,
   output logic        ready,
   input  logic [83:0] expected,       // case beat at index
+  input  logic        allow_restart,  // the next sof may start the restart frame
+  input  int          restart_index,
+  input  logic [83:0] restart_beat,   // case beat at restart_index
   output int          index           // running index of the next beat
 );
 
@@ -21,10 +24,15 @@ module mbc_tb_sink #(
   logic        accepting = 1'b0;
   logic        held = 1'b0;
   logic [83:0] held_beat;
+  logic        jumped = 1'b0;
   logic [31:0] state = 32'h0;
+  string       test_name = "";
 
   assign index = position;
   assign ready = accepting;
+
+  initial
+    void'($value$plusargs("test=%s", test_name));
 
   function automatic logic [31:0] advance(input logic [31:0] value);
     logic [31:0] next = value;
@@ -35,8 +43,8 @@ module mbc_tb_sink #(
   endfunction
 
   task automatic fail(input string reason);
-    $display("BENCH FAIL %s: %s", NAME, reason);
-    $error("%s: %s", NAME, reason);
+    $display("BENCH FAIL %s: %s: %s", test_name, NAME, reason);
+    $error("%s: %s: %s", test_name, NAME, reason);
     $finish;
   endtask
 
@@ -47,8 +55,10 @@ module mbc_tb_sink #(
 
     if (flush || jump) begin
       held <= 1'b0;
-      if (jump)
+      if (jump) begin
         position <= jump_index;
+        jumped <= 1'b0;
+      end
     end else begin
       if (held && !valid)
         fail($sformatf("valid fell at cycle %0d before beat %0d transferred", cycle, position));
@@ -58,10 +68,16 @@ module mbc_tb_sink #(
       if (valid && accepting) begin
         if (position >= limit)
           fail($sformatf("unexpected beat %0d at cycle %0d: %h", position, cycle, got));
-        if (got !== expected)
-          fail($sformatf("beat %0d (fid %0d row %0d group %0d) at cycle %0d: expected %h, got %h",
-                         position, expected[83:82], (position % 2560) / 320, position % 320, cycle, expected, got));
-        position <= position + 1;
+        if (got === expected) begin
+          position <= position + 1;
+        end else if (allow_restart && !jumped && got[80] && got === restart_beat) begin
+          position <= restart_index + 1;
+          jumped <= 1'b1;
+        end else begin
+          fail($sformatf("beat %0d (fid %0d row %0d group %0d) at cycle %0d: expected %h, got %h (fid %0d, sof %b, sol %b)",
+                         position, expected[83:82], (position % 2560) / 320, position % 320, cycle, expected, got,
+                         got[83:82], got[80], got[81]));
+        end
       end
       held <= valid && !accepting;
       held_beat <= got;
