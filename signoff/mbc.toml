@@ -11,7 +11,7 @@ gds = "build/mbc/final/mbc.gds"
 name = "fakeram7_256x256"
 
 
-# CASES AT THE SOURCE RULE'S BOUNDS AND DIRECTED CASES
+# CASES AT THE SOURCE RULE'S BOUNDS, DIRECTED CASES AND FAULT CASES
 # They count for coverage and the mutant draws. Sign-off's own bench keeps its twelve runs of
 # record, and make live runs these as a check of their own.
 [[extra_bench]]
@@ -31,7 +31,16 @@ plusargs = ["+test=live_late_first",
             "+test=live_edge_east",
             "+test=live_stop_lead_3",
             "+test=live_stop_lead_2",
-            "+test=directed_west_merge"]
+            "+test=directed_west_merge",
+            "+test=first_row_halo",
+            "+test=enable_off_halo",
+            "+test=reset_readies",
+            "+test=edge_west_clear_1",
+            "+test=edge_west_clear_4",
+            "+test=edge_east_clear_2",
+            "+test=edge_east_clear_3",
+            "+test=edge_west_set",
+            "+test=edge_east_set"]
 # MODES
 [[mode]]
 name = "func"

@@ -16,7 +16,7 @@ gds = "$layout/mbc.gds"
 name = "fakeram7_256x256"
 
 
-# CASES AT THE SOURCE RULE'S BOUNDS AND DIRECTED CASES
+# CASES AT THE SOURCE RULE'S BOUNDS, DIRECTED CASES AND FAULT CASES
 # They count for coverage and the mutant draws. Sign-off's own bench keeps its twelve runs of
 # record, and make live runs these as a check of their own.
 [[extra_bench]]
@@ -40,7 +40,16 @@ plusargs = ["+test=live_late_first +cases=build/1g2/source/tests/cases",
             "+test=live_frame_start_2 +cases=build/1g2/source/tests/cases",
             "+test=live_frame_end_2 +cases=build/1g2/source/tests/cases",
             "+test=live_edge_east_2 +cases=build/1g2/source/tests/cases",
-            "+test=directed_west_merge +cases=build/1g2/source/tests/cases"]
+            "+test=directed_west_merge +cases=build/1g2/source/tests/cases",
+            "+test=first_row_halo +cases=build/1g2/source/tests/cases",
+            "+test=enable_off_halo +cases=build/1g2/source/tests/cases",
+            "+test=reset_readies +cases=build/1g2/source/tests/cases",
+            "+test=edge_west_clear_1 +cases=build/1g2/source/tests/cases",
+            "+test=edge_west_clear_4 +cases=build/1g2/source/tests/cases",
+            "+test=edge_east_clear_2 +cases=build/1g2/source/tests/cases",
+            "+test=edge_east_clear_3 +cases=build/1g2/source/tests/cases",
+            "+test=edge_west_set +cases=build/1g2/source/tests/cases",
+            "+test=edge_east_set +cases=build/1g2/source/tests/cases"]
 # MODES
 [[mode]]
 name = "func"

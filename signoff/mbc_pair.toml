@@ -16,7 +16,7 @@ gds = "build/mbc/final/mbc.gds"
 lib = { slow = "build/mbc/views/mbc_SS.lib", typical = "build/mbc/views/mbc_TT.lib", fast = "build/mbc/views/mbc_FF.lib" }
 
 
-# CASES AT THE SOURCE RULE'S BOUNDS AND DIRECTED CASES
+# CASES AT THE SOURCE RULE'S BOUNDS, DIRECTED CASES AND FAULT CASES
 # They count for coverage and the mutant draws. Sign-off's own bench keeps its twelve runs of
 # record, and make live runs these as a check of their own.
 [[extra_bench]]
@@ -34,7 +34,9 @@ plusargs = ["+test=live_band",
             "+test=live_edges",
             "+test=live_late_first",
             "+test=directed_west_merge",
-            "+test=directed_seam_merge"]
+            "+test=directed_seam_merge",
+            "+test=fetch_order",
+            "+test=restart_chain"]
 # MODES
 [[mode]]
 name = "func"

@@ -16,7 +16,7 @@ gds = "build/1g2/mbc/final/mbc.gds"
 lib = { slow = "build/1g2/mbc/views/mbc_SS.lib", typical = "build/1g2/mbc/views/mbc_TT.lib", fast = "build/1g2/mbc/views/mbc_FF.lib" }
 
 
-# CASES AT THE SOURCE RULE'S BOUNDS AND DIRECTED CASES
+# CASES AT THE SOURCE RULE'S BOUNDS, DIRECTED CASES AND FAULT CASES
 # They count for coverage and the mutant draws. Sign-off's own bench keeps its twelve runs of
 # record, and make live runs these as a check of their own.
 [[extra_bench]]
@@ -38,7 +38,9 @@ plusargs = ["+test=live_band +cases=build/1g2/source/tests/cases",
             "+test=live_frame_end_2 +cases=build/1g2/source/tests/cases",
             "+test=live_edges_2 +cases=build/1g2/source/tests/cases",
             "+test=directed_west_merge +cases=build/1g2/source/tests/cases",
-            "+test=directed_seam_merge +cases=build/1g2/source/tests/cases"]
+            "+test=directed_seam_merge +cases=build/1g2/source/tests/cases",
+            "+test=fetch_order +cases=build/1g2/source/tests/cases",
+            "+test=restart_chain +cases=build/1g2/source/tests/cases"]
 # MODES
 [[mode]]
 name = "func"

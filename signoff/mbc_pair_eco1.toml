@@ -27,7 +27,7 @@ layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5"
 reason = "ECO 1 changes the block's metal alone, and the pair only places the block's copies"
 
 
-# CASES AT THE SOURCE RULE'S BOUNDS AND DIRECTED CASES
+# CASES AT THE SOURCE RULE'S BOUNDS, DIRECTED CASES AND FAULT CASES
 # They count for coverage and the mutant draws. Sign-off's own bench keeps its twelve runs of
 # record, and make live runs these as a check of their own.
 [[extra_bench]]
@@ -45,7 +45,9 @@ plusargs = ["+test=live_band +cases=build/eco1/source/tests/cases",
             "+test=live_edges +cases=build/eco1/source/tests/cases",
             "+test=live_late_first +cases=build/eco1/source/tests/cases",
             "+test=directed_west_merge +cases=build/eco1/source/tests/cases",
-            "+test=directed_seam_merge +cases=build/eco1/source/tests/cases"]
+            "+test=directed_seam_merge +cases=build/eco1/source/tests/cases",
+            "+test=fetch_order +cases=build/eco1/source/tests/cases",
+            "+test=restart_chain +cases=build/eco1/source/tests/cases"]
 # MODES
 [[mode]]
 name = "func"

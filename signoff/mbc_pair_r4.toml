@@ -40,7 +40,7 @@ to = ["u_west.ring_rst_n", "u_east.ring_rst_n"]
 reason = "the ring reset goes straight to both copies, each of which asserts it at once and releases it through a two-stage synchronizer on ring_clk"
 
 
-# CASES AT THE SOURCE RULE'S BOUNDS AND DIRECTED CASES
+# CASES AT THE SOURCE RULE'S BOUNDS, DIRECTED CASES AND FAULT CASES
 # They count for coverage and the mutant draws at REACH 4. Sign-off's own bench keeps its twelve
 # runs of record, and make r4-live runs these as a check of their own.
 [[extra_bench]]
@@ -59,5 +59,7 @@ plusargs = ["+test=live_band +cases=build/r4/source/tests/cases",
             "+test=live_late_first +cases=build/r4/source/tests/cases",
             "+test=directed_west_merge +cases=build/r4/source/tests/cases",
             "+test=directed_seam_merge +cases=build/r4/source/tests/cases",
-            "+test=directed_first_row +cases=build/r4/source/tests/cases"]
+            "+test=directed_first_row +cases=build/r4/source/tests/cases",
+            "+test=fetch_order +cases=build/r4/source/tests/cases",
+            "+test=restart_chain +cases=build/r4/source/tests/cases"]
 defines = ["MBC_R4"]

@@ -80,7 +80,7 @@ committed = "derivative/r4/mbc_r4/mbc_r4_pins.txt"
 built = "build/r4/mbc_r4/views/mbc_r4_pins.txt"
 
 
-# CASES AT THE SOURCE RULE'S BOUNDS AND DIRECTED CASES
+# CASES AT THE SOURCE RULE'S BOUNDS, DIRECTED CASES AND FAULT CASES
 # They count for coverage and the mutant draws at REACH 4. Sign-off's own bench keeps its twelve
 # runs of record, and make r4-live runs these as a check of their own.
 [[extra_bench]]
@@ -105,5 +105,14 @@ plusargs = ["+test=live_late_first +cases=build/r4/source/tests/cases",
             "+test=live_stop_east_10 +cases=build/r4/source/tests/cases",
             "+test=live_band_start_east +cases=build/r4/source/tests/cases",
             "+test=directed_west_merge +cases=build/r4/source/tests/cases",
-            "+test=directed_config_waiting +cases=build/r4/source/tests/cases"]
+            "+test=directed_config_waiting +cases=build/r4/source/tests/cases",
+            "+test=first_row_halo +cases=build/r4/source/tests/cases",
+            "+test=enable_off_halo +cases=build/r4/source/tests/cases",
+            "+test=reset_readies +cases=build/r4/source/tests/cases",
+            "+test=edge_west_clear_1 +cases=build/r4/source/tests/cases",
+            "+test=edge_west_clear_4 +cases=build/r4/source/tests/cases",
+            "+test=edge_east_clear_2 +cases=build/r4/source/tests/cases",
+            "+test=edge_east_clear_3 +cases=build/r4/source/tests/cases",
+            "+test=edge_west_set +cases=build/r4/source/tests/cases",
+            "+test=edge_east_set +cases=build/r4/source/tests/cases"]
 defines = ["MBC_R4"]

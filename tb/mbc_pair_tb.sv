@@ -578,7 +578,11 @@ module mbc_pair_tb;
       if (n_vec_valid[copy] && n_vec_ready[copy])
         vec_cycle[vec_index % VEC_DEPTH] <= cycle;
       if (rst_n && s_valid[copy] && s_ready[copy] && out_index[copy] < out_end[copy]) begin
-        automatic int latency = cycle - vec_cycle[out_index[copy] % VEC_DEPTH];
+        // A beat that takes the output to its restart frame belongs to the vector at that index
+        automatic int vector = (out_restart[copy] && s_sof[copy]
+                                && {s_fid[copy], s_sol[copy], s_sof[copy], s_pix[copy]} === out_restart_beat)
+                               ? out_restart_index[copy] : out_index[copy];
+        automatic int latency = cycle - vec_cycle[vector % VEC_DEPTH];
         if (check_latency && latency > LATENCY_LIMIT)
           fail($sformatf("copy %0d output beat %0d at cycle %0d came %0d cycles after its vector",
                          copy, out_index[copy], cycle, latency));

@@ -61,6 +61,10 @@ R4_LIVE_BLOCK := live_late_first live_band_inside live_band_start live_frame_sta
 R4_LIVE_PAIR := live_band live_band_east live_band_start live_frame_end live_edges live_late_first
 R4_DIRECTED_BLOCK := directed_west_merge directed_config_waiting
 R4_DIRECTED_PAIR := directed_west_merge directed_seam_merge directed_first_row
+# The fault cases of the block's lists. fetch_order_reset, the open fault, is left out here and
+# reported by make live on the other configurations.
+R4_FAULT_BLOCK := $(FAULT_BLOCK)
+R4_FAULT_PAIR := $(filter-out fetch_order_reset,$(FAULT_PAIR))
 
 # A lead of two rows from the west lies one row beyond the bound, so each of these must stop.
 # lag_lead_2 is the released lag run, whose reference A waits two rows for the halo.
@@ -94,8 +98,8 @@ r4-record: r4-source
 	$(call r4_run_benches,record,$(call r4_runs,$(R4_RECORD_BLOCK),$(R4_RECORD_PAIR),$(R4_PERIOD)))
 
 r4-live: r4-source
-	$(call r4_run_benches,live,$(call r4_runs,$(R4_LIVE_BLOCK) $(R4_DIRECTED_BLOCK),\
-	  $(R4_LIVE_PAIR) $(R4_DIRECTED_PAIR),$(R4_PERIOD)))
+	$(call r4_run_benches,live,$(call r4_runs,$(R4_LIVE_BLOCK) $(R4_DIRECTED_BLOCK) $(R4_FAULT_BLOCK),\
+	  $(R4_LIVE_PAIR) $(R4_DIRECTED_PAIR) $(R4_FAULT_PAIR),$(R4_PERIOD)))
 
 # A run that fails for any reason but a stop, such as a build error, fails the target.
 r4-live_bad: r4-source
