@@ -28,9 +28,10 @@ module mbc_reset_sync #(
   assign rst_n = test_mode ? rst_pin_n : stage2;
 
   // PORT STAGE
-  // A copy of the second stage that only gates the input readies. The readies are registers
-  // with a synchronous reset, so without it they would stay high until the first clock edge
-  // of the reset. Its fanout is small, so the ready outputs keep their short paths.
+  // A third stage that only gates the input readies. The readies are registers with a
+  // synchronous reset, so without it they would stay high until the first clock edge of the
+  // reset. It follows the second stage, so that the first feeds nothing else, and its fanout
+  // is small, so the ready outputs keep their short paths.
   if (PORT_STAGE) begin : g_port
     logic ready_stage;
 
@@ -38,7 +39,7 @@ module mbc_reset_sync #(
       if (!rst_pin_n)
         ready_stage <= 1'b0;
       else
-        ready_stage <= stage1;
+        ready_stage <= stage2;
     end
 
     assign port_enable = ready_stage;
