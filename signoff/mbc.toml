@@ -74,7 +74,7 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_reset.g_port.ready_stage"]
 modes = ["func"]
-reason = "the core reset is asserted at once and released through a two-stage synchronizer; a copy of its second stage gates the input readies"
+reason = "the core reset is asserted at once and released through a two-stage synchronizer; a third stage after the second gates the input readies"
 
 [[crossing]]
 scheme = "reset"
