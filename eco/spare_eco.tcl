@@ -250,6 +250,10 @@ foreach name [dict keys $touched] {
 }
 if {![info exists new_net_layers]} {
   set new_net_layers ""
+} else {
+  # Every rerouted net keeps to the patch's layers, the nets that only gain a pin too, so that
+  # the layers above stay as the base left them.
+  set_routing_layers -signal $new_net_layers
 }
 eco_route_nets [lsort [dict keys $touched]] $new_nets $new_net_layers $::env(ECO_REPORT_DIR)/route_drc.rpt
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
