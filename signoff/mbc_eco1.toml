@@ -96,15 +96,16 @@ modes = ["func"]
 reason = "reset assertion: the synchronizer's clear reaches the domain's synchronous resets at any time, and the pin stays low for at least two more clock edges, so every register takes its reset value cleanly at the next edge"
 
 # METAL-ONLY CHANGE
-# Release 1.2's routed block is the start. Its cells and their places are the base masks. The
-# layers listed here are held unchanged. The patch routes on M2 to M5, and its V1 vias to the
-# spares' pins count as changes on M1 here, though the M1 of the GDS stays the same. The grid
-# and the layers under M1 are held by the GDS comparison of make eco1-compare_layers.
+# The base's routed block is the start. Its cells and their places are the base masks. The
+# layers listed here are held unchanged. The patch routes on M2 to M5, but the old net that
+# gains the flag's pin (net3568) is joined on its M6 wire through one V5 via. The V1 vias to
+# the spares' pins count as changes on M1 here, though the M1 of the GDS stays the same. The
+# grid and the layers under M1 are held by the GDS comparison of make eco1-compare_layers.
 [frozen]
 start = "build/mbc/results/asap7/mbc/eco/6_final.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports"]
-layers = ["M6", "M7", "V5", "V6"]
-reason = "ECO 1 rewires spare cells of release 1.2 in metal alone"
+layers = ["M7", "V6"]
+reason = "ECO 1 rewires spare cells of the base in metal alone"
 
 # ECO TARGETS
 # No cell is added, removed, resized or moved. The patch's nets are the eight new ones, the
