@@ -119,6 +119,27 @@ final: route
 ECO_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco
 ROUTED := $(ECO_RESULTS)/6_final.odb
 
+# Each further round repairs what the last one's routing left, on a new extraction of it.
+ECO_ROUNDS ?= 1
+define eco_round
+	EXTRACT_LEFS="$(LEFS) $(addprefix $(PLATFORM_DIR)/lef/,$(VIEW_EXTRACT_LEFS))" \
+	  EXTRACT_DEF=$(ECO_RESULTS)/6_final.def EXTRACT_SPEF=$(ECO_RESULTS)/eco.spef \
+	  RCX_RULES=$(call flow_setting,RCX_RULES) \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/views/extract.tcl \
+	  > $(BUILD)/logs/asap7/$(DESIGN)/eco/extract_$(1).log 2>&1
+	ECO_DESIGN=$(ECO_RESULTS)/6_final.odb ECO_RESULT=$(ECO_RESULTS)/6_final.tmp ECO_REPORT_DIR=$(ECO_RESULTS) \
+	  ECO_SDC=$(ECO_SDC_FILE) SCAN_ENABLE_FREE=1 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SPARE_LIST=$(RESULTS)/spares.txt ECO_SPEF=$(ECO_RESULTS)/eco.spef \
+	  HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" \
+	  RCX_RULES=$(call flow_setting,RCX_RULES) \
+	  SLOW_LIB_FILES="$(call flow_setting,SLOW_LIB_FILES)" \
+	  FAST_LIB_FILES="$(call flow_setting,FAST_LIB_FILES)" \
+	  FILL_CELLS="$(call flow_setting,FILL_CELLS)" $(ROUTER) flow/eco.tcl \
+	  > $(BUILD)/logs/asap7/$(DESIGN)/eco/eco_$(1).log 2>&1 || (tail -20 $(BUILD)/logs/asap7/$(DESIGN)/eco/eco_$(1).log; exit 1)
+	for suffix in odb def v; do mv $(ECO_RESULTS)/6_final.tmp.$$suffix $(ECO_RESULTS)/6_final.$$suffix; done
+
+endef
+
 $(ROUTED): $(RESULTS)/6_final.odb flow/eco.tcl flow/hold_repair.tcl flow/views/extract.tcl tools/flow.mk $(ECO_SDC_FILE)
 	mkdir -p $(ECO_RESULTS) $(BUILD)/logs/asap7/$(DESIGN)/eco
 	EXTRACT_LEFS="$(LEFS) $(addprefix $(PLATFORM_DIR)/lef/,$(VIEW_EXTRACT_LEFS))" \
@@ -136,6 +157,7 @@ $(ROUTED): $(RESULTS)/6_final.odb flow/eco.tcl flow/hold_repair.tcl flow/views/e
 	  FILL_CELLS="$(call flow_setting,FILL_CELLS)" $(ROUTER) flow/eco.tcl \
 	  > $(BUILD)/logs/asap7/$(DESIGN)/eco/eco.log 2>&1 || (tail -20 $(BUILD)/logs/asap7/$(DESIGN)/eco/eco.log; exit 1)
 	for suffix in odb def v; do mv $(ECO_RESULTS)/6_final.tmp.$$suffix $(ECO_RESULTS)/6_final.$$suffix; done
+	$(foreach round,$(wordlist 2,$(ECO_ROUNDS),2 3 4),$(call eco_round,$(round)))
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	rm -f $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
 	$(ORFS) FLOW_VARIANT=eco do-gds
@@ -1057,7 +1079,11 @@ GRADE_FUNC_SDC := grade/1g2/mbc_1g2_func.sdc
 # inverters, which the scan chain check does not walk through, so they are barred.
 GRADE_DONT_USE := $(DONT_USE) CKINVDC*_ASAP7*
 GRADE_SETTINGS = BUILD=$(GRADE_BUILD) FLOW_CONFIG=grade/1g2/config.mk FUNC_SDC=$(GRADE_FUNC_SDC) \
-  RTL_LIST=$(GRADE_RTL_LIST) DONT_USE="$(GRADE_DONT_USE)" ECO_SDC_FILE=grade/1g2/mbc_1g2_flow.sdc
+  RTL_LIST=$(GRADE_RTL_LIST) DONT_USE="$(GRADE_DONT_USE)" ECO_SDC_FILE=grade/1g2/mbc_1g2_flow.sdc \
+  ECO_ROUNDS=$(GRADE_ECO_ROUNDS)
+# At 833 ps the first round left the filter's and the mix's adders up to 21.5 ps short at SS
+# (release 1.7's layout), and a second round on the routed result took them to 5.4 ps.
+GRADE_ECO_ROUNDS ?= 3
 
 .PHONY: 1g2-source 1g2-synth 1g2-place
 
