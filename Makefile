@@ -935,10 +935,12 @@ eco1-views-commit:
 
 # PAIR AFTER ECO 1
 # The pair is built again around the patched block's views and GDS, from the patched RTL.
+# The pair is laid out with the base's views, whose LEF ECO 1 keeps, so that its own layout is
+# the base pair's and only the copies' metal changes. The patched views serve its timing.
 ECO1_PAIR := $(ECO1)/mbc_pair
 ECO1_PAIR_SETTINGS := PAIR_BUILD=$(ECO1_PAIR) VIEWS=$(ECO1_VIEWS) \
   PAIR_NETLIST=$(ECO1_PAIR)/synth/mbc_pair.v RTL_LIST=$(ECO1_SOURCE)/files.f \
-  MBC_VIEWS=$(abspath $(ECO1_VIEWS)) MBC_GDS=$(abspath $(ECO1_FINAL))/$(DESIGN).gds
+  MBC_VIEWS=$(abspath $(BUILD)/views) MBC_GDS=$(abspath $(ECO1_FINAL))/$(DESIGN).gds
 
 .PHONY: eco1-pair eco1-check_seam
 
