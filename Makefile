@@ -157,7 +157,7 @@ $(ROUTED): $(RESULTS)/6_final.odb flow/eco.tcl flow/hold_repair.tcl flow/views/e
 	  FILL_CELLS="$(call flow_setting,FILL_CELLS)" $(ROUTER) flow/eco.tcl \
 	  > $(BUILD)/logs/asap7/$(DESIGN)/eco/eco.log 2>&1 || (tail -20 $(BUILD)/logs/asap7/$(DESIGN)/eco/eco.log; exit 1)
 	for suffix in odb def v; do mv $(ECO_RESULTS)/6_final.tmp.$$suffix $(ECO_RESULTS)/6_final.$$suffix; done
-	$(foreach round,$(wordlist 2,$(ECO_ROUNDS),2 3 4),$(call eco_round,$(round)))
+	$(foreach round,$(wordlist 2,$(ECO_ROUNDS),1 2 3 4),$(call eco_round,$(round)))
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	rm -f $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
 	$(ORFS) FLOW_VARIANT=eco do-gds
