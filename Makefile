@@ -832,7 +832,7 @@ report_record:
 	  sed -n 's/^hold_causes: //p' $(RECORD)/mbc_hold_causes_$(mode).log > $(RECORD)/mbc_hold_causes_$(mode).txt;)
 
 # ECO 1
-# conf_hi = 255 turns the pass-through off, made in metal alone on release 1.2's routed block.
+# conf_hi = 255 turns the pass-through off, made in metal alone on the base's routed block.
 # The frozen design stays as released. The RTL, model, cases and bench of the change are a
 # patch that is applied to a copy of the sources.
 ECO1 := build/eco1
@@ -1021,7 +1021,7 @@ eco1-report_patch:
 	  > $(ECO1)/report/hold_FF.log 2>&1
 	grep -h '^report_patch: \(worst\|wire of\)' $(ECO1)/report/setup_SS.log $(ECO1)/report/hold_FF.log
 
-# The patched bench in gate simulation of release 1.2's final netlist and layout, which must
+# The patched bench in gate simulation of the base's final netlist and layout, which must
 # fail where the change shows.
 .PHONY: eco1-bench_on_base
 
@@ -1042,7 +1042,7 @@ eco1-image:
 	  IMAGE_DEF=$(ECO1_FINAL)/$(DESIGN).def SPARE_LIST=$(ECO1_SPARES) IMAGE_FILE=$(ECO1_FINAL)/patch.png \
 	  IMAGE_WIDTH=240 openroad -exit -no_init -no_splash eco/patch_image.tcl
 
-# The pair's own layout after ECO 1 against release 1.2's: the same DEF, and a GDS whose only
+# The pair's own layout after ECO 1 against the base pair's: the same DEF, and a GDS whose only
 # differing layers are the signal metals and vias that the copies' patch changes. It stands in
 # for sign-off's frozen check, which refuses a start equal to the final layout.
 PAIR_BASE_DEF := build/mbc_pair/results/asap7/mbc_pair/base/6_final.def
@@ -1054,7 +1054,7 @@ ECO1_PAIR_GDS := $(ECO1_PAIR)/final/mbc_pair.gds
 
 eco1-pair_frozen:
 	cmp $(PAIR_BASE_DEF) $(ECO1_PAIR_DEF)
-	@echo "eco1-pair_frozen: the pair's DEF equals release 1.2's"
+	@echo "eco1-pair_frozen: the pair's DEF equals the base pair's"
 	python3 eco/compare_layers.py $(PAIR_BASE_GDS) $(ECO1_PAIR_GDS) \
 	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --may-differ $(ECO_MAY_DIFFER) --threads $(NUM_CORES)
 
