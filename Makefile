@@ -1184,8 +1184,8 @@ DIRECTED_PAIR := directed_west_merge directed_seam_merge
 # fetch_order_reset, a shared reset inside a frame's first row under the documented fetch order,
 # still stops every configuration; it is reported as an open fault and not judged.
 FAULT_BLOCK := first_row_halo enable_off_halo reset_readies edge_west_clear_1 edge_west_clear_4 \
-  edge_east_clear_2 edge_east_clear_3 edge_west_set edge_east_set
-FAULT_PAIR := fetch_order restart_chain fetch_order_reset
+  edge_east_clear_2 edge_east_clear_3 edge_west_set edge_east_set edge_west_set_ahead edge_west_set_held
+FAULT_PAIR := fetch_order restart_chain fetch_order_reset edge_west_set
 SWEEP_PERIODS := 0.80 0.85 0.90 1.0 1.1 1.25
 # Runs whose sources lie outside the source rule are reported and not judged: lag's reference A
 # waits for a lead of two rows, outside release 1.3's rule, and live_band_chain_2 chains that lead

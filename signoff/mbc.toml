@@ -40,7 +40,9 @@ plusargs = ["+test=live_late_first",
             "+test=edge_east_clear_2",
             "+test=edge_east_clear_3",
             "+test=edge_west_set",
-            "+test=edge_east_set"]
+            "+test=edge_east_set",
+            "+test=edge_west_set_ahead",
+            "+test=edge_west_set_held"]
 # MODES
 [[mode]]
 name = "func"

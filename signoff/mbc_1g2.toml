@@ -49,7 +49,9 @@ plusargs = ["+test=live_late_first +cases=build/1g2/source/tests/cases",
             "+test=edge_east_clear_2 +cases=build/1g2/source/tests/cases",
             "+test=edge_east_clear_3 +cases=build/1g2/source/tests/cases",
             "+test=edge_west_set +cases=build/1g2/source/tests/cases",
-            "+test=edge_east_set +cases=build/1g2/source/tests/cases"]
+            "+test=edge_east_set +cases=build/1g2/source/tests/cases",
+            "+test=edge_west_set_ahead +cases=build/1g2/source/tests/cases",
+            "+test=edge_west_set_held +cases=build/1g2/source/tests/cases"]
 # MODES
 [[mode]]
 name = "func"

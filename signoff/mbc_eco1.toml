@@ -46,7 +46,9 @@ plusargs = ["+test=live_late_first +cases=build/eco1/source/tests/cases",
             "+test=edge_east_clear_2 +cases=build/eco1/source/tests/cases",
             "+test=edge_east_clear_3 +cases=build/eco1/source/tests/cases",
             "+test=edge_west_set +cases=build/eco1/source/tests/cases",
-            "+test=edge_east_set +cases=build/eco1/source/tests/cases"]
+            "+test=edge_east_set +cases=build/eco1/source/tests/cases",
+            "+test=edge_west_set_ahead +cases=build/eco1/source/tests/cases",
+            "+test=edge_west_set_held +cases=build/eco1/source/tests/cases"]
 # MODES
 [[mode]]
 name = "func"

@@ -36,7 +36,8 @@ plusargs = ["+test=live_band",
             "+test=directed_west_merge",
             "+test=directed_seam_merge",
             "+test=fetch_order",
-            "+test=restart_chain"]
+            "+test=restart_chain",
+            "+test=edge_west_set"]
 # MODES
 [[mode]]
 name = "func"

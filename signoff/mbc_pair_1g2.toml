@@ -40,7 +40,8 @@ plusargs = ["+test=live_band +cases=build/1g2/source/tests/cases",
             "+test=directed_west_merge +cases=build/1g2/source/tests/cases",
             "+test=directed_seam_merge +cases=build/1g2/source/tests/cases",
             "+test=fetch_order +cases=build/1g2/source/tests/cases",
-            "+test=restart_chain +cases=build/1g2/source/tests/cases"]
+            "+test=restart_chain +cases=build/1g2/source/tests/cases",
+            "+test=edge_west_set +cases=build/1g2/source/tests/cases"]
 # MODES
 [[mode]]
 name = "func"

@@ -47,7 +47,8 @@ plusargs = ["+test=live_band +cases=build/eco1/source/tests/cases",
             "+test=directed_west_merge +cases=build/eco1/source/tests/cases",
             "+test=directed_seam_merge +cases=build/eco1/source/tests/cases",
             "+test=fetch_order +cases=build/eco1/source/tests/cases",
-            "+test=restart_chain +cases=build/eco1/source/tests/cases"]
+            "+test=restart_chain +cases=build/eco1/source/tests/cases",
+            "+test=edge_west_set +cases=build/eco1/source/tests/cases"]
 # MODES
 [[mode]]
 name = "func"

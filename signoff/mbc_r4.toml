@@ -114,5 +114,7 @@ plusargs = ["+test=live_late_first +cases=build/r4/source/tests/cases",
             "+test=edge_east_clear_2 +cases=build/r4/source/tests/cases",
             "+test=edge_east_clear_3 +cases=build/r4/source/tests/cases",
             "+test=edge_west_set +cases=build/r4/source/tests/cases",
-            "+test=edge_east_set +cases=build/r4/source/tests/cases"]
+            "+test=edge_east_set +cases=build/r4/source/tests/cases",
+            "+test=edge_west_set_ahead +cases=build/r4/source/tests/cases",
+            "+test=edge_west_set_held +cases=build/r4/source/tests/cases"]
 defines = ["MBC_R4"]

@@ -416,6 +416,7 @@ module mbc_pair_tb;
   int   out_restart_index [2] = '{0, 0};
   logic [1:0] halo_restart = 2'b00;            // the same for the outer halo output
   int   halo_restart_index [2] = '{0, 0};
+  logic [1:0] outer_unchecked = 2'b00;         // outer halo output beats taken without a comparison
   logic source_jump = 1'b0;
   logic sink_jump = 1'b0;
   logic check_latency = 1'b1;
@@ -548,7 +549,7 @@ module mbc_pair_tb;
 
     mbc_tb_halo_sink #(.NAME(copy == 0 ? "west halo output" : "east halo output")) u_outer_sink (
       .clk (clk), .cycle (cycle), .seed (seed + 71 + 100 * copy), .stall_percent (halo_stall_percent),
-      .flush (!rst_n), .idle_side (outer_edge[copy]), .unchecked (1'b0), .jump (sink_jump),
+      .flush (!rst_n), .idle_side (outer_edge[copy]), .unchecked (outer_unchecked[copy]), .jump (sink_jump),
       .jump_index (halo_jump_index[copy]), .allow_restart (halo_restart[copy]),
       .restart_index (halo_restart_index[copy]), .limit (halo_end[copy]),
       .got (outer_out_word[copy]), .valid (outer_out_valid[copy]), .ready (outer_out_ready[copy]),

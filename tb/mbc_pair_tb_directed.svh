@@ -415,6 +415,65 @@ task automatic run_restart_chain();
   finish_or_stop();
 endtask
 
+// EDGE FLAG SET
+// The west copy runs with a west neighbour whose halo carries exactly the
+// edge fill of its rows, so every output is the case's whichever rows take
+// the fill. That neighbour delivers frame 1's first 2R+1 rows, then the A
+// part and five B beats of the next row, and stops, as a neighbour does
+// whose own edge flag is set at its sof. The update that sets the west
+// copy's flag applies at its frame 1 vector sof, while reference B's part of
+// word 5 waits for the rest of that B part, so the fill must complete the
+// row. The outer halo output is compared up to the switch.
+task automatic west_fill_neighbour();
+  for (int i = 0; i < halo_frame; i++) begin
+    automatic int           row = i / 32;
+    automatic int           reference = (i % 32) / 16;
+    automatic int           part_beat = i % 16;
+    automatic logic [163:0] first_beat = reference ? west_refb[row * 160] : west_refa[row * 160];
+    automatic logic [159:0] own_beat = reference ? west_refb[row * 160 + part_beat / 2][159:0]
+                                                 : west_refa[row * 160 + part_beat / 2][159:0];
+    automatic logic [39:0]  pair = {first_beat[39:30], first_beat[9:0], first_beat[19:0]};
+    automatic logic [4:0]   flags = {west_refa[row * 160][163:162], i % 32 == 0, i == 0, 1'(reference)};
+    west_halo_in[i] = {flags, pair, pair};
+    west_halo_out[i] = {flags, own_beat[80 * (part_beat % 2) +: 80]};
+  end
+  halo_count[0] = halo_frame;
+endtask
+
+task automatic run_edge_west_set();
+  automatic logic [98:0] set;
+  automatic int          start;
+  load_case("pair_default");
+  if (!outer_edge[0] || case_frames != 1 || ref_frame != band_rows * 160)
+    fail("case pair_default needs one frame of one band and a west edge on the west copy");
+  west_fill_neighbour();
+  set = copy_config[0];
+  copy_config[0][1] = 1'b0;
+  outer_edge[0] = 1'b0;
+  plan(0, 3);
+  plan(1, 3);
+  halo_stop[0] = (2 * band_rows - 7) * 32 + 21;    // B beat 5 of frame 1, row 2R+1
+  bring_up();
+
+  wait_for_outputs(400, 400);
+  vec_hold = '{vec_frame, vec_frame};
+  write_ring(set, copy_config[1]);
+  vec_hold = '{NEVER, NEVER};
+
+  start = cycle;
+  while (vector_index(0) <= vec_frame) begin
+    @(negedge clk);
+    if (cycle - start > STOP_CYCLES)
+      fail($sformatf("the west copy's vector sof of frame 1 did not transfer; %s", pair_report()));
+  end
+  outer_unchecked[0] = 1'b1;
+  halo_end[0] = 0;
+  wait_cycles(4);
+  outer_edge[0] = 1'b1;
+  $display("edge_west of the west copy set at its vector sof of frame 1, cycle %0d; %s", cycle, pair_report());
+  finish_or_stop();
+endtask
+
 // DISPATCH
 task automatic directed_test(input string name, output bit known);
   known = 1'b1;
@@ -424,6 +483,7 @@ task automatic directed_test(input string name, output bit known);
     "fetch_order":         run_fetch_order();
     "fetch_order_reset":   run_fetch_order_reset();
     "restart_chain":       run_restart_chain();
+    "edge_west_set":       run_edge_west_set();
 `ifdef MBC_R4
     "directed_first_row":  run_first_row();
 `endif

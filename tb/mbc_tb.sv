@@ -392,8 +392,11 @@ module mbc_tb;
   logic        hw_restarted, he_restarted;
   logic        west_unchecked = 1'b0;     // halo output beats taken without a comparison
   logic        east_unchecked = 1'b0;
+  bit          out_open [0:VEC_DEPTH-1];  // output beats whose pixels are taken without a comparison
 
-  assign out_expected = out_beats[wrap(out_index, out_count)] ^ {2'b0, out_index == bad_sol_index, 81'b0};
+  assign out_expected = {out_beats[wrap(out_index, out_count)][83:80],
+                         out_open[wrap(out_index, out_count)] ? s_pix : out_beats[wrap(out_index, out_count)][79:0]}
+                        ^ {2'b0, out_index == bad_sol_index, 81'b0};
   assign hw_out_expected = hw_out_beats[wrap(hw_out_index, hw_out_count)];
   assign he_out_expected = he_out_beats[wrap(he_out_index, he_out_count)];
   assign hw_restart_beat = hw_out_beats[wrap(restart_index, hw_out_count)];

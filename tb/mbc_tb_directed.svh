@@ -517,6 +517,137 @@ task automatic run_edge_set(input int side);
   finish_or_stop();
 endtask
 
+// EDGE FLAG SET WHILE THE WEST HALO RUNS AHEAD
+// The west neighbour runs ahead of our references at the switch. Reference
+// A waits before the first row that frame 1's first group does not read,
+// and the neighbour sends all of A's part of that row and B's beats up to
+// its last one, which it holds back. Reference B's beat 0 of the row waits
+// for A's beats on the west link, so it is taken in the very cycle in which
+// the set flag applies at frame 1's vector sof. Reference A's row then keeps
+// all of its halo, and B's row keeps its words 0 to 4 and takes the fill for
+// its part of word 5. The rows below are filled. Output pixels that read a
+// filled halo column are taken unchecked, and every other beat must be the
+// case's, so a halo part that was overwritten by the fill shows. With
+// hold_b set, reference B waits before the row as well and comes in after
+// the switch, so the block must remember that B's words 0 to 4 came from
+// the halo.
+
+// Columns and band rows that one reference's taps of a group reach, by the
+// projection rules of the specification. The columns are widened by one on
+// each side for the chroma samples.
+typedef struct packed {
+  int first_column;
+  int last_column;
+  int first_row;
+  int last_row;
+} tap_span_t;
+
+function automatic int bounded(input int value, input int low, input int high);
+  return (value < low) ? low : ((value > high) ? high : value);
+endfunction
+
+function automatic int magnitude_of(input int value);
+  return (value < 0) ? -value : value;
+endfunction
+
+function automatic tap_span_t tap_span(input logic [113:0] vector, input logic [98:0] settings, input int reference,
+                                      input int row, input int group_index);
+  automatic int        mvx = int'($signed(vector[10:0]));
+  automatic int        mvy = int'($signed(vector[21:11]));
+  automatic int        conf = int'(vector[29:22]);
+  automatic int        phase = int'(settings[10:3]);
+  automatic int        magnitude = (magnitude_of(mvx) > magnitude_of(mvy)) ? magnitude_of(mvx) : magnitude_of(mvy);
+  automatic int        magnitude_class = int'(magnitude >= int'(settings[50:43])) + int'(magnitude >= int'(settings[58:51]))
+                                         + int'(magnitude >= int'(settings[66:59]));
+  automatic int        entry = int'(settings[75 + 3 * (magnitude_class + 4 * int'(conf >= int'(settings[74:67]))) +: 3]);
+  automatic int        count = smallest(reach, entry);
+  automatic int        step_x = 0;
+  automatic int        step_y = 0;
+  automatic int        centre;
+  automatic tap_span_t span;
+  if (magnitude != 0) begin
+    automatic logic x_major = magnitude_of(mvx) >= magnitude_of(mvy);
+    automatic int   major_step = ((x_major ? mvx : mvy) > 0) ? 256 : -256;
+    automatic int   minor = x_major ? mvy : mvx;
+    automatic int   shift = (magnitude >= 64) ? $clog2(magnitude + 1) - 6 : 0;
+    automatic int   index = magnitude >> shift;
+    automatic int   minor_step = bounded((minor * ((8192 + index) / (2 * index)) + (1 << (3 + shift))) >>> (4 + shift),
+                                         -256, 256);
+    step_x = x_major ? major_step : minor_step;
+    step_y = x_major ? minor_step : major_step;
+  end
+  centre = bounded((reference == 0) ? -(phase * mvx) : (256 - phase) * mvx, -61440, 61440);
+  span.first_column = 4 * group_index + ((centre - 4 * count * magnitude_of(step_x) + 512) >>> 10) - 1;
+  span.last_column = 4 * group_index + 3 + ((centre + 4 * count * magnitude_of(step_x) + 512) >>> 10) + 1;
+  span.first_row = row + reach + ((128 - count * magnitude_of(step_y)) >>> 8);
+  span.last_row = row + reach + ((128 + count * magnitude_of(step_y)) >>> 8);
+  return span;
+endfunction
+
+// Rows below the held row are filled in both references, and so is
+// reference B's part of word 5 in the held row.
+function automatic logic reads_fill(input tap_span_t span, input int reference, input int held_row);
+  for (int band_row = span.first_row; band_row <= span.last_row; band_row++) begin
+    if (band_row > held_row && span.first_column < 0)
+      return 1'b1;
+    if (band_row == held_row && reference == 1 && span.first_column < 0 && span.last_column >= -4)
+      return 1'b1;
+  end
+  return 1'b0;
+endfunction
+
+task automatic run_edge_set_ahead(input logic hold_b);
+  automatic logic [98:0] set;
+  automatic int          held_row;
+  automatic int          start;
+  automatic int          open = 0;
+  load_case("extremes");
+  if (frames != 1 || bands != 1 || west_edge)
+    fail("case extremes needs one frame of one band and a west neighbour");
+  repeat_frames(2);
+  held_row = 2 * reach + 1;
+  for (int index = 0; index < vec_frame; index++)
+    for (int reference = 0; reference < 2; reference++)
+      if (reads_fill(tap_span(vec_beats[vec_frame + index], case_config, reference, index / 320, index % 320),
+                     reference, held_row)) begin
+        open += int'(!out_open[vec_frame + index]);
+        out_open[vec_frame + index] = 1'b1;
+      end
+  set = case_config;
+  set[1] = 1'b1;
+  plan(frames);
+  check_latency = 1'b1;
+  refa_stop = (rows + held_row) * 160;
+  refb_stop = hold_b ? refa_stop : NEVER;
+  hw_in_end = (rows + held_row) * 32 + 31;
+  bring_up(0);
+
+  reach_output(400);
+  vec_hold = vec_frame;
+  write_config(set);
+
+  // A waits before the row, B's beat 0 of it has come in unless B is held, and the halo holds back B's last beat
+  start = cycle;
+  while (refa_index < refa_stop || refb_index < refa_stop + int'(!hold_b) || hw_in_index < hw_in_end) begin
+    @(negedge clk);
+    if (cycle - start > SOF_WAIT)
+      fail($sformatf("frame 1's rows up to band row %0d did not come in; %s", held_row, stream_report()));
+  end
+  wait_cycles(100);
+  vec_hold = NEVER;
+
+  wait_vector_sof(1);
+  west_unchecked = 1'b1;
+  hw_out_end = hw_out_index;
+  wait_cycles(4);
+  west_edge = 1'b1;
+  refa_stop = NEVER;
+  refb_stop = NEVER;
+  $display("edge_west set at the vector sof of frame 1, cycle %0d, with the west halo at beat %0d; %0d of frame 1's output beats read a filled column",
+           vec_sof_cycle, hw_in_index, open);
+  finish_or_stop();
+endtask
+
 // DISPATCH
 task automatic directed_test(input string name, output bit known);
   known = 1'b1;
@@ -534,6 +665,8 @@ task automatic directed_test(input string name, output bit known);
     "edge_east_clear_3":   run_edge_clear(1, 3);
     "edge_west_set":       run_edge_set(0);
     "edge_east_set":       run_edge_set(1);
+    "edge_west_set_ahead": run_edge_set_ahead(1'b0);
+    "edge_west_set_held":  run_edge_set_ahead(1'b1);
     default:               known = 1'b0;
   endcase
 endtask
