@@ -50,13 +50,14 @@ and constraints/mbc_shift.sdc with the port budgets resolved against a register
 of the block (``-reference_pin``, see Port budgets). The netlist, the SPEF and
 the mode SDCs serve flat timing of the block inside the chip.
 
-The committed views were written from the run 013 layout (commit 33a9c55), the
-base with spare cells, which kept the LEF and the pin order of releases 1.0 and
-1.1 and changed the Liberty views. Sign-off's ``rebuilt`` check found every
-committed view equal to the rebuilt one in run 013. ``make views-commit`` copies
-a new set into views/. ``make check_views`` compares each Liberty view's port
-arcs with the routed block at its corner. In run 013 the worst difference was
-0.76, 0.65 and 0.51 ps at SS, TT and FF (limit 5 ps).
+The committed views were written from the run 025 layout (release 1.7, commit
+8065db6), which kept the LEF and the pin order of releases 1.0 to 1.6 and
+changed the Liberty views. ``make views-commit`` copies a new set into views/,
+and sign-off's ``rebuilt`` check holds the committed views to a rebuild. ``make
+check_views`` compares each Liberty view's port arcs, the clock pins' clock tree
+arcs and the resets' arcs with the routed block at its corner, on the same
+parasitics. In run 025 the worst difference was 0.79, 0.65 and 0.46 ps at SS,
+TT and FF (limit 5 ps), and every clock tree and reset arc was equal.
 
 
 Six copies abutted
@@ -145,51 +146,47 @@ Clock
 
 ``clk`` (1.0 GHz) and ``ring_clk`` (100 MHz) are asynchronous to each other and
 enter at the north edge. We measured the insertion of the routed block with
-``make check_clock_tree`` on the run 013 layout, one session a corner:
+``make check_clock_tree`` on the run 025 layout, one session a corner, over
+every sink of the tree with the eight SRAM clock pins:
 
-======  =====================  ========  ================  ========
-corner  clk min / mean / max   clk skew  ring_clk max      SRAM
-        (ps)                   (ps)      (ps)              earliest
-======  =====================  ========  ================  ========
-SS      275.0 / 289.7 / 315.6  40.6      161.0             222.6 ps
-TT      207.9 / 222.4 / 236.7  28.8      123.4             174.1 ps
-FF      171.7 / 186.7 / 196.7  25.0      104.1             148.7 ps
-======  =====================  ========  ================  ========
+======  ========================  ========  ================  ================
+corner  clk min / register mean   clk skew  ring_clk max      earliest SRAM
+        / max (ps)                (ps)      (ps)              pin (ps)
+======  ========================  ========  ================  ================
+SS      237.9 / 284.0 / 298.7     60.8      156.6             240.5
+TT      185.7 / 218.9 / 232.2     46.5      123.8             187.4
+FF      158.4 / 184.5 / 195.9     37.6      107.5             159.3
+======  ========================  ========  ================  ================
 
 These figures include the 5 % late derate of constraints/mbc_func.sdc and the
-slew of its driving cell at ``clk``. The limits (350 ps insertion, 80 ps skew)
-hold at SS. The SRAM clock pins are fed early on purpose and are listed apart.
-Six arrive 33 to 67 ps ahead of the register mean at SS and 13 to 38 ps ahead at
-FF. The two SRAMs at the south end of the east aisle (``g_b[2]`` and ``g_b[3]``)
-arrive 23 to 25 ps after the mean at SS and 31 to 33 ps after it at FF, and
-their inputs meet hold without delay cells.
+slew of its driving cell at ``clk``, and come from the same extraction as the
+views. The limits (350 ps insertion, 80 ps skew) hold at every corner. Each
+SRAM clock pin hangs on a tree net within 50 µm of it and is fed about 40 ps
+ahead of its registers on purpose, so that its inputs meet hold with few delay
+cells. The earliest (``g_a[0]``) arrives 43.5 ps ahead of the register mean at
+SS and 25.3 ps ahead at FF.
 
 The Liberty views carry the insertion in their arcs. Every setup, hold and
 clock-to-output arc is taken from the ``clk`` or ``ring_clk`` pin and so
 includes the tree inside the block. The clock pins also have
 ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs, without derate,
-indexed by the transition at the pin (0 to 319 ps):
+indexed by the transition at the pin. At the first index (run 025):
 
 ======  ==========================  ==========================  ======================
 corner  clk max_clock_tree_path,    clk min_clock_tree_path,    ring_clk
         rise (ps)                   rise (ps)                   max_clock_tree_path,
                                                                 rise (ps)
 ======  ==========================  ==========================  ======================
-SS      310.42 to 329.54            199.57 to 218.79            128.18 to 145.73
-TT      254.64 to 266.99            158.60 to 171.03            103.07 to 114.51
-FF      224.93 to 233.51            136.99 to 145.64            90.12 to 98.08
+SS      273.47                      210.33                      136.53
+TT      214.21                      166.02                      110.17
+FF      181.67                      142.62                      96.91
 ======  ==========================  ==========================  ======================
 
-The minimum arc is the earliest clock pin, which is an SRAM's (``g_a[2]``). We
-ran flow/check_clock_tree.tcl once more at SS and TT with
-build/mbc/views/mbc_model.sdc (no derate, no driving cell). It found the
-earliest SRAM pin at 200.5 and 158.5 ps, the minimum arc's value at zero
-transition within 1 ps. The latest clock pin there is the SRAM ``g_b[2]`` (287.9
-and 233.1 ps) and the latest register 289.0 and 218.2 ps, while the maximum arc
-reads 310.4 and 254.6 ps at zero transition. In release 1.1 the maximum arc
-equalled the latest register. The 21 to 36 ps between them came with this
-layout and their cause was not traced, so a chip tree balanced to the maximum
-arc will clock the block that much early.
+The maximum arc is the latest clock pin and the minimum arc the earliest, an
+SRAM's, without derate and driving cell. ``make check_views`` holds both to the
+routed block on the views' own parasitics. The router's own extraction reads
+the SRAM clock branches up to 22 ps faster, so the clock check reads the views'
+extraction as well.
 
 The chip's tree should treat each copy's ``clk`` pin as a sink with the
 ``max_clock_tree_path`` as its own delay, so that the edge reaches the block's
