@@ -99,9 +99,15 @@ run   commit        stage     WNS         TNS         hold WNS  overflow  DRC   
   ``023-clock.png`` and ``023-pair.png``).
 * 024: release 1.6 from a clean clone: ``make signoff`` with the derivative's phase, DEF
   digests, ``--release`` (``024-release.rst``).
+* 025: release 1.7: the frame lock, halo receive, reset and edge switch faults mended in the
+  shared RTL, their cases, the clock, view and scan checks made as strong as their targets,
+  every configuration laid out again and signed off with ``--record``
+  (``025-release-1.7.rst``, picture ``025-layout.png``).
 
 The clock check and the SLVT check of the flow each failed once: the clock check on run
 005's layout (352.8 ps and 81.4 ps at SS) and again on run 006's with a skew limit of
 40 ps, the SLVT check on run 006's with a limit of 1%. The derivative's clock check, which
 counts the SRAM clock pins and the Liberty arc, failed on run 022's layout (402.1 ps and
-116.3 ps at SS, 399.5 ps on the arc) in run 023.
+116.3 ps at SS, 399.5 ps on the arc) in run 023. Counting the SRAM clock pins in every
+configuration, the block's clock check failed on release 1.2's layout (110.2 ps of skew at
+SS) in run 025.

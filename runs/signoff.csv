@@ -2,51 +2,51 @@ name,figure,value
 mbc,bench_band_pixels_per_kcycle,736.2
 mbc,bench_latency_cycles,18
 mbc,bench_pixels_per_kcycle,800
-mbc,cell_area_um2,8933.28
+mbc,cell_area_um2,9103.52
 mbc,core_area_um2,62495.7
 mbc,die_area_um2,63601.5
-mbc,excepted_endpoints,3268
+mbc,excepted_endpoints,3480
 mbc,exceptions,16
-mbc,hold_slack_ns,0.004927
+mbc,hold_slack_ns,0.005506
 mbc,max_delays_ns,5
 mbc,period_ns,1
-mbc,power_mw,77.6175
-mbc,setup_slack_ns,0.097094
-mbc,synth_cells,47476
-mbc,timed_endpoints,52442
-mbc,wire_length_um,662543
+mbc,power_mw,77.7447
+mbc,setup_slack_ns,0.041317
+mbc,synth_cells,48579
+mbc,timed_endpoints,52654
+mbc,wire_length_um,679718
 mbc_1g2,bench_band_pixels_per_kcycle,735.9
 mbc_1g2,bench_latency_cycles,22
 mbc_1g2,bench_pixels_per_kcycle,800
-mbc_1g2,cell_area_um2,9709.96
+mbc_1g2,cell_area_um2,9896.19
 mbc_1g2,core_area_um2,62495.7
 mbc_1g2,die_area_um2,63601.5
-mbc_1g2,excepted_endpoints,3328
+mbc_1g2,excepted_endpoints,3540
 mbc_1g2,exceptions,16
-mbc_1g2,hold_slack_ns,0.008264
+mbc_1g2,hold_slack_ns,0.006983
 mbc_1g2,max_delays_ns,5.8333
 mbc_1g2,period_ns,0.8333
-mbc_1g2,power_mw,93.2026
-mbc_1g2,setup_slack_ns,0.018029
-mbc_1g2,synth_cells,51835
-mbc_1g2,timed_endpoints,55726
-mbc_1g2,wire_length_um,680609
+mbc_1g2,power_mw,93.4554
+mbc_1g2,setup_slack_ns,-0.00367
+mbc_1g2,synth_cells,52603
+mbc_1g2,timed_endpoints,55938
+mbc_1g2,wire_length_um,680236
 mbc_eco1,bench_band_pixels_per_kcycle,736.2
 mbc_eco1,bench_latency_cycles,18
 mbc_eco1,bench_pixels_per_kcycle,800
-mbc_eco1,cell_area_um2,8933.28
+mbc_eco1,cell_area_um2,9103.52
 mbc_eco1,core_area_um2,62495.7
 mbc_eco1,die_area_um2,63601.5
-mbc_eco1,excepted_endpoints,3268
+mbc_eco1,excepted_endpoints,3480
 mbc_eco1,exceptions,16
-mbc_eco1,hold_slack_ns,0.00529
+mbc_eco1,hold_slack_ns,0.005667
 mbc_eco1,max_delays_ns,5
 mbc_eco1,period_ns,1
-mbc_eco1,power_mw,77.618
-mbc_eco1,setup_slack_ns,0.096599
-mbc_eco1,synth_cells,47732
-mbc_eco1,timed_endpoints,52442
-mbc_eco1,wire_length_um,662885
+mbc_eco1,power_mw,77.7451
+mbc_eco1,setup_slack_ns,0.041309
+mbc_eco1,synth_cells,48969
+mbc_eco1,timed_endpoints,52654
+mbc_eco1,wire_length_um,680098
 mbc_pair,cell_area_um2,131.628
 mbc_pair,core_area_um2,138340
 mbc_pair,die_area_um2,139968
@@ -102,16 +102,16 @@ mbc_pair_r4,wire_length_um,27296.1
 mbc_r4,bench_band_pixels_per_kcycle,717.6
 mbc_r4,bench_latency_cycles,18
 mbc_r4,bench_pixels_per_kcycle,800
-mbc_r4,cell_area_um2,11066.5
+mbc_r4,cell_area_um2,11164.7
 mbc_r4,core_area_um2,75447.4
 mbc_r4,die_area_um2,76665.1
-mbc_r4,excepted_endpoints,3272
+mbc_r4,excepted_endpoints,3484
 mbc_r4,exceptions,16
-mbc_r4,hold_slack_ns,0.008055
+mbc_r4,hold_slack_ns,0.00808
 mbc_r4,max_delays_ns,5
 mbc_r4,period_ns,1
-mbc_r4,power_mw,97.8915
-mbc_r4,setup_slack_ns,0.038316
-mbc_r4,synth_cells,60506
-mbc_r4,timed_endpoints,60036
-mbc_r4,wire_length_um,918952
+mbc_r4,power_mw,97.8875
+mbc_r4,setup_slack_ns,0.044342
+mbc_r4,synth_cells,60980
+mbc_r4,timed_endpoints,60248
+mbc_r4,wire_length_um,935821
