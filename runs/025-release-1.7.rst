@@ -148,8 +148,7 @@ configuration      commit      verdict
 ``mbc_eco1``       87480f7     SIGNOFF PASS, 30 passed; frozen 8 of 8, 22 nets, 0 cells
 ``mbc_r4``         87480f7     SIGNOFF PASS, 29 passed; setup +44.3 ps SS, hold +8.1 ps FF
 ``mbc_1g2``        87480f7     SIGNOFF FAIL, 29 passed; slack: setup −3.7 ps at SS, 9 endpoints
-``mbc_pair_eco1``  87480f7     not finished; slack and frozen open on their 'tool:' rows, 26
-                               checks passed before ``drc``
+``mbc_pair_eco1``  87480f7     SIGNOFF OPEN, 27 passed; open: slack and frozen ('tool:' rows)
 other pairs        --          not run (``mbc_pair``, ``mbc_pair_r4``, ``mbc_pair_1g2``)
 =================  ==========  ==============================================================
 

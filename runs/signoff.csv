@@ -73,19 +73,19 @@ mbc_pair_1g2,setup_slack_ns,-0.248487
 mbc_pair_1g2,synth_cells,0
 mbc_pair_1g2,timed_endpoints,3334
 mbc_pair_1g2,wire_length_um,29897.5
-mbc_pair_eco1,cell_area_um2,131.628
+mbc_pair_eco1,cell_area_um2,131.862
 mbc_pair_eco1,core_area_um2,138340
 mbc_pair_eco1,die_area_um2,139968
 mbc_pair_eco1,excepted_endpoints,16
 mbc_pair_eco1,exceptions,8
-mbc_pair_eco1,hold_slack_ns,-0.244526
+mbc_pair_eco1,hold_slack_ns,-0.233176
 mbc_pair_eco1,max_delays_ns,5
 mbc_pair_eco1,period_ns,1
-mbc_pair_eco1,power_mw,155.392
-mbc_pair_eco1,setup_slack_ns,-0.184664
+mbc_pair_eco1,power_mw,155.649
+mbc_pair_eco1,setup_slack_ns,-0.19276
 mbc_pair_eco1,synth_cells,0
 mbc_pair_eco1,timed_endpoints,3334
-mbc_pair_eco1,wire_length_um,29892.3
+mbc_pair_eco1,wire_length_um,29888.1
 mbc_pair_r4,cell_area_um2,132.182
 mbc_pair_r4,core_area_um2,165512
 mbc_pair_r4,die_area_um2,167290
