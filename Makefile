@@ -140,7 +140,27 @@ define eco_round
 
 endef
 
-$(ROUTED): $(RESULTS)/6_final.odb flow/eco.tcl flow/hold_repair.tcl flow/views/extract.tcl tools/flow.mk $(ECO_SDC_FILE)
+# A last step may swap the logic cells of the paths that still miss VT_SWAP_AIM (ps) at SS to
+# their SLVT twins, which keep the footprint, so that the routing stays as it is.
+VT_SWAP_AIM ?=
+define vt_swap
+	EXTRACT_LEFS="$(LEFS) $(addprefix $(PLATFORM_DIR)/lef/,$(VIEW_EXTRACT_LEFS))" \
+	  EXTRACT_DEF=$(ECO_RESULTS)/6_final.def EXTRACT_SPEF=$(ECO_RESULTS)/eco.spef \
+	  RCX_RULES=$(call flow_setting,RCX_RULES) \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/views/extract.tcl \
+	  > $(BUILD)/logs/asap7/$(DESIGN)/eco/extract_swap.log 2>&1
+	SWAP_DESIGN=$(ECO_RESULTS)/6_final.odb SWAP_RESULT=$(ECO_RESULTS)/6_final.tmp \
+	  SWAP_SDC=$(ECO_SDC_FILE) SCAN_ENABLE_FREE=1 SWAP_SPEF=$(ECO_RESULTS)/eco.spef \
+	  SWAP_SETUP_AIM=$(VT_SWAP_AIM) SWAP_HOLD_FLOOR=8 \
+	  SLOW_LIB_FILES="$(call flow_setting,SLOW_LIB_FILES)" \
+	  FAST_LIB_FILES="$(call flow_setting,FAST_LIB_FILES)" $(ROUTER) flow/vt_swap.tcl \
+	  > $(BUILD)/logs/asap7/$(DESIGN)/eco/vt_swap.log 2>&1 || (tail -20 $(BUILD)/logs/asap7/$(DESIGN)/eco/vt_swap.log; exit 1)
+	for suffix in odb def v; do mv $(ECO_RESULTS)/6_final.tmp.$$suffix $(ECO_RESULTS)/6_final.$$suffix; done
+
+endef
+
+$(ROUTED): $(RESULTS)/6_final.odb flow/eco.tcl flow/hold_repair.tcl flow/views/extract.tcl tools/flow.mk $(ECO_SDC_FILE) \
+  $(if $(VT_SWAP_AIM),flow/vt_swap.tcl)
 	mkdir -p $(ECO_RESULTS) $(BUILD)/logs/asap7/$(DESIGN)/eco
 	EXTRACT_LEFS="$(LEFS) $(addprefix $(PLATFORM_DIR)/lef/,$(VIEW_EXTRACT_LEFS))" \
 	  EXTRACT_DEF=$(RESULTS)/6_final.def EXTRACT_SPEF=$(ECO_RESULTS)/eco.spef \
@@ -158,6 +178,7 @@ $(ROUTED): $(RESULTS)/6_final.odb flow/eco.tcl flow/hold_repair.tcl flow/views/e
 	  > $(BUILD)/logs/asap7/$(DESIGN)/eco/eco.log 2>&1 || (tail -20 $(BUILD)/logs/asap7/$(DESIGN)/eco/eco.log; exit 1)
 	for suffix in odb def v; do mv $(ECO_RESULTS)/6_final.tmp.$$suffix $(ECO_RESULTS)/6_final.$$suffix; done
 	$(foreach round,$(wordlist 2,$(ECO_ROUNDS),1 2 3 4),$(call eco_round,$(round)))
+	$(if $(VT_SWAP_AIM),$(vt_swap))
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	rm -f $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
 	$(ORFS) FLOW_VARIANT=eco do-gds
@@ -1082,10 +1103,14 @@ GRADE_FUNC_SDC := grade/1g2/mbc_1g2_func.sdc
 GRADE_DONT_USE := $(DONT_USE) CKINVDC*_ASAP7*
 GRADE_SETTINGS = BUILD=$(GRADE_BUILD) FLOW_CONFIG=grade/1g2/config.mk FUNC_SDC=$(GRADE_FUNC_SDC) \
   RTL_LIST=$(GRADE_RTL_LIST) DONT_USE="$(GRADE_DONT_USE)" ECO_SDC_FILE=grade/1g2/mbc_1g2_flow.sdc \
-  ECO_ROUNDS=$(GRADE_ECO_ROUNDS)
+  ECO_ROUNDS=$(GRADE_ECO_ROUNDS) VT_SWAP_AIM=$(GRADE_VT_SWAP_AIM)
 # At 833 ps the first round left the filter's and the mix's adders up to 21.5 ps short at SS
 # (release 1.7's layout), and a second round on the routed result took them to 5.4 ps.
 GRADE_ECO_ROUNDS ?= 3
+# The third round's repair stopped at the reset aim's ends, whose cells are SLVT already, and
+# left the mix's adders 3.7 ps short at sign-off. The swap aims at 12 ps, to leave room for the
+# pair's flat timing.
+GRADE_VT_SWAP_AIM ?= 12
 
 .PHONY: 1g2-source 1g2-synth 1g2-place
 
