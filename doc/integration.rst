@@ -195,14 +195,14 @@ budgets below count from the block's registers and hold only then. A tree that
 balances the ``clk`` pin with the chip's registers leaves the block's registers
 about 290 ps late at SS. North input hold (0 ps budget, 4.9 ps margin at FF) and
 south output setup then fail. The pair shows this at sign-off, where the budgets
-count from its clock port. Input hold misses by 245 ps and output setup by
-185 ps there (run 013). ``ring_clk`` is handled the same way.
+count from its clock port. Input hold misses by 233.1 ps and output setup by
+192.8 ps there (run 026). ``ring_clk`` is handled the same way.
 
 The six ``clk`` pins must also be balanced with each other. A seam path runs
 from a register in one copy to a register in the next with no wire between the
 pins, so the skew between neighbouring ``clk`` pins adds to it directly. In the
-pair's flat timing (``make check_seam``, run 013) the seam had +470.2 ps of setup
-at SS and +83.2 ps of hold at FF.
+pair's flat timing (``make check_seam``, run 025) the seam had +470.0 ps of setup
+at SS and +81.5 ps of hold at FF.
 
 
 Flat timing inside the block
@@ -236,12 +236,10 @@ both copies flat under the pair, the views' SPEF             33.8 ps  0.0 ps
 * The timer, 0.6 ps on that path. The router's timer and sign-off's differ on
   some cells with the same slews, loads and parasitics.
 
-On the release 1.2 layout (run 013) the flat reading inside each copy is
-+106.1 ps at SS, on the same path and with the same slack as the block's
-sign-off (``u_gather_b.tap_data[282]`` to ``u_filter_b.sum[38]``). The block's
-worst setup, +97.1 ps, is the input path from ``n_vec_fid[0]`` into the
-working configuration's clock gate. The two timers do not always agree this
-well. On a candidate layout of run 013 the path ``u_mix.side_read[0]`` to
+On the release 1.7 layout (run 025) the flat reading inside each copy is
++40.8 ps at SS, on the path of the block's worst setup at sign-off
+(``u_mix.side_read[0]`` to ``u_mix.beat[17]``, +41.3 ps). The two timers do not
+always agree this well. On a candidate layout of run 013 the path ``u_mix.side_read[0]`` to
 ``u_mix.beat[29]`` read +31.8 ps in the router's timer, flat and alone, and
 +38.0 ps at sign-off. 5.3 ps of that came from one AO331x1 stage (A2 to Y)
 with the same input slew and load in both, which points at their choice among
@@ -286,9 +284,9 @@ ahead of the first register only behind ``n_refa_valid`` and ``n_refb_valid``
 (four gates), ``n_vec_valid``, ``n_vec_sof`` and ``n_vec_fid`` (four to seven
 gates, into the clock gate of the working configuration), ``n_vec_sol`` (two)
 and ``s_ready`` (six). The tightest hold of the block is at the vector inputs
-(``n_vec_conf``, ``n_vec_mvx``, ``n_vec_mvy``), +4.9 ps at FF in run 013.
-``make report_record`` on the run 013 block counted 430 hold cells behind the
-north inputs and 171 at the halo pins, mostly one delay cell (HB3xp67) a port.
+and the reference data (``n_vec_conf``, ``n_refb_data``), +5.5 ps at FF in
+run 025. ``make report_record`` on the run 025 block counted 448 hold cells
+behind the north inputs and 174 at the halo pins, 816 in all.
 
 
 Power
@@ -379,14 +377,14 @@ Scan
 
 Each copy has 16 chains, stitched by location in the flow and ordered again by
 clock gate and leaf once the clock tree stands. The lengths come from
-build/mbc/results/asap7/mbc/base/scan_chains_cts.txt of the run 013 layout:
+build/mbc/results/asap7/mbc/base/scan_chains_cts.txt of the run 025 layout:
 
 ========  =============  ========  ==========================
 chains    flops a chain  clock     ``scan_out`` against
                                    ``scan_in``
 ========  =============  ========  ==========================
-0 to 10   781            clk       inverted
-11 to 14  780            clk       true
+0 to 2    785            clk       inverted
+3 to 14   784            clk       true
 15        226            ring_clk  true
 ========  =============  ========  ==========================
 
@@ -399,7 +397,7 @@ and ``scan_en`` = 1, both clocks at 100 MHz and asynchronous to each other, and
 4 ns budgets at every port (constraints/mbc_shift.sdc). In test mode the resets
 come straight from their pins, every clock gate is open and the SRAM enables are
 held low while ``scan_en`` is 1. ``make scan_shift`` shifted all 16 chains of the
-run 013 layout without a lost bit. Capture at speed in test mode has no
+run 025 layout without a lost bit. Capture at speed in test mode has no
 constraint set and is not timed.
 
 
