@@ -303,6 +303,8 @@ module mbc_tb;
   int   out_end = 0, hw_out_end = 0, he_out_end = 0;
   int   vec_hold = NEVER;
   int   refa_stop = NEVER;                // reference A alone stops before this beat
+  int   refa_sent;                        // beats reference A's source has sent
+  int   refa_skip = 0;                    // case beats reference A's source passed over
   int   refb_stop = NEVER;                // reference B alone stops before this beat
   int   bad_sol_index = NEVER;            // vector sent with its sol inverted
   int   bad_sof_index = NEVER;            // west halo beat sent with sof and the next fid
@@ -351,9 +353,12 @@ module mbc_tb;
   assign he_in_limit = smallest(he_in_end, (halo_open_frame + 1 + east_lead) * halo_frame);
 
   mbc_tb_source #(.WIDTH(164)) u_refa (
-    .clk (clk), .seed (seed + 11), .gap_percent (refa_gap_percent), .limit (smallest(ref_end, refa_stop)),
-    .beat (refa_beat), .index (refa_index), .data (refa_word), .valid (n_refa_valid), .ready (n_refa_ready)
+    .clk (clk), .seed (seed + 11), .gap_percent (refa_gap_percent),
+    .limit (smallest(ref_end, refa_stop) - refa_skip),
+    .beat (refa_beat), .index (refa_sent), .data (refa_word), .valid (n_refa_valid), .ready (n_refa_ready)
   );
+
+  assign refa_index = refa_sent + refa_skip;
 
   mbc_tb_source #(.WIDTH(164)) u_refb (
     .clk (clk), .seed (seed + 23), .gap_percent (refb_gap_percent), .limit (smallest(ref_end, refb_stop)),
@@ -393,12 +398,16 @@ module mbc_tb;
   logic        west_unchecked = 1'b0;     // halo output beats taken without a comparison
   logic        east_unchecked = 1'b0;
   bit          out_open [0:VEC_DEPTH-1];  // output beats whose pixels are taken without a comparison
+  logic        out_restart = 1'b0;        // the output may leave its frame for the one at out_restart_index
+  int          out_restart_index = 0;
+  logic [83:0] out_restart_beat;
 
   assign out_expected = {out_beats[wrap(out_index, out_count)][83:80],
                          out_open[wrap(out_index, out_count)] ? s_pix : out_beats[wrap(out_index, out_count)][79:0]}
                         ^ {2'b0, out_index == bad_sol_index, 81'b0};
   assign hw_out_expected = hw_out_beats[wrap(hw_out_index, hw_out_count)];
   assign he_out_expected = he_out_beats[wrap(he_out_index, he_out_count)];
+  assign out_restart_beat = out_beats[wrap(out_restart_index, out_count)];
   assign hw_restart_beat = hw_out_beats[wrap(restart_index, hw_out_count)];
   assign he_restart_beat = he_out_beats[wrap(restart_index, he_out_count)];
 
@@ -406,7 +415,8 @@ module mbc_tb;
     .clk (clk), .cycle (cycle), .seed (seed + 67), .stall_percent (stall_percent), .flush (!rst_n),
     .jump (sink_jump), .jump_index (out_jump_index), .limit (out_end),
     .got ({s_fid, s_sol, s_sof, s_pix}), .valid (s_valid), .ready (s_ready),
-    .expected (out_expected), .allow_restart (1'b0), .restart_index (0), .restart_beat (84'h0),
+    .expected (out_expected), .allow_restart (out_restart), .restart_index (out_restart_index),
+    .restart_beat (out_restart_beat),
     .index (out_index)
   );
 
@@ -475,9 +485,10 @@ module mbc_tb;
     if (rst_n && east_edge && he_in_ready)
       fail($sformatf("he_in_ready is high at cycle %0d on an east edge copy", cycle));
 
-    // at most one vector per five cycles once the vector stream runs
+    // At most one vector per five cycles once the vector stream runs. A restart moves
+    // lock_start on to the new frame, and the check waits for that frame's sof.
     vec_ready_history <= {vec_ready_history[2:0], n_vec_ready};
-    if (!rst_n) begin
+    if (!rst_n || vec_index < lock_start) begin
       vec_locked <= 1'b0;
     end else if (vec_locked) begin
       if (n_vec_ready && |vec_ready_history)
@@ -553,7 +564,10 @@ module mbc_tb;
       vec_cycle[vec_index % VEC_DEPTH] <= cycle;
 
     if (rst_n && s_valid && s_ready && out_index < out_end) begin
-      automatic int latency = cycle - vec_cycle[out_index % VEC_DEPTH];
+      // A beat that takes the output to its restart frame belongs to the vector at that index
+      automatic int vector = (out_restart && s_sof && {s_fid, s_sol, s_sof, s_pix} === out_restart_beat)
+                             ? out_restart_index : out_index;
+      automatic int latency = cycle - vec_cycle[vector % VEC_DEPTH];
       automatic int band = (out_index / 2560) % 64;
       if (check_latency && latency > LATENCY_LIMIT)
         fail($sformatf("output beat %0d at cycle %0d came %0d cycles after its vector", out_index, cycle, latency));

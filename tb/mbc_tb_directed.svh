@@ -648,6 +648,67 @@ task automatic run_edge_set_ahead(input logic hold_b);
   finish_or_stop();
 endtask
 
+// REFERENCE A RESTART IN MID-BAND
+// The workload runs as three frames. Reference A's source gives up frame 0
+// at beat RESTART_BEAT of the middle row of the second band and sends frame
+// 1's sof as its next beat. Reference B, the vectors and both neighbours go
+// on with frame 0 and then frame 1, and the block discards what is left of
+// frame 0 on each. The running stream's newer sof must restart the block,
+// with restart_seen and without sync_error, and be taken as frame 1's first
+// beat. Frames 1 and 2 must then come out in full, and every output may
+// leave frame 0 for frame 1 once.
+localparam int RESTART_BEAT = 37;
+
+task automatic run_restart_ref_a();
+  automatic status_t status = '{frame_locked: 1'b1, default: 1'b0};
+  automatic int      restart_at;
+  automatic int      moved;
+  automatic int      seen;
+  load_case("workload");
+  if (frames != 1 || bands != 2 || west_edge || east_edge)
+    fail("case workload needs one frame of two bands and a neighbour on each side");
+  repeat_frames(3);
+  restart_at = (rows + rows / 2) * 160 + RESTART_BEAT;
+  plan(frames);
+  check_latency = 1'b1;
+  check_order = 1'b1;
+  refa_stop = restart_at;
+  bring_up(0);
+
+  reach_output(600);
+  read_ring("before reference A's restart", case_config, status, case_config);
+
+  // reference A stops in mid-row, with nothing on offer
+  moved = cycle;
+  seen = refa_index;
+  while (refa_index < restart_at || n_refa_valid) begin
+    @(negedge clk);
+    if (refa_index != seen)
+      moved = cycle;
+    seen = refa_index;
+    if (cycle - moved > STOP_CYCLES)
+      fail($sformatf("reference A stopped before beat %0d of frame 0; %s", restart_at, stream_report()));
+  end
+
+  // frame 1's sof comes next, and the checkers may follow it
+  lock_start = vec_frame;
+  out_restart_index = vec_frame;
+  out_restart = 1'b1;
+  restart_index = halo_frame;
+  allow_restart = 1'b1;
+  refa_skip = ref_frame - restart_at;
+  refa_stop = NEVER;
+  $display("reference A sends frame 1's sof after band row %0d beat %0d of frame 0, cycle %0d; %s",
+           (restart_at % ref_frame) / 160 % rows, RESTART_BEAT, cycle, stream_report());
+
+  reach_output(vec_frame + 600);
+  status.restart_seen = 1'b1;
+  read_ring("after reference A's restart in mid-band", case_config, status, case_config);
+  finish_or_stop();
+  if (!hw_restarted || !he_restarted)
+    fail("a halo output never started frame 1");
+endtask
+
 // DISPATCH
 task automatic directed_test(input string name, output bit known);
   known = 1'b1;
@@ -667,6 +728,7 @@ task automatic directed_test(input string name, output bit known);
     "edge_east_set":       run_edge_set(1);
     "edge_west_set_ahead": run_edge_set_ahead(1'b0);
     "edge_west_set_held":  run_edge_set_ahead(1'b1);
+    "restart_ref_a":       run_restart_ref_a();
     default:               known = 1'b0;
   endcase
 endtask
