@@ -32,6 +32,7 @@ plusargs = ["+test=live_late_first",
             "+test=live_stop_lead_3",
             "+test=live_stop_lead_2",
             "+test=directed_west_merge",
+            "+test=restart_ref_a",
             "+test=first_row_halo",
             "+test=enable_off_halo",
             "+test=reset_readies",

@@ -106,6 +106,7 @@ plusargs = ["+test=live_late_first +cases=build/r4/source/tests/cases",
             "+test=live_band_start_east +cases=build/r4/source/tests/cases",
             "+test=directed_west_merge +cases=build/r4/source/tests/cases",
             "+test=directed_config_waiting +cases=build/r4/source/tests/cases",
+            "+test=restart_ref_a +cases=build/r4/source/tests/cases",
             "+test=first_row_halo +cases=build/r4/source/tests/cases",
             "+test=enable_off_halo +cases=build/r4/source/tests/cases",
             "+test=reset_readies +cases=build/r4/source/tests/cases",
