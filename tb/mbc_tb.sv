@@ -306,6 +306,8 @@ module mbc_tb;
   int   refa_sent;                        // beats reference A's source has sent
   int   refa_skip = 0;                    // case beats reference A's source passed over
   int   refb_stop = NEVER;                // reference B alone stops before this beat
+  int   refb_sent;
+  int   refb_skip = 0;
   int   bad_sol_index = NEVER;            // vector sent with its sol inverted
   int   bad_sof_index = NEVER;            // west halo beat sent with sof and the next fid
   int   refa_gap_percent = 0, refb_gap_percent = 0, vec_gap_percent = 0;
@@ -361,9 +363,12 @@ module mbc_tb;
   assign refa_index = refa_sent + refa_skip;
 
   mbc_tb_source #(.WIDTH(164)) u_refb (
-    .clk (clk), .seed (seed + 23), .gap_percent (refb_gap_percent), .limit (smallest(ref_end, refb_stop)),
-    .beat (refb_beat), .index (refb_index), .data (refb_word), .valid (n_refb_valid), .ready (n_refb_ready)
+    .clk (clk), .seed (seed + 23), .gap_percent (refb_gap_percent),
+    .limit (smallest(ref_end, refb_stop) - refb_skip),
+    .beat (refb_beat), .index (refb_sent), .data (refb_word), .valid (n_refb_valid), .ready (n_refb_ready)
   );
+
+  assign refb_index = refb_sent + refb_skip;
 
   mbc_tb_source #(.WIDTH(114)) u_vec (
     .clk (clk), .seed (seed + 37), .gap_percent (vec_gap_percent), .limit (vec_limit),

@@ -648,19 +648,42 @@ task automatic run_edge_set_ahead(input logic hold_b);
   finish_or_stop();
 endtask
 
-// REFERENCE A RESTART IN MID-BAND
-// The workload runs as three frames. Reference A's source gives up frame 0
-// at beat RESTART_BEAT of the middle row of the second band and sends frame
-// 1's sof as its next beat. Reference B, the vectors and both neighbours go
-// on with frame 0 and then frame 1, and the block discards what is left of
-// frame 0 on each. The running stream's newer sof must restart the block,
-// with restart_seen and without sync_error, and be taken as frame 1's first
-// beat. Frames 1 and 2 must then come out in full, and every output may
-// leave frame 0 for frame 1 once.
+// RESTART IN MID-BAND
+// The workload runs as three frames. One reference gives up frame 0 at beat
+// RESTART_BEAT of the middle row of the second band and sends frame 1's sof
+// as its next beat. The other streams and the vectors go on with frame 0
+// and then frame 1, and the block discards what is left of frame 0 on each.
+// The newer sof must restart the block, with restart_seen and without
+// sync_error, and be taken as frame 1's first beat. Frames 1 and 2 must then
+// come out in full, and every output may leave frame 0 for frame 1 once.
 localparam int RESTART_BEAT = 37;
 
-task automatic run_restart_ref_a();
+typedef enum int {RESTART_REF_A, RESTART_REF_B} restart_stream_t;
+
+function automatic string restart_name(input restart_stream_t stream);
+  case (stream)
+    RESTART_REF_A: return "reference A";
+    default:       return "reference B";
+  endcase
+endfunction
+
+function automatic int restart_position(input restart_stream_t stream);
+  case (stream)
+    RESTART_REF_A: return refa_index;
+    default:       return refb_index;
+  endcase
+endfunction
+
+function automatic logic restart_offered(input restart_stream_t stream);
+  case (stream)
+    RESTART_REF_A: return n_refa_valid;
+    default:       return n_refb_valid;
+  endcase
+endfunction
+
+task automatic run_restart(input restart_stream_t stream);
   automatic status_t status = '{frame_locked: 1'b1, default: 1'b0};
+  automatic string   what = restart_name(stream);
   automatic int      restart_at;
   automatic int      moved;
   automatic int      seen;
@@ -672,22 +695,25 @@ task automatic run_restart_ref_a();
   plan(frames);
   check_latency = 1'b1;
   check_order = 1'b1;
-  refa_stop = restart_at;
+  case (stream)
+    RESTART_REF_A: refa_stop = restart_at;
+    default:       refb_stop = restart_at;
+  endcase
   bring_up(0);
 
   reach_output(600);
-  read_ring("before reference A's restart", case_config, status, case_config);
+  read_ring($sformatf("before the restart of %s", what), case_config, status, case_config);
 
-  // reference A stops in mid-row, with nothing on offer
+  // the reference stops in mid-row, with nothing on offer
   moved = cycle;
-  seen = refa_index;
-  while (refa_index < restart_at || n_refa_valid) begin
+  seen = restart_position(stream);
+  while (restart_position(stream) < restart_at || restart_offered(stream)) begin
     @(negedge clk);
-    if (refa_index != seen)
+    if (restart_position(stream) != seen)
       moved = cycle;
-    seen = refa_index;
+    seen = restart_position(stream);
     if (cycle - moved > STOP_CYCLES)
-      fail($sformatf("reference A stopped before beat %0d of frame 0; %s", restart_at, stream_report()));
+      fail($sformatf("%s stopped before beat %0d of frame 0; %s", what, restart_at, stream_report()));
   end
 
   // frame 1's sof comes next, and the checkers may follow it
@@ -696,14 +722,22 @@ task automatic run_restart_ref_a();
   out_restart = 1'b1;
   restart_index = halo_frame;
   allow_restart = 1'b1;
-  refa_skip = ref_frame - restart_at;
-  refa_stop = NEVER;
-  $display("reference A sends frame 1's sof after band row %0d beat %0d of frame 0, cycle %0d; %s",
-           (restart_at % ref_frame) / 160 % rows, RESTART_BEAT, cycle, stream_report());
+  case (stream)
+    RESTART_REF_A: begin
+      refa_skip = ref_frame - restart_at;
+      refa_stop = NEVER;
+    end
+    default: begin
+      refb_skip = ref_frame - restart_at;
+      refb_stop = NEVER;
+    end
+  endcase
+  $display("%s sends frame 1's sof after band row %0d beat %0d of frame 0, cycle %0d; %s", what,
+           restart_at / 160 % rows, RESTART_BEAT, cycle, stream_report());
 
   reach_output(vec_frame + 600);
   status.restart_seen = 1'b1;
-  read_ring("after reference A's restart in mid-band", case_config, status, case_config);
+  read_ring($sformatf("after the restart of %s in mid-band", what), case_config, status, case_config);
   finish_or_stop();
   if (!hw_restarted || !he_restarted)
     fail("a halo output never started frame 1");
@@ -728,7 +762,8 @@ task automatic directed_test(input string name, output bit known);
     "edge_east_set":       run_edge_set(1);
     "edge_west_set_ahead": run_edge_set_ahead(1'b0);
     "edge_west_set_held":  run_edge_set_ahead(1'b1);
-    "restart_ref_a":       run_restart_ref_a();
+    "restart_ref_a":       run_restart(RESTART_REF_A);
+    "restart_ref_b":       run_restart(RESTART_REF_B);
     default:               known = 1'b0;
   endcase
 endtask
