@@ -310,6 +310,8 @@ module mbc_tb;
   int   refb_skip = 0;
   int   bad_sol_index = NEVER;            // vector sent with its sol inverted
   int   bad_sof_index = NEVER;            // west halo beat sent with sof and the next fid
+  int   east_sent;                        // beats the east neighbour has sent
+  int   east_skip = 0;                    // case beats the east neighbour passed over
   int   refa_gap_percent = 0, refb_gap_percent = 0, vec_gap_percent = 0;
   int   west_gap_percent = 0, east_gap_percent = 0;
   int   stall_percent = 0, halo_stall_percent = 0;
@@ -383,9 +385,11 @@ module mbc_tb;
 
   mbc_tb_halo_source u_east_source (
     .clk (clk), .seed (seed + 53), .gap_percent (east_gap_percent), .active (neighbours_active),
-    .limit (he_in_limit), .jump (source_jump), .jump_index (east_jump_index),
-    .beat (he_in_beat), .index (he_in_index), .data (he_in_word), .valid (he_in_valid), .ready (he_in_ready)
+    .limit (he_in_limit - east_skip), .jump (source_jump), .jump_index (east_jump_index - east_skip),
+    .beat (he_in_beat), .index (east_sent), .data (he_in_word), .valid (he_in_valid), .ready (he_in_ready)
   );
+
+  assign he_in_index = east_sent + east_skip;
 
   assign {n_refa_fid, n_refa_sol, n_refa_sof, n_refa_data} = refa_word;
   assign {n_refb_fid, n_refb_sol, n_refb_sof, n_refb_data} = refb_word;

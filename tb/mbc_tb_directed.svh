@@ -649,41 +649,47 @@ task automatic run_edge_set_ahead(input logic hold_b);
 endtask
 
 // RESTART IN MID-BAND
-// The workload runs as three frames. One reference gives up frame 0 at beat
-// RESTART_BEAT of the middle row of the second band and sends frame 1's sof
-// as its next beat. The other streams and the vectors go on with frame 0
-// and then frame 1, and the block discards what is left of frame 0 on each.
-// The newer sof must restart the block, with restart_seen and without
-// sync_error, and be taken as frame 1's first beat. Frames 1 and 2 must then
-// come out in full, and every output may leave frame 0 for frame 1 once.
+// The workload runs as three frames. One running stream gives up frame 0 in
+// the middle row of the second band and sends frame 1's sof as its next
+// beat: reference A or B at beat RESTART_BEAT of that row, the east
+// neighbour at the row's first halo beat. The other streams and the vectors
+// go on with frame 0 and then frame 1, and the block discards what is left
+// of frame 0 on each. The newer sof must restart the block, with
+// restart_seen and without sync_error, and be taken as frame 1's first beat.
+// Frames 1 and 2 must then come out in full, and every output may leave
+// frame 0 for frame 1 once.
 localparam int RESTART_BEAT = 37;
 
-typedef enum int {RESTART_REF_A, RESTART_REF_B} restart_stream_t;
+typedef enum int {RESTART_REF_A, RESTART_REF_B, RESTART_EAST} restart_stream_t;
 
 function automatic string restart_name(input restart_stream_t stream);
   case (stream)
     RESTART_REF_A: return "reference A";
-    default:       return "reference B";
+    RESTART_REF_B: return "reference B";
+    default:       return "the east halo";
   endcase
 endfunction
 
 function automatic int restart_position(input restart_stream_t stream);
   case (stream)
     RESTART_REF_A: return refa_index;
-    default:       return refb_index;
+    RESTART_REF_B: return refb_index;
+    default:       return he_in_index;
   endcase
 endfunction
 
 function automatic logic restart_offered(input restart_stream_t stream);
   case (stream)
     RESTART_REF_A: return n_refa_valid;
-    default:       return n_refb_valid;
+    RESTART_REF_B: return n_refb_valid;
+    default:       return he_in_valid;
   endcase
 endfunction
 
 task automatic run_restart(input restart_stream_t stream);
   automatic status_t status = '{frame_locked: 1'b1, default: 1'b0};
   automatic string   what = restart_name(stream);
+  automatic int      row_beats = stream == RESTART_EAST ? 32 : 160;
   automatic int      restart_at;
   automatic int      moved;
   automatic int      seen;
@@ -691,20 +697,21 @@ task automatic run_restart(input restart_stream_t stream);
   if (frames != 1 || bands != 2 || west_edge || east_edge)
     fail("case workload needs one frame of two bands and a neighbour on each side");
   repeat_frames(3);
-  restart_at = (rows + rows / 2) * 160 + RESTART_BEAT;
+  restart_at = (rows + rows / 2) * row_beats + (stream == RESTART_EAST ? 0 : RESTART_BEAT);
   plan(frames);
   check_latency = 1'b1;
   check_order = 1'b1;
   case (stream)
     RESTART_REF_A: refa_stop = restart_at;
-    default:       refb_stop = restart_at;
+    RESTART_REF_B: refb_stop = restart_at;
+    default:       he_in_end = restart_at;
   endcase
   bring_up(0);
 
   reach_output(600);
   read_ring($sformatf("before the restart of %s", what), case_config, status, case_config);
 
-  // the reference stops in mid-row, with nothing on offer
+  // the stream stops in mid-band, with nothing on offer
   moved = cycle;
   seen = restart_position(stream);
   while (restart_position(stream) < restart_at || restart_offered(stream)) begin
@@ -727,15 +734,22 @@ task automatic run_restart(input restart_stream_t stream);
       refa_skip = ref_frame - restart_at;
       refa_stop = NEVER;
     end
-    default: begin
+    RESTART_REF_B: begin
       refb_skip = ref_frame - restart_at;
       refb_stop = NEVER;
     end
+    default: begin
+      // The neighbour is now a frame ahead of our references.
+      east_lead = 1;
+      east_skip = halo_frame - restart_at;
+      he_in_end = frames * halo_frame;
+    end
   endcase
   $display("%s sends frame 1's sof after band row %0d beat %0d of frame 0, cycle %0d; %s", what,
-           restart_at / 160 % rows, RESTART_BEAT, cycle, stream_report());
+           restart_at / row_beats % rows, restart_at % row_beats, cycle, stream_report());
 
   reach_output(vec_frame + 600);
+  east_lead = 0;
   status.restart_seen = 1'b1;
   read_ring($sformatf("after the restart of %s in mid-band", what), case_config, status, case_config);
   finish_or_stop();
@@ -764,6 +778,7 @@ task automatic directed_test(input string name, output bit known);
     "edge_west_set_held":  run_edge_set_ahead(1'b1);
     "restart_ref_a":       run_restart(RESTART_REF_A);
     "restart_ref_b":       run_restart(RESTART_REF_B);
+    "restart_halo_east":   run_restart(RESTART_EAST);
     default:               known = 1'b0;
   endcase
 endtask
