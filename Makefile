@@ -1203,7 +1203,7 @@ LIVE_BLOCK_TWO := live_band_inside_2 live_band_start_2 live_frame_start_2 live_f
 LIVE_PAIR := live_band live_band_east live_band_start live_frame_end live_edges live_late_first
 LIVE_PAIR_ONE :=
 LIVE_PAIR_TWO := live_band_2 live_band_start_2 live_frame_end_2 live_edges_2 live_band_chain_2
-DIRECTED_BLOCK := directed_west_merge restart_ref_a
+DIRECTED_BLOCK := directed_west_merge restart_ref_a restart_ref_b restart_halo_east
 DIRECTED_PAIR := directed_west_merge directed_seam_merge
 # Cases of the frame lock, halo receive, reset and edge switch faults mended in release 1.7.
 # fetch_order_reset, a shared reset inside a frame's first row under the documented fetch order,
