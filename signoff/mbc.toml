@@ -33,6 +33,8 @@ plusargs = ["+test=live_late_first",
             "+test=live_stop_lead_2",
             "+test=directed_west_merge",
             "+test=restart_ref_a",
+            "+test=restart_ref_b",
+            "+test=restart_halo_east",
             "+test=first_row_halo",
             "+test=enable_off_halo",
             "+test=reset_readies",

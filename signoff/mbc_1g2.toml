@@ -42,6 +42,8 @@ plusargs = ["+test=live_late_first +cases=build/1g2/source/tests/cases",
             "+test=live_edge_east_2 +cases=build/1g2/source/tests/cases",
             "+test=directed_west_merge +cases=build/1g2/source/tests/cases",
             "+test=restart_ref_a +cases=build/1g2/source/tests/cases",
+            "+test=restart_ref_b +cases=build/1g2/source/tests/cases",
+            "+test=restart_halo_east +cases=build/1g2/source/tests/cases",
             "+test=first_row_halo +cases=build/1g2/source/tests/cases",
             "+test=enable_off_halo +cases=build/1g2/source/tests/cases",
             "+test=reset_readies +cases=build/1g2/source/tests/cases",

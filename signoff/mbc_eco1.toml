@@ -39,6 +39,8 @@ plusargs = ["+test=live_late_first +cases=build/eco1/source/tests/cases",
             "+test=live_stop_lead_2 +cases=build/eco1/source/tests/cases",
             "+test=directed_west_merge +cases=build/eco1/source/tests/cases",
             "+test=restart_ref_a +cases=build/eco1/source/tests/cases",
+            "+test=restart_ref_b +cases=build/eco1/source/tests/cases",
+            "+test=restart_halo_east +cases=build/eco1/source/tests/cases",
             "+test=first_row_halo +cases=build/eco1/source/tests/cases",
             "+test=enable_off_halo +cases=build/eco1/source/tests/cases",
             "+test=reset_readies +cases=build/eco1/source/tests/cases",

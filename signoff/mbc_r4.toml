@@ -107,6 +107,8 @@ plusargs = ["+test=live_late_first +cases=build/r4/source/tests/cases",
             "+test=directed_west_merge +cases=build/r4/source/tests/cases",
             "+test=directed_config_waiting +cases=build/r4/source/tests/cases",
             "+test=restart_ref_a +cases=build/r4/source/tests/cases",
+            "+test=restart_ref_b +cases=build/r4/source/tests/cases",
+            "+test=restart_halo_east +cases=build/r4/source/tests/cases",
             "+test=first_row_halo +cases=build/r4/source/tests/cases",
             "+test=enable_off_halo +cases=build/r4/source/tests/cases",
             "+test=reset_readies +cases=build/r4/source/tests/cases",
