@@ -47,19 +47,19 @@ mbc_eco1,setup_slack_ns,0.041309
 mbc_eco1,synth_cells,48969
 mbc_eco1,timed_endpoints,52654
 mbc_eco1,wire_length_um,680098
-mbc_pair,cell_area_um2,131.628
+mbc_pair,cell_area_um2,131.862
 mbc_pair,core_area_um2,138340
 mbc_pair,die_area_um2,139968
 mbc_pair,excepted_endpoints,16
 mbc_pair,exceptions,8
-mbc_pair,hold_slack_ns,-0.244526
+mbc_pair,hold_slack_ns,-0.233067
 mbc_pair,max_delays_ns,5
 mbc_pair,period_ns,1
-mbc_pair,power_mw,155.391
-mbc_pair,setup_slack_ns,-0.184664
+mbc_pair,power_mw,155.649
+mbc_pair,setup_slack_ns,-0.19276
 mbc_pair,synth_cells,0
 mbc_pair,timed_endpoints,3334
-mbc_pair,wire_length_um,29892.3
+mbc_pair,wire_length_um,29888.1
 mbc_pair_1g2,cell_area_um2,131.803
 mbc_pair_1g2,core_area_um2,138340
 mbc_pair_1g2,die_area_um2,139968
