@@ -547,21 +547,21 @@ band start passes, and 11 stops (``live_band_start_east`` and
 ``live_band_start_east_11``, run 023).
 
 The derivative's Liberty views carry its own insertion. The chip's tree must
-allow for these arcs (rise, first index of each table, run 023):
+allow for these arcs (rise, first index of each table, run 026):
 
 ======  =========================  =========================  ========================
 corner  clk max_clock_tree_path    clk min_clock_tree_path    ring_clk max / min
 ======  =========================  =========================  ========================
-SS      300.0 ps                   230.6 ps                   91.0 / 83.9 ps
-TT      237.3 ps                   182.3 ps                   71.2 / 66.2 ps
-FF      204.1 ps                   156.8 ps                   60.6 / 56.1 ps
+SS      292.8 ps                   222.3 ps                   173.1 / 165.0 ps
+TT      236.0 ps                   177.1 ps                   140.6 / 132.7 ps
+FF      206.9 ps                   152.6 ps                   123.7 / 116.0 ps
 ======  =========================  =========================  ========================
 
 Two abutted copies (``mbc_pair_r4``) give the seam figures. The flat timing of
-``make r4-check_seam`` passes in func and shift at SS, TT and FF. The worst
-input hold is +11.8 ps at FF, the worst output setup +53.8 ps at SS, the core
-reset's setup +27.6 ps at SS, and hold inside the copies +8.4 ps at FF. The
-routed block keeps 180 ps of the core reset's bound for the chip's feed to its
-``rst_n`` pin, and the pair's feed took 157 ps. Static IR drop above the pair
-is 0.30 % on VDD and 0.30 % on VSS. The pair's port slack stays open at
+``make r4-check_seam`` passes in func and shift at SS, TT and FF (run 026). The
+worst input hold is +14.2 ps at FF, the worst output setup +18.2 ps at SS, the
+core reset's setup +36.1 ps at SS, and hold inside the copies +9.1 ps at FF.
+The routed block keeps 180 ps of the core reset's bound for the chip's feed to
+its ``rst_n`` pin, and the pair's feed took 157 ps in run 023. Static IR drop
+above the pair was 0.30 % on VDD and 0.30 % on VSS in run 023. The pair's port slack stays open at
 sign-off on the released pairs' 'tool:' row.

@@ -102,16 +102,16 @@ mbc_pair_r4,wire_length_um,27296.1
 mbc_r4,bench_band_pixels_per_kcycle,717.6
 mbc_r4,bench_latency_cycles,18
 mbc_r4,bench_pixels_per_kcycle,800
-mbc_r4,cell_area_um2,11164.7
+mbc_r4,cell_area_um2,11164.8
 mbc_r4,core_area_um2,75447.4
 mbc_r4,die_area_um2,76665.1
 mbc_r4,excepted_endpoints,3484
 mbc_r4,exceptions,16
-mbc_r4,hold_slack_ns,0.00808
+mbc_r4,hold_slack_ns,0.009034
 mbc_r4,max_delays_ns,5
 mbc_r4,period_ns,1
-mbc_r4,power_mw,97.8875
-mbc_r4,setup_slack_ns,0.044342
+mbc_r4,power_mw,97.8876
+mbc_r4,setup_slack_ns,0.044346
 mbc_r4,synth_cells,60980
 mbc_r4,timed_endpoints,60248
-mbc_r4,wire_length_um,935821
+mbc_r4,wire_length_um,935839
