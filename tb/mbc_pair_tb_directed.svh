@@ -474,6 +474,71 @@ task automatic run_edge_west_set();
   finish_or_stop();
 endtask
 
+// EDGE FLAG CLEARED
+// The west copy starts with its west edge and a neighbour whose halo carries
+// exactly the edge fill, so every output stays the case's. The update that
+// clears the flag applies at the frame 1 vector sof, and the neighbour then
+// sends from frame 1's first beat. Both references of the west copy must
+// feed the neighbour again from the rows that the join picks. Those beats
+// are counted, not compared, since the first row fed depends on how far the
+// references ran ahead, and they must cover all of frame 2.
+task automatic run_edge_west_clear();
+  automatic logic [98:0] cleared;
+  automatic int          start;
+  load_case("pair_default");
+  if (!outer_edge[0] || case_frames != 1 || ref_frame != band_rows * 160)
+    fail("case pair_default needs one frame of one band and a west edge on the west copy");
+  west_fill_neighbour();
+  plan(0, 3);
+  plan(1, 3);
+  check_latency = 1'b1;
+  halo_jump_index = '{halo_frame, 0};
+  pulse_jumps(1'b1, 1'b1);
+  halo_jump_index = '{0, 0};
+  bring_up();
+
+  wait_for_outputs(400, 400);
+  vec_hold = '{vec_frame, vec_frame};
+  cleared = copy_config[0];
+  cleared[1] = 1'b0;
+  write_ring(cleared, copy_config[1]);
+  vec_hold = '{vec_frame + 1, vec_frame + 1};
+
+  start = cycle;
+  while (vector_index(0) <= vec_frame) begin
+    @(negedge clk);
+    if (cycle - start > STOP_CYCLES)
+      fail($sformatf("the west copy's vector sof of frame 1 did not transfer; %s", pair_report()));
+  end
+  outer_unchecked[0] = 1'b1;
+  outer_edge[0] = 1'b0;
+  $display("edge_west of the west copy cleared at its vector sof of frame 1, cycle %0d; %s", cycle, pair_report());
+
+  // The rest of frame 1's vectors wait for the neighbour's rows, to keep the source rule
+  start = cycle;
+  while (halo_in_index[0] / 32 < smallest(refa_at[0], refb_at[0]) / 160) begin
+    @(negedge clk);
+    if (cycle - start > STOP_CYCLES)
+      fail($sformatf("the west neighbour's halo did not reach the references' row; %s", pair_report()));
+  end
+  vec_hold = '{NEVER, NEVER};
+
+  // Every output beat, then at least frame 2's halo toward the neighbour
+  start = cycle;
+  while (out_index[0] < out_end[0] || out_index[1] < out_end[1] || halo_in_index[0] < halo_end[0]) begin
+    @(negedge clk);
+    if (cycle - start > 4 * STOP_CYCLES)
+      fail($sformatf("the pair stopped after the west edge cleared; %s", pair_report()));
+  end
+  wait_cycles(300);
+  if (halo_out_index[0] < 2 * halo_frame)
+    fail($sformatf("the west copy sent %0d west halo beats after the edge cleared, fewer than frame 2's %0d; %s",
+                   halo_out_index[0] - halo_frame, halo_frame, pair_report()));
+  $display("the west copy sent %0d west halo beats after the edge cleared", halo_out_index[0] - halo_frame);
+  halo_end[0] = halo_out_index[0];
+  finish_or_stop();
+endtask
+
 // DISPATCH
 task automatic directed_test(input string name, output bit known);
   known = 1'b1;
@@ -484,6 +549,7 @@ task automatic directed_test(input string name, output bit known);
     "fetch_order_reset":   run_fetch_order_reset();
     "restart_chain":       run_restart_chain();
     "edge_west_set":       run_edge_west_set();
+    "edge_west_clear":     run_edge_west_clear();
 `ifdef MBC_R4
     "directed_first_row":  run_first_row();
 `endif
