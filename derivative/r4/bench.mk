@@ -61,7 +61,7 @@ R4_LIVE_BLOCK := live_late_first live_band_inside live_band_start live_frame_sta
 R4_LIVE_PAIR := live_band live_band_east live_band_start live_frame_end live_edges live_late_first
 R4_DIRECTED_BLOCK := directed_west_merge directed_config_waiting restart_ref_a restart_ref_b \
   restart_halo_east
-R4_DIRECTED_PAIR := directed_west_merge directed_seam_merge directed_first_row
+R4_DIRECTED_PAIR := directed_west_merge directed_seam_merge directed_first_row edge_west_clear
 # The fault cases of the block's lists. fetch_order_reset, the open fault, is left out here and
 # reported by make live on the other configurations.
 R4_FAULT_BLOCK := $(FAULT_BLOCK)
