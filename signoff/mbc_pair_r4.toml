@@ -62,5 +62,6 @@ plusargs = ["+test=live_band +cases=build/r4/source/tests/cases",
             "+test=directed_first_row +cases=build/r4/source/tests/cases",
             "+test=fetch_order +cases=build/r4/source/tests/cases",
             "+test=restart_chain +cases=build/r4/source/tests/cases",
-            "+test=edge_west_set +cases=build/r4/source/tests/cases"]
+            "+test=edge_west_set +cases=build/r4/source/tests/cases",
+            "+test=edge_west_clear +cases=build/r4/source/tests/cases"]
 defines = ["MBC_R4"]
