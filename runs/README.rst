@@ -103,6 +103,10 @@ run   commit        stage     WNS         TNS         hold WNS  overflow  DRC   
   shared RTL, their cases, the clock, view and scan checks made as strong as their targets,
   every configuration laid out again and signed off with ``--record``
   (``025-release-1.7.rst``, picture ``025-layout.png``).
+* 026: release 1.7 closed where it could be: the grade's setup by an SLVT swap after its ECO
+  rounds, the derivative's output slew, three restart cases for a surviving mutant, and the
+  sign-offs of the grade, the derivative and the pairs with ``--record``
+  (``026-release-1.7-closure.rst``).
 
 The clock check and the SLVT check of the flow each failed once: the clock check on run
 005's layout (352.8 ps and 81.4 ps at SS) and again on run 006's with a skew limit of
