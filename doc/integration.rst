@@ -104,12 +104,7 @@ master drives ``ring_in_*`` of copy 0, and ``ring_out_*`` of copy 5 returns to i
 ``rst_n`` of all six copies must come from one source and be asserted together,
 because a copy held in reset alone stops its neighbours' halo. Copies that leave
 the shared reset on different frames fall into step through the frame lock (the
-specification, section Frame lock). A reset that comes while the first row of a
-frame is partly fetched is the exception: a copy that had taken that frame's
-``sof`` waits for the next frame, and its east neighbour, which takes the frame
-from its ``sof``, waits for that copy's halo, so the row of copies stops. After a
-shared core reset the fetch unit must therefore start every copy at the first
-row of a frame. ``ring_rst_n`` is best shared as well, since
+specification, section Frame lock). ``ring_rst_n`` is best shared as well, since
 a copy in ring reset holds its ``ring_out_*`` low and so breaks the chain.
 
 The fetch unit feeds each copy its own reference A, reference B and vector

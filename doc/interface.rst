@@ -144,6 +144,12 @@ frame, with the sender's ``fid``. That ``fid`` is the one of the
 reference A beat with ``sof`` that opened the frame, so a wrong ``fid``
 there also reaches the neighbour and sets its ``sync_error``.
 
+After each restart of the frame lock the sender puts one notice on the
+link before any beat of the new frame: a beat with ``sof`` = 1, ``sol`` =
+0, ``*_ref`` = 0 and the frame that the sender now waits for as ``fid``.
+Its data are not defined. A notice is not part of a row and is sent and
+counted under the credit rule like any beat.
+
 A halo link is not a plain valid/ready stream: a beat transfers in every
 cycle in which ``valid`` is high, and the sender may raise ``valid`` in
 cycle n only if the receiver's ``ready`` was high in cycle n−2 (the

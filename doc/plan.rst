@@ -342,10 +342,15 @@ A later update before that sof replaces the pending copy, so the latest
 one applies. The writer takes ``enable``, ``edge_west`` and
 ``edge_east`` from the working copy at the same moment. Rows already
 written keep what was written. When ``edge_west`` or ``edge_east`` goes to
-0, that side's halo stream joins at the first row of the frame whose sof
-applied the change, without a restart. Rows already filled keep their fill.
-When either goes to 1, the rows whose halo part on that side is still
-incomplete are filled.
+0, that side keeps its fill until the end of the frame whose sof applied the
+change, and joins at the first row of the next frame, without a restart. Each
+reference fills its rows of the running frame and feeds the halo output from
+its first row of the next frame, with ``sof`` on A's first beat as at any frame
+start. The halo stream waits for the neighbour's ``sof`` of the next frame,
+discards older beats, and takes that frame as a running stream takes its next
+frame (see Frame lock). Two neighbours that clear their facing flags together
+so join at the same row. When either flag goes to 1, the rows whose halo part
+on that side is still incomplete are filled.
 
 While the working ``enable`` is 0, ``n_refa_ready``, ``n_refb_ready``,
 ``n_vec_ready``, ``hw_in_ready`` and ``he_in_ready`` stay low. Because the
@@ -431,11 +436,35 @@ After a core reset every stream waits, discarding beats, for a ``sof``.
   state, sets T to that ``fid`` and returns every stream to waiting. The
   stream that caused it takes that beat as its frame's first beat.
 * A ``sof`` with an older ``fid`` on a waiting stream is discarded.
-* A running stream takes a ``sof`` with ``fid`` = its frame + 1 on the
-  first beat of a band as the next frame.
+* A running reference stream takes a ``sof`` with ``fid`` = its frame + 1
+  on the first beat of a band as the next frame.
+* A running halo stream takes such a ``sof`` as the next frame only if that
+  frame starts at the same row in reference A. If A has already begun the
+  row, A must have begun it with that frame's ``sof``, or the halo ``sof``
+  starts a restart at once. If A has not, the halo stream goes on into the
+  new frame and A decides when it reaches the row: the ``sof`` of that frame
+  confirms it, and any other beat starts a restart onto the halo's frame in
+  which the halo stream keeps what it has taken and the new frame starts at
+  that row.
 * A running stream that sees a ``sof`` of a newer frame (its frame + 1
   or + 2) on a beat other than the first of a band starts a restart in the
   same way.
+* A halo notice (``sof`` = 1 with ``sol`` = 0, see the interface
+  specification, section Halo links) whose ``fid`` is newer than T starts a
+  restart onto that ``fid`` in which every stream waits. Other notices are
+  dropped.
+
+Every restart sends a notice with the new T on each halo output that is not
+an edge, ahead of any beat of the new frame, so a neighbour that waits for
+this copy's halo of the old frame follows at once.
+
+After a core reset, and until the copy first locks, a reference stream that
+waits for T and discards the first beat of a row while another stream of the
+copy already runs T has missed T's ``sof``. This happens when the shared reset
+falls inside a frame's first row. The copy then gives T up and restarts onto
+T + 1, and its notices take its neighbours along. In the fetch order (either
+direction) a copy's first row of a frame is offered before its neighbour's
+next row, so a copy that only waits for a late ``sof`` never sees this.
 
 A halo stream of an edge side is ignored, and joins as described under
 Crossing into the core when its flag is cleared. The vector stream waits
@@ -446,15 +475,15 @@ and is then judged as above.
 So when copies come out of a shared reset on different frames, the copy
 that sees its neighbour's halo one frame ahead abandons its own frame,
 and the neighbour discards the older halo. A copy whose streams already
-run restarts as well when the neighbour's new frame arrives in mid-band,
-so a restart passes along the row of copies. ``frame_locked`` is 1 while
+run restarts as well on the neighbour's notice or new frame, so a restart
+passes along the row of copies. ``frame_locked`` is 1 while
 every stream runs. Every restart sets ``restart_seen``.
 
 ``sync_error`` is set when a running stream takes a beat with ``sol`` other
 than the first of a row, misses it on the first beat of a row, or takes a
 ``sof`` on a beat other than the first of a band or with a ``fid`` other
 than its frame + 1. A ``sof`` that starts a restart is taken as the first
-beat of the new frame and sets no error.
+beat of the new frame and sets no error, and neither does a notice.
 
 
 Liveness
@@ -680,9 +709,7 @@ clock tree                     insertion ≤ 350 ps, skew ≤ 80 ps (SS)
 
 The halo budgets add up to one period because the neighbour across each
 seam is the same macro. Every halo and ring port is registered at the pin
-on both sides, and each copy closes the seam's hold on its own side. The
-halo readies pass one AND gate after their register, with the core reset's
-port stage, so that they fall as ``rst_n`` falls.
+on both sides, and each copy closes the seam's hold on its own side.
 
 The configuration crossing is the only clock-domain crossing. Its data
 (the shadow) is held stable from one ``ring_clk`` cycle before the request
