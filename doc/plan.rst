@@ -725,8 +725,9 @@ Sixteen chains: fifteen on ``clk`` and one on ``ring_clk``, about 1,000
 flops or fewer each, shifted at 100 MHz. The ports stand in the RTL with
 ``scan_out`` tied low; the flow swaps the flops for scan flops after the
 floorplan and stitches the chains by location after global placement.
-The reset synchronizers' flops have an asynchronous reset and stay out of
-the chains, and no chain ends on a synchronizer's first stage.
+The reset synchronizers' flops and the two halo readies have an asynchronous
+reset and stay out of the chains, and no chain ends on a synchronizer's first
+stage.
 
 Once the clock tree stands, the chains are ordered again by clock gate,
 then by leaf, then by location, so that a hop rarely joins flops whose

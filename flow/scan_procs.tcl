@@ -190,6 +190,10 @@ set ::scan_exceptions {
     "core reset synchronizer, asynchronous clear, which no scan flop has (the specification, Scan)"
   u_core_reset.g_port.ready_stage
     "core reset synchronizer, asynchronous clear, which no scan flop has (the specification, Scan)"
+  u_halo_west.in_ready
+    "west halo ready, cleared asynchronously by the reset pin, which no scan flop allows (the specification, Scan)"
+  u_halo_east.in_ready
+    "east halo ready, cleared asynchronously by the reset pin, which no scan flop allows (the specification, Scan)"
   u_ring_reset.stage1
     "ring reset synchronizer, asynchronous clear, which no scan flop has (the specification, Scan)"
   u_ring_reset.stage2

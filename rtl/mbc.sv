@@ -121,8 +121,8 @@ module mbc #(
   assign n_refa_ready = refa_ready & core_port_enable;
   assign n_refb_ready = refb_ready & core_port_enable;
   assign n_vec_ready  = vec_ready & core_port_enable;
-  assign hw_in_ready  = west_pin_ready & core_port_enable;
-  assign he_in_ready  = east_pin_ready & core_port_enable;
+  assign hw_in_ready  = west_pin_ready;
+  assign he_in_ready  = east_pin_ready;
 
   // CONFIGURATION
   logic [98:0] shadow;
@@ -224,6 +224,7 @@ module mbc #(
 
   mbc_halo_rx u_halo_west (
     .clk       (clk),
+    .rst_pin_n (rst_n),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .accept    (cfg_enable & ~cfg_edge_west),
@@ -245,6 +246,7 @@ module mbc #(
 
   mbc_halo_rx u_halo_east (
     .clk       (clk),
+    .rst_pin_n (rst_n),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .accept    (cfg_enable & ~cfg_edge_east),
@@ -281,6 +283,8 @@ module mbc #(
   logic [1:0]             frame_fid;
   logic                   frame_run;
   logic                   flush;
+  logic [5:0]             flush_row;
+  logic [3:0]             flush_slot;
   logic                   sched_idle;
   logic                   vec_run;
 
@@ -349,6 +353,8 @@ module mbc #(
     .frame_fid      (frame_fid),
     .frame_run      (frame_run),
     .flush          (flush),
+    .flush_row      (flush_row),
+    .flush_slot     (flush_slot),
     .sched_idle     (sched_idle),
     .vec_run        (vec_run),
     .frame_locked   (frame_locked),
@@ -439,6 +445,8 @@ module mbc #(
     .frame_fid       (frame_fid),
     .frame_run       (frame_run),
     .flush           (flush),
+    .flush_row       (flush_row),
+    .flush_slot      (flush_slot),
     .vec_run         (vec_run),
     .idle            (sched_idle),
     .complete_a      (complete_a),

@@ -1,6 +1,7 @@
 // Halo link receiver with pin registers and an eight-beat FIFO.
 module mbc_halo_rx (
   input  logic        clk,
+  input  logic        rst_pin_n,
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        accept,
@@ -59,7 +60,6 @@ module mbc_halo_rx (
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
-      in_ready <= 1'b0;
       ready_history <= '0;
     end else begin
       ready_history <= {ready_history[1:0], in_ready};
@@ -68,9 +68,17 @@ module mbc_halo_rx (
       if (pop)
         read_pointer <= read_pointer + 3'd1;
       count <= next_count;
-      // Four beats can still be on the way when ready falls
-      in_ready <= accept && next_count <= 4'(DEPTH - 5);
     end
+  end
+
+  // The ready leaves the block from this register. The reset pin clears it asynchronously, so
+  // that it falls with rst_n and no beat is sent into a receiver in reset.
+  always_ff @(posedge clk or negedge rst_pin_n) begin
+    if (!rst_pin_n)
+      in_ready <= 1'b0;
+    else
+      // Four beats can still be on the way when ready falls
+      in_ready <= rst_n && accept && next_count <= 4'(DEPTH - 5);
   end
 
   // FIFO STORAGE

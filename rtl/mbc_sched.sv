@@ -30,6 +30,8 @@ module mbc_sched #(
   input  logic [1:0]                frame_fid,
   input  logic                      frame_run,
   input  logic                      flush,
+  input  logic [5:0]                flush_row,
+  input  logic [3:0]                flush_slot,
   output logic                      vec_run,
   output logic                      idle,
   input  logic [5:0]                complete_a,
@@ -193,13 +195,20 @@ module mbc_sched #(
   assign band_end = row_end && out_row == 3'd7;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n) begin
       group <= '0;
       out_row <= '0;
       row_slot <= '0;
       x_word <= '0;
       x_phase <= '0;
       need_rows <= 6'(2 * REACH + 1);
+    end else if (flush) begin
+      group <= '0;
+      out_row <= '0;
+      row_slot <= flush_slot;
+      x_word <= '0;
+      x_phase <= '0;
+      need_rows <= flush_row + 6'(2 * REACH + 1);
     end else if (stage1_valid) begin
       group <= row_end ? '0 : group + 9'd1;
       x_word <= row_end ? '0 : x_word + 7'(x_phase == 2'd2);
@@ -573,8 +582,10 @@ module mbc_sched #(
   // The last read of a group is in slot 3; the rows it frees are handed
   // to the writer from slot 4 on.
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n) begin
       released <= '0;
+    end else if (flush) begin
+      released <= flush_row;
     end else if (reading && frame_slot == 3'd3 && stage3_row_end) begin
       released <= released + (stage3_band_end ? 6'(2 * REACH + 1) : 6'd1);
     end

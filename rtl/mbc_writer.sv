@@ -64,6 +64,8 @@ module mbc_writer #(
   output logic [1:0]   frame_fid,
   output logic         frame_run,
   output logic         flush,
+  output logic [5:0]   flush_row,
+  output logic [3:0]   flush_slot,
   input  logic         sched_idle,
   input  logic         vec_run,
   output logic         frame_locked,
@@ -205,15 +207,29 @@ module mbc_writer #(
   logic             stopping;
   logic [1:0]       stop_wait;
   logic [1:0]       causer;
+  logic             causer_valid;       // a stream carries over into the new frame
+  logic             rebase;             // the causer keeps its rows, the frame starts at base_row
+  logic [5:0]       base_row;
+  logic [3:0]       base_slot;
   logic [1:0]       new_target;
   logic             flush_q;
+  logic             fresh;              // no lock since the core reset
+  logic [1:0]       side_b_seen;        // [side] the halo stream took a B beat since it joined
   logic [1:0]       edge_q;             // edge flags of the previous cycle
   logic [5:0]       frame_row;          // row and slot at which reference A began its frame
   logic [3:0]       frame_slot;
-  logic [1:0][1:0][5:0] skip_rows;      // [side][reference] filled rows a joining halo passes
+  logic [5:0]       frame_rows;         // rows that A finished since its sof, up to 63
+  logic [1:0]       pending;            // [side] next frame taken before reference A reached its row
+  logic [1:0][5:0]  pending_row;
+  logic [1:0][3:0]  pending_slot;
+  logic [1:0][1:0]  pending_fid;
   logic [1:0]       west_words_done;    // the next west fill owes only the merge half
-  logic [1:0]       side_join;          // edge flag cleared, the halo stream joins
-  logic [1:0][1:0][1:0] feed_skip;      // [side][reference] own rows that feed no halo output
+  logic [1:0]       join_start;         // edge flag cleared while the frame runs
+  logic [1:0]       joining;            // [side] filled until the next frame, then joined
+  logic [1:0][1:0]  join_fid;
+  logic [1:0][1:0]  ref_joined;         // [side][reference] began the joined frame
+  logic [1:0][1:0]  fill_side;          // [side][reference] fills that side for this beat
+  logic [1:0]       notice_due;
   logic             west_cover;         // edge_west set
   logic [1:0]       own_fill;           // own beat 0 of a row that the west fill covers
   logic [1:0]       halo_at_last;       // the west halo waits on this reference's merge half
@@ -286,7 +302,7 @@ module mbc_writer #(
       own_valid[r] = queue_count[r] != 2'd0;
     end
     stream_valid = {side_valid, own_valid};
-    stream_sof = {side_sof, own_sof};
+    stream_sof = {side_sof & side_sol, own_sof};
     stream_fid = {side_fid, own_fid};
     // A side stays ignored for one cycle after its edge flag clears, while its counters join
     stream_ignored = {edge_side | edge_q, 2'b00};
@@ -300,12 +316,22 @@ module mbc_writer #(
   logic [3:0] stream_misplaced;         // a sof here is not the first beat of a band
   logic [1:0] own_misplaced;
   logic [1:0] side_misplaced;
+  logic [1:0] side_notice;              // a restart notice at the halo head
+  logic [1:0] notice_claim;
+  logic [1:0] next_frame;               // a halo sof that opens the next frame at a band start
+  logic [1:0] defer;                    // that frame is taken before reference A reaches its row
+  logic [1:0] join_match;
+  logic [1:0] late_jump;
+  logic       abandon;
+  logic [1:0] current;                  // the frame that reference A runs
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       own_misplaced[r] = own_beat[r] != 8'd0 || stream_band_row[r] != 4'd0;
       side_misplaced[r] = side_count[r] != 5'd0 || stream_band_row[r + 2] != 4'd0;
+      side_notice[r] = side_valid[r] && side_sof[r] && !side_sol[r];
     end
+    current = stream_state[0] == RUN ? stream_frame[0] : target;
   end
 
   assign stream_misplaced = {side_misplaced, own_misplaced};
@@ -330,7 +356,71 @@ module mbc_writer #(
       jump[s] = running && stream_sof[s] && stream_misplaced[s] && (step == 2'd1 || step == 2'd2);
       claim[s] = (waiting && stream_sof[s] && (!target_valid || ahead == 2'd1 || ahead == 2'd2)) || jump[s];
     end
-    pick_valid = |claim;
+
+    // A halo sof at a band start belongs to the row at which reference A starts the same frame.
+    // Where A has not reached that row yet, the halo goes on and A decides there.
+    for (int e = 0; e < 2; e++) begin
+      logic       running;
+      logic       notice_live;
+      logic [5:0] row_gap;
+      logic       a_begun;
+      logic       a_agrees;
+      logic       a_head;
+      logic       a_head_agrees;
+      logic [1:0] notice_ahead;
+      running = stream_state[e + 2] == RUN && !stopping && side_valid[e] && !stream_ignored[e + 2];
+      row_gap = own_row[0] - side_row[e];
+      a_begun = (row_gap != 6'd0 && !row_gap[5]) || (row_gap == 6'd0 && own_beat[0] != 8'd0);
+      a_agrees = frame_rows == row_gap;
+      a_head = own_valid[0] && row_gap == 6'd0 && own_beat[0] == 8'd0;
+      a_head_agrees = own_sof[0];
+      next_frame[e] = running && stream_sof[e + 2] && !side_misplaced[e]
+                      && side_fid[e] - stream_frame[e + 2] == 2'd1;
+      defer[e] = next_frame[e] && !a_begun && !a_head;
+      if (next_frame[e] && (a_begun ? !a_agrees : (a_head && !a_head_agrees))) begin
+        jump[e + 2] = 1'b1;
+        claim[e + 2] = 1'b1;
+      end
+
+      // A joining side takes the neighbour's first row of the frame after reference A's
+      join_match[e] = joining[e] && stream_state[e + 2] == WAIT && !stopping && !stream_ignored[e + 2]
+                      && stream_sof[e + 2] && side_fid[e] == join_fid[e];
+      if (joining[e]) begin
+        claim[e + 2] = 1'b0;
+        match[e + 2] = 1'b0;
+        discard[e + 2] = stream_state[e + 2] == WAIT && !stopping && side_valid[e] && !stream_ignored[e + 2]
+                         && !join_match[e] && !side_notice[e];
+      end
+
+      // Notices are dropped by every stream that takes beats, and restart the block when newer
+      notice_live = side_notice[e] && !stopping && !stream_ignored[e + 2] && stream_state[e + 2] != START;
+      notice_ahead = side_fid[e] - current;
+      if (notice_live)
+        discard[e + 2] = 1'b1;
+      notice_claim[e] = notice_live && (!target_valid || notice_ahead == 2'd1 || notice_ahead == 2'd2);
+
+      late_jump[e] = pending[e] && !stopping && own_valid[0] && own_beat[0] == 8'd0 && stream_state[0] == RUN
+                     && ((own_row[0] == pending_row[e]) != own_sof[0]);
+    end
+
+    // After a core reset, a reference that discards a row start once a neighbour's halo carries
+    // that reference's part of the target has missed the target's sof. A neighbour is offered a
+    // row only after every copy's previous row, so this happens only when a shared reset split
+    // the target's first row.
+    abandon = 1'b0;
+    for (int r = 0; r < 2; r++) begin
+      logic neighbour_runs;
+      neighbour_runs = 1'b0;
+      for (int e = 0; e < 2; e++) begin
+        if (!stream_ignored[e + 2] && stream_state[e + 2] != WAIT && (r == 0 || side_b_seen[e]))
+          neighbour_runs = 1'b1;
+      end
+      if (fresh && target_valid && !stopping && stream_state[r] == WAIT && own_valid[r] && own_sol[r]
+          && !own_sof[r] && neighbour_runs)
+        abandon = 1'b1;
+    end
+
+    pick_valid = |claim || |late_jump || (target_valid && |notice_claim) || abandon;
     pick = 2'd0;
     for (int s = 3; s >= 0; s--) begin
       if (claim[s])
@@ -354,26 +444,32 @@ module mbc_writer #(
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      stage_free[e] = stage_halves[e] == 2'd0 || (stage_halves[e] == 2'd1 && link_ready_q[e]);
+      stage_free[e] = !notice_due[e]
+                      && (stage_halves[e] == 2'd0 || (stage_halves[e] == 2'd1 && link_ready_q[e]));
     end
     for (int r = 0; r < 2; r++) begin
       logic link_ok;
       logic merge_ok;
       logic fill_ok;
-      own_active[r] = own_valid[r] && !stopping && !jump[r] && side_join == 2'b00
+      own_active[r] = own_valid[r] && !stopping && !jump[r] && join_start == 2'b00
+                      && !(r == 0 && late_jump != 2'b00)
                       && (stream_state[r] == START || stream_state[r] == RUN);
       own_first[r] = own_beat[r] == 8'd0;
       own_last[r] = own_beat[r] == 8'd159;
       own_emit[r] = own_phase[r] != 2'd1 && !own_first[r];
-      own_feeds[r][0] = !edge_side[0] && feed_skip[0][r] == 2'd0 && own_beat[r] < 8'd8;
-      own_feeds[r][1] = !edge_side[1] && feed_skip[1][r] == 2'd0 && own_beat[r] >= 8'd152;
+      // A joining side is filled by each reference until its first row of the joined frame
+      for (int e = 0; e < 2; e++) begin
+        fill_side[e][r] = edge_side[e] || (joining[e] && !ref_joined[e][r] && !(own_first[r] && own_sof[r]));
+      end
+      own_feeds[r][0] = !fill_side[0][r] && own_beat[r] < 8'd8;
+      own_feeds[r][1] = !fill_side[1][r] && own_beat[r] >= 8'd152;
       link_ok = 1'b1;
       for (int e = 0; e < 2; e++) begin
         if (own_feeds[r][e] && (link_turn[e] != 1'(r) || !stage_free[e]))
           link_ok = 1'b0;
       end
-      merge_ok = !merge_own_full[r] && (!edge_side[0] || !fill_busy[0][r]);
-      fill_ok = !edge_side[1] || !fill_busy[1][r];
+      merge_ok = !merge_own_full[r] && !fill_busy[0][r];
+      fill_ok = !fill_busy[1][r];
       own_go[r] = own_active[r] && own_room[r] && link_ok
                   && (!own_first[r] || merge_ok) && (!own_last[r] || fill_ok);
       own_request[r] = own_go[r] && own_emit[r];
@@ -393,7 +489,7 @@ module mbc_writer #(
   logic [1:0]       side_emit;
   logic [1:0]       side_merge;
   logic [1:0]       side_go;
-  logic [1:0]       side_skip;          // a filled row's part, taken without a write
+  logic [1:0]       side_hold;          // a joined row's part waits for its reference's last filled row
   logic [1:0][1:0]  side_request;       // [side][reference]
   logic [1:0][1:0]  side_grant;
   logic [1:0]       side_take;
@@ -407,16 +503,20 @@ module mbc_writer #(
       logic [1:0] stream;
       stream = 2'(e + 2);
       last_beat = side_count[e][3:0] == 4'd15;
-      side_active[e] = side_valid[e] && !stopping && !edge_side[e] && !jump[stream]
-                       && (stream_state[stream] == START || stream_state[stream] == RUN);
+      // The filled rows and the joined rows of a reference count in row order
+      if (e == 0)
+        side_hold[e] = own_row[side_ref[e]] + 6'(own_beat[side_ref[e]] != 8'd0) != side_row[e];
+      else
+        side_hold[e] = own_row[side_ref[e]] != side_row[e] || own_beat[side_ref[e]] != 8'd0;
+      side_hold[e] = side_hold[e] && joining[e] && !ref_joined[e][side_ref[e]];
+      side_active[e] = side_valid[e] && !side_notice[e] && !stopping && !edge_side[e] && !jump[stream]
+                       && !side_hold[e] && (stream_state[stream] == START || stream_state[stream] == RUN);
       side_first[e] = side_count[e] == 5'd0;
       side_emit[e] = side_phase[e] == 2'd2 || (e == 1 && last_beat);
       side_merge[e] = e == 0 && last_beat;
-      side_skip[e] = skip_rows[e][side_ref[e]] != 6'd0;
-      side_go[e] = side_active[e]
-                   && (side_skip[e] || (side_room[e] && (!side_merge[e] || !merge_halo_full[side_ref[e]])));
+      side_go[e] = side_active[e] && side_room[e] && (!side_merge[e] || !merge_halo_full[side_ref[e]]);
       for (int r = 0; r < 2; r++) begin
-        side_request[e][r] = side_go[e] && side_emit[e] && !side_skip[e] && side_ref[e] == 1'(r);
+        side_request[e][r] = side_go[e] && side_emit[e] && side_ref[e] == 1'(r);
       end
       side_error[e] = side_sol[e] != side_first[e]
                       || (side_sof[e] && (!side_first[e] || stream_band_row[stream] != 4'd0))
@@ -518,7 +618,7 @@ module mbc_writer #(
       own_pop[r] = discard[r] || own_take[r];
     end
     for (int e = 0; e < 2; e++) begin
-      side_take[e] = side_go[e] && (!side_emit[e] || side_skip[e] || side_grant[e][side_ref[e]]);
+      side_take[e] = side_go[e] && (!side_emit[e] || side_grant[e][side_ref[e]]);
       side_pop[e] = edge_side[e] || discard[e + 2] || side_take[e];
     end
   end
@@ -564,6 +664,19 @@ module mbc_writer #(
   // ROW COMPLETION
   // A row is complete once all four parts have passed it.
   logic [1:0] row_done;
+  logic [1:0] keep_side;                // the restart carries this halo stream over
+  logic [1:0] keep_merge;               // the word 5 slot holds only rows from the base row on
+  logic [1:0][5:0] rows_behind;         // rows before the base row that a reference has not begun
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      keep_side[e] = rebase && causer_valid && causer == 2'(e + 2);
+    end
+    for (int r = 0; r < 2; r++) begin
+      rows_behind[r] = base_row - (own_row[r] + 6'(own_beat[r] != 8'd0));
+      keep_merge[r] = keep_side[0] && (rows_behind[r] == 6'd0 || rows_behind[r][5]);
+    end
+  end
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
@@ -576,10 +689,21 @@ module mbc_writer #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush_q) begin
+    if (!rst_n) begin
       write_valid_q <= '0;
       part_done <= '0;
       complete <= '0;
+    end else if (flush_q) begin
+      write_valid_q <= '0;
+      for (int r = 0; r < 2; r++) begin
+        complete[r] <= base_row;
+        part_done[r][OWN] <= base_row;
+        part_done[r][MERGE] <= base_row;
+        if (!keep_side[0])
+          part_done[r][WEST] <= base_row;
+        if (!keep_side[1])
+          part_done[r][EAST] <= base_row;
+      end
     end else begin
       for (int r = 0; r < 2; r++) begin
         if (write_load[r])
@@ -618,12 +742,19 @@ module mbc_writer #(
 
   // OWN STREAM COUNTERS
   always_ff @(posedge clk) begin
-    if (!rst_n || flush_q) begin
+    if (!rst_n) begin
       own_beat <= '0;
       own_phase <= '0;
       own_word <= {2{7'd6}};
       own_row <= '0;
       own_slot <= '0;
+      first_row <= 1'b0;
+    end else if (flush_q) begin
+      own_beat <= '0;
+      own_phase <= '0;
+      own_word <= {2{7'd6}};
+      own_row <= {2{base_row}};
+      own_slot <= {2{base_slot}};
       first_row <= 1'b0;
     end else begin
       for (int r = 0; r < 2; r++) begin
@@ -680,9 +811,9 @@ module mbc_writer #(
   end
 
   // EDGE SWITCHES
-  // A side whose edge flag clears joins the running frame at its first row. The rows that were
-  // filled meanwhile are passed over when the neighbour's halo for them arrives.
-  assign side_join = edge_q & ~edge_side & {2{stream_state[0] == RUN}};
+  // A side whose edge flag clears keeps its fill until the frame after the one that reference A
+  // runs, and joins at that frame's first row.
+  assign join_start = edge_q & ~edge_side & {2{stream_state[0] == RUN}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -693,41 +824,84 @@ module mbc_writer #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush_q) begin
+    if (!rst_n) begin
       frame_row <= '0;
       frame_slot <= '0;
+      frame_rows <= '1;
+    end else if (flush_q) begin
+      frame_row <= base_row;
+      frame_slot <= base_slot;
+      frame_rows <= '1;
     end else if (own_take[0] && own_sof[0]) begin
       frame_row <= own_row[0];
       frame_slot <= own_slot[0];
+      frame_rows <= '0;
+    end else if (own_take[0] && own_last[0] && frame_rows != '1) begin
+      frame_rows <= frame_rows + 6'd1;
     end
   end
 
-  // The halo output of a joining side starts at the first row that both references begin
-  // after the switch, reference A first, so that neither sends part of a row.
-  logic [1:0][5:0] feed_start;
-
+  // The neighbour's first row of the joined frame goes where reference A starts that frame,
+  // which is its next row unless it has started it already.
+  logic [5:0] join_row;
+  logic [3:0] join_slot;
   always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      logic [1:0][5:0] first_full;
-      logic [5:0]      lead;
-      for (int r = 0; r < 2; r++) begin
-        first_full[r] = own_row[r] + 6'(e == 0 ? own_beat[r] != 8'd0 : own_beat[r] > 8'd152);
-      end
-      lead = first_full[1] - first_full[0];
-      feed_start[e] = (lead != 6'd0 && !lead[5]) ? first_full[1] : first_full[0];
+    if (own_beat[0] != 8'd0) begin
+      join_row = own_row[0] + 6'd1;
+      join_slot = next_slot(own_slot[0]);
+    end else begin
+      join_row = own_row[0];
+      join_slot = own_slot[0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush_q) begin
-      feed_skip <= '0;
+      joining <= '0;
+      ref_joined <= '0;
     end else begin
       for (int e = 0; e < 2; e++) begin
+        if (edge_side[e]) begin
+          joining[e] <= 1'b0;
+        end else if (join_start[e]) begin
+          joining[e] <= 1'b1;
+          ref_joined[e] <= '0;
+        end else if (joining[e] && ref_joined[e] == 2'b11 && stream_state[e + 2] == RUN) begin
+          joining[e] <= 1'b0;
+        end
         for (int r = 0; r < 2; r++) begin
-          if (side_join[e])
-            feed_skip[e][r] <= 2'(feed_start[e] - own_row[r]);
-          else if (own_take[r] && own_last[r] && feed_skip[e][r] != 2'd0)
-            feed_skip[e][r] <= feed_skip[e][r] - 2'd1;
+          if (joining[e] && own_take[r] && own_first[r] && own_sof[r])
+            ref_joined[e][r] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (join_start[e])
+        join_fid[e] <= stream_frame[0] + 2'd1;
+    end
+  end
+
+  // A next frame taken ahead of reference A is confirmed by A's sof at its row
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush_q) begin
+      pending <= '0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        if (side_take[e] && defer[e]) begin
+          pending[e] <= 1'b1;
+          pending_row[e] <= side_row[e];
+          pending_slot[e] <= side_slot[e];
+          pending_fid[e] <= side_fid[e];
+        end else if (join_match[e]) begin
+          pending[e] <= stream_frame[0] != join_fid[e];
+          pending_row[e] <= stream_frame[0] == join_fid[e] ? frame_row : join_row;
+          pending_slot[e] <= stream_frame[0] == join_fid[e] ? frame_slot : join_slot;
+          pending_fid[e] <= join_fid[e];
+        end else if (own_take[0] && own_first[0] && own_sof[0]) begin
+          pending[e] <= 1'b0;
         end
       end
     end
@@ -735,21 +909,10 @@ module mbc_writer #(
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush_q) begin
-      skip_rows <= '0;
       west_words_done <= '0;
     end else begin
-      for (int e = 0; e < 2; e++) begin
-        for (int r = 0; r < 2; r++) begin
-          logic [5:0] first_open;
-          first_open = own_row[r] + 6'(e == 0 && own_beat[r] != 8'd0);
-          if (side_join[e])
-            skip_rows[e][r] <= first_open - frame_row;
-          else if (side_take[e] && side_skip[e] && side_ref[e] == 1'(r) && side_count[e][3:0] == 4'd15)
-            skip_rows[e][r] <= skip_rows[e][r] - 6'd1;
-        end
-      end
       for (int r = 0; r < 2; r++) begin
-        if (own_fill[r] || side_join[0])
+        if (own_fill[r] || join_start[0])
           west_words_done[r] <= 1'b0;
         else if (west_cover && halo_at_last[r] && !(merge_own_full[r] && !merge_halo_full[r]))
           west_words_done[r] <= 1'b1;
@@ -759,7 +922,7 @@ module mbc_writer #(
 
   // HALO INPUT COUNTERS
   always_ff @(posedge clk) begin
-    if (!rst_n || flush_q) begin
+    if (!rst_n) begin
       side_count <= '0;
       side_phase <= '0;
       side_word <= '0;
@@ -767,12 +930,25 @@ module mbc_writer #(
       side_slot <= '0;
     end else begin
       for (int e = 0; e < 2; e++) begin
-        if (side_join[e]) begin
+        if (flush_q) begin
+          if (!keep_side[e]) begin
+            side_count[e] <= '0;
+            side_phase[e] <= '0;
+            side_word[e] <= '0;
+            side_row[e] <= base_row;
+            side_slot[e] <= base_slot;
+          end
+        end else if (join_match[e]) begin
           side_count[e] <= '0;
           side_phase[e] <= '0;
           side_word[e] <= '0;
-          side_row[e] <= frame_row;
-          side_slot[e] <= frame_slot;
+          if (stream_frame[0] == join_fid[e]) begin
+            side_row[e] <= frame_row;
+            side_slot[e] <= frame_slot;
+          end else begin
+            side_row[e] <= join_row;
+            side_slot[e] <= join_slot;
+          end
         end else if (side_take[e]) begin
           side_count[e] <= side_count[e] + 5'd1;
           if (side_count[e][3:0] == 4'd15) begin
@@ -844,13 +1020,13 @@ module mbc_writer #(
       merge_own_load[r] = own_take[r] && own_first[r];
       cover_fill[r] = west_cover && merge_waits;
       words_from_halo[r] = west_words_done[r] || (west_cover && halo_at_last[r] && !merge_waits);
-      own_fill[r] = merge_own_load[r] && edge_side[0] && !merge_halo_full[r];
+      own_fill[r] = merge_own_load[r] && fill_side[0][r] && !merge_halo_full[r];
       // Words 0 to 4 of a row whose halo delivered them are not written again, so that the
       // part is counted once.
       west_fill_load[r] = (own_fill[r] && !words_from_halo[r]) || (cover_fill[r] && !halo_at_last[r]);
-      east_fill_load[r] = own_take[r] && own_last[r] && edge_side[1];
+      east_fill_load[r] = own_take[r] && own_last[r] && fill_side[1][r];
       merge_halo_load[r] = own_fill[r] || cover_fill[r]
-                           || (side_take[0] && side_merge[0] && !side_skip[0] && side_ref[0] == 1'(r));
+                           || (side_take[0] && side_merge[0] && side_ref[0] == 1'(r));
     end
   end
 
@@ -881,7 +1057,7 @@ module mbc_writer #(
     always_ff @(posedge halo_clk) begin
       if (cover_fill[r])
         halo_part <= {2{cover_pair[r]}};
-      else if (edge_side[0])
+      else if (own_fill[r])
         halo_part <= {2{west_fill_pair[r]}};
       else
         halo_part <= side_data[0];
@@ -892,9 +1068,12 @@ module mbc_writer #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush_q) begin
+    if (!rst_n) begin
       merge_own_full <= '0;
       merge_halo_full <= '0;
+    end else if (flush_q) begin
+      merge_own_full <= '0;
+      merge_halo_full <= merge_halo_full & keep_merge;
     end else begin
       for (int r = 0; r < 2; r++) begin
         if (merge_own_load[r])
@@ -957,11 +1136,27 @@ module mbc_writer #(
   // HALO OUTPUT STAGES
   logic [1:0] stage_load;
   logic [1:0] link_send;
+  logic [1:0] notice_send;
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
       stage_load[e] = own_take[link_turn[e]] && own_feeds[link_turn[e]][e];
       link_send[e] = stage_halves[e] != 2'd0 && link_ready_q[e];
+      notice_send[e] = notice_due[e] && stage_halves[e] == 2'd0 && link_ready_q[e];
+    end
+  end
+
+  // RESTART NOTICES
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      notice_due <= '0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        if (flush_q)
+          notice_due[e] <= !edge_side[e];
+        else if (notice_send[e] || edge_side[e])
+          notice_due[e] <= 1'b0;
+      end
     end
   end
 
@@ -1006,6 +1201,8 @@ module mbc_writer #(
           beat_flags <= {stage_fid[e], stage_sol[e], stage_sof[e], stage_ref[e]};
         else
           beat_flags <= {stage_fid[e], 1'b0, 1'b0, stage_ref[e]};
+      end else if (notice_send[e]) begin
+        beat_flags <= {target, 1'b0, 1'b1, 1'b0};
       end
     end
 
@@ -1046,7 +1243,7 @@ module mbc_writer #(
       link_beats <= '0;
     end else begin
       for (int e = 0; e < 2; e++) begin
-        if (side_join[e]) begin
+        if (join_start[e]) begin
           link_turn[e] <= 1'b0;
           link_beats[e] <= '0;
         end
@@ -1068,7 +1265,7 @@ module mbc_writer #(
       out_valid_q <= '0;
     end else begin
       link_ready_q <= {east_out_ready, west_out_ready};
-      out_valid_q <= link_send;
+      out_valid_q <= link_send | notice_send;
     end
   end
 
@@ -1116,12 +1313,21 @@ module mbc_writer #(
     end else begin
       for (int s = 0; s < 4; s++) begin
         if (flush_q) begin
-          stream_state[s] <= 2'(s) == causer ? START : WAIT;
-          stream_band_row[s] <= 4'd0;
+          // A stream carried over by a rebase keeps running in its frame
+          if (causer_valid && 2'(s) == causer) begin
+            if (!rebase) begin
+              stream_state[s] <= START;
+              stream_band_row[s] <= 4'd0;
+            end
+          end else begin
+            stream_state[s] <= WAIT;
+            stream_band_row[s] <= 4'd0;
+          end
         end else if (stream_ignored[s]) begin
           stream_state[s] <= WAIT;
           stream_band_row[s] <= 4'd0;
-        end else if (match[s] || (!target_valid && pick_valid && pick == 2'(s))) begin
+        end else if (match[s] || (s >= 2 && join_match[s - 2])
+                     || (!target_valid && |claim && pick == 2'(s))) begin
           stream_state[s] <= START;
         end else if (stream_take[s]) begin
           stream_state[s] <= RUN;
@@ -1135,14 +1341,15 @@ module mbc_writer #(
           stream_frame[s] <= stream_fid[s];
       end
 
-      // A joining halo stream waits for the frame that reference A runs
-      if (!target_valid && pick_valid) begin
+      // The first sof or notice sets the target
+      if (!target_valid && |claim) begin
         target_valid <= 1'b1;
         target <= stream_fid[pick];
+      end else if (!target_valid && |notice_claim) begin
+        target_valid <= 1'b1;
+        target <= notice_claim[0] ? side_fid[0] : side_fid[1];
       end else if (flush_q) begin
         target <= new_target;
-      end else if (|side_join) begin
-        target <= stream_frame[0];
       end
 
       // The scheduler sees frame_run a cycle late, so idle is trusted only after the wait
@@ -1154,25 +1361,78 @@ module mbc_writer #(
         stop_wait <= stop_wait + 2'd1;
       else if (!stopping)
         stop_wait <= 2'd0;
-      flush_q <= stopping && !flush_q && stop_wait == 2'd3 && sched_idle;
+      // A flush waits for the write registers, so that a word of a carried-over stream is kept
+      flush_q <= stopping && !flush_q && stop_wait == 2'd3 && sched_idle
+                 && write_valid_q == 2'b00 && write_load == 2'b00;
 
       frame_run <= !stopping && stream_state[0] == RUN && stream_state[1] == RUN
-                   && (edge_side[0] || stream_state[2] == RUN)
-                   && (edge_side[1] || stream_state[3] == RUN);
+                   && (edge_side[0] || joining[0] || stream_state[2] == RUN)
+                   && (edge_side[1] || joining[1] || stream_state[3] == RUN);
       frame_locked <= frame_run && vec_run;
       sync_error <= |(stream_take & stream_error);
       restart_seen <= target_valid && pick_valid;
     end
   end
 
+  // RESTART CHOICE
+  // A sof restarts with its stream as the first, a rebase keeps the halo stream that ran ahead,
+  // and a notice or a missed sof restarts with every stream waiting.
   always_ff @(posedge clk) begin
-    if (pick_valid && target_valid) begin
-      causer <= pick;
-      new_target <= stream_fid[pick];
+    if (!rst_n) begin
+      causer_valid <= 1'b0;
+      rebase <= 1'b0;
+      base_row <= '0;
+      base_slot <= '0;
+    end else if (pick_valid && target_valid) begin
+      rebase <= 1'b0;
+      base_row <= '0;
+      base_slot <= '0;
+      if (|claim) begin
+        causer <= pick;
+        causer_valid <= 1'b1;
+        new_target <= stream_fid[pick];
+      end else if (|late_jump) begin
+        causer <= late_jump[0] ? 2'd2 : 2'd3;
+        causer_valid <= 1'b1;
+        rebase <= 1'b1;
+        new_target <= late_jump[0] ? pending_fid[0] : pending_fid[1];
+        base_row <= late_jump[0] ? pending_row[0] : pending_row[1];
+        base_slot <= late_jump[0] ? pending_slot[0] : pending_slot[1];
+      end else if (|notice_claim) begin
+        causer <= '0;
+        causer_valid <= 1'b0;
+        new_target <= notice_claim[0] ? side_fid[0] : side_fid[1];
+      end else begin
+        causer <= '0;
+        causer_valid <= 1'b0;
+        new_target <= target + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fresh <= 1'b1;
+    else if (frame_run || flush_q)
+      fresh <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush_q) begin
+      side_b_seen <= '0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        if (stream_state[e + 2] == WAIT)
+          side_b_seen[e] <= 1'b0;
+        else if (side_take[e] && side_ref[e])
+          side_b_seen[e] <= 1'b1;
+      end
     end
   end
 
   assign frame_fid = target;
   assign flush = flush_q;
+  assign flush_row = base_row;
+  assign flush_slot = base_slot;
 
 endmodule

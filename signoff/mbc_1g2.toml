@@ -86,9 +86,9 @@ reason = "the shadow stays stable while the request is up, and the pending copy 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_reset.g_port.ready_stage"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_reset.g_port.ready_stage", "u_halo_west.in_ready", "u_halo_east.in_ready"]
 modes = ["func"]
-reason = "the core reset is asserted at once and released through a two-stage synchronizer; a third stage after the second gates the input readies"
+reason = "the core reset is asserted at once and released through a two-stage synchronizer; a third stage after the second gates the north readies, and the halo readies are cleared by the pin and load 0 until the synchronizer releases"
 
 [[crossing]]
 scheme = "reset"
