@@ -241,6 +241,16 @@ check_floorplan_bad:
 	  || { echo "check_floorplan_bad: the check failed without naming $$flop"; exit 1; }
 	grep '^scan chains: [0-9]* flops' $(SCAN_BAD)/unchained.check.log
 	@echo "check_floorplan_bad: the check failed the layout with a flop off its chain"
+	BREAK_DESIGN=$(CHECK_DESIGN) BREAK_FAULT=gated_ready BREAK_RESULT=$(SCAN_BAD)/gated_ready \
+	  $(ROUTER) tests/scan/break.tcl > $(SCAN_BAD)/gated_ready.log 2>&1 \
+	  || { tail -n 3 $(SCAN_BAD)/gated_ready.log; exit 1; }
+	if $(MAKE) --no-print-directory check_floorplan CHECK_DESIGN=$(SCAN_BAD)/gated_ready.odb \
+	  > $(SCAN_BAD)/gated_ready.check.log 2>&1; then \
+	  echo "check_floorplan_bad: the check passed a layout with a gate after the ready register"; exit 1; \
+	fi
+	grep -F "MISS: hw_in_ready is driven through break_ready_gate" $(SCAN_BAD)/gated_ready.check.log \
+	  || { echo "check_floorplan_bad: the check failed without naming hw_in_ready"; exit 1; }
+	@echo "check_floorplan_bad: the check failed the layout with a gate after the ready register"
 
 # The stitch, run again on the database of the first global placement with one scan flop cut
 # from its clock, must stop on that flop.

@@ -195,6 +195,12 @@ dict for {name pin} $pins {
   }
 }
 
+# REGISTERED PORTS
+source [file join [file dirname [info script]] .. .. flow port_registers.tcl]
+foreach message [port_driver_misses $block] {
+  miss $message
+}
+
 # SCAN CHAINS
 # The chains as the database connects them, against every flop of the netlist. Only the
 # exceptions listed in scan_procs.tcl may stay out.

@@ -32,3 +32,20 @@ if {$fault eq "unclocked"} {
   puts "break: unclocked [plain_name $inst]"
   source flow/scan_stitch.tcl
 }
+
+# GATED READY
+# An AND gate goes between hw_in_ready and its register, as a port stage after it would.
+if {$fault eq "gated_ready"} {
+  set bterm [$block findBTerm hw_in_ready]
+  set feed [$bterm getNet]
+  set port_net [odb::dbNet_create $block break_ready_port]
+  $bterm disconnect
+  $bterm connect $port_net
+  set master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+  set gate [odb::dbInst_create $block $master break_ready_gate]
+  [$gate findITerm A] connect $feed
+  [$gate findITerm B] connect $feed
+  [$gate findITerm Y] connect $port_net
+  puts "break: gated_ready hw_in_ready"
+  write_db $::env(BREAK_RESULT).odb
+}
