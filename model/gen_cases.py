@@ -231,6 +231,10 @@ def meta_lines(streams, config, reach, frames):
     lines.append(f"{config.pack():025x}")
     lines.append(f"{len(frames):x}")
     lines.append(f"{frames[0].bands:x}")
+
+    # frames that differ in size list their bands after the first frame's
+    if len({frame.bands for frame in frames}) > 1:
+        lines += [f"{frame.bands:x}" for frame in frames]
     return lines
 
 
@@ -534,6 +538,64 @@ def check_flat(frame, flat, reach):
     assert checked
 
 
+# FRAMES OF SEVERAL SIZES
+
+BAND_FRAME_SHIFTS = [[(1, -1), (-2, 3), (0, 2)], [(3, -2), (-1, 0)], [(2, 1)]]
+
+
+def band_frames(reach, suffix=""):
+    """Frames of three, two and one bands, fid 0 to 2, for a block and for a pair
+    whose outer neighbours are present."""
+    rng = random.Random(47)
+    frames = [natural_frame(rng, fid, len(shifts), 1, shifts) for fid, shifts in enumerate(BAND_FRAME_SHIFTS)]
+    write_case("band_frames" + suffix, reach, [Config(enable=1)], frames)
+
+    frames = [natural_frame(rng, fid, len(shifts), 2, shifts) for fid, shifts in enumerate(BAND_FRAME_SHIFTS)]
+    west = Config(enable=1, phase=100, weight_a=90)
+    east = Config(enable=1, phase=170, weight_a=200, conf_lo=40, conf_hi=220, conf_slope=24, tap_conf=100,
+                  taps=(2, 1, 3, 2, 1, 0, 3, 2))
+    write_case("pair_band_frames" + suffix, reach, [west, east], frames)
+
+
+# SEAM JOIN
+
+SEAM_JOIN_DIFFERENT = 20              # output beats a frame that the seam fill must change
+
+
+def seam_join(reach, suffix=""):
+    """A pair of one frame of one band and one of two, with its outer neighbours
+    present. out_fill_0.hex and out_fill_1.hex hold the outputs with the seam
+    sides filled, as edges of both copies."""
+    rng = random.Random(53)
+    frames = [natural_frame(rng, 0, 1, 2, [(2, -1)]), natural_frame(rng, 1, 2, 2, [(-1, 3), (1, 0)])]
+
+    # larger vectors across the seam
+    for frame in frames:
+        for r in range(frame.height):
+            for g in range(GROUPS - 20, GROUPS + 20):
+                mvx, mvy, conf, interp = frame.vectors[r][g]
+                mvx = rng.choice([-1, 1]) * rng.randint(100, 1023)
+                frame.vectors[r][g] = (mvx, mvy, min(conf, 180), interp)
+
+    settings = [dict(phase=100, weight_a=90),
+                dict(phase=170, weight_a=200, conf_lo=40, conf_hi=220, conf_slope=24, tap_conf=100,
+                     taps=(2, 1, 3, 2, 1, 0, 3, 2))]
+    joined = [Config(enable=1, **values) for values in settings]
+    filled = [Config(enable=1, edge_east=1, **settings[0]), Config(enable=1, edge_west=1, **settings[1])]
+    name = "pair_seam_join" + suffix
+    write_case(name, reach, joined, frames)
+
+    for copy in range(2):
+        outputs = [copy_streams(frames, copy, config, reach)["out"] for config in (joined[copy], filled[copy])]
+        first = 0
+        for frame in frames:
+            last = first + frame.bands * BAND_ROWS * GROUPS
+            different = sum(a != b for a, b in zip(outputs[0].lines[first:last], outputs[1].lines[first:last]))
+            assert different >= SEAM_JOIN_DIFFERENT, (copy, frame.fid, different)
+            first = last
+        outputs[1].write(CASES / name / f"out_fill_{copy}.hex")
+
+
 # WEST HALO MERGE
 
 # Group 0 puts reference A's single tap on columns -4..-1, the west halo part
@@ -601,6 +663,8 @@ def main():
     workload(4, "workload_r4")
     extremes()
     west_merge()
+    band_frames(3)
+    seam_join(3)
     edge("west")
     edge("east")
     frames3()

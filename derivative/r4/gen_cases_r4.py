@@ -463,6 +463,8 @@ def main():
     pair_extremes()
     pass_off(ring_frame)
     edge_west_bands()
+    gen.band_frames(REACH, SUFFIX)
+    gen.seam_join(REACH, SUFFIX)
 
 
 if __name__ == "__main__":
