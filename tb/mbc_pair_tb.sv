@@ -551,9 +551,10 @@ module mbc_pair_tb;
       .clk (clk), .cycle (cycle), .seed (seed + 71 + 100 * copy), .stall_percent (halo_stall_percent),
       .flush (!rst_n), .idle_side (outer_edge[copy]), .unchecked (outer_unchecked[copy]), .jump (sink_jump),
       .jump_index (halo_jump_index[copy]), .allow_restart (halo_restart[copy]),
-      .restart_index (halo_restart_index[copy]), .limit (halo_end[copy]),
-      .got (outer_out_word[copy]), .valid (outer_out_valid[copy]), .ready (outer_out_ready[copy]),
-      .expected (halo_expected), .restart_beat (halo_restart_beat), .index (halo_out_index[copy]), .restarted ()
+      .restart_index (halo_restart_index[copy]), .allow_notice (1'b0), .notice_fid (-1),
+      .limit (halo_end[copy]), .got (outer_out_word[copy]), .valid (outer_out_valid[copy]),
+      .ready (outer_out_ready[copy]), .expected (halo_expected), .restart_beat (halo_restart_beat),
+      .index (halo_out_index[copy]), .restarted (), .noticed ()
     );
 
     assign refa_at[copy] = refa_index;

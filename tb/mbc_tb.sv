@@ -324,6 +324,8 @@ module mbc_tb;
   int   out_jump_index = 0, halo_jump_index = 0;
   logic allow_restart = 1'b0;
   int   restart_index = 0;
+  logic notice_open = 1'b0;               // the halo outputs may carry a restart notice
+  int   notice_fid = -1;
   int   refa_sof_frame = -1, refa_sof_cycle = 0;
   int   vec_open_frame, halo_open_frame;
   int   vec_limit, hw_in_limit, he_in_limit;
@@ -403,7 +405,7 @@ module mbc_tb;
   // CHECKERS
   logic [83:0] out_expected;
   logic [84:0] hw_out_expected, he_out_expected, hw_restart_beat, he_restart_beat;
-  logic        hw_restarted, he_restarted;
+  logic        hw_restarted, he_restarted, hw_noticed, he_noticed;
   logic        west_unchecked = 1'b0;     // halo output beats taken without a comparison
   logic        east_unchecked = 1'b0;
   bit          out_open [0:VEC_DEPTH-1];  // output beats whose pixels are taken without a comparison
@@ -433,20 +435,22 @@ module mbc_tb;
     .clk (clk), .cycle (cycle), .seed (seed + 71), .stall_percent (halo_stall_percent),
     .flush (!neighbours_active), .idle_side (west_edge), .unchecked (west_unchecked), .jump (sink_jump),
     .jump_index (halo_jump_index),
-    .allow_restart (allow_restart), .restart_index (restart_index), .limit (hw_out_end),
+    .allow_restart (allow_restart), .restart_index (restart_index), .allow_notice (notice_open),
+    .notice_fid (notice_fid), .limit (hw_out_end),
     .got ({hw_out_fid, hw_out_sol, hw_out_sof, hw_out_ref, hw_out_data}), .valid (hw_out_valid),
     .ready (hw_out_ready), .expected (hw_out_expected), .restart_beat (hw_restart_beat),
-    .index (hw_out_index), .restarted (hw_restarted)
+    .index (hw_out_index), .restarted (hw_restarted), .noticed (hw_noticed)
   );
 
   mbc_tb_halo_sink #(.NAME("east halo output")) u_east_sink (
     .clk (clk), .cycle (cycle), .seed (seed + 83), .stall_percent (halo_stall_percent),
     .flush (!neighbours_active), .idle_side (east_edge), .unchecked (east_unchecked), .jump (sink_jump),
     .jump_index (halo_jump_index),
-    .allow_restart (allow_restart), .restart_index (restart_index), .limit (he_out_end),
+    .allow_restart (allow_restart), .restart_index (restart_index), .allow_notice (notice_open),
+    .notice_fid (notice_fid), .limit (he_out_end),
     .got ({he_out_fid, he_out_sol, he_out_sof, he_out_ref, he_out_data}), .valid (he_out_valid),
     .ready (he_out_ready), .expected (he_out_expected), .restart_beat (he_restart_beat),
-    .index (he_out_index), .restarted (he_restarted)
+    .index (he_out_index), .restarted (he_restarted), .noticed (he_noticed)
   );
 
   mbc_tb_ring u_ring (
@@ -1117,22 +1121,29 @@ module mbc_tb;
     // A west halo sof of the next frame on the second row of a band restarts
     // the block on that frame, as a neighbour's restart does. The neighbour
     // runs a frame ahead for it, and no reference of that frame comes before
-    // the next core reset, so the block stays unlocked.
+    // the next core reset, so the block stays unlocked. Each halo output must
+    // carry the restart's notice with that frame's fid.
     wait_for_output(5 * vec_frame);
     west_lead = 1;
     bad_sof_index = 5 * halo_frame + 32;
+    notice_fid = (int'(hw_in_beats[wrap(bad_sof_index, hw_in_count)][84:83]) + 1) % 4;
+    notice_open = 1'b1;
     hw_in_end = bad_sof_index + 1;
     while (hw_in_index < hw_in_end)
       @(negedge clk);
     u_ring.hold(4);
     status = '{restart_seen: 1'b1, default: 1'b0};
     read_ring("after a west halo sof inside a band", case_config, status, case_config);
+    if (!hw_noticed || (!east_edge && !he_noticed))
+      fail($sformatf("no notice of frame %0d on the west (%b) or east (%b) halo output after the restart", notice_fid,
+                     hw_noticed, he_noticed));
     west_lead = 0;
     bad_sof_index = NEVER;
 
     // Both resets once more, with the ring programmed while the core is held
     // in reset. The first update waits for the core, the second is lost.
     assert_core();
+    notice_open = 1'b0;
     ring_reset(6);
     u_ring.hold(4);
     write_config(case_config);
