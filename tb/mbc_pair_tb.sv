@@ -4,8 +4,8 @@ module mbc_pair_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int REF_DEPTH = 8192;
-  localparam int VEC_DEPTH = 8192;
+  localparam int REF_DEPTH = 16384;
+  localparam int VEC_DEPTH = 16384;
   localparam int HALO_DEPTH = 4096;
   localparam int NEVER = 32'h3fffffff;
   localparam int LATENCY_LIMIT = 24;
@@ -198,6 +198,8 @@ module mbc_pair_tb;
   int          ref_count, vec_count;
   int          ref_frame, vec_frame, halo_frame;   // beats per frame
   int          case_frames = 1;
+  int          case_bands = 1;
+  int          frame_first_band [0:15] = '{default: 0};  // first band of each frame of the case
 `ifdef MBC_R4
   int          band_rows = 16;                     // delivered rows per band
 `else
@@ -229,11 +231,22 @@ module mbc_pair_tb;
     $finish;
   endtask
 
+  // Frames that differ in size have their bands listed after the first
+  // frame's.
+  function automatic int bands_in(input logic [127:0] meta [0:15]);
+    automatic int bands = 0;
+    if ($isunknown(meta[11]))
+      return int'(meta[9]) * int'(meta[10]);
+    for (int frame = 0; frame < int'(meta[9]) && frame < 5; frame++)
+      bands += int'(meta[11 + frame]);
+    return bands;
+  endfunction
+
   // no seam streams, and an outer halo link that is idle on an edge and
   // carries every row otherwise
   function automatic logic fits(input logic [127:0] meta [0:15], input int copy);
     automatic int   rows = 8 + 2 * int'(meta[0]);
-    automatic int   frame_beats = int'(meta[9]) * int'(meta[10]);
+    automatic int   frame_beats = bands_in(meta);
     automatic int   outer_in = (copy == 0) ? int'(meta[3]) : int'(meta[4]);
     automatic int   outer_out = (copy == 0) ? int'(meta[6]) : int'(meta[7]);
     automatic int   seam = (copy == 0) ? int'(meta[4]) + int'(meta[7]) : int'(meta[3]) + int'(meta[6]);
@@ -261,6 +274,9 @@ module mbc_pair_tb;
 `else
     automatic string prefix = {cases_folder, "/", name, "/"};
 `endif
+    automatic int    frame_bands;
+    west_meta = '{default: 'x};
+    east_meta = '{default: 'x};
     $readmemh({prefix, "meta_0.hex"}, west_meta);
     $readmemh({prefix, "meta_1.hex"}, east_meta);
     if (!fits(west_meta, 0) || !fits(east_meta, 1) || west_meta[1] != east_meta[1] || west_meta[2] != east_meta[2])
@@ -268,10 +284,20 @@ module mbc_pair_tb;
     ref_count = int'(west_meta[1]);
     vec_count = int'(west_meta[2]);
     case_frames = int'(west_meta[9]);
+    if ((!$isunknown(west_meta[11]) && case_frames > 5) || west_meta[11] !== east_meta[11])
+      fail($sformatf("case %s: the copies' frames differ, or more than five are listed", name));
+
+    // A case whose frames differ in size runs as one frame of all its bands.
+    case_bands = 0;
+    for (int frame = 0; frame < case_frames; frame++) begin
+      frame_first_band[frame] = case_bands;
+      case_bands += $isunknown(west_meta[11]) ? int'(west_meta[10]) : int'(west_meta[11 + frame]);
+    end
+    frame_bands = $isunknown(west_meta[11]) ? int'(west_meta[10]) : case_bands;
     band_rows = 8 + 2 * int'(west_meta[0]);
-    ref_frame = int'(west_meta[10]) * band_rows * 160;
-    vec_frame = int'(west_meta[10]) * 2560;
-    halo_frame = int'(west_meta[10]) * band_rows * 32;
+    ref_frame = frame_bands * band_rows * 160;
+    vec_frame = frame_bands * 2560;
+    halo_frame = frame_bands * band_rows * 32;
     halo_count[0] = int'(west_meta[3]);
     halo_count[1] = int'(east_meta[4]);
     copy_config[0] = west_meta[8][98:0];
@@ -322,6 +348,7 @@ module mbc_pair_tb;
     ref_count = int'(west_meta[1]);
     vec_count = int'(west_meta[2]);
     case_frames = 1;
+    case_bands = 1;
     ref_frame = ref_count;
     vec_frame = vec_count;
     band_rows = 8 + 2 * int'(west_meta[0]);
@@ -347,28 +374,46 @@ module mbc_pair_tb;
              west_name, east_name, vec_count, halo_count[0], halo_count[1]);
   endtask
 
+  // Frames of the case, counted on across its repeats, for a stream of
+  // band_beats beats a band
+  function automatic int frame_start(input int frame, input int band_beats);
+    return ((frame / case_frames) * case_bands + frame_first_band[frame % case_frames]) * band_beats;
+  endfunction
+
+  function automatic int frame_at(input int index, input int band_beats);
+    automatic int band = (index / band_beats) % case_bands;
+    automatic int frame = 0;
+    for (int later = 1; later < case_frames; later++)
+      if (band >= frame_first_band[later])
+        frame = later;
+    return (index / band_beats / case_bands) * case_frames + frame;
+  endfunction
+
   // sol on the first beat of each row, sof on the first beat of each frame
   function automatic logic flags_fit(input int index, input logic sol, input logic sof, input int row_beats,
-                                     input int frame_beats);
-    return sol === (index % row_beats == 0) && sof === (index % frame_beats == 0);
+                                     input int band_beats);
+    return sol === (index % row_beats == 0)
+           && sof === (index % band_beats == 0 && frame_start(frame_at(index, band_beats), band_beats) == index);
   endfunction
 
   task automatic check_flags(input string name);
     for (int i = 0; i < ref_count; i++)
-      if (!flags_fit(i, west_refa[i][161], west_refa[i][160], 160, ref_frame) || !flags_fit(i, east_refa[i][161], east_refa[i][160], 160, ref_frame)
-          || !flags_fit(i, west_refb[i][161], west_refb[i][160], 160, ref_frame) || !flags_fit(i, east_refb[i][161], east_refb[i][160], 160, ref_frame))
+      if (!flags_fit(i, west_refa[i][161], west_refa[i][160], 160, band_rows * 160)
+          || !flags_fit(i, east_refa[i][161], east_refa[i][160], 160, band_rows * 160)
+          || !flags_fit(i, west_refb[i][161], west_refb[i][160], 160, band_rows * 160)
+          || !flags_fit(i, east_refb[i][161], east_refb[i][160], 160, band_rows * 160))
         fail($sformatf("case %s: reference beat %0d has its sol or sof where no row or frame starts", name, i));
     for (int i = 0; i < vec_count; i++)
-      if (!flags_fit(i, west_vec[i][111], west_vec[i][110], 320, vec_frame) || !flags_fit(i, east_vec[i][111], east_vec[i][110], 320, vec_frame)
-          || !flags_fit(i, west_out[i][81], west_out[i][80], 320, vec_frame) || !flags_fit(i, east_out[i][81], east_out[i][80], 320, vec_frame))
+      if (!flags_fit(i, west_vec[i][111], west_vec[i][110], 320, 2560) || !flags_fit(i, east_vec[i][111], east_vec[i][110], 320, 2560)
+          || !flags_fit(i, west_out[i][81], west_out[i][80], 320, 2560) || !flags_fit(i, east_out[i][81], east_out[i][80], 320, 2560))
         fail($sformatf("case %s: vector or output beat %0d has its sol or sof where no row or frame starts", name, i));
     for (int i = 0; i < halo_count[0]; i++)
-      if (!flags_fit(i, west_halo_in[i][82], west_halo_in[i][81], 32, halo_frame)
-          || !flags_fit(i, west_halo_out[i][82], west_halo_out[i][81], 32, halo_frame))
+      if (!flags_fit(i, west_halo_in[i][82], west_halo_in[i][81], 32, band_rows * 32)
+          || !flags_fit(i, west_halo_out[i][82], west_halo_out[i][81], 32, band_rows * 32))
         fail($sformatf("case %s: west halo beat %0d has its sol or sof where no row or frame starts", name, i));
     for (int i = 0; i < halo_count[1]; i++)
-      if (!flags_fit(i, east_halo_in[i][82], east_halo_in[i][81], 32, halo_frame)
-          || !flags_fit(i, east_halo_out[i][82], east_halo_out[i][81], 32, halo_frame))
+      if (!flags_fit(i, east_halo_in[i][82], east_halo_in[i][81], 32, band_rows * 32)
+          || !flags_fit(i, east_halo_out[i][82], east_halo_out[i][81], 32, band_rows * 32))
         fail($sformatf("case %s: east halo beat %0d has its sol or sof where no row or frame starts", name, i));
   endtask
 
@@ -397,6 +442,7 @@ module mbc_pair_tb;
   int   refa_wait [2];                        // the source rule holds a source before this beat
   int   refb_wait [2];
   int   halo_stop [2] = '{NEVER, NEVER};      // the outer halo source stops before this beat
+  int   halo_skip [2] = '{0, 0};              // case beats the outer neighbour passed over
   int   lead [2] = '{0, 0};
   int   halo_ahead [2] = '{0, 0};             // frames the outer neighbour may run ahead of our references
   int   ref_end [2] = '{0, 0};
@@ -437,7 +483,7 @@ module mbc_pair_tb;
   logic [1:0]       outer_out_ready;
 
   for (genvar copy = 0; copy < 2; copy++) begin : g_copy
-    int           refa_index, refb_index, vec_index;
+    int           refa_index, refb_index, vec_index, halo_sent;
     int           refa_sof_cycle = NEVER;
     int           refa_sof_frame = -1;
     int           vec_open_frame, halo_open_frame;
@@ -542,10 +588,12 @@ module mbc_pair_tb;
     mbc_tb_halo_source u_outer_source (
       .clk (clk), .seed (seed + 41 + 100 * copy), .gap_percent (largest(halo_gap_percent, halo_lag_percent[copy])),
       .active (rst_n && !outer_edge[copy]),
-      .limit (halo_limit), .jump (source_jump), .jump_index (halo_jump_index[copy]),
-      .beat (halo_beat), .index (halo_in_index[copy]), .data (outer_in_word[copy]), .valid (outer_in_valid[copy]),
+      .limit (halo_limit - halo_skip[copy]), .jump (source_jump), .jump_index (halo_jump_index[copy] - halo_skip[copy]),
+      .beat (halo_beat), .index (halo_sent), .data (outer_in_word[copy]), .valid (outer_in_valid[copy]),
       .ready (outer_in_ready[copy])
     );
+
+    assign halo_in_index[copy] = halo_sent + halo_skip[copy];
 
     mbc_tb_halo_sink #(.NAME(copy == 0 ? "west halo output" : "east halo output")) u_outer_sink (
       .clk (clk), .cycle (cycle), .seed (seed + 71 + 100 * copy), .stall_percent (halo_stall_percent),

@@ -236,6 +236,18 @@ task automatic finish_or_stop();
   finish_run();
 endtask
 
+// The ring is programmed while the core is held in reset, and both copies
+// take the update as the reset ends.
+task automatic bring_up_programmed();
+  u_ring.hold(5);
+  ring_rst_n = 1'b1;
+  u_ring.hold(4);
+  write_ring(copy_config[0], copy_config[1]);
+  release_core();
+  checking_x = 1'b1;
+  expect_readies("the core reset after programming");
+endtask
+
 // FETCH ORDER
 // The fetch unit of the integration notes serves row k to every stripe, west
 // to east, before row k+1 to any, and waits on a stripe whose ready is low.
@@ -539,6 +551,55 @@ task automatic run_edge_west_clear();
   finish_or_stop();
 endtask
 
+// NEXT FRAME AT A BAND START
+// The block bench's case on the pair. The outer neighbour of one copy sends
+// frame 0's first band and then frame 1 from its first row, while every
+// other source goes on through frame 0 into frames 1 and 2. That copy must
+// restart on frame 1, and its notice takes the other copy along. What is
+// left of frame 0 may be lost, every output from then on must be the
+// case's, and neither copy may report sync_error.
+task automatic run_restart_band(input int copy);
+  automatic status_t restarted = '{restart_seen: 1'b1, frame_locked: 1'b1, default: 1'b0};
+  automatic string   what = (copy == 0) ? "the west neighbour" : "the east neighbour";
+  automatic int      band_end;
+  automatic int      next_frame;
+  automatic int      moved;
+  automatic int      seen = -1;
+  load_case("pair_band_frames");
+  if (outer_edge != 2'b00 || case_frames != 3 || frame_first_band[1] != 3 || frame_first_band[2] != 5)
+    fail("case pair_band_frames needs frames of three, two and one bands and a neighbour on each outer side");
+  band_end = band_rows * 32;
+  next_frame = frame_start(1, band_rows * 32);
+  plan(0, 1);
+  plan(1, 1);
+  check_latency = 1'b1;
+  lock_start = '{frame_start(1, 2560), frame_start(1, 2560)};
+  out_restart = 2'b11;
+  out_restart_index = lock_start;
+  halo_restart = 2'b11;
+  halo_restart_index = '{next_frame, next_frame};
+  halo_stop[copy] = band_end;
+  bring_up_programmed();
+
+  // the neighbour's first band, then its next frame
+  moved = cycle;
+  while (halo_in_index[copy] < band_end) begin
+    @(negedge clk);
+    if (halo_in_index[0] + halo_in_index[1] != seen)
+      moved = cycle;
+    seen = halo_in_index[0] + halo_in_index[1];
+    if (cycle - moved > STOP_CYCLES)
+      fail($sformatf("%s stopped before the end of frame 0's first band; %s", what, pair_report()));
+  end
+  halo_skip[copy] = next_frame - band_end;
+  halo_stop[copy] = NEVER;
+  $display("%s sends frame 1 from its first row after frame 0's first band, cycle %0d; %s", what, cycle,
+           pair_report());
+
+  finish_or_stop();
+  read_copies($sformatf("after %s's next frame at a band start", what), restarted, restarted);
+endtask
+
 // DISPATCH
 task automatic directed_test(input string name, output bit known);
   known = 1'b1;
@@ -550,6 +611,8 @@ task automatic directed_test(input string name, output bit known);
     "restart_chain":       run_restart_chain();
     "edge_west_set":       run_edge_west_set();
     "edge_west_clear":     run_edge_west_clear();
+    "restart_band_west":   run_restart_band(0);
+    "restart_band_east":   run_restart_band(1);
 `ifdef MBC_R4
     "directed_first_row":  run_first_row();
 `endif

@@ -168,6 +168,8 @@ module mbc_tb;
   int          ref_count, vec_count, out_count;
   int          hw_in_count, he_in_count, hw_out_count, he_out_count;
   int          ref_frame, vec_frame, halo_frame;   // beats per frame
+  int          case_frames, case_bands;            // frames and bands of the case
+  int          frame_first_band [0:15];            // first band of each frame of the case
   logic [98:0] case_config;
   logic        west_edge = 1'b0;
   logic        east_edge = 1'b0;
@@ -192,6 +194,8 @@ module mbc_tb;
 `else
     automatic string folder = {cases_folder, "/", name, "/"};
 `endif
+    foreach (meta[line])
+      meta[line] = 'x;
     $readmemh({folder, "meta.hex"}, meta);
     reach = int'(meta[0]);
     ref_count = int'(meta[1]);
@@ -204,6 +208,21 @@ module mbc_tb;
     case_config = meta[8][98:0];
     frames = int'(meta[9]);
     bands = int'(meta[10]);
+    if (!$isunknown(meta[11]) && frames > 5)
+      fail($sformatf("case %s lists the bands of %0d frames, more than meta.hex holds", name, frames));
+
+    // Frames that differ in size have their bands listed, and the case then
+    // runs as one frame of all its bands.
+    case_frames = frames;
+    case_bands = 0;
+    for (int frame = 0; frame < frames && frame < 16; frame++) begin
+      frame_first_band[frame] = case_bands;
+      case_bands += $isunknown(meta[11]) ? bands : int'(meta[11 + frame]);
+    end
+    if (!$isunknown(meta[11])) begin
+      frames = 1;
+      bands = case_bands;
+    end
     rows = 8 + 2 * reach;
     ref_frame = bands * rows * 160;
     vec_frame = bands * 2560;
@@ -234,7 +253,22 @@ module mbc_tb;
   // sol on the first beat of each row, sof on the first beat of each frame
   function automatic logic flags_fit(input int index, input logic sol, input logic sof, input int row_beats,
                                      input int frame_beats);
-    return sol === (index % row_beats == 0) && sof === (index % frame_beats == 0);
+    return sol === (index % row_beats == 0) && sof === opens_frame(index, frame_beats / bands);
+  endfunction
+
+  // Frames of the case, counted on across its repeats, for a stream of
+  // band_beats beats a band
+  function automatic int frame_start(input int frame, input int band_beats);
+    return ((frame / case_frames) * case_bands + frame_first_band[frame % case_frames]) * band_beats;
+  endfunction
+
+  function automatic logic opens_frame(input int index, input int band_beats);
+    if (index % band_beats != 0)
+      return 1'b0;
+    for (int frame = 0; frame < case_frames; frame++)
+      if ((index / band_beats) % case_bands == frame_first_band[frame])
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   task automatic check_flags(input string name);
@@ -310,6 +344,8 @@ module mbc_tb;
   int   refb_skip = 0;
   int   bad_sol_index = NEVER;            // vector sent with its sol inverted
   int   bad_sof_index = NEVER;            // west halo beat sent with sof and the next fid
+  int   west_sent;                        // beats the west neighbour has sent
+  int   west_skip = 0;                    // case beats the west neighbour passed over
   int   east_sent;                        // beats the east neighbour has sent
   int   east_skip = 0;                    // case beats the east neighbour passed over
   int   refa_gap_percent = 0, refb_gap_percent = 0, vec_gap_percent = 0;
@@ -381,9 +417,11 @@ module mbc_tb;
 
   mbc_tb_halo_source u_west_source (
     .clk (clk), .seed (seed + 41), .gap_percent (west_gap_percent), .active (neighbours_active),
-    .limit (hw_in_limit), .jump (source_jump), .jump_index (west_jump_index),
-    .beat (hw_in_beat), .index (hw_in_index), .data (hw_in_word), .valid (hw_in_valid), .ready (hw_in_ready)
+    .limit (hw_in_limit - west_skip), .jump (source_jump), .jump_index (west_jump_index - west_skip),
+    .beat (hw_in_beat), .index (west_sent), .data (hw_in_word), .valid (hw_in_valid), .ready (hw_in_ready)
   );
+
+  assign hw_in_index = west_sent + west_skip;
 
   mbc_tb_halo_source u_east_source (
     .clk (clk), .seed (seed + 53), .gap_percent (east_gap_percent), .active (neighbours_active),

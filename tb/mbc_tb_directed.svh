@@ -113,6 +113,18 @@ function automatic string stream_report();
                              hw_in_ready, he_in_ready)};
 endfunction
 
+// The ring is programmed while the core is held in reset, and the core
+// takes the update as the reset ends.
+task automatic bring_up_programmed();
+  u_ring.hold(5);
+  ring_rst_n = 1'b1;
+  u_ring.hold(4);
+  write_config(case_config);
+  release_core();
+  expect_readies("the core reset after programming");
+  checking_x = 1'b1;
+endtask
+
 task automatic finish_or_stop();
   automatic int moved = cycle;
   automatic int seen = -1;
@@ -757,6 +769,77 @@ task automatic run_restart(input restart_stream_t stream);
     fail("a halo output never started frame 1");
 endtask
 
+// NEXT FRAME AT A BAND START
+// The case's frames have three, two and one bands. Our sources and both
+// neighbours start frame 0, and one neighbour, as after a restart of its
+// own, sends frame 0's first band and then frame 1 from its first row, sof
+// on its first A beat, without a notice. Our sources and the other
+// neighbour go on through frame 0 into frames 1 and 2. That sof falls on
+// the first beat of a band, but reference A does not start frame 1 there,
+// so the block must restart on frame 1 without sync_error. What is left of
+// frame 0 may be lost, and every output from then on must be the case's.
+// With late set, the neighbour holds frame 1 back until reference A has
+// taken RESTART_BEAT beats of the band's first row, which frame 0 began.
+task automatic run_restart_band(input int side, input logic late);
+  automatic status_t status = '{restart_seen: 1'b1, frame_locked: 1'b1, default: 1'b0};
+  automatic string   what = (side == 0) ? "the west neighbour" : "the east neighbour";
+  automatic int      band_end;
+  automatic int      next_frame;
+  automatic int      moved;
+  automatic int      seen = -1;
+  load_case("band_frames");
+  if (case_frames != 3 || frame_first_band[1] != 3 || frame_first_band[2] != 5 || west_edge || east_edge)
+    fail("case band_frames needs frames of three, two and one bands and a neighbour on each side");
+  band_end = rows * 32;
+  next_frame = frame_start(1, rows * 32);
+  plan(frames);
+  check_latency = 1'b1;
+  check_order = 1'b1;
+  lock_start = frame_start(1, 2560);
+  out_restart = 1'b1;
+  out_restart_index = frame_start(1, 2560);
+  allow_restart = 1'b1;
+  restart_index = next_frame;
+  if (side == 0)
+    hw_in_end = band_end;
+  else
+    he_in_end = band_end;
+  bring_up_programmed();
+
+  // the neighbour's first band, then its next frame
+  moved = cycle;
+  while ((side == 0) ? hw_in_index < band_end : he_in_index < band_end) begin
+    @(negedge clk);
+    if (hw_in_index + he_in_index != seen)
+      moved = cycle;
+    seen = hw_in_index + he_in_index;
+    if (cycle - moved > STOP_CYCLES)
+      fail($sformatf("%s stopped before the end of frame 0's first band; %s", what, stream_report()));
+  end
+  while (late && refa_index < rows * 160 + RESTART_BEAT) begin
+    @(negedge clk);
+    if (refa_index != seen)
+      moved = cycle;
+    seen = refa_index;
+    if (cycle - moved > STOP_CYCLES)
+      fail($sformatf("reference A stopped before beat %0d of the second band; %s", RESTART_BEAT, stream_report()));
+  end
+  if (side == 0) begin
+    west_skip = next_frame - band_end;
+    hw_in_end = hw_in_count;
+  end else begin
+    east_skip = next_frame - band_end;
+    he_in_end = he_in_count;
+  end
+  $display("%s sends frame 1 from its first row after frame 0's first band, cycle %0d; %s", what, cycle,
+           stream_report());
+
+  finish_or_stop();
+  read_ring($sformatf("after %s's next frame at a band start", what), case_config, status, case_config);
+  if (!hw_restarted || !he_restarted)
+    fail("a halo output never started frame 1");
+endtask
+
 // DISPATCH
 task automatic directed_test(input string name, output bit known);
   known = 1'b1;
@@ -779,6 +862,10 @@ task automatic directed_test(input string name, output bit known);
     "restart_ref_a":       run_restart(RESTART_REF_A);
     "restart_ref_b":       run_restart(RESTART_REF_B);
     "restart_halo_east":   run_restart(RESTART_EAST);
+    "restart_band_west":   run_restart_band(0, 1'b0);
+    "restart_band_east":   run_restart_band(1, 1'b0);
+    "restart_band_west_late": run_restart_band(0, 1'b1);
+    "restart_band_east_late": run_restart_band(1, 1'b1);
     default:               known = 1'b0;
   endcase
 endtask
