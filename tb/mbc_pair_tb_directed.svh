@@ -489,14 +489,15 @@ endtask
 // EDGE FLAG CLEARED
 // The west copy starts with its west edge and a neighbour whose halo carries
 // exactly the edge fill, so every output stays the case's. The update that
-// clears the flag applies at the frame 1 vector sof, and the neighbour then
-// sends from frame 1's first beat. Both references of the west copy must
-// feed the neighbour again from the rows that the join picks. Those beats
-// are counted, not compared, since the first row fed depends on how far the
-// references ran ahead, and they must cover all of frame 2.
+// clears the flag applies at the frame 1 vector sof. The side keeps its fill
+// through frame 1, and the neighbour sends from frame 2's first row. The
+// west copy's halo output must stay idle up to frame 2 and carry that frame
+// from its first row, sof on A's first beat, and neither copy may restart.
 task automatic run_edge_west_clear();
   automatic logic [98:0] cleared;
-  automatic int          start;
+  automatic status_t     locked = '{frame_locked: 1'b1, default: 1'b0};
+  automatic int          moved;
+  automatic int          seen = -1;
   load_case("pair_default");
   if (!outer_edge[0] || case_frames != 1 || ref_frame != band_rows * 160)
     fail("case pair_default needs one frame of one band and a west edge on the west copy");
@@ -504,7 +505,7 @@ task automatic run_edge_west_clear();
   plan(0, 3);
   plan(1, 3);
   check_latency = 1'b1;
-  halo_jump_index = '{halo_frame, 0};
+  halo_jump_index = '{2 * halo_frame, 0};
   pulse_jumps(1'b1, 1'b1);
   halo_jump_index = '{0, 0};
   bring_up();
@@ -514,41 +515,22 @@ task automatic run_edge_west_clear();
   cleared = copy_config[0];
   cleared[1] = 1'b0;
   write_ring(cleared, copy_config[1]);
-  vec_hold = '{vec_frame + 1, vec_frame + 1};
-
-  start = cycle;
-  while (vector_index(0) <= vec_frame) begin
-    @(negedge clk);
-    if (cycle - start > STOP_CYCLES)
-      fail($sformatf("the west copy's vector sof of frame 1 did not transfer; %s", pair_report()));
-  end
-  outer_unchecked[0] = 1'b1;
-  outer_edge[0] = 1'b0;
-  $display("edge_west of the west copy cleared at its vector sof of frame 1, cycle %0d; %s", cycle, pair_report());
-
-  // The rest of frame 1's vectors wait for the neighbour's rows, to keep the source rule
-  start = cycle;
-  while (halo_in_index[0] / 32 < smallest(refa_at[0], refb_at[0]) / 160) begin
-    @(negedge clk);
-    if (cycle - start > STOP_CYCLES)
-      fail($sformatf("the west neighbour's halo did not reach the references' row; %s", pair_report()));
-  end
   vec_hold = '{NEVER, NEVER};
 
-  // Every output beat, then at least frame 2's halo toward the neighbour
-  start = cycle;
-  while (out_index[0] < out_end[0] || out_index[1] < out_end[1] || halo_in_index[0] < halo_end[0]) begin
+  moved = cycle;
+  while (vector_index(0) <= vec_frame) begin
     @(negedge clk);
-    if (cycle - start > 4 * STOP_CYCLES)
-      fail($sformatf("the pair stopped after the west edge cleared; %s", pair_report()));
+    if (vector_index(0) != seen)
+      moved = cycle;
+    seen = vector_index(0);
+    if (cycle - moved > STOP_CYCLES)
+      fail($sformatf("the west copy's vectors stopped before its sof of frame 1; %s", pair_report()));
   end
-  wait_cycles(300);
-  if (halo_out_index[0] < 2 * halo_frame)
-    fail($sformatf("the west copy sent %0d west halo beats after the edge cleared, fewer than frame 2's %0d; %s",
-                   halo_out_index[0] - halo_frame, halo_frame, pair_report()));
-  $display("the west copy sent %0d west halo beats after the edge cleared", halo_out_index[0] - halo_frame);
-  halo_end[0] = halo_out_index[0];
+  copy_config[0] = cleared;
+  outer_edge[0] = 1'b0;
+  $display("edge_west of the west copy cleared at its vector sof of frame 1, cycle %0d; %s", cycle, pair_report());
   finish_or_stop();
+  read_copies("after the west copy joined at frame 2", locked, locked);
 endtask
 
 // NEXT FRAME AT A BAND START

@@ -357,7 +357,7 @@ module mbc_tb;
   logic source_jump = 1'b0;
   int   west_jump_index = 0, east_jump_index = 0;
   logic sink_jump = 1'b0;
-  int   out_jump_index = 0, halo_jump_index = 0;
+  int   out_jump_index = 0, hw_out_jump_index = 0, he_out_jump_index = 0;
   logic allow_restart = 1'b0;
   int   restart_index = 0;
   logic notice_open = 1'b0;               // the halo outputs may carry a restart notice
@@ -472,7 +472,7 @@ module mbc_tb;
   mbc_tb_halo_sink #(.NAME("west halo output")) u_west_sink (
     .clk (clk), .cycle (cycle), .seed (seed + 71), .stall_percent (halo_stall_percent),
     .flush (!neighbours_active), .idle_side (west_edge), .unchecked (west_unchecked), .jump (sink_jump),
-    .jump_index (halo_jump_index),
+    .jump_index (hw_out_jump_index),
     .allow_restart (allow_restart), .restart_index (restart_index), .allow_notice (notice_open),
     .notice_fid (notice_fid), .limit (hw_out_end),
     .got ({hw_out_fid, hw_out_sol, hw_out_sof, hw_out_ref, hw_out_data}), .valid (hw_out_valid),
@@ -483,7 +483,7 @@ module mbc_tb;
   mbc_tb_halo_sink #(.NAME("east halo output")) u_east_sink (
     .clk (clk), .cycle (cycle), .seed (seed + 83), .stall_percent (halo_stall_percent),
     .flush (!neighbours_active), .idle_side (east_edge), .unchecked (east_unchecked), .jump (sink_jump),
-    .jump_index (halo_jump_index),
+    .jump_index (he_out_jump_index),
     .allow_restart (allow_restart), .restart_index (restart_index), .allow_notice (notice_open),
     .notice_fid (notice_fid), .limit (he_out_end),
     .got ({he_out_fid, he_out_sol, he_out_sof, he_out_ref, he_out_data}), .valid (he_out_valid),
@@ -747,7 +747,8 @@ module mbc_tb;
     west_jump_index = target_a * halo_frame;
     east_jump_index = target_a * halo_frame;
     out_jump_index = target_a * vec_frame;
-    halo_jump_index = target_a * halo_frame;
+    hw_out_jump_index = target_a * halo_frame;
+    he_out_jump_index = target_a * halo_frame;
     lock_start = target_a * vec_frame;
     $display("core reset at cycle %0d: references at beats %0d/%0d, vectors at %0d, output at %0d, relock on frame %0d",
              cycle, refa_index, refb_index, vec_index, out_index, target_a);
@@ -1266,7 +1267,8 @@ module mbc_tb;
     west_jump_index = halo_frame;
     east_jump_index = 0;
     out_jump_index = vec_frame;
-    halo_jump_index = 0;
+    hw_out_jump_index = 0;
+    he_out_jump_index = 0;
     lock_start = vec_frame;
     allow_restart = 1'b1;
     restart_index = halo_frame;

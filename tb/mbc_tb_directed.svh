@@ -428,14 +428,16 @@ task automatic edge_neighbour(input int side);
 endtask
 
 // EDGE FLAG CLEARED
-// A copy locked as an edge copy on one side gets a neighbour there from
-// frame k. The update that clears the flag is written during frame k-1 and
-// applies at frame k's vector sof, and the neighbour starts with frame k's
-// first row once that sof has transferred. No frame may be lost. The halo
-// output of that side is taken unchecked from the switch on.
+// A copy locked as an edge copy on one side gets a neighbour there. The
+// update that clears the flag is written during frame k-1 and applies at
+// frame k's vector sof. The side keeps its fill through frame k, and the
+// neighbour sends from frame k+1's first row. The halo output of that side
+// must be idle up to frame k+1 and carry that frame from its first row, sof
+// on A's first beat. No frame may be lost, and the block may not restart.
 task automatic run_edge_clear(input int side, input int switch_frame);
   automatic logic [98:0] cleared;
   automatic string       name = (side == 0) ? "edge_west" : "edge_east";
+  automatic status_t     status = '{frame_locked: 1'b1, default: 1'b0};
   load_case(name);
   if (frames != 1 || bands != 1 || !case_config[1 + side] || case_config[2 - side])
     fail($sformatf("case %s needs one frame of one band and an edge on that side alone", name));
@@ -446,11 +448,14 @@ task automatic run_edge_clear(input int side, input int switch_frame);
   // A lost frame shows at the output. The vector spacing check stays off, since it
   // would fire first, at the restart that loses it.
   lock_start = NEVER;
-  if (side == 0)
-    west_jump_index = switch_frame * halo_frame;
-  else
-    east_jump_index = switch_frame * halo_frame;
-  pulse_jumps(1'b1, 1'b0);
+  if (side == 0) begin
+    west_jump_index = (switch_frame + 1) * halo_frame;
+    hw_out_jump_index = (switch_frame + 1) * halo_frame;
+  end else begin
+    east_jump_index = (switch_frame + 1) * halo_frame;
+    he_out_jump_index = (switch_frame + 1) * halo_frame;
+  end
+  pulse_jumps(1'b1, 1'b1);
   bring_up(0);
 
   reach_output((switch_frame - 1) * vec_frame + 400);
@@ -463,16 +468,17 @@ task automatic run_edge_clear(input int side, input int switch_frame);
   wait_vector_sof(switch_frame);
   if (side == 0) begin
     west_edge = 1'b0;
-    west_unchecked = 1'b1;
     hw_in_end = frames * halo_frame;
+    hw_out_end = frames * halo_frame;
   end else begin
     east_edge = 1'b0;
-    east_unchecked = 1'b1;
     he_in_end = frames * halo_frame;
+    he_out_end = frames * halo_frame;
   end
   $display("%s cleared at the vector sof of frame %0d, cycle %0d", side == 0 ? "edge_west" : "edge_east",
            switch_frame, vec_sof_cycle);
   finish_or_stop();
+  read_ring($sformatf("after the join at frame %0d", switch_frame + 1), cleared, status, cleared);
 endtask
 
 // EDGE FLAG SET
