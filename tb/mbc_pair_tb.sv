@@ -184,6 +184,8 @@ module mbc_pair_tb;
   logic [113:0] east_vec [0:VEC_DEPTH-1];
   logic [83:0]  west_out [0:VEC_DEPTH-1];
   logic [83:0]  east_out [0:VEC_DEPTH-1];
+  logic [83:0]  west_out_fill [0:VEC_DEPTH-1];    // outputs with the seam side filled, where a case has them
+  logic [83:0]  east_out_fill [0:VEC_DEPTH-1];
   logic [84:0]  west_halo_in [0:HALO_DEPTH-1];
   logic [84:0]  east_halo_in [0:HALO_DEPTH-1];
   logic [84:0]  west_halo_out [0:HALO_DEPTH-1];
@@ -462,6 +464,8 @@ module mbc_pair_tb;
   int   out_restart_index [2] = '{0, 0};
   logic [1:0] halo_restart = 2'b00;            // the same for the outer halo output
   int   halo_restart_index [2] = '{0, 0};
+  int   seam_filled_frames = 0;                // frames whose outputs are those with the seam sides filled
+  int   seam_from [2] = '{0, 0};               // running vector index from which a group reads seam rows
   logic [1:0] outer_unchecked = 2'b00;         // outer halo output beats taken without a comparison
   logic source_jump = 1'b0;
   logic sink_jump = 1'b0;
@@ -500,7 +504,8 @@ module mbc_pair_tb;
       assign refa_case = west_refa[wrap(refa_index, ref_count)];
       assign refb_case = west_refb[wrap(refb_index, ref_count)];
       assign vec_case = west_vec[wrap(vec_index, vec_count)];
-      assign out_case = west_out[wrap(out_index[copy], vec_count)];
+      assign out_case = (frame_at(out_index[copy], 2560) < seam_filled_frames)
+                        ? west_out_fill[wrap(out_index[copy], vec_count)] : west_out[wrap(out_index[copy], vec_count)];
       assign out_restart_case = west_out[wrap(out_restart_index[copy], vec_count)];
       assign halo_case = west_halo_in[wrap(halo_in_index[copy], halo_count[copy])];
       assign halo_expected_case = west_halo_out[wrap(halo_out_index[copy], halo_count[copy])];
@@ -509,7 +514,8 @@ module mbc_pair_tb;
       assign refa_case = east_refa[wrap(refa_index, ref_count)];
       assign refb_case = east_refb[wrap(refb_index, ref_count)];
       assign vec_case = east_vec[wrap(vec_index, vec_count)];
-      assign out_case = east_out[wrap(out_index[copy], vec_count)];
+      assign out_case = (frame_at(out_index[copy], 2560) < seam_filled_frames)
+                        ? east_out_fill[wrap(out_index[copy], vec_count)] : east_out[wrap(out_index[copy], vec_count)];
       assign out_restart_case = east_out[wrap(out_restart_index[copy], vec_count)];
       assign halo_case = east_halo_in[wrap(halo_in_index[copy], halo_count[copy])];
       assign halo_expected_case = east_halo_out[wrap(halo_out_index[copy], halo_count[copy])];
@@ -659,7 +665,7 @@ module mbc_pair_tb;
         rows_in = smallest(rows_in, halo_in_index[copy] / 32);
       seam_rows = (smallest(refa_at[1 - copy], refb_at[1 - copy]) + (copy == 0 ? 152 : 0)) / 160
                   - (lead[copy] - lead[1 - copy]) * frame_rows;
-      if (copy_config[copy][2 - copy] == 1'b0)
+      if (copy_config[copy][2 - copy] == 1'b0 && vec_index >= seam_from[copy])
         rows_in = smallest(rows_in, seam_rows);
     end
 

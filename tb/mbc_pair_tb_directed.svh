@@ -248,6 +248,15 @@ task automatic bring_up_programmed();
   expect_readies("the core reset after programming");
 endtask
 
+// a case's folder, the derivative's named with its suffix
+function automatic string folder_of(input string name);
+`ifdef MBC_R4
+  return {cases_folder, "/", name, CASE_SUFFIX, "/"};
+`else
+  return {cases_folder, "/", name, "/"};
+`endif
+endfunction
+
 // FETCH ORDER
 // The fetch unit of the integration notes serves row k to every stripe, west
 // to east, before row k+1 to any, and waits on a stripe whose ready is low.
@@ -582,6 +591,60 @@ task automatic run_restart_band(input int copy);
   read_copies($sformatf("after %s's next frame at a band start", what), restarted, restarted);
 endtask
 
+// SEAM EDGES CLEARED
+// Both copies start with the seam as an edge on each side, the west copy's
+// east side and the east copy's west side, and with their outer neighbours
+// present. The case's frames have one band and two, and the run repeats
+// them. One update during frame k-1 clears both flags, and each copy
+// applies it at its vector sof of frame k. Each side keeps its fill through
+// frame k and joins the seam at frame k+1's first row, so every output up to
+// frame k is the case's with the seam filled and every later one the case's
+// across the seam. No frame may be lost, and neither copy may restart.
+task automatic run_seam_clear(input int clear_frame);
+  automatic logic [98:0] joined [2];
+  automatic status_t     locked = '{frame_locked: 1'b1, default: 1'b0};
+  automatic int          clear_vector;
+  automatic int          repeats;
+  automatic int          moved;
+  automatic int          seen = -1;
+  load_case("pair_seam_join");
+  if (outer_edge != 2'b00 || case_frames != 2)
+    fail("case pair_seam_join needs two frames and a neighbour on each outer side");
+  $readmemh({folder_of("pair_seam_join"), "out_fill_0.hex"}, west_out_fill);
+  $readmemh({folder_of("pair_seam_join"), "out_fill_1.hex"}, east_out_fill);
+  clear_vector = frame_start(clear_frame, 2560);
+  repeats = (clear_frame + 1) / case_frames + 1;
+  joined = copy_config;
+  copy_config[0][2] = 1'b1;
+  copy_config[1][1] = 1'b1;
+  seam_filled_frames = clear_frame + 1;
+  seam_from = '{frame_start(clear_frame + 1, 2560), frame_start(clear_frame + 1, 2560)};
+  plan(0, repeats);
+  plan(1, repeats);
+  check_latency = 1'b1;
+  bring_up();
+
+  wait_for_outputs(frame_start(clear_frame - 1, 2560) + 400, frame_start(clear_frame - 1, 2560) + 400);
+  vec_hold = '{clear_vector, clear_vector};
+  write_ring(joined[0], joined[1]);
+  vec_hold = '{NEVER, NEVER};
+
+  moved = cycle;
+  while (vector_index(0) <= clear_vector || vector_index(1) <= clear_vector) begin
+    @(negedge clk);
+    if (vector_index(0) + vector_index(1) != seen)
+      moved = cycle;
+    seen = vector_index(0) + vector_index(1);
+    if (cycle - moved > STOP_CYCLES)
+      fail($sformatf("the vectors stopped before the sof of frame %0d; %s", clear_frame, pair_report()));
+  end
+  copy_config = joined;
+  $display("the seam edges cleared at the vector sof of frame %0d, cycle %0d; %0d frames run; %s", clear_frame, cycle,
+           repeats * case_frames, pair_report());
+  finish_or_stop();
+  read_copies($sformatf("after the seam joined at frame %0d", clear_frame + 1), locked, locked);
+endtask
+
 // DISPATCH
 task automatic directed_test(input string name, output bit known);
   known = 1'b1;
@@ -595,6 +658,10 @@ task automatic directed_test(input string name, output bit known);
     "edge_west_clear":     run_edge_west_clear();
     "restart_band_west":   run_restart_band(0);
     "restart_band_east":   run_restart_band(1);
+    "seam_clear_1":        run_seam_clear(1);
+    "seam_clear_2":        run_seam_clear(2);
+    "seam_clear_3":        run_seam_clear(3);
+    "seam_clear_4":        run_seam_clear(4);
 `ifdef MBC_R4
     "directed_first_row":  run_first_row();
 `endif
