@@ -269,6 +269,7 @@ localparam string STRIPE_NAMES [4] = '{"the west neighbour", "the west copy", "t
 int   order_row = 0;                      // running row being served
 int   order_stripe = 0;
 int   order_free_rows = 0;                // rows offered to every stripe at once before the order starts
+int   order_hold_a = -1;                  // row at which the west copy's reference A waits, B alone served
 
 function automatic int stripe_taken(input int stripe);
   if (stripe == 0 || stripe == 3)
@@ -286,7 +287,7 @@ task automatic serve_row(input int stripe, input int row);
       return;
     halo_stop[copy] = (row + 1) * 32;
   end else begin
-    refa_stop[copy] = (row + 1) * 160;
+    refa_stop[copy] = (stripe == 1 && row == order_hold_a) ? row * 160 : (row + 1) * 160;
     refb_stop[copy] = (row + 1) * 160;
   end
   while ((stripe == 0 || stripe == 3) ? halo_in_index[copy] < (row + 1) * 32
@@ -344,27 +345,41 @@ task automatic run_fetch_order();
   disable fork;
 endtask
 
-// SHARED RESET BETWEEN TWO FRAME STARTS
+// SHARED RESET INSIDE A FRAME'S FIRST ROW
 // Frames are one band each and every stripe is served in the fetch order.
 // The core reset comes once the west copy has taken the first beats of frame
 // 1's first row, sof included, and before the east copy has any. The west
 // neighbour has taken frame 1's sof as well and the east neighbour has not,
-// so after the reset the west neighbour discards frame 1 and the east
-// neighbour runs it. The fetch unit then goes on where it was, and the
-// copies must fall into step. Each output may leave the frame it started
-// after the reset for the next one. +free_rows=1 offers the first row to
+// so after the reset the west neighbour waits for frame 2 and the east
+// neighbour runs frame 1. The fetch unit then goes on where it was. The west
+// copy meets frame 1 in the east copy's halo but has missed its own sof, so
+// it must give frame 1 up once a reference discards the first beat of a
+// row, restart on frame 2 and take the east copy along with its notice.
+// Frame 1 may be lost, every output from frame 2 on must be the case's, and
+// neither copy may report sync_error. +free_rows=1 offers the first row to
 // every stripe at once, which keeps a halo sof from coming before the first
 // reference sof at power-up.
-task automatic run_fetch_order_reset();
-  automatic int frame_rows;
-  automatic int start;
-  load_case("pair_extremes");
-  if (outer_edge != 2'b00 || case_frames != 1 || ref_frame != band_rows * 160)
-    fail("case pair_extremes needs one frame of one band and a neighbour on each outer side");
+//
+// With hold_a, the case has no outer neighbours, and reference A of the west
+// copy waits before frame 1's first row while B takes its first beats, sof
+// included. The west copy's west side is an edge, so B waits for A only over
+// the row's last eight beats. After the reset A starts frame 1 from its sof,
+// and B discards the first beat of the next row.
+task automatic run_fetch_order_reset(input logic hold_a);
+  automatic string   name = hold_a ? "pair_default" : "pair_extremes";
+  automatic status_t restarted = '{restart_seen: 1'b1, frame_locked: 1'b1, default: 1'b0};
+  automatic int      frame_rows;
+  automatic int      start;
+  load_case(name);
+  if (outer_edge != (hold_a ? 2'b11 : 2'b00) || case_frames != 1 || ref_frame != band_rows * 160)
+    fail($sformatf("case %s needs one frame of one band and %s", name,
+                   hold_a ? "an edge on each outer side" : "a neighbour on each outer side"));
   frame_rows = ref_frame / 160;
   void'($value$plusargs("free_rows=%d", order_free_rows));
   order_setup(4);
   halo_ahead[0] = (order_free_rows > 0) ? 0 : 1;
+  if (hold_a)
+    order_hold_a = frame_rows;
   bring_up();
   fork
     serve_rows(ref_end[0] / 160);
@@ -377,28 +392,37 @@ task automatic run_fetch_order_reset();
   join_none
 
   start = cycle;
-  while (!(order_row == frame_rows && order_stripe == 1 && g_copy_index(0, 0) >= ref_frame + 2
-           && g_copy_index(0, 1) >= ref_frame + 2)) begin
+  while (!(order_row == frame_rows && order_stripe == 1 && g_copy_index(0, 1) >= ref_frame + 2
+           && (hold_a || g_copy_index(0, 0) >= ref_frame + 2))) begin
     @(negedge clk);
     if (cycle - start > 3 * STOP_CYCLES)
       fail($sformatf("the west copy was not served frame 1's first row; %s", pair_report()));
   end
-  if (g_copy_index(1, 0) != ref_frame || g_copy_index(1, 1) != ref_frame)
-    fail($sformatf("bench: the east copy has beats of frame 1 before the reset; %s", pair_report()));
+  if (g_copy_index(1, 0) != ref_frame || g_copy_index(1, 1) != ref_frame || (hold_a && g_copy_index(0, 0) != ref_frame))
+    fail($sformatf("bench: %s beats of frame 1 before the reset; %s",
+                   hold_a ? "reference A of the west copy or the east copy has" : "the east copy has", pair_report()));
   assert_core();
   wait_cycles(8);
   $display("core reset at cycle %0d; %s", cycle, pair_report());
-  out_jump_index = '{2 * vec_frame, vec_frame};
-  out_restart_index = '{3 * vec_frame, 2 * vec_frame};
-  out_restart = 2'b11;
+
+  // The west neighbour goes on with frame 2, the east neighbour with frame 1.
   halo_jump_index = '{2 * halo_frame, halo_frame};
-  halo_restart_index = '{3 * halo_frame, 2 * halo_frame};
+  pulse_jumps(1'b1, 1'b0);
+  out_jump_index = '{vec_frame, vec_frame};
+  out_restart_index = '{2 * vec_frame, 2 * vec_frame};
+  out_restart = 2'b11;
+  halo_jump_index = '{halo_frame, halo_frame};
+  halo_restart_index = '{2 * halo_frame, 2 * halo_frame};
   halo_restart = 2'b11;
   lock_start = '{2 * vec_frame, 2 * vec_frame};
-  pulse_jumps(1'b1, 1'b1);
+  pulse_jumps(1'b0, 1'b1);
+  order_hold_a = -1;
+  if (hold_a)
+    refa_stop[0] = (frame_rows + 1) * 160;
   release_core();
   finish_or_stop();
   disable fork;
+  read_copies("after the copies fell into step", restarted, restarted);
 endtask
 
 // RESTART BESIDE A RUNNING COPY
@@ -652,7 +676,8 @@ task automatic directed_test(input string name, output bit known);
     "directed_west_merge": run_west_merge();
     "directed_seam_merge": run_seam_merge();
     "fetch_order":         run_fetch_order();
-    "fetch_order_reset":   run_fetch_order_reset();
+    "fetch_order_reset":   run_fetch_order_reset(1'b0);
+    "fetch_order_reset_b": run_fetch_order_reset(1'b1);
     "restart_chain":       run_restart_chain();
     "edge_west_set":       run_edge_west_set();
     "edge_west_clear":     run_edge_west_clear();
