@@ -1205,19 +1205,19 @@ LIVE_PAIR_ONE :=
 LIVE_PAIR_TWO := live_band_2 live_band_start_2 live_frame_end_2 live_edges_2 live_band_chain_2
 DIRECTED_BLOCK := directed_west_merge restart_ref_a restart_ref_b restart_halo_east
 DIRECTED_PAIR := directed_west_merge directed_seam_merge
-# Cases of the frame lock, halo receive, reset and edge switch faults mended in release 1.7.
-# fetch_order_reset, a shared reset inside a frame's first row under the documented fetch order,
-# still stops every configuration; it is reported as an open fault and not judged.
+# Cases of the frame lock, the halo links, the resets and the edge switches
 FAULT_BLOCK := first_row_halo enable_off_halo reset_readies edge_west_clear_1 edge_west_clear_4 \
-  edge_east_clear_2 edge_east_clear_3 edge_west_set edge_east_set edge_west_set_ahead edge_west_set_held
-FAULT_PAIR := fetch_order restart_chain fetch_order_reset edge_west_set
+  edge_east_clear_2 edge_east_clear_3 edge_west_set edge_east_set edge_west_set_ahead edge_west_set_held \
+  restart_band_west restart_band_east restart_band_west_late restart_band_east_late
+FAULT_PAIR := fetch_order restart_chain fetch_order_reset fetch_order_reset_b edge_west_set edge_west_clear \
+  restart_band_west restart_band_east seam_clear_1 seam_clear_2 seam_clear_3 seam_clear_4
 SWEEP_PERIODS := 0.80 0.85 0.90 1.0 1.1 1.25
 # Runs whose sources lie outside the source rule are reported and not judged: lag's reference A
 # waits for a lead of two rows, outside release 1.3's rule, and live_band_chain_2 chains that lead
 # through both copies of the pair, outside the grade's rule for a row of copies.
 BENCH_REPORTED := base:mbc_tb:lag eco1:mbc_tb:lag 1g2:mbc_pair_tb:live_band_chain_2
-BENCH_OPEN := base:mbc_pair_tb:fetch_order_reset eco1:mbc_pair_tb:fetch_order_reset \
-  1g2:mbc_pair_tb:fetch_order_reset
+# Runs of faults that the README lists as open are reported and not judged.
+BENCH_OPEN :=
 
 bench_root_base := .
 bench_root_eco1 := $(ECO1_SOURCE)

@@ -61,11 +61,10 @@ R4_LIVE_BLOCK := live_late_first live_band_inside live_band_start live_frame_sta
 R4_LIVE_PAIR := live_band live_band_east live_band_start live_frame_end live_edges live_late_first
 R4_DIRECTED_BLOCK := directed_west_merge directed_config_waiting restart_ref_a restart_ref_b \
   restart_halo_east
-R4_DIRECTED_PAIR := directed_west_merge directed_seam_merge directed_first_row edge_west_clear
-# The fault cases of the block's lists. fetch_order_reset, the open fault, is left out here and
-# reported by make live on the other configurations.
+R4_DIRECTED_PAIR := directed_west_merge directed_seam_merge directed_first_row
+# The fault cases of the base lists, each on the derivative's cases at REACH 4
 R4_FAULT_BLOCK := $(FAULT_BLOCK)
-R4_FAULT_PAIR := $(filter-out fetch_order_reset,$(FAULT_PAIR))
+R4_FAULT_PAIR := $(FAULT_PAIR)
 
 # A lead of two rows from the west lies one row beyond the bound, so each of these must stop.
 # lag_lead_2 is the released lag run, whose reference A waits two rows for the halo.
