@@ -236,6 +236,27 @@ task automatic finish_or_stop();
   finish_run();
 endtask
 
+// The ring is programmed while the core is held in reset, and both copies
+// take the update as the reset ends.
+task automatic bring_up_programmed();
+  u_ring.hold(5);
+  ring_rst_n = 1'b1;
+  u_ring.hold(4);
+  write_ring(copy_config[0], copy_config[1]);
+  release_core();
+  checking_x = 1'b1;
+  expect_readies("the core reset after programming");
+endtask
+
+// a case's folder, the derivative's named with its suffix
+function automatic string folder_of(input string name);
+`ifdef MBC_R4
+  return {cases_folder, "/", name, CASE_SUFFIX, "/"};
+`else
+  return {cases_folder, "/", name, "/"};
+`endif
+endfunction
+
 // FETCH ORDER
 // The fetch unit of the integration notes serves row k to every stripe, west
 // to east, before row k+1 to any, and waits on a stripe whose ready is low.
@@ -248,6 +269,7 @@ localparam string STRIPE_NAMES [4] = '{"the west neighbour", "the west copy", "t
 int   order_row = 0;                      // running row being served
 int   order_stripe = 0;
 int   order_free_rows = 0;                // rows offered to every stripe at once before the order starts
+int   order_hold_a = -1;                  // row at which the west copy's reference A waits, B alone served
 
 function automatic int stripe_taken(input int stripe);
   if (stripe == 0 || stripe == 3)
@@ -265,7 +287,7 @@ task automatic serve_row(input int stripe, input int row);
       return;
     halo_stop[copy] = (row + 1) * 32;
   end else begin
-    refa_stop[copy] = (row + 1) * 160;
+    refa_stop[copy] = (stripe == 1 && row == order_hold_a) ? row * 160 : (row + 1) * 160;
     refb_stop[copy] = (row + 1) * 160;
   end
   while ((stripe == 0 || stripe == 3) ? halo_in_index[copy] < (row + 1) * 32
@@ -323,27 +345,41 @@ task automatic run_fetch_order();
   disable fork;
 endtask
 
-// SHARED RESET BETWEEN TWO FRAME STARTS
+// SHARED RESET INSIDE A FRAME'S FIRST ROW
 // Frames are one band each and every stripe is served in the fetch order.
 // The core reset comes once the west copy has taken the first beats of frame
 // 1's first row, sof included, and before the east copy has any. The west
 // neighbour has taken frame 1's sof as well and the east neighbour has not,
-// so after the reset the west neighbour discards frame 1 and the east
-// neighbour runs it. The fetch unit then goes on where it was, and the
-// copies must fall into step. Each output may leave the frame it started
-// after the reset for the next one. +free_rows=1 offers the first row to
+// so after the reset the west neighbour waits for frame 2 and the east
+// neighbour runs frame 1. The fetch unit then goes on where it was. The west
+// copy meets frame 1 in the east copy's halo but has missed its own sof, so
+// it must give frame 1 up once a reference discards the first beat of a
+// row, restart on frame 2 and take the east copy along with its notice.
+// Frame 1 may be lost, every output from frame 2 on must be the case's, and
+// neither copy may report sync_error. +free_rows=1 offers the first row to
 // every stripe at once, which keeps a halo sof from coming before the first
 // reference sof at power-up.
-task automatic run_fetch_order_reset();
-  automatic int frame_rows;
-  automatic int start;
-  load_case("pair_extremes");
-  if (outer_edge != 2'b00 || case_frames != 1 || ref_frame != band_rows * 160)
-    fail("case pair_extremes needs one frame of one band and a neighbour on each outer side");
+//
+// With hold_a, the case has no outer neighbours, and reference A of the west
+// copy waits before frame 1's first row while B takes its first beats, sof
+// included. The west copy's west side is an edge, so B waits for A only over
+// the row's last eight beats. After the reset A starts frame 1 from its sof,
+// and B discards the first beat of the next row.
+task automatic run_fetch_order_reset(input logic hold_a);
+  automatic string   name = hold_a ? "pair_default" : "pair_extremes";
+  automatic status_t restarted = '{restart_seen: 1'b1, frame_locked: 1'b1, default: 1'b0};
+  automatic int      frame_rows;
+  automatic int      start;
+  load_case(name);
+  if (outer_edge != (hold_a ? 2'b11 : 2'b00) || case_frames != 1 || ref_frame != band_rows * 160)
+    fail($sformatf("case %s needs one frame of one band and %s", name,
+                   hold_a ? "an edge on each outer side" : "a neighbour on each outer side"));
   frame_rows = ref_frame / 160;
   void'($value$plusargs("free_rows=%d", order_free_rows));
   order_setup(4);
   halo_ahead[0] = (order_free_rows > 0) ? 0 : 1;
+  if (hold_a)
+    order_hold_a = frame_rows;
   bring_up();
   fork
     serve_rows(ref_end[0] / 160);
@@ -356,28 +392,37 @@ task automatic run_fetch_order_reset();
   join_none
 
   start = cycle;
-  while (!(order_row == frame_rows && order_stripe == 1 && g_copy_index(0, 0) >= ref_frame + 2
-           && g_copy_index(0, 1) >= ref_frame + 2)) begin
+  while (!(order_row == frame_rows && order_stripe == 1 && g_copy_index(0, 1) >= ref_frame + 2
+           && (hold_a || g_copy_index(0, 0) >= ref_frame + 2))) begin
     @(negedge clk);
     if (cycle - start > 3 * STOP_CYCLES)
       fail($sformatf("the west copy was not served frame 1's first row; %s", pair_report()));
   end
-  if (g_copy_index(1, 0) != ref_frame || g_copy_index(1, 1) != ref_frame)
-    fail($sformatf("bench: the east copy has beats of frame 1 before the reset; %s", pair_report()));
+  if (g_copy_index(1, 0) != ref_frame || g_copy_index(1, 1) != ref_frame || (hold_a && g_copy_index(0, 0) != ref_frame))
+    fail($sformatf("bench: %s beats of frame 1 before the reset; %s",
+                   hold_a ? "reference A of the west copy or the east copy has" : "the east copy has", pair_report()));
   assert_core();
   wait_cycles(8);
   $display("core reset at cycle %0d; %s", cycle, pair_report());
-  out_jump_index = '{2 * vec_frame, vec_frame};
-  out_restart_index = '{3 * vec_frame, 2 * vec_frame};
-  out_restart = 2'b11;
+
+  // The west neighbour goes on with frame 2, the east neighbour with frame 1.
   halo_jump_index = '{2 * halo_frame, halo_frame};
-  halo_restart_index = '{3 * halo_frame, 2 * halo_frame};
+  pulse_jumps(1'b1, 1'b0);
+  out_jump_index = '{vec_frame, vec_frame};
+  out_restart_index = '{2 * vec_frame, 2 * vec_frame};
+  out_restart = 2'b11;
+  halo_jump_index = '{halo_frame, halo_frame};
+  halo_restart_index = '{2 * halo_frame, 2 * halo_frame};
   halo_restart = 2'b11;
   lock_start = '{2 * vec_frame, 2 * vec_frame};
-  pulse_jumps(1'b1, 1'b1);
+  pulse_jumps(1'b0, 1'b1);
+  order_hold_a = -1;
+  if (hold_a)
+    refa_stop[0] = (frame_rows + 1) * 160;
   release_core();
   finish_or_stop();
   disable fork;
+  read_copies("after the copies fell into step", restarted, restarted);
 endtask
 
 // RESTART BESIDE A RUNNING COPY
@@ -477,14 +522,15 @@ endtask
 // EDGE FLAG CLEARED
 // The west copy starts with its west edge and a neighbour whose halo carries
 // exactly the edge fill, so every output stays the case's. The update that
-// clears the flag applies at the frame 1 vector sof, and the neighbour then
-// sends from frame 1's first beat. Both references of the west copy must
-// feed the neighbour again from the rows that the join picks. Those beats
-// are counted, not compared, since the first row fed depends on how far the
-// references ran ahead, and they must cover all of frame 2.
+// clears the flag applies at the frame 1 vector sof. The side keeps its fill
+// through frame 1, and the neighbour sends from frame 2's first row. The
+// west copy's halo output must stay idle up to frame 2 and carry that frame
+// from its first row, sof on A's first beat, and neither copy may restart.
 task automatic run_edge_west_clear();
   automatic logic [98:0] cleared;
-  automatic int          start;
+  automatic status_t     locked = '{frame_locked: 1'b1, default: 1'b0};
+  automatic int          moved;
+  automatic int          seen = -1;
   load_case("pair_default");
   if (!outer_edge[0] || case_frames != 1 || ref_frame != band_rows * 160)
     fail("case pair_default needs one frame of one band and a west edge on the west copy");
@@ -492,7 +538,7 @@ task automatic run_edge_west_clear();
   plan(0, 3);
   plan(1, 3);
   check_latency = 1'b1;
-  halo_jump_index = '{halo_frame, 0};
+  halo_jump_index = '{2 * halo_frame, 0};
   pulse_jumps(1'b1, 1'b1);
   halo_jump_index = '{0, 0};
   bring_up();
@@ -502,41 +548,125 @@ task automatic run_edge_west_clear();
   cleared = copy_config[0];
   cleared[1] = 1'b0;
   write_ring(cleared, copy_config[1]);
-  vec_hold = '{vec_frame + 1, vec_frame + 1};
-
-  start = cycle;
-  while (vector_index(0) <= vec_frame) begin
-    @(negedge clk);
-    if (cycle - start > STOP_CYCLES)
-      fail($sformatf("the west copy's vector sof of frame 1 did not transfer; %s", pair_report()));
-  end
-  outer_unchecked[0] = 1'b1;
-  outer_edge[0] = 1'b0;
-  $display("edge_west of the west copy cleared at its vector sof of frame 1, cycle %0d; %s", cycle, pair_report());
-
-  // The rest of frame 1's vectors wait for the neighbour's rows, to keep the source rule
-  start = cycle;
-  while (halo_in_index[0] / 32 < smallest(refa_at[0], refb_at[0]) / 160) begin
-    @(negedge clk);
-    if (cycle - start > STOP_CYCLES)
-      fail($sformatf("the west neighbour's halo did not reach the references' row; %s", pair_report()));
-  end
   vec_hold = '{NEVER, NEVER};
 
-  // Every output beat, then at least frame 2's halo toward the neighbour
-  start = cycle;
-  while (out_index[0] < out_end[0] || out_index[1] < out_end[1] || halo_in_index[0] < halo_end[0]) begin
+  moved = cycle;
+  while (vector_index(0) <= vec_frame) begin
     @(negedge clk);
-    if (cycle - start > 4 * STOP_CYCLES)
-      fail($sformatf("the pair stopped after the west edge cleared; %s", pair_report()));
+    if (vector_index(0) != seen)
+      moved = cycle;
+    seen = vector_index(0);
+    if (cycle - moved > STOP_CYCLES)
+      fail($sformatf("the west copy's vectors stopped before its sof of frame 1; %s", pair_report()));
   end
-  wait_cycles(300);
-  if (halo_out_index[0] < 2 * halo_frame)
-    fail($sformatf("the west copy sent %0d west halo beats after the edge cleared, fewer than frame 2's %0d; %s",
-                   halo_out_index[0] - halo_frame, halo_frame, pair_report()));
-  $display("the west copy sent %0d west halo beats after the edge cleared", halo_out_index[0] - halo_frame);
-  halo_end[0] = halo_out_index[0];
+  copy_config[0] = cleared;
+  outer_edge[0] = 1'b0;
+  $display("edge_west of the west copy cleared at its vector sof of frame 1, cycle %0d; %s", cycle, pair_report());
   finish_or_stop();
+  read_copies("after the west copy joined at frame 2", locked, locked);
+endtask
+
+// NEXT FRAME AT A BAND START
+// The block bench's case on the pair. The outer neighbour of one copy sends
+// frame 0's first band and then frame 1 from its first row, while every
+// other source goes on through frame 0 into frames 1 and 2. That copy must
+// restart on frame 1, and its notice takes the other copy along. What is
+// left of frame 0 may be lost, every output from then on must be the
+// case's, and neither copy may report sync_error.
+task automatic run_restart_band(input int copy);
+  automatic status_t restarted = '{restart_seen: 1'b1, frame_locked: 1'b1, default: 1'b0};
+  automatic string   what = (copy == 0) ? "the west neighbour" : "the east neighbour";
+  automatic int      band_end;
+  automatic int      next_frame;
+  automatic int      moved;
+  automatic int      seen = -1;
+  load_case("pair_band_frames");
+  if (outer_edge != 2'b00 || case_frames != 3 || frame_first_band[1] != 3 || frame_first_band[2] != 5)
+    fail("case pair_band_frames needs frames of three, two and one bands and a neighbour on each outer side");
+  band_end = band_rows * 32;
+  next_frame = frame_start(1, band_rows * 32);
+  plan(0, 1);
+  plan(1, 1);
+  check_latency = 1'b1;
+  lock_start = '{frame_start(1, 2560), frame_start(1, 2560)};
+  out_restart = 2'b11;
+  out_restart_index = lock_start;
+  halo_restart = 2'b11;
+  halo_restart_index = '{next_frame, next_frame};
+  halo_stop[copy] = band_end;
+  bring_up_programmed();
+
+  // the neighbour's first band, then its next frame
+  moved = cycle;
+  while (halo_in_index[copy] < band_end) begin
+    @(negedge clk);
+    if (halo_in_index[0] + halo_in_index[1] != seen)
+      moved = cycle;
+    seen = halo_in_index[0] + halo_in_index[1];
+    if (cycle - moved > STOP_CYCLES)
+      fail($sformatf("%s stopped before the end of frame 0's first band; %s", what, pair_report()));
+  end
+  halo_skip[copy] = next_frame - band_end;
+  halo_stop[copy] = NEVER;
+  $display("%s sends frame 1 from its first row after frame 0's first band, cycle %0d; %s", what, cycle,
+           pair_report());
+
+  finish_or_stop();
+  read_copies($sformatf("after %s's next frame at a band start", what), restarted, restarted);
+endtask
+
+// SEAM EDGES CLEARED
+// Both copies start with the seam as an edge on each side, the west copy's
+// east side and the east copy's west side, and with their outer neighbours
+// present. The case's frames have one band and two, and the run repeats
+// them. One update during frame k-1 clears both flags, and each copy
+// applies it at its vector sof of frame k. Each side keeps its fill through
+// frame k and joins the seam at frame k+1's first row, so every output up to
+// frame k is the case's with the seam filled and every later one the case's
+// across the seam. No frame may be lost, and neither copy may restart.
+task automatic run_seam_clear(input int clear_frame);
+  automatic logic [98:0] joined [2];
+  automatic status_t     locked = '{frame_locked: 1'b1, default: 1'b0};
+  automatic int          clear_vector;
+  automatic int          repeats;
+  automatic int          moved;
+  automatic int          seen = -1;
+  load_case("pair_seam_join");
+  if (outer_edge != 2'b00 || case_frames != 2)
+    fail("case pair_seam_join needs two frames and a neighbour on each outer side");
+  $readmemh({folder_of("pair_seam_join"), "out_fill_0.hex"}, west_out_fill);
+  $readmemh({folder_of("pair_seam_join"), "out_fill_1.hex"}, east_out_fill);
+  clear_vector = frame_start(clear_frame, 2560);
+  repeats = (clear_frame + 1) / case_frames + 1;
+  joined = copy_config;
+  copy_config[0][2] = 1'b1;
+  copy_config[1][1] = 1'b1;
+  seam_filled_frames = clear_frame + 1;
+  seam_from = '{frame_start(clear_frame + 1, 2560), frame_start(clear_frame + 1, 2560)};
+  plan(0, repeats);
+  plan(1, repeats);
+  check_latency = 1'b1;
+  bring_up();
+
+  wait_for_outputs(frame_start(clear_frame - 1, 2560) + 400, frame_start(clear_frame - 1, 2560) + 400);
+  vec_hold = '{clear_vector, clear_vector};
+  write_ring(joined[0], joined[1]);
+  vec_hold = '{NEVER, NEVER};
+
+  moved = cycle;
+  while (vector_index(0) <= clear_vector || vector_index(1) <= clear_vector) begin
+    @(negedge clk);
+    if (vector_index(0) + vector_index(1) != seen)
+      moved = cycle;
+    seen = vector_index(0) + vector_index(1);
+    if (cycle - moved > STOP_CYCLES)
+      fail($sformatf("the vectors stopped before the sof of frame %0d; %s", clear_frame, pair_report()));
+  end
+  copy_config = joined;
+  $display("the seam edges cleared at the vector sof of frame %0d, cycle %0d; %0d frames run; %s", clear_frame, cycle,
+           repeats * case_frames, pair_report());
+  finish_or_stop();
+  read_copies($sformatf("after the seam joined at frame %0d", clear_frame + 1), locked, locked);
 endtask
 
 // DISPATCH
@@ -546,10 +676,17 @@ task automatic directed_test(input string name, output bit known);
     "directed_west_merge": run_west_merge();
     "directed_seam_merge": run_seam_merge();
     "fetch_order":         run_fetch_order();
-    "fetch_order_reset":   run_fetch_order_reset();
+    "fetch_order_reset":   run_fetch_order_reset(1'b0);
+    "fetch_order_reset_b": run_fetch_order_reset(1'b1);
     "restart_chain":       run_restart_chain();
     "edge_west_set":       run_edge_west_set();
     "edge_west_clear":     run_edge_west_clear();
+    "restart_band_west":   run_restart_band(0);
+    "restart_band_east":   run_restart_band(1);
+    "seam_clear_1":        run_seam_clear(1);
+    "seam_clear_2":        run_seam_clear(2);
+    "seam_clear_3":        run_seam_clear(3);
+    "seam_clear_4":        run_seam_clear(4);
 `ifdef MBC_R4
     "directed_first_row":  run_first_row();
 `endif

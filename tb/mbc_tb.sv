@@ -168,6 +168,8 @@ module mbc_tb;
   int          ref_count, vec_count, out_count;
   int          hw_in_count, he_in_count, hw_out_count, he_out_count;
   int          ref_frame, vec_frame, halo_frame;   // beats per frame
+  int          case_frames, case_bands;            // frames and bands of the case
+  int          frame_first_band [0:15];            // first band of each frame of the case
   logic [98:0] case_config;
   logic        west_edge = 1'b0;
   logic        east_edge = 1'b0;
@@ -192,6 +194,8 @@ module mbc_tb;
 `else
     automatic string folder = {cases_folder, "/", name, "/"};
 `endif
+    foreach (meta[line])
+      meta[line] = 'x;
     $readmemh({folder, "meta.hex"}, meta);
     reach = int'(meta[0]);
     ref_count = int'(meta[1]);
@@ -204,6 +208,21 @@ module mbc_tb;
     case_config = meta[8][98:0];
     frames = int'(meta[9]);
     bands = int'(meta[10]);
+    if (!$isunknown(meta[11]) && frames > 5)
+      fail($sformatf("case %s lists the bands of %0d frames, more than meta.hex holds", name, frames));
+
+    // Frames that differ in size have their bands listed, and the case then
+    // runs as one frame of all its bands.
+    case_frames = frames;
+    case_bands = 0;
+    for (int frame = 0; frame < frames && frame < 16; frame++) begin
+      frame_first_band[frame] = case_bands;
+      case_bands += $isunknown(meta[11]) ? bands : int'(meta[11 + frame]);
+    end
+    if (!$isunknown(meta[11])) begin
+      frames = 1;
+      bands = case_bands;
+    end
     rows = 8 + 2 * reach;
     ref_frame = bands * rows * 160;
     vec_frame = bands * 2560;
@@ -234,7 +253,22 @@ module mbc_tb;
   // sol on the first beat of each row, sof on the first beat of each frame
   function automatic logic flags_fit(input int index, input logic sol, input logic sof, input int row_beats,
                                      input int frame_beats);
-    return sol === (index % row_beats == 0) && sof === (index % frame_beats == 0);
+    return sol === (index % row_beats == 0) && sof === opens_frame(index, frame_beats / bands);
+  endfunction
+
+  // Frames of the case, counted on across its repeats, for a stream of
+  // band_beats beats a band
+  function automatic int frame_start(input int frame, input int band_beats);
+    return ((frame / case_frames) * case_bands + frame_first_band[frame % case_frames]) * band_beats;
+  endfunction
+
+  function automatic logic opens_frame(input int index, input int band_beats);
+    if (index % band_beats != 0)
+      return 1'b0;
+    for (int frame = 0; frame < case_frames; frame++)
+      if ((index / band_beats) % case_bands == frame_first_band[frame])
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   task automatic check_flags(input string name);
@@ -310,6 +344,8 @@ module mbc_tb;
   int   refb_skip = 0;
   int   bad_sol_index = NEVER;            // vector sent with its sol inverted
   int   bad_sof_index = NEVER;            // west halo beat sent with sof and the next fid
+  int   west_sent;                        // beats the west neighbour has sent
+  int   west_skip = 0;                    // case beats the west neighbour passed over
   int   east_sent;                        // beats the east neighbour has sent
   int   east_skip = 0;                    // case beats the east neighbour passed over
   int   refa_gap_percent = 0, refb_gap_percent = 0, vec_gap_percent = 0;
@@ -321,9 +357,11 @@ module mbc_tb;
   logic source_jump = 1'b0;
   int   west_jump_index = 0, east_jump_index = 0;
   logic sink_jump = 1'b0;
-  int   out_jump_index = 0, halo_jump_index = 0;
+  int   out_jump_index = 0, hw_out_jump_index = 0, he_out_jump_index = 0;
   logic allow_restart = 1'b0;
   int   restart_index = 0;
+  logic notice_open = 1'b0;               // the halo outputs may carry a restart notice
+  int   notice_fid = -1;
   int   refa_sof_frame = -1, refa_sof_cycle = 0;
   int   vec_open_frame, halo_open_frame;
   int   vec_limit, hw_in_limit, he_in_limit;
@@ -379,9 +417,11 @@ module mbc_tb;
 
   mbc_tb_halo_source u_west_source (
     .clk (clk), .seed (seed + 41), .gap_percent (west_gap_percent), .active (neighbours_active),
-    .limit (hw_in_limit), .jump (source_jump), .jump_index (west_jump_index),
-    .beat (hw_in_beat), .index (hw_in_index), .data (hw_in_word), .valid (hw_in_valid), .ready (hw_in_ready)
+    .limit (hw_in_limit - west_skip), .jump (source_jump), .jump_index (west_jump_index - west_skip),
+    .beat (hw_in_beat), .index (west_sent), .data (hw_in_word), .valid (hw_in_valid), .ready (hw_in_ready)
   );
+
+  assign hw_in_index = west_sent + west_skip;
 
   mbc_tb_halo_source u_east_source (
     .clk (clk), .seed (seed + 53), .gap_percent (east_gap_percent), .active (neighbours_active),
@@ -403,7 +443,7 @@ module mbc_tb;
   // CHECKERS
   logic [83:0] out_expected;
   logic [84:0] hw_out_expected, he_out_expected, hw_restart_beat, he_restart_beat;
-  logic        hw_restarted, he_restarted;
+  logic        hw_restarted, he_restarted, hw_noticed, he_noticed;
   logic        west_unchecked = 1'b0;     // halo output beats taken without a comparison
   logic        east_unchecked = 1'b0;
   bit          out_open [0:VEC_DEPTH-1];  // output beats whose pixels are taken without a comparison
@@ -432,21 +472,23 @@ module mbc_tb;
   mbc_tb_halo_sink #(.NAME("west halo output")) u_west_sink (
     .clk (clk), .cycle (cycle), .seed (seed + 71), .stall_percent (halo_stall_percent),
     .flush (!neighbours_active), .idle_side (west_edge), .unchecked (west_unchecked), .jump (sink_jump),
-    .jump_index (halo_jump_index),
-    .allow_restart (allow_restart), .restart_index (restart_index), .limit (hw_out_end),
+    .jump_index (hw_out_jump_index),
+    .allow_restart (allow_restart), .restart_index (restart_index), .allow_notice (notice_open),
+    .notice_fid (notice_fid), .limit (hw_out_end),
     .got ({hw_out_fid, hw_out_sol, hw_out_sof, hw_out_ref, hw_out_data}), .valid (hw_out_valid),
     .ready (hw_out_ready), .expected (hw_out_expected), .restart_beat (hw_restart_beat),
-    .index (hw_out_index), .restarted (hw_restarted)
+    .index (hw_out_index), .restarted (hw_restarted), .noticed (hw_noticed)
   );
 
   mbc_tb_halo_sink #(.NAME("east halo output")) u_east_sink (
     .clk (clk), .cycle (cycle), .seed (seed + 83), .stall_percent (halo_stall_percent),
     .flush (!neighbours_active), .idle_side (east_edge), .unchecked (east_unchecked), .jump (sink_jump),
-    .jump_index (halo_jump_index),
-    .allow_restart (allow_restart), .restart_index (restart_index), .limit (he_out_end),
+    .jump_index (he_out_jump_index),
+    .allow_restart (allow_restart), .restart_index (restart_index), .allow_notice (notice_open),
+    .notice_fid (notice_fid), .limit (he_out_end),
     .got ({he_out_fid, he_out_sol, he_out_sof, he_out_ref, he_out_data}), .valid (he_out_valid),
     .ready (he_out_ready), .expected (he_out_expected), .restart_beat (he_restart_beat),
-    .index (he_out_index), .restarted (he_restarted)
+    .index (he_out_index), .restarted (he_restarted), .noticed (he_noticed)
   );
 
   mbc_tb_ring u_ring (
@@ -705,7 +747,8 @@ module mbc_tb;
     west_jump_index = target_a * halo_frame;
     east_jump_index = target_a * halo_frame;
     out_jump_index = target_a * vec_frame;
-    halo_jump_index = target_a * halo_frame;
+    hw_out_jump_index = target_a * halo_frame;
+    he_out_jump_index = target_a * halo_frame;
     lock_start = target_a * vec_frame;
     $display("core reset at cycle %0d: references at beats %0d/%0d, vectors at %0d, output at %0d, relock on frame %0d",
              cycle, refa_index, refb_index, vec_index, out_index, target_a);
@@ -1117,22 +1160,29 @@ module mbc_tb;
     // A west halo sof of the next frame on the second row of a band restarts
     // the block on that frame, as a neighbour's restart does. The neighbour
     // runs a frame ahead for it, and no reference of that frame comes before
-    // the next core reset, so the block stays unlocked.
+    // the next core reset, so the block stays unlocked. Each halo output must
+    // carry the restart's notice with that frame's fid.
     wait_for_output(5 * vec_frame);
     west_lead = 1;
     bad_sof_index = 5 * halo_frame + 32;
+    notice_fid = (int'(hw_in_beats[wrap(bad_sof_index, hw_in_count)][84:83]) + 1) % 4;
+    notice_open = 1'b1;
     hw_in_end = bad_sof_index + 1;
     while (hw_in_index < hw_in_end)
       @(negedge clk);
     u_ring.hold(4);
     status = '{restart_seen: 1'b1, default: 1'b0};
     read_ring("after a west halo sof inside a band", case_config, status, case_config);
+    if (!hw_noticed || (!east_edge && !he_noticed))
+      fail($sformatf("no notice of frame %0d on the west (%b) or east (%b) halo output after the restart", notice_fid,
+                     hw_noticed, he_noticed));
     west_lead = 0;
     bad_sof_index = NEVER;
 
     // Both resets once more, with the ring programmed while the core is held
     // in reset. The first update waits for the core, the second is lost.
     assert_core();
+    notice_open = 1'b0;
     ring_reset(6);
     u_ring.hold(4);
     write_config(case_config);
@@ -1217,7 +1267,8 @@ module mbc_tb;
     west_jump_index = halo_frame;
     east_jump_index = 0;
     out_jump_index = vec_frame;
-    halo_jump_index = 0;
+    hw_out_jump_index = 0;
+    he_out_jump_index = 0;
     lock_start = vec_frame;
     allow_restart = 1'b1;
     restart_index = halo_frame;
