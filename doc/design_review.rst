@@ -137,8 +137,12 @@ Second review
      - high
      - ``fid`` widened to two bits. A waiting stream that sees a newer
        frame restarts the copy on that frame; older beats are discarded
-       (specification, Frame lock).
-     - ``test=frame_lock``. State: passes in run 010.
+       (specification, Frame lock). When the reset splits a frame's first
+       row, the copy that lost the ``sof`` gives the frame up and its
+       restart notices bring the neighbours along (release 1.8).
+     - ``test=frame_lock``. State: passes in run 010. Pair
+       ``test=fetch_order_reset``: stops releases 1.2 to 1.7, passes from
+       release 1.8 (run 027).
    * - S2
      - An edge copy programmed after the core reset works with the default
        edge_west = 0 until the next vector ``sof``, which never comes: it

@@ -45,7 +45,11 @@ plusargs = ["+test=live_late_first",
             "+test=edge_west_set",
             "+test=edge_east_set",
             "+test=edge_west_set_ahead",
-            "+test=edge_west_set_held"]
+            "+test=edge_west_set_held",
+            "+test=restart_band_west",
+            "+test=restart_band_east",
+            "+test=restart_band_west_late",
+            "+test=restart_band_east_late"]
 # MODES
 [[mode]]
 name = "func"
