@@ -119,7 +119,10 @@ final: route
 ECO_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco
 ROUTED := $(ECO_RESULTS)/6_final.odb
 
-# Each further round repairs what the last one's routing left, on a new extraction of it.
+# Each further round repairs what the last one's routing left, on a new extraction of it. The
+# ECO leaves test_mode free, as it does scan_en, so that its repair also buffers the test_mode
+# net, which the flow's case analysis holds constant. Release 1.8's base layout left that net
+# at 338.7 ps on six clock gates' SE pins at SS.
 ECO_ROUNDS ?= 1
 define eco_round
 	EXTRACT_LEFS="$(LEFS) $(addprefix $(PLATFORM_DIR)/lef/,$(VIEW_EXTRACT_LEFS))" \
@@ -128,7 +131,7 @@ define eco_round
 	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/views/extract.tcl \
 	  > $(BUILD)/logs/asap7/$(DESIGN)/eco/extract_$(1).log 2>&1
 	ECO_DESIGN=$(ECO_RESULTS)/6_final.odb ECO_RESULT=$(ECO_RESULTS)/6_final.tmp ECO_REPORT_DIR=$(ECO_RESULTS) \
-	  ECO_SDC=$(ECO_SDC_FILE) SCAN_ENABLE_FREE=1 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ECO_SDC=$(ECO_SDC_FILE) SCAN_ENABLE_FREE=1 TEST_MODE_FREE=1 PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SPARE_LIST=$(RESULTS)/spares.txt ECO_SPEF=$(ECO_RESULTS)/eco.spef \
 	  HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" \
 	  RCX_RULES=$(call flow_setting,RCX_RULES) \
@@ -168,7 +171,7 @@ $(ROUTED): $(RESULTS)/6_final.odb flow/eco.tcl flow/hold_repair.tcl flow/views/e
 	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/views/extract.tcl \
 	  > $(BUILD)/logs/asap7/$(DESIGN)/eco/extract.log 2>&1
 	ECO_DESIGN=$(RESULTS)/6_final.odb ECO_RESULT=$(ECO_RESULTS)/6_final.tmp ECO_REPORT_DIR=$(ECO_RESULTS) \
-	  ECO_SDC=$(ECO_SDC_FILE) SCAN_ENABLE_FREE=1 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ECO_SDC=$(ECO_SDC_FILE) SCAN_ENABLE_FREE=1 TEST_MODE_FREE=1 PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SPARE_LIST=$(RESULTS)/spares.txt ECO_SPEF=$(ECO_RESULTS)/eco.spef \
 	  HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" \
 	  RCX_RULES=$(call flow_setting,RCX_RULES) \

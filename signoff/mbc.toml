@@ -79,11 +79,18 @@ from = ["u_ring.shadow"]
 reason = "the shadow stays stable while the request is up, and the pending copy loads only when the synchronized request is seen"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_halo_west.in_ready", "u_halo_east.in_ready"]
+modes = ["func"]
+reason = "the halo readies leave from registers that the reset pin clears as it falls, so that no halo beat is sent into a receiver in reset; their next value is 0 until the synchronizer releases the core, so the pin's release never changes them at a clock edge"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_reset.g_port.ready_stage", "u_halo_west.in_ready", "u_halo_east.in_ready"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_reset.g_port.ready_stage"]
 modes = ["func"]
-reason = "the core reset is asserted at once and released through a two-stage synchronizer; a third stage after the second gates the north readies, and the halo readies are cleared by the pin and load 0 until the synchronizer releases"
+reason = "the core reset is asserted at once and released through a two-stage synchronizer; a third stage after the second gates the north readies"
 
 [[crossing]]
 scheme = "reset"
