@@ -268,6 +268,14 @@ ring reset and an update in flight                the request falls first and th
                                                   nothing
 a sof on a waiting stream newer than the frame,   a restart (the specification, Frame lock)
 or a newer sof in mid-band on a running stream
+a halo sof of the next frame at a band start and  the sof stands where reference A starts that
+reference A's position                            frame at the same row; otherwise a restart
+                                                  onto the halo's frame, which keeps the rows
+                                                  that the halo has written
+a restart and the halo outputs                    one notice on each output that is not an
+                                                  edge, before any beat of the new frame
+a notice on a halo input                          a restart if its ``fid`` is newer than the
+                                                  copy's frame, otherwise dropped
 both references' sof with different ``fid``       the newer one wins through a restart
 a beat offered in the first cycle after the       waits: the readies rise once the working
 core reset ends                                   configuration has been copied from the ring
