@@ -37,9 +37,14 @@ R4_DONT_USE := $(filter-out ICG*,$(GRADE_DONT_USE)) ICGx*DC*_ASAP7*
 # registers of run 022.
 R4_CTS_BUFFERS := $(foreach size,6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
 R4_BUILD := $(R4)/mbc_r4
+# A second ECO round repairs on a new extraction what the first round's rerouting left. On
+# release 1.8's layout the first round's rebuffering left a BUFx2 on a 204 um wire, 351 ps at
+# the next buffer's input at SS.
+R4_ECO_ROUNDS ?= 2
 R4_SETTINGS = BUILD=$(R4_BUILD) DESIGN=mbc_r4 REACH=4 FLOW_CONFIG=$(R4_DIR)/config.mk \
   RTL_LIST=$(R4_RTL_LIST) OUTLINE_SOURCE=$(R4_DIR)/outline.mk FLOORPLAN_CHECK=$(R4_DIR)/check_floorplan.tcl \
-  DONT_USE="$(R4_DONT_USE)" CTS_BUFFERS="$(R4_CTS_BUFFERS)" ECO_SDC_FILE=$(R4_DIR)/mbc_r4_eco.sdc
+  DONT_USE="$(R4_DONT_USE)" CTS_BUFFERS="$(R4_CTS_BUFFERS)" ECO_SDC_FILE=$(R4_DIR)/mbc_r4_eco.sdc \
+  ECO_ROUNDS=$(R4_ECO_ROUNDS)
 
 # Every step of the block with the derivative's settings: r4-synth, r4-place, r4-route and so on
 r4-%: r4-source
