@@ -348,6 +348,10 @@ module mbc_tb;
   int   west_skip = 0;                    // case beats the west neighbour passed over
   int   east_sent;                        // beats the east neighbour has sent
   int   east_skip = 0;                    // case beats the east neighbour passed over
+  int   west_notice_index = NEVER;        // the west neighbour sends a notice in place of this beat
+  int   east_notice_index = NEVER;
+  logic [1:0] west_notice_fid = '0;
+  logic [1:0] east_notice_fid = '0;
   int   refa_gap_percent = 0, refb_gap_percent = 0, vec_gap_percent = 0;
   int   west_gap_percent = 0, east_gap_percent = 0;
   int   stall_percent = 0, halo_stall_percent = 0;
@@ -372,7 +376,7 @@ module mbc_tb;
   logic [163:0] refa_word, refb_word;
   logic [113:0] vec_word;
   logic         vec_sol;
-  logic [84:0]  hw_in_word, he_in_word, hw_in_sent;
+  logic [84:0]  hw_in_word, he_in_word, hw_in_sent, he_in_sent;
 
   assign refa_beat = refa_beats[wrap(refa_index, ref_count)];
   assign refb_beat = refb_beats[wrap(refb_index, ref_count)];
@@ -435,10 +439,14 @@ module mbc_tb;
   assign {n_refb_fid, n_refb_sol, n_refb_sof, n_refb_data} = refb_word;
   assign {n_vec_fid, vec_sol, n_vec_sof, n_vec_pix, n_vec_conf, n_vec_mvy, n_vec_mvx} = vec_word;
   assign n_vec_sol = vec_sol ^ (vec_index == bad_sol_index);
-  assign hw_in_sent = (hw_in_index == bad_sof_index)
+  // A notice carries the inverted case beat as its undefined data.
+  assign hw_in_sent = (hw_in_index == west_notice_index) ? {west_notice_fid, 3'b010, ~hw_in_word[79:0]}
+                      : (hw_in_index == bad_sof_index)
                       ? {hw_in_word[84:83] + 2'd1, hw_in_word[82], 1'b1, hw_in_word[80:0]} : hw_in_word;
+  assign he_in_sent = (he_in_index == east_notice_index) ? {east_notice_fid, 3'b010, ~he_in_word[79:0]}
+                      : he_in_word;
   assign {hw_in_fid, hw_in_sol, hw_in_sof, hw_in_ref, hw_in_data} = hw_in_sent;
-  assign {he_in_fid, he_in_sol, he_in_sof, he_in_ref, he_in_data} = he_in_word;
+  assign {he_in_fid, he_in_sol, he_in_sof, he_in_ref, he_in_data} = he_in_sent;
 
   // CHECKERS
   logic [83:0] out_expected;

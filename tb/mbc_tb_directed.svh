@@ -846,6 +846,121 @@ task automatic run_restart_band(input int side, input logic late);
     fail("a halo output never started frame 1");
 endtask
 
+// RESTART NOTICE FROM A NEIGHBOUR
+// The workload runs as three frames, and the neighbour on one side (0 west,
+// 1 east) sends notices in frame 1's second band, where the newer one comes
+// in mid-row two rows before the band's end, while groups are in flight.
+// A newer notice (fid 2) must restart the block at once. The neighbour then
+// goes on with frame 2 from its first row, as a restarted copy does, but
+// holds it back until both of our halo outputs have carried our own notice
+// of frame 2. That notice must come within NOTICE_WAIT cycles, so the block
+// cannot wait for the neighbour's frame to restart. What is left of frame 1
+// may be lost, and every output from then on must be the case's. Older
+// notices, one with the running fid at the band's second row start and one
+// with the fid before it where the newer one would come, must be dropped
+// without a restart, an error or a notice of ours, and every output must
+// stay the case's.
+localparam int NOTICE_WAIT = 1000;
+localparam int NOTICE_BEAT = 13;
+
+function automatic int halo_position(input int side);
+  return (side == 0) ? hw_in_index : he_in_index;
+endfunction
+
+task automatic let_halo_go(input int side, input int halo_end);
+  if (side == 0)
+    hw_in_end = halo_end;
+  else
+    he_in_end = halo_end;
+endtask
+
+// The neighbour sends a notice with fid in place of case beat index, then
+// case beat resume. Its halo must already be let go up to the notice.
+task automatic send_notice(input int side, input int index, input int fid, input int resume, input string what);
+  automatic int moved = cycle;
+  automatic int seen = halo_position(side);
+  if (side == 0) begin
+    west_notice_fid = 2'(fid);
+    west_notice_index = index;
+  end else begin
+    east_notice_fid = 2'(fid);
+    east_notice_index = index;
+  end
+  while (halo_position(side) <= index) begin
+    @(negedge clk);
+    if (halo_position(side) != seen)
+      moved = cycle;
+    seen = halo_position(side);
+    if (cycle - moved > STOP_CYCLES)
+      fail($sformatf("%s stopped before its notice at beat %0d; %s", what, index, stream_report()));
+  end
+  if (side == 0) begin
+    west_skip += resume - index - 1;
+    west_notice_index = NEVER;
+  end else begin
+    east_skip += resume - index - 1;
+    east_notice_index = NEVER;
+  end
+  $display("%s sent a notice of frame %0d in place of beat %0d (row %0d beat %0d) at cycle %0d and goes on from beat %0d; %s",
+           what, fid, index, index / 32, index % 32, cycle, resume, stream_report());
+endtask
+
+task automatic run_notice(input int side, input logic newer);
+  automatic status_t status = '{frame_locked: 1'b1, default: 1'b0};
+  automatic string   what = (side == 0) ? "the west neighbour" : "the east neighbour";
+  automatic int      late_beat;
+  automatic int      start;
+  load_case("workload");
+  if (frames != 1 || bands != 2 || west_edge || east_edge)
+    fail("case workload needs one frame of two bands and a neighbour on each side");
+  repeat_frames(3);
+  late_beat = halo_frame + (2 * rows - 2) * 32 + NOTICE_BEAT;
+  plan(frames);
+  check_latency = 1'b1;
+  check_order = 1'b1;
+  let_halo_go(side, late_beat + 1);
+  bring_up(0);
+
+  if (newer) begin
+    lock_start = 2 * vec_frame;
+    out_restart_index = 2 * vec_frame;
+    out_restart = 1'b1;
+    restart_index = 2 * halo_frame;
+    allow_restart = 1'b1;
+    if (side == 0)
+      west_lead = 1;
+    else
+      east_lead = 1;
+    send_notice(side, late_beat, 2, 2 * halo_frame, what);
+    let_halo_go(side, 2 * halo_frame);
+
+    // our notices before the neighbour's frame 2
+    start = cycle;
+    while (!hw_noticed || !he_noticed) begin
+      @(negedge clk);
+      if (cycle - start > NOTICE_WAIT)
+        fail($sformatf("no notice of frame 2 on the west (%b) or east (%b) halo output within %0d cycles of the notice from %s; %s",
+                       hw_noticed, he_noticed, NOTICE_WAIT, what, stream_report()));
+    end
+    $display("our notices of frame 2 out %0d cycles after the notice from %s", cycle - start, what);
+    let_halo_go(side, frames * halo_frame);
+    reach_output(2 * vec_frame + 600);
+    west_lead = 0;
+    east_lead = 0;
+    status.restart_seen = 1'b1;
+  end else begin
+    send_notice(side, halo_frame + (rows + 1) * 32, 1, halo_frame + (rows + 1) * 32, what);
+    send_notice(side, late_beat, 0, late_beat, what);
+    let_halo_go(side, frames * halo_frame);
+    reach_output(2 * vec_frame + 600);
+  end
+  read_ring($sformatf("after %s from %s", newer ? "a newer notice" : "older notices", what), case_config, status,
+            case_config);
+  finish_or_stop();
+  if (newer && (!hw_restarted || !he_restarted))
+    fail("a halo output never started frame 2");
+endtask
+
 // DISPATCH
 task automatic directed_test(input string name, output bit known);
   known = 1'b1;
@@ -872,6 +987,10 @@ task automatic directed_test(input string name, output bit known);
     "restart_band_east":   run_restart_band(1, 1'b0);
     "restart_band_west_late": run_restart_band(0, 1'b1);
     "restart_band_east_late": run_restart_band(1, 1'b1);
+    "notice_newer_west":   run_notice(0, 1'b1);
+    "notice_newer_east":   run_notice(1, 1'b1);
+    "notice_older_west":   run_notice(0, 1'b0);
+    "notice_older_east":   run_notice(1, 1'b0);
     default:               known = 1'b0;
   endcase
 endtask
