@@ -45,7 +45,15 @@ plusargs = ["+test=live_late_first",
             "+test=edge_west_set",
             "+test=edge_east_set",
             "+test=edge_west_set_ahead",
-            "+test=edge_west_set_held"]
+            "+test=edge_west_set_held",
+            "+test=restart_band_west",
+            "+test=restart_band_east",
+            "+test=restart_band_west_late",
+            "+test=restart_band_east_late",
+            "+test=notice_newer_west",
+            "+test=notice_newer_east",
+            "+test=notice_older_west",
+            "+test=notice_older_east"]
 # MODES
 [[mode]]
 name = "func"

@@ -54,7 +54,15 @@ plusargs = ["+test=live_late_first +cases=build/1g2/source/tests/cases",
             "+test=edge_west_set +cases=build/1g2/source/tests/cases",
             "+test=edge_east_set +cases=build/1g2/source/tests/cases",
             "+test=edge_west_set_ahead +cases=build/1g2/source/tests/cases",
-            "+test=edge_west_set_held +cases=build/1g2/source/tests/cases"]
+            "+test=edge_west_set_held +cases=build/1g2/source/tests/cases",
+            "+test=restart_band_west +cases=build/1g2/source/tests/cases",
+            "+test=restart_band_east +cases=build/1g2/source/tests/cases",
+            "+test=restart_band_west_late +cases=build/1g2/source/tests/cases",
+            "+test=restart_band_east_late +cases=build/1g2/source/tests/cases",
+            "+test=notice_newer_west +cases=build/1g2/source/tests/cases",
+            "+test=notice_newer_east +cases=build/1g2/source/tests/cases",
+            "+test=notice_older_west +cases=build/1g2/source/tests/cases",
+            "+test=notice_older_east +cases=build/1g2/source/tests/cases"]
 # MODES
 [[mode]]
 name = "func"

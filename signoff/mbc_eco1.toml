@@ -51,7 +51,15 @@ plusargs = ["+test=live_late_first +cases=build/eco1/source/tests/cases",
             "+test=edge_west_set +cases=build/eco1/source/tests/cases",
             "+test=edge_east_set +cases=build/eco1/source/tests/cases",
             "+test=edge_west_set_ahead +cases=build/eco1/source/tests/cases",
-            "+test=edge_west_set_held +cases=build/eco1/source/tests/cases"]
+            "+test=edge_west_set_held +cases=build/eco1/source/tests/cases",
+            "+test=restart_band_west +cases=build/eco1/source/tests/cases",
+            "+test=restart_band_east +cases=build/eco1/source/tests/cases",
+            "+test=restart_band_west_late +cases=build/eco1/source/tests/cases",
+            "+test=restart_band_east_late +cases=build/eco1/source/tests/cases",
+            "+test=notice_newer_west +cases=build/eco1/source/tests/cases",
+            "+test=notice_newer_east +cases=build/eco1/source/tests/cases",
+            "+test=notice_older_west +cases=build/eco1/source/tests/cases",
+            "+test=notice_older_east +cases=build/eco1/source/tests/cases"]
 # MODES
 [[mode]]
 name = "func"

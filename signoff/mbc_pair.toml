@@ -37,7 +37,15 @@ plusargs = ["+test=live_band",
             "+test=directed_seam_merge",
             "+test=fetch_order",
             "+test=restart_chain",
-            "+test=edge_west_set"]
+            "+test=fetch_order_reset",
+            "+test=fetch_order_reset_b",
+            "+test=edge_west_set",
+            "+test=restart_band_west",
+            "+test=restart_band_east",
+            "+test=seam_clear_1",
+            "+test=seam_clear_2",
+            "+test=seam_clear_3",
+            "+test=seam_clear_4"]
 # MODES
 [[mode]]
 name = "func"

@@ -119,5 +119,13 @@ plusargs = ["+test=live_late_first +cases=build/r4/source/tests/cases",
             "+test=edge_west_set +cases=build/r4/source/tests/cases",
             "+test=edge_east_set +cases=build/r4/source/tests/cases",
             "+test=edge_west_set_ahead +cases=build/r4/source/tests/cases",
-            "+test=edge_west_set_held +cases=build/r4/source/tests/cases"]
+            "+test=edge_west_set_held +cases=build/r4/source/tests/cases",
+            "+test=restart_band_west +cases=build/r4/source/tests/cases",
+            "+test=restart_band_east +cases=build/r4/source/tests/cases",
+            "+test=restart_band_west_late +cases=build/r4/source/tests/cases",
+            "+test=restart_band_east_late +cases=build/r4/source/tests/cases",
+            "+test=notice_newer_west +cases=build/r4/source/tests/cases",
+            "+test=notice_newer_east +cases=build/r4/source/tests/cases",
+            "+test=notice_older_west +cases=build/r4/source/tests/cases",
+            "+test=notice_older_east +cases=build/r4/source/tests/cases"]
 defines = ["MBC_R4"]
