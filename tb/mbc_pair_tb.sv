@@ -237,7 +237,7 @@ module mbc_pair_tb;
   // frame's.
   function automatic int bands_in(input logic [127:0] meta [0:15]);
     automatic int bands = 0;
-    if ($isunknown(meta[11]))
+    if (meta[11] === '1)
       return int'(meta[9]) * int'(meta[10]);
     for (int frame = 0; frame < int'(meta[9]) && frame < 5; frame++)
       bands += int'(meta[11 + frame]);
@@ -277,8 +277,10 @@ module mbc_pair_tb;
     automatic string prefix = {cases_folder, "/", name, "/"};
 `endif
     automatic int    frame_bands;
-    west_meta = '{default: 'x};
-    east_meta = '{default: 'x};
+    // Lines that a meta file leaves out read as all ones, which no count takes. An x would do in
+    // four states, but the sign-off simulator has two.
+    west_meta = '{default: '1};
+    east_meta = '{default: '1};
     $readmemh({prefix, "meta_0.hex"}, west_meta);
     $readmemh({prefix, "meta_1.hex"}, east_meta);
     if (!fits(west_meta, 0) || !fits(east_meta, 1) || west_meta[1] != east_meta[1] || west_meta[2] != east_meta[2])
@@ -286,16 +288,16 @@ module mbc_pair_tb;
     ref_count = int'(west_meta[1]);
     vec_count = int'(west_meta[2]);
     case_frames = int'(west_meta[9]);
-    if ((!$isunknown(west_meta[11]) && case_frames > 5) || west_meta[11] !== east_meta[11])
+    if ((west_meta[11] !== '1 && case_frames > 5) || west_meta[11] !== east_meta[11])
       fail($sformatf("case %s: the copies' frames differ, or more than five are listed", name));
 
     // A case whose frames differ in size runs as one frame of all its bands.
     case_bands = 0;
     for (int frame = 0; frame < case_frames; frame++) begin
       frame_first_band[frame] = case_bands;
-      case_bands += $isunknown(west_meta[11]) ? int'(west_meta[10]) : int'(west_meta[11 + frame]);
+      case_bands += (west_meta[11] === '1) ? int'(west_meta[10]) : int'(west_meta[11 + frame]);
     end
-    frame_bands = $isunknown(west_meta[11]) ? int'(west_meta[10]) : case_bands;
+    frame_bands = (west_meta[11] === '1) ? int'(west_meta[10]) : case_bands;
     band_rows = 8 + 2 * int'(west_meta[0]);
     ref_frame = frame_bands * band_rows * 160;
     vec_frame = frame_bands * 2560;

@@ -194,8 +194,10 @@ module mbc_tb;
 `else
     automatic string folder = {cases_folder, "/", name, "/"};
 `endif
+    // Lines that meta.hex leaves out read as all ones, which no count takes. An x would do in
+    // four states, but the sign-off simulator has two.
     foreach (meta[line])
-      meta[line] = 'x;
+      meta[line] = '1;
     $readmemh({folder, "meta.hex"}, meta);
     reach = int'(meta[0]);
     ref_count = int'(meta[1]);
@@ -208,7 +210,7 @@ module mbc_tb;
     case_config = meta[8][98:0];
     frames = int'(meta[9]);
     bands = int'(meta[10]);
-    if (!$isunknown(meta[11]) && frames > 5)
+    if (meta[11] !== '1 && frames > 5)
       fail($sformatf("case %s lists the bands of %0d frames, more than meta.hex holds", name, frames));
 
     // Frames that differ in size have their bands listed, and the case then
@@ -217,9 +219,9 @@ module mbc_tb;
     case_bands = 0;
     for (int frame = 0; frame < frames && frame < 16; frame++) begin
       frame_first_band[frame] = case_bands;
-      case_bands += $isunknown(meta[11]) ? bands : int'(meta[11 + frame]);
+      case_bands += (meta[11] === '1) ? bands : int'(meta[11 + frame]);
     end
-    if (!$isunknown(meta[11])) begin
+    if (meta[11] !== '1) begin
       frames = 1;
       bands = case_bands;
     end
