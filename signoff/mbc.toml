@@ -49,7 +49,11 @@ plusargs = ["+test=live_late_first",
             "+test=restart_band_west",
             "+test=restart_band_east",
             "+test=restart_band_west_late",
-            "+test=restart_band_east_late"]
+            "+test=restart_band_east_late",
+            "+test=notice_newer_west",
+            "+test=notice_newer_east",
+            "+test=notice_older_west",
+            "+test=notice_older_east"]
 # MODES
 [[mode]]
 name = "func"
