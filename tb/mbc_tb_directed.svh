@@ -786,11 +786,16 @@ endtask
 // frame 0 may be lost, and every output from then on must be the case's.
 // With late set, the neighbour holds frame 1 back until reference A has
 // taken RESTART_BEAT beats of the band's first row, which frame 0 began.
-task automatic run_restart_band(input int side, input logic late);
+// With held set, reference A holds the first beat of that row until the
+// neighbour has delivered all of frame 1's first row, a lead of one row.
+// The halo then runs frame 1 before A begins the row without its sof, and
+// the block must restart onto frame 1 at that row and keep the halo's rows.
+task automatic run_restart_band(input int side, input logic late, input logic held);
   automatic status_t status = '{restart_seen: 1'b1, frame_locked: 1'b1, default: 1'b0};
   automatic string   what = (side == 0) ? "the west neighbour" : "the east neighbour";
   automatic int      band_end;
   automatic int      next_frame;
+  automatic int      held_beat;
   automatic int      moved;
   automatic int      seen = -1;
   load_case("band_frames");
@@ -798,6 +803,7 @@ task automatic run_restart_band(input int side, input logic late);
     fail("case band_frames needs frames of three, two and one bands and a neighbour on each side");
   band_end = rows * 32;
   next_frame = frame_start(1, rows * 32);
+  held_beat = rows * 160;
   plan(frames);
   check_latency = 1'b1;
   check_order = 1'b1;
@@ -810,6 +816,8 @@ task automatic run_restart_band(input int side, input logic late);
     hw_in_end = band_end;
   else
     he_in_end = band_end;
+  if (held)
+    refa_stop = held_beat;
   bring_up_programmed();
 
   // the neighbour's first band, then its next frame
@@ -839,6 +847,27 @@ task automatic run_restart_band(input int side, input logic late);
   end
   $display("%s sends frame 1 from its first row after frame 0's first band, cycle %0d; %s", what, cycle,
            stream_report());
+
+  // reference A waits at the band's first row for the neighbour's frame 1 row
+  moved = cycle;
+  seen = -1;
+  while (held && (((side == 0) ? hw_in_index : he_in_index) < next_frame + 32 || refa_index < held_beat)) begin
+    @(negedge clk);
+    if (refa_index + hw_in_index + he_in_index != seen)
+      moved = cycle;
+    seen = refa_index + hw_in_index + he_in_index;
+    if (cycle - moved > STOP_CYCLES)
+      fail($sformatf("%s stopped before halo beat %0d, or reference A before beat %0d; %s", what, next_frame + 32,
+                     held_beat, stream_report()));
+  end
+  if (held) begin
+    if (refa_index != held_beat)
+      fail($sformatf("bench: reference A passed its held beat %0d; %s", held_beat, stream_report()));
+    $display("reference A let go at beat %0d (row %0d) with %s at halo beat %0d, frame 1's first row from beat %0d in, cycle %0d; %s",
+             refa_index, refa_index / 160, what, (side == 0) ? hw_in_index : he_in_index, next_frame, cycle,
+             stream_report());
+    refa_stop = NEVER;
+  end
 
   finish_or_stop();
   read_ring($sformatf("after %s's next frame at a band start", what), case_config, status, case_config);
@@ -983,10 +1012,12 @@ task automatic directed_test(input string name, output bit known);
     "restart_ref_a":       run_restart(RESTART_REF_A);
     "restart_ref_b":       run_restart(RESTART_REF_B);
     "restart_halo_east":   run_restart(RESTART_EAST);
-    "restart_band_west":   run_restart_band(0, 1'b0);
-    "restart_band_east":   run_restart_band(1, 1'b0);
-    "restart_band_west_late": run_restart_band(0, 1'b1);
-    "restart_band_east_late": run_restart_band(1, 1'b1);
+    "restart_band_west":   run_restart_band(0, 1'b0, 1'b0);
+    "restart_band_east":   run_restart_band(1, 1'b0, 1'b0);
+    "restart_band_west_late": run_restart_band(0, 1'b1, 1'b0);
+    "restart_band_east_late": run_restart_band(1, 1'b1, 1'b0);
+    "restart_band_west_held": run_restart_band(0, 1'b0, 1'b1);
+    "restart_band_east_held": run_restart_band(1, 1'b0, 1'b1);
     "notice_newer_west":   run_notice(0, 1'b1);
     "notice_newer_east":   run_notice(1, 1'b1);
     "notice_older_west":   run_notice(0, 1'b0);
