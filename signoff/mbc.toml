@@ -50,6 +50,8 @@ plusargs = ["+test=live_late_first",
             "+test=restart_band_east",
             "+test=restart_band_west_late",
             "+test=restart_band_east_late",
+            "+test=restart_band_west_held",
+            "+test=restart_band_east_held",
             "+test=notice_newer_west",
             "+test=notice_newer_east",
             "+test=notice_older_west",

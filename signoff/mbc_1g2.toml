@@ -59,6 +59,8 @@ plusargs = ["+test=live_late_first +cases=build/1g2/source/tests/cases",
             "+test=restart_band_east +cases=build/1g2/source/tests/cases",
             "+test=restart_band_west_late +cases=build/1g2/source/tests/cases",
             "+test=restart_band_east_late +cases=build/1g2/source/tests/cases",
+            "+test=restart_band_west_held +cases=build/1g2/source/tests/cases",
+            "+test=restart_band_east_held +cases=build/1g2/source/tests/cases",
             "+test=notice_newer_west +cases=build/1g2/source/tests/cases",
             "+test=notice_newer_east +cases=build/1g2/source/tests/cases",
             "+test=notice_older_west +cases=build/1g2/source/tests/cases",

@@ -56,6 +56,8 @@ plusargs = ["+test=live_late_first +cases=build/eco1/source/tests/cases",
             "+test=restart_band_east +cases=build/eco1/source/tests/cases",
             "+test=restart_band_west_late +cases=build/eco1/source/tests/cases",
             "+test=restart_band_east_late +cases=build/eco1/source/tests/cases",
+            "+test=restart_band_west_held +cases=build/eco1/source/tests/cases",
+            "+test=restart_band_east_held +cases=build/eco1/source/tests/cases",
             "+test=notice_newer_west +cases=build/eco1/source/tests/cases",
             "+test=notice_newer_east +cases=build/eco1/source/tests/cases",
             "+test=notice_older_west +cases=build/eco1/source/tests/cases",
