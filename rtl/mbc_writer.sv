@@ -667,6 +667,7 @@ module mbc_writer #(
   logic [1:0] keep_side;                // the restart carries this halo stream over
   logic [1:0] keep_merge;               // the word 5 slot holds only rows from the base row on
   logic [1:0][5:0] rows_behind;         // rows before the base row that a reference has not begun
+  logic [1:0][1:0][5:0] kept_done;      // [side][reference] parts that a carried-over halo has written
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
@@ -676,6 +677,13 @@ module mbc_writer #(
       rows_behind[r] = base_row - (own_row[r] + 6'(own_beat[r] != 8'd0));
       keep_merge[r] = keep_side[0] && (rows_behind[r] == 6'd0 || rows_behind[r][5]);
     end
+    // A carried-over halo stream has written its parts of the rows from the base row up to its
+    // position, whatever the rows before held, since a joined side's earlier rows were filled by
+    // the references and not all of them may be written yet.
+    kept_done[0][0] = side_row[0] + 6'(side_count[0] >= 5'd15);
+    kept_done[0][1] = side_row[0] + 6'(side_count[0] == 5'd31);
+    kept_done[1][0] = side_row[1] + 6'(side_count[1][4]);
+    kept_done[1][1] = side_row[1];
   end
 
   always_comb begin
@@ -699,10 +707,8 @@ module mbc_writer #(
         complete[r] <= base_row;
         part_done[r][OWN] <= base_row;
         part_done[r][MERGE] <= base_row;
-        if (!keep_side[0])
-          part_done[r][WEST] <= base_row;
-        if (!keep_side[1])
-          part_done[r][EAST] <= base_row;
+        part_done[r][WEST] <= keep_side[0] ? kept_done[0][r] : base_row;
+        part_done[r][EAST] <= keep_side[1] ? kept_done[1][r] : base_row;
       end
     end else begin
       for (int r = 0; r < 2; r++) begin
