@@ -596,6 +596,91 @@ def seam_join(reach, suffix=""):
         outputs[1].write(CASES / name / f"out_fill_{copy}.hex")
 
 
+# HALO READS AT BOTH ENDS
+
+# The first and last END_GROUPS groups of every row carry diagonal vectors
+# whose centre lies 56 or 60 pixels outward for one reference, in turn, so
+# that each band reads every halo word of both references in every delivered
+# row, at REACH 3 and 4.
+END_GROUPS = 20
+END_MVX = (480, 448)
+
+
+def end_vectors(frame):
+    for y, row in enumerate(frame.vectors):
+        for index in range(END_GROUPS):
+            for g, outward in ((index, -1), (len(row) - 1 - index, 1)):
+                reference = (index + y) % 2
+                magnitude = END_MVX[(index // 2 + y) % 2]
+                mvx = magnitude * outward * (1 if reference else -1)
+                mvy = magnitude if (index + y) // 2 % 2 else -magnitude
+                row[g] = (mvx, mvy, 0, row[g][3])
+
+
+def random_halo(rng, frame):
+    """Noise in the halo columns, so that a halo word in the wrong place shows."""
+    for image in (frame.image_a, frame.image_b):
+        for row in image:
+            for index in list(range(HALO)) + list(range(HALO + STRIPE, STRIPE + 2 * HALO)):
+                row[index] = make_pixel(rng.randint(0, 1023), rng.randint(0, 1023))
+
+
+def check_end_reads(frame, config, reach):
+    """Each band reads every halo word of both references in every delivered row, but for the east
+    halo's last word, whose four pixels only the last group reaches."""
+    halo_words = set(range(HALO // 12 + 1)) | set(range((HALO + STRIPE) // 12, (STRIPE + 2 * HALO) // 12))
+    for band_index in range(frame.bands):
+        seen = set()
+        for r in range(BAND_ROWS):
+            for g, (mvx, mvy, conf, _) in enumerate(frame.vectors[band_index * BAND_ROWS + r]):
+                if model.mix_weight(config, conf) is None:
+                    continue
+                count = model.tap_count(config, reach, mvx, mvy, conf)
+                sx, sy = model.tap_steps(mvx, mvy)
+                for reference, centre in enumerate(model.centres(config.phase, mvx)):
+                    offsets = model.tap_offsets(centre, sx, sy, count)
+                    rc = offsets[count][0]
+                    for xk, yk in offsets:
+                        for p in range(4):
+                            for column in (xk, model.chroma_offset(xk, rc)):
+                                seen.add((reference, r + reach + yk, (4 * g + p + column + HALO) // 12))
+        wanted = {(reference, j, word) for reference in (0, 1) for j in range(BAND_ROWS + 2 * reach)
+                  for word in halo_words}
+        missing = wanted - seen
+        assert not missing, (band_index, sorted(missing)[:4])
+
+
+def band_ends(reach, suffix=""):
+    """band_frames' frame sizes, with the halo read at both ends in every row."""
+    rng = random.Random(59)
+    config = Config(enable=1)
+    frames = []
+    for fid, shifts in enumerate(BAND_FRAME_SHIFTS):
+        frame = natural_frame(rng, fid, len(shifts), 1, shifts)
+        random_halo(rng, frame)
+        end_vectors(frame)
+        check_end_reads(frame, config, reach)
+        frames.append(frame)
+    write_case("band_ends" + suffix, reach, [config], frames)
+
+
+# Frames of one, one, two and one bands of an edge copy
+EDGE_FRAME_SHIFTS = [[(2, -1)], [(-1, 1)], [(1, 2), (-2, 0)], [(0, -3)]]
+
+
+def edge_frames(side, reach, suffix=""):
+    rng = random.Random(61 if side == "west" else 67)
+    config = Config(enable=1, edge_west=int(side == "west"), edge_east=int(side == "east"))
+    frames = []
+    for fid, shifts in enumerate(EDGE_FRAME_SHIFTS):
+        frame = natural_frame(rng, fid, len(shifts), 1, shifts)
+        random_halo(rng, frame)
+        end_vectors(frame)
+        check_end_reads(frame, config, reach)
+        frames.append(frame)
+    write_case(f"edge_{side}_frames" + suffix, reach, [config], frames)
+
+
 # WEST HALO MERGE
 
 # Group 0 puts reference A's single tap on columns -4..-1, the west halo part
@@ -665,6 +750,9 @@ def main():
     west_merge()
     band_frames(3)
     seam_join(3)
+    band_ends(3)
+    edge_frames("west", 3)
+    edge_frames("east", 3)
     edge("west")
     edge("east")
     frames3()

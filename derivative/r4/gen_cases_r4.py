@@ -465,6 +465,9 @@ def main():
     edge_west_bands()
     gen.band_frames(REACH, SUFFIX)
     gen.seam_join(REACH, SUFFIX)
+    gen.band_ends(REACH, SUFFIX)
+    gen.edge_frames("west", REACH, SUFFIX)
+    gen.edge_frames("east", REACH, SUFFIX)
 
 
 if __name__ == "__main__":
