@@ -403,7 +403,7 @@ task automatic edge_neighbour(input int side);
     automatic int          part_beat = i % 16;
     automatic logic [1:0]  fid = refa_beats[row * 160][163:162];
     automatic logic        sol = i % 32 == 0;
-    automatic logic        sof = i % halo_frame == 0;
+    automatic logic        sof = opens_frame(i, rows * 32);
     automatic logic [159:0] edge_beat = reference ? refb_beats[row * 160 + (side == 0 ? 0 : 159)][159:0]
                                                   : refa_beats[row * 160 + (side == 0 ? 0 : 159)][159:0];
     automatic logic [159:0] own_beat = reference ? refb_beats[row * 160 + (side == 0 ? 0 : 152) + part_beat / 2][159:0]
@@ -786,16 +786,20 @@ endtask
 // frame 0 may be lost, and every output from then on must be the case's.
 // With late set, the neighbour holds frame 1 back until reference A has
 // taken RESTART_BEAT beats of the band's first row, which frame 0 began.
-task automatic run_restart_band(input int side, input logic late);
+// With held set, reference A waits before that row until the neighbour's
+// first row of frame 1 has come in, so the block takes that row ahead of A
+// and must restart onto frame 1 at the row, keeping the halo rows.
+task automatic run_restart_band(input int side, input logic late, input string name = "band_frames",
+                                input logic held = 1'b0);
   automatic status_t status = '{restart_seen: 1'b1, frame_locked: 1'b1, default: 1'b0};
   automatic string   what = (side == 0) ? "the west neighbour" : "the east neighbour";
   automatic int      band_end;
   automatic int      next_frame;
   automatic int      moved;
   automatic int      seen = -1;
-  load_case("band_frames");
+  load_case(name);
   if (case_frames != 3 || frame_first_band[1] != 3 || frame_first_band[2] != 5 || west_edge || east_edge)
-    fail("case band_frames needs frames of three, two and one bands and a neighbour on each side");
+    fail($sformatf("case %s needs frames of three, two and one bands and a neighbour on each side", name));
   band_end = rows * 32;
   next_frame = frame_start(1, rows * 32);
   plan(frames);
@@ -810,6 +814,8 @@ task automatic run_restart_band(input int side, input logic late);
     hw_in_end = band_end;
   else
     he_in_end = band_end;
+  if (held)
+    refa_stop = rows * 160;
   bring_up_programmed();
 
   // the neighbour's first band, then its next frame
@@ -839,6 +845,17 @@ task automatic run_restart_band(input int side, input logic late);
   end
   $display("%s sends frame 1 from its first row after frame 0's first band, cycle %0d; %s", what, cycle,
            stream_report());
+
+  moved = cycle;
+  while (held && halo_position(side) < next_frame + 32) begin
+    @(negedge clk);
+    if (cycle - moved > STOP_CYCLES)
+      fail($sformatf("%s stopped before the end of frame 1's first row; %s", what, stream_report()));
+  end
+  if (held) begin
+    wait_cycles(200);
+    refa_stop = NEVER;
+  end
 
   finish_or_stop();
   read_ring($sformatf("after %s's next frame at a band start", what), case_config, status, case_config);
@@ -961,6 +978,125 @@ task automatic run_notice(input int side, input logic newer);
     fail("a halo output never started frame 2");
 endtask
 
+// NEXT FRAME AHEAD OF REFERENCE A AT A JOIN
+// The case's frames have one, one, two and one bands, and the copy is an
+// edge copy on one side. The flag clears at frame 1's vector sof, so the
+// side joins at frame 2. With early set, the neighbour sends frame 2 from
+// its first row at once, and reference A waits before band row
+// JOIN_HELD_ROW of frame 1 until the A part of that row has come in. The
+// block places the row at A's next row, and A then begins it without a sof,
+// so the block must restart onto frame 2 there and keep the halo rows that
+// the neighbour has sent. Without early, the neighbour joins once A has
+// begun frame 2, sends its first band and then frame 3 from its first row,
+// while A waits before frame 2's second band, and the restart goes onto
+// frame 3. What is left of A's frame may be lost, and every output from the
+// restart frame on must be the case's.
+localparam int JOIN_HELD_ROW = 9;
+
+task automatic run_edge_join(input int side, input logic early);
+  automatic logic [98:0] cleared;
+  automatic string       name = (side == 0) ? "edge_west_frames" : "edge_east_frames";
+  automatic string       what = (side == 0) ? "the west neighbour" : "the east neighbour";
+  automatic status_t     status = '{restart_seen: 1'b1, frame_locked: 1'b1, default: 1'b0};
+  automatic int          restart_frame = early ? 2 : 3;
+  automatic int          join_beat;
+  automatic int          halo_held;
+  automatic int          held_beat;
+  automatic int          start;
+  load_case(name);
+  if (case_frames != 4 || frame_first_band[2] != 2 || frame_first_band[3] != 4 || !case_config[1 + side]
+      || case_config[2 - side])
+    fail($sformatf("case %s needs frames of one, one, two and one bands and an edge on that side alone", name));
+  edge_neighbour(side);
+  join_beat = frame_start(2, rows * 32);
+  halo_held = early ? join_beat + 32 : join_beat + rows * 32;
+  held_beat = early ? frame_start(1, rows * 160) + JOIN_HELD_ROW * 160 : frame_start(2, rows * 160) + rows * 160;
+  plan(frames);
+  check_latency = 1'b1;
+  check_order = 1'b1;
+  lock_start = frame_start(restart_frame, 2560);
+  out_restart = 1'b1;
+  out_restart_index = frame_start(restart_frame, 2560);
+  allow_restart = 1'b1;
+  restart_index = frame_start(restart_frame, rows * 32);
+  if (side == 0) begin
+    west_jump_index = join_beat;
+    hw_out_jump_index = join_beat;
+  end else begin
+    east_jump_index = join_beat;
+    he_out_jump_index = join_beat;
+  end
+  pulse_jumps(1'b1, 1'b1);
+  refa_stop = held_beat;
+  bring_up(0);
+
+  reach_output(400);
+  vec_hold = frame_start(1, 2560);
+  cleared = case_config;
+  cleared[1 + side] = 1'b0;
+  write_config(cleared);
+  vec_hold = NEVER;
+
+  start = cycle;
+  while (vec_index <= frame_start(1, 2560)) begin
+    @(negedge clk);
+    if (cycle - start > SOF_WAIT)
+      fail($sformatf("the vector sof of frame 1 did not transfer within %0d cycles; %s", SOF_WAIT, stream_report()));
+  end
+  if (side == 0) begin
+    west_edge = 1'b0;
+    hw_out_end = frames * halo_frame;
+  end else begin
+    east_edge = 1'b0;
+    he_out_end = frames * halo_frame;
+  end
+  $display("%s cleared at the vector sof of frame 1, cycle %0d", side == 0 ? "edge_west" : "edge_east",
+           vec_sof_cycle);
+
+  // Without early, the neighbour waits for reference A's frame 2 sof.
+  start = cycle;
+  while (!early && refa_index <= frame_start(2, rows * 160)) begin
+    @(negedge clk);
+    if (cycle - start > SOF_WAIT)
+      fail($sformatf("reference A did not begin frame 2 within %0d cycles; %s", SOF_WAIT, stream_report()));
+  end
+  let_halo_go(side, halo_held);
+  start = cycle;
+  while (!early && halo_position(side) < halo_held) begin
+    @(negedge clk);
+    if (cycle - start > 4 * STOP_CYCLES)
+      fail($sformatf("%s stopped before the end of frame 2's first band; %s", what, stream_report()));
+  end
+  if (!early) begin
+    if (side == 0)
+      west_skip = frame_start(3, rows * 32) - halo_held;
+    else
+      east_skip = frame_start(3, rows * 32) - halo_held;
+    let_halo_go(side, frames * halo_frame);
+  end
+
+  // the restart frame's first row from the neighbour, or its A part, while A waits before its row
+  start = cycle;
+  while (halo_position(side) < restart_index + (early ? 16 : 32) || refa_index < held_beat) begin
+    @(negedge clk);
+    if (cycle - start > STOP_CYCLES)
+      fail($sformatf("the first row of frame %0d from %s or reference A up to beat %0d did not come in; %s",
+                     restart_frame, what, held_beat, stream_report()));
+  end
+  wait_cycles(200);
+  $display("%s sent frame %0d from its first row while reference A waits at row %0d beat 0, cycle %0d; %s", what,
+           restart_frame, held_beat / 160, cycle, stream_report());
+  refa_stop = NEVER;
+  let_halo_go(side, frames * halo_frame);
+
+  finish_or_stop();
+  read_ring($sformatf("after %s's frame %0d ahead of reference A", what, restart_frame), cleared, status, cleared);
+  if (side == 0 ? !he_restarted : !hw_restarted)
+    fail($sformatf("the %s halo output never started frame %0d", side == 0 ? "east" : "west", restart_frame));
+  if (!early && (side == 0 ? !hw_restarted : !he_restarted))
+    fail("the joined halo output never started frame 3");
+endtask
+
 // DISPATCH
 task automatic directed_test(input string name, output bit known);
   known = 1'b1;
@@ -987,6 +1123,14 @@ task automatic directed_test(input string name, output bit known);
     "restart_band_east":   run_restart_band(1, 1'b0);
     "restart_band_west_late": run_restart_band(0, 1'b1);
     "restart_band_east_late": run_restart_band(1, 1'b1);
+    "restart_band_west_reads": run_restart_band(0, 1'b0, "band_ends", 1'b1);
+    "restart_band_east_reads": run_restart_band(1, 1'b0, "band_ends", 1'b1);
+    "restart_band_west_late_reads": run_restart_band(0, 1'b1, "band_ends");
+    "restart_band_east_late_reads": run_restart_band(1, 1'b1, "band_ends");
+    "edge_west_join_early": run_edge_join(0, 1'b1);
+    "edge_east_join_early": run_edge_join(1, 1'b1);
+    "edge_west_join_next": run_edge_join(0, 1'b0);
+    "edge_east_join_next": run_edge_join(1, 1'b0);
     "notice_newer_west":   run_notice(0, 1'b1);
     "notice_newer_east":   run_notice(1, 1'b1);
     "notice_older_west":   run_notice(0, 1'b0);
