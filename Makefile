@@ -1222,7 +1222,9 @@ DIRECTED_PAIR := directed_west_merge directed_seam_merge
 FAULT_BLOCK := first_row_halo enable_off_halo reset_readies edge_west_clear_1 edge_west_clear_4 \
   edge_east_clear_2 edge_east_clear_3 edge_west_set edge_east_set edge_west_set_ahead edge_west_set_held \
   restart_band_west restart_band_east restart_band_west_late restart_band_east_late notice_newer_west \
-  notice_newer_east notice_older_west notice_older_east
+  notice_newer_east notice_older_west notice_older_east restart_band_west_reads restart_band_east_reads \
+  restart_band_west_late_reads restart_band_east_late_reads edge_west_join_next edge_east_join_next \
+  edge_west_join_early edge_east_join_early
 FAULT_PAIR := fetch_order restart_chain fetch_order_reset fetch_order_reset_b edge_west_set edge_west_clear \
   restart_band_west restart_band_east seam_clear_1 seam_clear_2 seam_clear_3 seam_clear_4
 SWEEP_PERIODS := 0.80 0.85 0.90 1.0 1.1 1.25

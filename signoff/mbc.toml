@@ -53,7 +53,14 @@ plusargs = ["+test=live_late_first",
             "+test=notice_newer_west",
             "+test=notice_newer_east",
             "+test=notice_older_west",
-            "+test=notice_older_east"]
+            "+test=notice_older_east",
+            "+test=restart_band_west_reads",
+            "+test=restart_band_east_reads",
+            "+test=restart_band_west_late_reads",
+            "+test=restart_band_east_late_reads",
+            "+test=edge_west_join_next",
+            "+test=edge_east_join_next",
+            "+test=edge_west_join_early"]
 # MODES
 [[mode]]
 name = "func"

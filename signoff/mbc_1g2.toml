@@ -62,7 +62,14 @@ plusargs = ["+test=live_late_first +cases=build/1g2/source/tests/cases",
             "+test=notice_newer_west +cases=build/1g2/source/tests/cases",
             "+test=notice_newer_east +cases=build/1g2/source/tests/cases",
             "+test=notice_older_west +cases=build/1g2/source/tests/cases",
-            "+test=notice_older_east +cases=build/1g2/source/tests/cases"]
+            "+test=notice_older_east +cases=build/1g2/source/tests/cases",
+            "+test=restart_band_west_reads +cases=build/1g2/source/tests/cases",
+            "+test=restart_band_east_reads +cases=build/1g2/source/tests/cases",
+            "+test=restart_band_west_late_reads +cases=build/1g2/source/tests/cases",
+            "+test=restart_band_east_late_reads +cases=build/1g2/source/tests/cases",
+            "+test=edge_west_join_next +cases=build/1g2/source/tests/cases",
+            "+test=edge_east_join_next +cases=build/1g2/source/tests/cases",
+            "+test=edge_west_join_early +cases=build/1g2/source/tests/cases"]
 # MODES
 [[mode]]
 name = "func"

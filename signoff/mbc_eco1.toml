@@ -59,7 +59,14 @@ plusargs = ["+test=live_late_first +cases=build/eco1/source/tests/cases",
             "+test=notice_newer_west +cases=build/eco1/source/tests/cases",
             "+test=notice_newer_east +cases=build/eco1/source/tests/cases",
             "+test=notice_older_west +cases=build/eco1/source/tests/cases",
-            "+test=notice_older_east +cases=build/eco1/source/tests/cases"]
+            "+test=notice_older_east +cases=build/eco1/source/tests/cases",
+            "+test=restart_band_west_reads +cases=build/eco1/source/tests/cases",
+            "+test=restart_band_east_reads +cases=build/eco1/source/tests/cases",
+            "+test=restart_band_west_late_reads +cases=build/eco1/source/tests/cases",
+            "+test=restart_band_east_late_reads +cases=build/eco1/source/tests/cases",
+            "+test=edge_west_join_next +cases=build/eco1/source/tests/cases",
+            "+test=edge_east_join_next +cases=build/eco1/source/tests/cases",
+            "+test=edge_west_join_early +cases=build/eco1/source/tests/cases"]
 # MODES
 [[mode]]
 name = "func"

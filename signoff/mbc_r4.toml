@@ -134,5 +134,12 @@ plusargs = ["+test=live_late_first +cases=build/r4/source/tests/cases",
             "+test=notice_newer_west +cases=build/r4/source/tests/cases",
             "+test=notice_newer_east +cases=build/r4/source/tests/cases",
             "+test=notice_older_west +cases=build/r4/source/tests/cases",
-            "+test=notice_older_east +cases=build/r4/source/tests/cases"]
+            "+test=notice_older_east +cases=build/r4/source/tests/cases",
+            "+test=restart_band_west_reads +cases=build/r4/source/tests/cases",
+            "+test=restart_band_east_reads +cases=build/r4/source/tests/cases",
+            "+test=restart_band_west_late_reads +cases=build/r4/source/tests/cases",
+            "+test=restart_band_east_late_reads +cases=build/r4/source/tests/cases",
+            "+test=edge_west_join_next +cases=build/r4/source/tests/cases",
+            "+test=edge_east_join_next +cases=build/r4/source/tests/cases",
+            "+test=edge_west_join_early +cases=build/r4/source/tests/cases"]
 defines = ["MBC_R4"]
