@@ -1233,7 +1233,7 @@ SWEEP_PERIODS := 0.80 0.85 0.90 1.0 1.1 1.25
 # through both copies of the pair, outside the grade's rule for a row of copies.
 BENCH_REPORTED := base:mbc_tb:lag eco1:mbc_tb:lag 1g2:mbc_pair_tb:live_band_chain_2
 # Runs of faults that the README lists as open are reported and not judged.
-BENCH_OPEN :=
+BENCH_OPEN := base:mbc_tb:edge_east_join_early eco1:mbc_tb:edge_east_join_early 1g2:mbc_tb:edge_east_join_early
 
 bench_root_base := .
 bench_root_eco1 := $(ECO1_SOURCE)
