@@ -1225,6 +1225,9 @@ FAULT_BLOCK := first_row_halo enable_off_halo reset_readies edge_west_clear_1 ed
   notice_newer_east notice_older_west notice_older_east restart_band_west_reads restart_band_east_reads \
   restart_band_west_late_reads restart_band_east_late_reads edge_west_join_next edge_east_join_next \
   edge_west_join_early edge_east_join_early
+# The grade's queue of two west parts a reference, behind a restart
+FAULT_BLOCK_ONE :=
+FAULT_BLOCK_TWO := restart_band_west_b_behind
 FAULT_PAIR := fetch_order restart_chain fetch_order_reset fetch_order_reset_b edge_west_set edge_west_clear \
   restart_band_west restart_band_east seam_clear_1 seam_clear_2 seam_clear_3 seam_clear_4
 SWEEP_PERIODS := 0.80 0.85 0.90 1.0 1.1 1.25
@@ -1246,7 +1249,7 @@ bench_lead_eco1 := ONE
 bench_lead_1g2 := TWO
 live_block = $(LIVE_BLOCK) $(LIVE_BLOCK_$(bench_lead_$(1)))
 live_pair = $(LIVE_PAIR) $(LIVE_PAIR_$(bench_lead_$(1)))
-bench_block = $(call live_block,$(1)) $(DIRECTED_BLOCK) $(FAULT_BLOCK)
+bench_block = $(call live_block,$(1)) $(DIRECTED_BLOCK) $(FAULT_BLOCK) $(FAULT_BLOCK_$(bench_lead_$(1)))
 bench_pair = $(call live_pair,$(1)) $(DIRECTED_PAIR) $(FAULT_PAIR)
 sweep_block = lag $(call live_block,$(1))
 sweep_pair = pair_lag outer_edges_lag $(call live_pair,$(1))

@@ -69,7 +69,8 @@ plusargs = ["+test=live_late_first +cases=build/1g2/source/tests/cases",
             "+test=restart_band_east_late_reads +cases=build/1g2/source/tests/cases",
             "+test=edge_west_join_next +cases=build/1g2/source/tests/cases",
             "+test=edge_east_join_next +cases=build/1g2/source/tests/cases",
-            "+test=edge_west_join_early +cases=build/1g2/source/tests/cases"]
+            "+test=edge_west_join_early +cases=build/1g2/source/tests/cases",
+            "+test=restart_band_west_b_behind +cases=build/1g2/source/tests/cases"]
 # MODES
 [[mode]]
 name = "func"

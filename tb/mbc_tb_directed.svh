@@ -788,9 +788,13 @@ endtask
 // taken RESTART_BEAT beats of the band's first row, which frame 0 began.
 // With held set, reference A waits before that row until the neighbour's
 // first row of frame 1 has come in, so the block takes that row ahead of A
-// and must restart onto frame 1 at the row, keeping the halo rows.
+// and must restart onto frame 1 at the row, keeping the halo rows. With
+// b_behind set as well, reference B waits one row further back and comes in
+// only after the restart, so that B's queue holds the west parts of the row
+// before and of the row itself as the block restarts. That takes a lead of
+// two rows, so it is the grade's case.
 task automatic run_restart_band(input int side, input logic late, input string name = "band_frames",
-                                input logic held = 1'b0);
+                                input logic held = 1'b0, input logic b_behind = 1'b0);
   automatic status_t status = '{restart_seen: 1'b1, frame_locked: 1'b1, default: 1'b0};
   automatic string   what = (side == 0) ? "the west neighbour" : "the east neighbour";
   automatic int      band_end;
@@ -816,6 +820,8 @@ task automatic run_restart_band(input int side, input logic late, input string n
     he_in_end = band_end;
   if (held)
     refa_stop = rows * 160;
+  if (b_behind)
+    refb_stop = (rows - 1) * 160;
   bring_up_programmed();
 
   // the neighbour's first band, then its next frame
@@ -855,6 +861,10 @@ task automatic run_restart_band(input int side, input logic late, input string n
   if (held) begin
     wait_cycles(200);
     refa_stop = NEVER;
+  end
+  if (b_behind) begin
+    wait_cycles(300);
+    refb_stop = NEVER;
   end
 
   finish_or_stop();
@@ -1125,6 +1135,7 @@ task automatic directed_test(input string name, output bit known);
     "restart_band_east_late": run_restart_band(1, 1'b1);
     "restart_band_west_reads": run_restart_band(0, 1'b0, "band_ends", 1'b1);
     "restart_band_east_reads": run_restart_band(1, 1'b0, "band_ends", 1'b1);
+    "restart_band_west_b_behind": run_restart_band(0, 1'b0, "band_ends", 1'b1, 1'b1);
     "restart_band_west_late_reads": run_restart_band(0, 1'b1, "band_ends");
     "restart_band_east_late_reads": run_restart_band(1, 1'b1, "band_ends");
     "edge_west_join_early": run_edge_join(0, 1'b1);
