@@ -528,7 +528,10 @@ W12   ``released``                      groups issue: +1 at each output row's   
                                         last group
 W13   an output FIFO credit             ``s_valid`` and ``s_ready``               the sink takes the beat
 W14   a vector ``sof`` before the       the first reference or halo ``sof``;      both end by themselves
-      lock, a restart                   the scheduler idle
+      lock, a restart                   the scheduler idle and both write
+                                        registers empty
+W15   a halo beat of a joining side's   its reference has begun the side's last   that reference's own beats (W2 to W6),
+      first row                         filled row                                which no joining halo holds
 ====  ================================  ========================================  ==========================================
 
 W2 and W7 set how far ahead of the lowest incomplete row k the block takes
