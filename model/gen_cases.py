@@ -557,6 +557,51 @@ def band_frames(reach, suffix=""):
     write_case("pair_band_frames" + suffix, reach, [west, east], frames)
 
 
+# OUTER CORNERS
+
+CORNER_GROUPS = 20                    # outer groups of each copy's first output row with a corner vector
+CORNER_CHANGED = 8                    # of them, at least this many must read the top row's outer halo
+
+
+def corner_reads(frame, config, copy, reach):
+    """How many groups of output row 0 change when reference A's top
+    delivered row has its outer halo pixels inverted."""
+    stored = [[model.stripe_row(config, own, west, east)
+               for west, own, east in (copy_row(row, copy) for row in delivered_rows(frame, 0, reach, reference))]
+              for reference in (0, 1)]
+    outer = range(HALO) if copy == 0 else range(HALO + STRIPE, 2 * HALO + STRIPE)
+    inverted = [list(line) for line in stored[0]]
+    for column in outer:
+        inverted[0][column] = make_pixel(1023 - model.luma(stored[0][0][column]),
+                                         1023 - model.chroma(stored[0][0][column]))
+    changed = 0
+    for g in range(GROUPS):
+        vector = frame.vectors[0][copy * GROUPS + g]
+        good = model.group(config, reach, vector, stored[0], stored[1], reach, 4 * g)
+        bad = model.group(config, reach, vector, inverted, stored[1], reach, 4 * g)
+        changed += good != bad
+    return changed
+
+
+def pair_corners(reach, suffix=""):
+    """A pair of one frame of one band whose first output row reads the top
+    delivered row of reference A out at each outer side, its outer halo part.
+    A y-major vector of the largest magnitude has its last upward tap in
+    delivered row 0, about 60 pixels out, and conf_lo gives mix weight 0."""
+    rng = random.Random(53)
+    frame = natural_frame(rng, 2, 1, 2, [(0, 0)])
+    west = Config(enable=1, weight_a=220)
+    east = Config(enable=1, phase=140, weight_a=200, taps=(1, 2, 3, 7, 0, 1, 2, 3))
+    for copy, config, mvx in ((0, west, 1000), (1, east, -1000)):
+        groups = range(CORNER_GROUPS) if copy == 0 else range(GROUPS - CORNER_GROUPS, GROUPS)
+        for g in groups:
+            interp = frame.vectors[0][copy * GROUPS + g][3]
+            frame.vectors[0][copy * GROUPS + g] = (mvx, 1023, config.conf_lo, interp)
+        changed = corner_reads(frame, config, copy, reach)
+        assert changed >= CORNER_CHANGED, (copy, changed)
+    write_case("pair_corners" + suffix, reach, [west, east], [frame])
+
+
 # SEAM JOIN
 
 SEAM_JOIN_DIFFERENT = 20              # output beats a frame that the seam fill must change
@@ -665,6 +710,7 @@ def main():
     west_merge()
     band_frames(3)
     seam_join(3)
+    pair_corners(3)
     edge("west")
     edge("east")
     frames3()

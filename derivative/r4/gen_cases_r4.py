@@ -465,6 +465,7 @@ def main():
     edge_west_bands()
     gen.band_frames(REACH, SUFFIX)
     gen.seam_join(REACH, SUFFIX)
+    gen.pair_corners(REACH, SUFFIX)
 
 
 if __name__ == "__main__":
