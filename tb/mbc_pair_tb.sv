@@ -469,6 +469,7 @@ module mbc_pair_tb;
   int   seam_filled_frames = 0;                // frames whose outputs are those with the seam sides filled
   int   seam_from [2] = '{0, 0};               // running vector index from which a group reads seam rows
   logic [1:0] outer_unchecked = 2'b00;         // outer halo output beats taken without a comparison
+  logic [1:0] outer_noticed;                   // a notice left on the outer halo output since its last jump
   logic source_jump = 1'b0;
   logic sink_jump = 1'b0;
   logic check_latency = 1'b1;
@@ -610,7 +611,7 @@ module mbc_pair_tb;
       .restart_index (halo_restart_index[copy]), .allow_notice (1'b0), .notice_fid (-1),
       .limit (halo_end[copy]), .got (outer_out_word[copy]), .valid (outer_out_valid[copy]),
       .ready (outer_out_ready[copy]), .expected (halo_expected), .restart_beat (halo_restart_beat),
-      .index (halo_out_index[copy]), .restarted (), .noticed ()
+      .index (halo_out_index[copy]), .restarted (), .noticed (outer_noticed[copy])
     );
 
     assign refa_at[copy] = refa_index;

@@ -426,23 +426,35 @@ task automatic run_fetch_order_reset(input logic hold_a);
 endtask
 
 // RESTART BESIDE A RUNNING COPY
-// Both copies and the east neighbour start frame F after the shared reset.
-// The west neighbour runs F+1 from its first row, with its first beat 1,500
-// cycles after our references start, so the west copy restarts on F+1 once
-// the east copy's seam link already runs F. Every copy must fall into step
-// on the newest frame. Each output may leave F for F+1 once.
+// Both copies and the other outer neighbour start frame F after the shared
+// reset. The outer neighbour of one copy runs F+1 from its first row, with
+// its first beat 1,500 cycles after that copy's references start, so that
+// copy restarts on F+1 once the seam link already runs F, and its notice
+// takes the other copy along. Every copy must fall into step on the newest
+// frame. Each output may leave F for F+1 once.
+//
+// With parted set, the other copy's outer neighbour stops one beat into its
+// third row until the other copy's notice has left on its outer output, so
+// that copy restarts in the middle of its outer halo stream's A part. The
+// case's first output row reads that halo's top row at each outer side,
+// which the new frame's first halo row fills.
 localparam int LATE_NEIGHBOUR_CYCLES = 1500;
 
-task automatic run_restart_chain();
-  load_case("pair_extremes");
+task automatic run_restart_chain(input int copy, input logic parted);
+  automatic string name = parted ? "pair_corners" : "pair_extremes";
+  automatic int    other = 1 - copy;
+  automatic int    start;
+  load_case(name);
   if (outer_edge != 2'b00 || case_frames != 1)
-    fail("case pair_extremes needs one frame and a neighbour on each outer side");
+    fail($sformatf("case %s needs one frame and a neighbour on each outer side", name));
   plan(0, 3);
   plan(1, 3);
   check_latency = 1'b1;
-  halo_ahead[0] = 1;
-  halo_stop[0] = halo_frame;
-  halo_jump_index = '{halo_frame, 0};
+  halo_ahead[copy] = 1;
+  halo_stop[copy] = halo_frame;
+  if (parted)
+    halo_stop[other] = 2 * 32 + 1;
+  halo_jump_index[copy] = halo_frame;
   pulse_jumps(1'b1, 1'b0);
   halo_jump_index = '{0, 0};
   out_restart = 2'b11;
@@ -452,11 +464,27 @@ task automatic run_restart_chain();
   lock_start = '{vec_frame, vec_frame};
   bring_up();
 
-  while (g_copy[0].refa_sof_cycle == NEVER)
+  while ((copy == 0) ? g_copy[0].refa_sof_cycle == NEVER : g_copy[1].refa_sof_cycle == NEVER)
     @(negedge clk);
   wait_cycles(LATE_NEIGHBOUR_CYCLES);
-  halo_stop[0] = NEVER;
-  $display("the west neighbour starts frame F+1 at cycle %0d; %s", cycle, pair_report());
+  if (parted && halo_in_index[other] != halo_stop[other])
+    fail($sformatf("bench: the other outer neighbour is at beat %0d, not at its stop; %s", halo_in_index[other],
+                   pair_report()));
+  halo_stop[copy] = NEVER;
+  $display("%s starts frame F+1 at cycle %0d; %s", STRIPE_NAMES[3 * copy], cycle, pair_report());
+
+  // the other copy's outer neighbour goes on once that copy has restarted
+  start = cycle;
+  while (parted && !outer_noticed[other]) begin
+    @(negedge clk);
+    if (cycle - start > STOP_CYCLES)
+      fail($sformatf("the other copy sent no notice on its outer halo output; %s", pair_report()));
+  end
+  if (parted) begin
+    $display("the other copy's notice left at cycle %0d with its outer neighbour stopped at beat %0d", cycle,
+             halo_in_index[other]);
+    halo_stop[other] = NEVER;
+  end
   finish_or_stop();
 endtask
 
@@ -573,12 +601,22 @@ endtask
 // restart on frame 1, and its notice takes the other copy along. What is
 // left of frame 0 may be lost, every output from then on must be the
 // case's, and neither copy may report sync_error.
-task automatic run_restart_band(input int copy);
+//
+// With held set, that copy's reference A holds the first beat of the second
+// band until the neighbour has delivered all of frame 1's first row, a lead
+// of one row. The halo then runs frame 1 before A begins the row
+// without its sof, and the copy must restart onto frame 1 at that row and
+// keep the halo's rows. The other copy's outer neighbour stops one beat into
+// the same row until the other copy's notice has left on its outer output,
+// so that copy restarts with its outer halo stream in the middle of a part.
+task automatic run_restart_band(input int copy, input logic held);
   automatic status_t restarted = '{restart_seen: 1'b1, frame_locked: 1'b1, default: 1'b0};
   automatic string   what = (copy == 0) ? "the west neighbour" : "the east neighbour";
+  automatic int      other = 1 - copy;
   automatic int      band_end;
   automatic int      next_frame;
   automatic int      next_vector;
+  automatic int      held_beat;
   automatic int      moved;
   automatic int      seen = -1;
   load_case("pair_band_frames");
@@ -598,6 +636,11 @@ task automatic run_restart_band(input int copy);
   halo_restart = 2'b11;
   halo_restart_index = '{next_frame, next_frame};
   halo_stop[copy] = band_end;
+  held_beat = band_rows * 160;
+  if (held) begin
+    refa_stop[copy] = held_beat;
+    halo_stop[other] = band_end + 1;
+  end
   bring_up_programmed();
 
   // the neighbour's first band, then its next frame
@@ -614,6 +657,39 @@ task automatic run_restart_band(input int copy);
   halo_stop[copy] = NEVER;
   $display("%s sends frame 1 from its first row after frame 0's first band, cycle %0d; %s", what, cycle,
            pair_report());
+
+  // reference A waits at the second band for the neighbour's frame 1 row
+  moved = cycle;
+  seen = -1;
+  while (held && (halo_in_index[copy] < next_frame + 32 || g_copy_index(copy, 0) < held_beat
+                  || halo_in_index[other] <= band_end)) begin
+    @(negedge clk);
+    if (g_copy_index(copy, 0) + halo_in_index[0] + halo_in_index[1] != seen)
+      moved = cycle;
+    seen = g_copy_index(copy, 0) + halo_in_index[0] + halo_in_index[1];
+    if (cycle - moved > STOP_CYCLES)
+      fail($sformatf("%s stopped before halo beat %0d, or reference A before beat %0d; %s", what, next_frame + 32,
+                     held_beat, pair_report()));
+  end
+  if (held) begin
+    if (g_copy_index(copy, 0) != held_beat)
+      fail($sformatf("bench: reference A passed its held beat %0d; %s", held_beat, pair_report()));
+    $display("reference A let go at beat %0d (row %0d) with %s at halo beat %0d, frame 1's first row from beat %0d in, cycle %0d; %s",
+             g_copy_index(copy, 0), g_copy_index(copy, 0) / 160, what, halo_in_index[copy], next_frame, cycle,
+             pair_report());
+    refa_stop[copy] = NEVER;
+
+    // the other copy's outer neighbour goes on once that copy has restarted
+    moved = cycle;
+    while (!outer_noticed[other]) begin
+      @(negedge clk);
+      if (cycle - moved > STOP_CYCLES)
+        fail($sformatf("the other copy sent no notice on its outer halo output; %s", pair_report()));
+    end
+    $display("the other copy's notice left at cycle %0d with its outer neighbour stopped at beat %0d", cycle,
+             halo_in_index[other]);
+    halo_stop[other] = NEVER;
+  end
 
   finish_or_stop();
   read_copies($sformatf("after %s's next frame at a band start", what), restarted, restarted);
@@ -684,11 +760,15 @@ task automatic directed_test(input string name, output bit known);
     "fetch_order":         run_fetch_order();
     "fetch_order_reset":   run_fetch_order_reset(1'b0);
     "fetch_order_reset_b": run_fetch_order_reset(1'b1);
-    "restart_chain":       run_restart_chain();
+    "restart_chain":       run_restart_chain(0, 1'b0);
+    "restart_chain_part":  run_restart_chain(0, 1'b1);
+    "restart_chain_east_part": run_restart_chain(1, 1'b1);
     "edge_west_set":       run_edge_west_set();
     "edge_west_clear":     run_edge_west_clear();
-    "restart_band_west":   run_restart_band(0);
-    "restart_band_east":   run_restart_band(1);
+    "restart_band_west":   run_restart_band(0, 1'b0);
+    "restart_band_east":   run_restart_band(1, 1'b0);
+    "restart_band_west_held": run_restart_band(0, 1'b1);
+    "restart_band_east_held": run_restart_band(1, 1'b1);
     "seam_clear_1":        run_seam_clear(1);
     "seam_clear_2":        run_seam_clear(2);
     "seam_clear_3":        run_seam_clear(3);
