@@ -37,11 +37,15 @@ plusargs = ["+test=live_band",
             "+test=directed_seam_merge",
             "+test=fetch_order",
             "+test=restart_chain",
+            "+test=restart_chain_part",
+            "+test=restart_chain_east_part",
             "+test=fetch_order_reset",
             "+test=fetch_order_reset_b",
             "+test=edge_west_set",
             "+test=restart_band_west",
             "+test=restart_band_east",
+            "+test=restart_band_west_held",
+            "+test=restart_band_east_held",
             "+test=seam_clear_1",
             "+test=seam_clear_2",
             "+test=seam_clear_3",

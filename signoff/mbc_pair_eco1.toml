@@ -48,11 +48,15 @@ plusargs = ["+test=live_band +cases=build/eco1/source/tests/cases",
             "+test=directed_seam_merge +cases=build/eco1/source/tests/cases",
             "+test=fetch_order +cases=build/eco1/source/tests/cases",
             "+test=restart_chain +cases=build/eco1/source/tests/cases",
+            "+test=restart_chain_part +cases=build/eco1/source/tests/cases",
+            "+test=restart_chain_east_part +cases=build/eco1/source/tests/cases",
             "+test=fetch_order_reset +cases=build/eco1/source/tests/cases",
             "+test=fetch_order_reset_b +cases=build/eco1/source/tests/cases",
             "+test=edge_west_set +cases=build/eco1/source/tests/cases",
             "+test=restart_band_west +cases=build/eco1/source/tests/cases",
             "+test=restart_band_east +cases=build/eco1/source/tests/cases",
+            "+test=restart_band_west_held +cases=build/eco1/source/tests/cases",
+            "+test=restart_band_east_held +cases=build/eco1/source/tests/cases",
             "+test=seam_clear_1 +cases=build/eco1/source/tests/cases",
             "+test=seam_clear_2 +cases=build/eco1/source/tests/cases",
             "+test=seam_clear_3 +cases=build/eco1/source/tests/cases",

@@ -62,12 +62,16 @@ plusargs = ["+test=live_band +cases=build/r4/source/tests/cases",
             "+test=directed_first_row +cases=build/r4/source/tests/cases",
             "+test=fetch_order +cases=build/r4/source/tests/cases",
             "+test=restart_chain +cases=build/r4/source/tests/cases",
+            "+test=restart_chain_part +cases=build/r4/source/tests/cases",
+            "+test=restart_chain_east_part +cases=build/r4/source/tests/cases",
             "+test=fetch_order_reset +cases=build/r4/source/tests/cases",
             "+test=fetch_order_reset_b +cases=build/r4/source/tests/cases",
             "+test=edge_west_set +cases=build/r4/source/tests/cases",
             "+test=edge_west_clear +cases=build/r4/source/tests/cases",
             "+test=restart_band_west +cases=build/r4/source/tests/cases",
             "+test=restart_band_east +cases=build/r4/source/tests/cases",
+            "+test=restart_band_west_held +cases=build/r4/source/tests/cases",
+            "+test=restart_band_east_held +cases=build/r4/source/tests/cases",
             "+test=seam_clear_1 +cases=build/r4/source/tests/cases",
             "+test=seam_clear_2 +cases=build/r4/source/tests/cases",
             "+test=seam_clear_3 +cases=build/r4/source/tests/cases",
