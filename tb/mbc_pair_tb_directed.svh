@@ -488,6 +488,82 @@ task automatic run_restart_chain(input int copy, input logic parted);
   finish_or_stop();
 endtask
 
+// RESTART ACROSS THE SEAM IN MID-ROW
+// Frames are one band each. The west copy's reference A pauses before frame
+// 1's first beat and its reference B before the last eight beats of frame
+// 0's last row, so the seam carries A's part of that row and not B's, while
+// the east copy begins frame 1. The west neighbour sends frame 0 up to the
+// row before the last and then frame 1 from its first row, as a neighbour
+// that restarted without a notice, so the west copy restarts on frame 1 in
+// mid-band. The east copy already runs frame 1 and drops the west copy's
+// notice. The west copy's references go on SEAM_PAUSE_CYCLES later, and its
+// frame 1 reaches the east copy's seam stream in the middle of a row. The
+// east copy must restart on it, find that it has missed its own sof of
+// frame 1, and restart again on frame 2, whose notice takes the west copy
+// along. Every output from frame 2 on must be the case's, and neither copy
+// may report sync_error. The outer halo outputs carry part of frame 1 and
+// are not compared.
+localparam int SEAM_PAUSE_CYCLES = 600;
+
+task automatic run_restart_seam();
+  automatic status_t restarted = '{restart_seen: 1'b1, frame_locked: 1'b1, default: 1'b0};
+  automatic int      last_row;
+  automatic int      start;
+  automatic bit      seen = 0;
+  load_case("pair_corners");
+  if (outer_edge != 2'b00 || case_frames != 1 || ref_frame != band_rows * 160)
+    fail("case pair_corners needs one frame of one band and a neighbour on each outer side");
+  last_row = (band_rows - 1) * 160;
+  plan(0, 4);
+  plan(1, 4);
+  check_latency = 1'b1;
+  halo_ahead[0] = 1;
+  lock_start = '{2 * vec_frame, 2 * vec_frame};
+  out_restart = 2'b11;
+  out_restart_index = lock_start;
+  outer_unchecked = 2'b11;
+  refa_stop[0] = ref_frame;
+  refb_stop[0] = last_row + 152;
+  halo_stop[0] = (band_rows - 1) * 32;
+  bring_up();
+
+  // the east copy begins frame 1 while the seam's B part of frame 0's last row is missing
+  start = cycle;
+  while (g_copy_index(0, 0) < ref_frame || g_copy_index(0, 1) < last_row + 152 || halo_in_index[0] < halo_stop[0]
+         || g_copy_index(1, 0) < ref_frame + 8) begin
+    @(negedge clk);
+    if (cycle - start > STOP_CYCLES)
+      fail($sformatf("the east copy did not begin frame 1 beside the held west copy; %s", pair_report()));
+  end
+  wait_cycles(200);
+  halo_skip[0] = halo_frame - halo_stop[0];
+  halo_stop[0] = NEVER;
+  $display("the west neighbour sends frame 1 from band row %0d, cycle %0d; %s", band_rows - 1, cycle, pair_report());
+
+  // the west copy's references pause on, and its notice must leave meanwhile
+  for (int wait_cycle = 0; wait_cycle < SEAM_PAUSE_CYCLES; wait_cycle++) begin
+    @(negedge clk);
+    if (hw_out_valid && hw_out_sof && !hw_out_sol)
+      seen = 1;
+  end
+  if (!seen)
+    fail($sformatf("the west copy sent no notice within %0d cycles of the west neighbour's frame 1; %s",
+                   SEAM_PAUSE_CYCLES, pair_report()));
+  refa_stop[0] = NEVER;
+  refb_stop[0] = NEVER;
+
+  // the outer halo outputs are not counted once the neighbours have sent everything
+  start = cycle;
+  while (halo_in_index[0] < halo_end[0] || halo_in_index[1] < halo_end[1]) begin
+    @(negedge clk);
+    if (cycle - start > 20 * STOP_CYCLES)
+      fail($sformatf("the outer neighbours did not send all their halo; %s", pair_report()));
+  end
+  halo_end = '{0, 0};
+  finish_or_stop();
+  read_copies("after the restart across the seam", restarted, restarted);
+endtask
+
 // EDGE FLAG SET
 // The west copy runs with a west neighbour whose halo carries exactly the
 // edge fill of its rows, so every output is the case's whichever rows take
@@ -769,6 +845,7 @@ task automatic directed_test(input string name, output bit known);
     "restart_band_east":   run_restart_band(1, 1'b0);
     "restart_band_west_held": run_restart_band(0, 1'b1);
     "restart_band_east_held": run_restart_band(1, 1'b1);
+    "restart_seam":        run_restart_seam();
     "seam_clear_1":        run_seam_clear(1);
     "seam_clear_2":        run_seam_clear(2);
     "seam_clear_3":        run_seam_clear(3);
