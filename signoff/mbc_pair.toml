@@ -46,6 +46,7 @@ plusargs = ["+test=live_band",
             "+test=restart_band_east",
             "+test=restart_band_west_held",
             "+test=restart_band_east_held",
+            "+test=restart_seam",
             "+test=seam_clear_1",
             "+test=seam_clear_2",
             "+test=seam_clear_3",

@@ -50,6 +50,7 @@ plusargs = ["+test=live_band +cases=build/1g2/source/tests/cases",
             "+test=restart_band_east +cases=build/1g2/source/tests/cases",
             "+test=restart_band_west_held +cases=build/1g2/source/tests/cases",
             "+test=restart_band_east_held +cases=build/1g2/source/tests/cases",
+            "+test=restart_seam +cases=build/1g2/source/tests/cases",
             "+test=seam_clear_1 +cases=build/1g2/source/tests/cases",
             "+test=seam_clear_2 +cases=build/1g2/source/tests/cases",
             "+test=seam_clear_3 +cases=build/1g2/source/tests/cases",

@@ -57,6 +57,7 @@ plusargs = ["+test=live_band +cases=build/eco1/source/tests/cases",
             "+test=restart_band_east +cases=build/eco1/source/tests/cases",
             "+test=restart_band_west_held +cases=build/eco1/source/tests/cases",
             "+test=restart_band_east_held +cases=build/eco1/source/tests/cases",
+            "+test=restart_seam +cases=build/eco1/source/tests/cases",
             "+test=seam_clear_1 +cases=build/eco1/source/tests/cases",
             "+test=seam_clear_2 +cases=build/eco1/source/tests/cases",
             "+test=seam_clear_3 +cases=build/eco1/source/tests/cases",

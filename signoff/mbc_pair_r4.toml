@@ -72,6 +72,7 @@ plusargs = ["+test=live_band +cases=build/r4/source/tests/cases",
             "+test=restart_band_east +cases=build/r4/source/tests/cases",
             "+test=restart_band_west_held +cases=build/r4/source/tests/cases",
             "+test=restart_band_east_held +cases=build/r4/source/tests/cases",
+            "+test=restart_seam +cases=build/r4/source/tests/cases",
             "+test=seam_clear_1 +cases=build/r4/source/tests/cases",
             "+test=seam_clear_2 +cases=build/r4/source/tests/cases",
             "+test=seam_clear_3 +cases=build/r4/source/tests/cases",
