@@ -468,6 +468,7 @@ def main():
     gen.band_ends(REACH, SUFFIX)
     gen.edge_frames("west", REACH, SUFFIX)
     gen.edge_frames("east", REACH, SUFFIX)
+    gen.pair_corners(REACH, SUFFIX)
 
 
 if __name__ == "__main__":
