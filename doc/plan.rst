@@ -349,7 +349,13 @@ its first row of the next frame, with ``sof`` on A's first beat as at any frame
 start. The halo stream waits for the neighbour's ``sof`` of the next frame,
 discards older beats, and takes that frame as a running stream takes its next
 frame (see Frame lock). Two neighbours that clear their facing flags together
-so join at the same row. When either flag goes to 1, the rows whose halo part
+so join at the same row. The neighbour's first row goes where reference A
+starts the frame, or at A's next row while A has not started it. A neighbour
+more than a row ahead of reference A at the join is placed too early, and
+when A then begins that row without its ``sof`` the block restarts onto the
+neighbour's frame as Frame lock describes. In the documented fetch order the
+copies are within a row of each other, and the side joins without a
+restart. When either flag goes to 1, the rows whose halo part
 on that side is still incomplete are filled.
 
 While the working ``enable`` is 0, ``n_refa_ready``, ``n_refb_ready``,

@@ -107,6 +107,10 @@ run   commit        stage     WNS         TNS         hold WNS  overflow  DRC   
   rounds, the derivative's output slew, three restart cases for a surviving mutant, and the
   sign-offs of the grade, the derivative and the pairs with ``--record``
   (``026-release-1.7-closure.rst``).
+* 027: release 1.8: the frame lock's band-start restart, the seam join, the reset split and the
+  halo readies mended in the shared RTL with their cases, every configuration laid out again,
+  the ECO stage's ``test_mode`` repair and the derivative's second ECO round, and the block
+  sign-offs with ``--record`` (``027-release-1.8.rst``, picture ``027-layout.png``).
 
 The clock check and the SLVT check of the flow each failed once: the clock check on run
 005's layout (352.8 ps and 81.4 ps at SS) and again on run 006's with a skew limit of
