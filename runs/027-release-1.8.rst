@@ -62,7 +62,32 @@ The mends, in the writer:
 Sign-off
 --------
 
-SIGNOFF_TABLE
+Each configuration ran ``signoff run --record`` in a worktree of commit
+0072110 (RTL of commit 8663211), one whole run at a time.
+
+=============  ============  ====================================================================
+configuration  verdict       notes
+=============  ============  ====================================================================
+``mbc_eco1``   SIGNOFF PASS  30 passed; setup +49.2 ps SS, hold +3.0 ps FF, frozen 8 of 8, 22
+                             nets, 77.84 mW, mutants 29 of 30 and 20 of 20
+``mbc_1g2``    SIGNOFF PASS  30 passed; setup +12.7 ps SS, hold +8.9 ps FF, frozen 4 of 4
+                             against ECO 1's layout, 93.50 mW, mutants 28 of 30 and 20 of 20
+``mbc_r4``     R4_RUN_V
+``mbc``        not run
+pairs          not run
+=============  ============  ====================================================================
+
+::
+
+    PASS  frozen       8 of 8 items passed, 320 s
+    PASS  mutants      2 of 2 items passed, 2355 s
+            note: survivor 10 (all): mbc_clock_gate.sv:9: u_halo_east.g_entry[0].u_gate.test_enable
+              stuck at 1 at pin SE of u_gather_b.u_descriptor_gate.u_icg
+    SIGNOFF PASS mbc_eco1: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS mbc_1g2: 30 passed; not applicable: antenna, levels, faults, record
+
+The grade's draw leaves 3 (the filter's ``count_three`` stuck at 1) and 10;
+ECO 1's leaves 10, which ``make check_gates`` catches.
 
 Two faults of the first layout showed in the first sign-off of ECO 1 and were
 mended before the runs above:
@@ -131,4 +156,9 @@ not repeated on the final commit.
 Open
 ----
 
-OPEN_ITEMS
+The base's and the four pairs' sign-offs were not run on this release's
+layouts. The base pairs' reset feed, the derivative pair's mutant draw and
+the other open items are listed in the README, Release 1.8. The first
+sign-offs of ECO 1 and the grade in this run (SIGNOFF PASS at commit a6728da)
+were on layouts from before the part count fix of commit 8663211, which
+``edge_east_join_early`` found, and are superseded by the runs above.
