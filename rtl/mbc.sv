@@ -111,7 +111,8 @@ module mbc #(
   assign scan_out   = '0;
 
   // INPUT READIES
-  // Low from the moment rst_n falls, so that no beat transfers into a unit in reset.
+  // Low from the moment rst_n falls, so that no beat transfers into a unit in reset. The north
+  // readies pass the port stage; the halo readies are their receivers' registers.
   logic refa_ready;
   logic refb_ready;
   logic vec_ready;

@@ -28,7 +28,7 @@ module mbc_reset_sync #(
   assign rst_n = test_mode ? rst_pin_n : stage2;
 
   // PORT STAGE
-  // A third stage that only gates the input readies. The readies are registers with a
+  // A third stage that only gates the north readies. Those readies are registers with a
   // synchronous reset, so without it they would stay high until the first clock edge of the
   // reset. It follows the second stage, so that the first feeds nothing else, and its fanout
   // is small, so the ready outputs keep their short paths.
