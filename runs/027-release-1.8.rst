@@ -72,7 +72,8 @@ configuration  verdict       notes
                              nets, 77.84 mW, mutants 29 of 30 and 20 of 20
 ``mbc_1g2``    SIGNOFF PASS  30 passed; setup +12.7 ps SS, hold +8.9 ps FF, frozen 4 of 4
                              against ECO 1's layout, 93.50 mW, mutants 28 of 30 and 20 of 20
-``mbc_r4``     R4_RUN_V
+``mbc_r4``     SIGNOFF PASS  29 passed; setup +43.5 ps SS, hold +7.9 ps FF, 97.92 mW, mutants 26
+                             of 30 and 17 of 20
 ``mbc``        not run
 pairs          not run
 =============  ============  ====================================================================
@@ -85,6 +86,7 @@ pairs          not run
               stuck at 1 at pin SE of u_gather_b.u_descriptor_gate.u_icg
     SIGNOFF PASS mbc_eco1: 30 passed; not applicable: antenna, levels, faults, record
     SIGNOFF PASS mbc_1g2: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS mbc_r4: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 The grade's draw leaves 3 (the filter's ``count_three`` stuck at 1) and 10;
 ECO 1's leaves 10, which ``make check_gates`` catches.

@@ -18,35 +18,35 @@ mbc,wire_length_um,679718
 mbc_1g2,bench_band_pixels_per_kcycle,735.9
 mbc_1g2,bench_latency_cycles,22
 mbc_1g2,bench_pixels_per_kcycle,800
-mbc_1g2,cell_area_um2,9896.19
+mbc_1g2,cell_area_um2,9990.74
 mbc_1g2,core_area_um2,62495.7
 mbc_1g2,die_area_um2,63601.5
-mbc_1g2,excepted_endpoints,3540
+mbc_1g2,excepted_endpoints,3656
 mbc_1g2,exceptions,16
-mbc_1g2,hold_slack_ns,0.006983
+mbc_1g2,hold_slack_ns,0.008852
 mbc_1g2,max_delays_ns,5.8333
 mbc_1g2,period_ns,0.8333
-mbc_1g2,power_mw,93.4646
-mbc_1g2,setup_slack_ns,0.012575
-mbc_1g2,synth_cells,52603
-mbc_1g2,timed_endpoints,55938
-mbc_1g2,wire_length_um,680236
+mbc_1g2,power_mw,93.4952
+mbc_1g2,setup_slack_ns,0.012661
+mbc_1g2,synth_cells,53473
+mbc_1g2,timed_endpoints,56046
+mbc_1g2,wire_length_um,700335
 mbc_eco1,bench_band_pixels_per_kcycle,736.2
 mbc_eco1,bench_latency_cycles,18
 mbc_eco1,bench_pixels_per_kcycle,800
-mbc_eco1,cell_area_um2,9103.52
+mbc_eco1,cell_area_um2,9100.98
 mbc_eco1,core_area_um2,62495.7
 mbc_eco1,die_area_um2,63601.5
-mbc_eco1,excepted_endpoints,3480
+mbc_eco1,excepted_endpoints,3596
 mbc_eco1,exceptions,16
-mbc_eco1,hold_slack_ns,0.005667
+mbc_eco1,hold_slack_ns,0.002952
 mbc_eco1,max_delays_ns,5
 mbc_eco1,period_ns,1
-mbc_eco1,power_mw,77.7451
-mbc_eco1,setup_slack_ns,0.041309
-mbc_eco1,synth_cells,48969
-mbc_eco1,timed_endpoints,52654
-mbc_eco1,wire_length_um,680098
+mbc_eco1,power_mw,77.8429
+mbc_eco1,setup_slack_ns,0.049245
+mbc_eco1,synth_cells,48592
+mbc_eco1,timed_endpoints,52762
+mbc_eco1,wire_length_um,680007
 mbc_pair,cell_area_um2,131.862
 mbc_pair,core_area_um2,138340
 mbc_pair,die_area_um2,139968
@@ -102,16 +102,16 @@ mbc_pair_r4,wire_length_um,27317.9
 mbc_r4,bench_band_pixels_per_kcycle,717.6
 mbc_r4,bench_latency_cycles,18
 mbc_r4,bench_pixels_per_kcycle,800
-mbc_r4,cell_area_um2,11164.8
+mbc_r4,cell_area_um2,11161.6
 mbc_r4,core_area_um2,75447.4
 mbc_r4,die_area_um2,76665.1
-mbc_r4,excepted_endpoints,3484
+mbc_r4,excepted_endpoints,3600
 mbc_r4,exceptions,16
-mbc_r4,hold_slack_ns,0.009034
+mbc_r4,hold_slack_ns,0.007943
 mbc_r4,max_delays_ns,5
 mbc_r4,period_ns,1
-mbc_r4,power_mw,97.8876
-mbc_r4,setup_slack_ns,0.044346
-mbc_r4,synth_cells,60980
-mbc_r4,timed_endpoints,60248
-mbc_r4,wire_length_um,935839
+mbc_r4,power_mw,97.924
+mbc_r4,setup_slack_ns,0.043513
+mbc_r4,synth_cells,60678
+mbc_r4,timed_endpoints,60356
+mbc_r4,wire_length_um,918418
