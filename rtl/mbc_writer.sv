@@ -68,6 +68,8 @@ module mbc_writer #(
   output logic [3:0]   flush_slot,
   input  logic         sched_idle,
   input  logic         vec_run,
+  input  logic         vec_valid,
+  input  logic         vec_sof,
   output logic         frame_locked,
   output logic         sync_error,
   output logic         restart_seen
@@ -199,6 +201,7 @@ module mbc_writer #(
   end
 
   // STATE
+  logic             vec_next_beat;      // the vector beat offered in the last cycle is not a sof
   logic [3:0][1:0]  stream_state;       // refa, refb, west, east
   logic [3:0][1:0]  stream_frame;
   logic [3:0][3:0]  stream_band_row;
@@ -214,7 +217,6 @@ module mbc_writer #(
   logic [1:0]       new_target;
   logic             flush_q;
   logic             fresh;              // no lock since the core reset
-  logic [1:0]       side_b_seen;        // [side] the halo stream took a B beat since it joined
   logic [1:0]       edge_q;             // edge flags of the previous cycle
   logic [5:0]       frame_row;          // row and slot at which reference A began its frame
   logic [3:0]       frame_slot;
@@ -320,7 +322,9 @@ module mbc_writer #(
   logic [1:0] notice_claim;
   logic [1:0] next_frame;               // a halo sof that opens the next frame at a band start
   logic [1:0] defer;                    // that frame is taken before reference A reaches its row
+  logic [1:0] join_head;                // the neighbour's sof of the joined frame at the halo head
   logic [1:0] join_match;
+  logic       frame_over;               // reference A may have ended its frame
   logic [1:0] late_jump;
   logic       abandon;
   logic [1:0] current;                  // the frame that reference A runs
@@ -332,6 +336,8 @@ module mbc_writer #(
       side_notice[r] = side_valid[r] && side_sof[r] && !side_sol[r];
     end
     current = stream_state[0] == RUN ? stream_frame[0] : target;
+    frame_over = stream_state[0] == RUN && own_beat[0] == 8'd0 && stream_band_row[0] == 4'd0
+                 && released == own_row[0] && !own_valid[0] && !vec_next_beat;
   end
 
   assign stream_misplaced = {side_misplaced, own_misplaced};
@@ -382,14 +388,19 @@ module mbc_writer #(
         claim[e + 2] = 1'b1;
       end
 
-      // A joining side takes the neighbour's first row of the frame after reference A's
-      join_match[e] = joining[e] && stream_state[e + 2] == WAIT && !stopping && !stream_ignored[e + 2]
-                      && stream_sof[e + 2] && side_fid[e] == join_fid[e];
+      // A joining side holds the neighbour's first row of the next frame until reference A has
+      // taken that frame's sof, or until A waits at a band end that the scheduler has released
+      // with no further beat of the frame offered by A or the vectors. A fetch unit that serves
+      // copies in turn offers A's row only after the neighbour's, so the row is then taken for
+      // A's next one.
+      join_head[e] = joining[e] && stream_state[e + 2] == WAIT && !stopping && !stream_ignored[e + 2]
+                     && side_valid[e] && stream_sof[e + 2] && side_fid[e] == join_fid[e];
+      join_match[e] = join_head[e] && (stream_frame[0] == join_fid[e] || frame_over);
       if (joining[e]) begin
         claim[e + 2] = 1'b0;
         match[e + 2] = 1'b0;
         discard[e + 2] = stream_state[e + 2] == WAIT && !stopping && side_valid[e] && !stream_ignored[e + 2]
-                         && !join_match[e] && !side_notice[e];
+                         && !join_head[e] && !side_notice[e];
       end
 
       // Notices are dropped by every stream that takes beats, and restart the block when newer
@@ -403,20 +414,12 @@ module mbc_writer #(
                      && ((own_row[0] == pending_row[e]) != own_sof[0]);
     end
 
-    // After a core reset, a reference that discards a row start once a neighbour's halo carries
-    // that reference's part of the target has missed the target's sof. A neighbour is offered a
-    // row only after every copy's previous row, so this happens only when a shared reset split
-    // the target's first row.
+    // After a core reset, a waiting reference whose row start names the target has missed the
+    // target's sof, which happens when a shared reset splits the target's first row.
     abandon = 1'b0;
     for (int r = 0; r < 2; r++) begin
-      logic neighbour_runs;
-      neighbour_runs = 1'b0;
-      for (int e = 0; e < 2; e++) begin
-        if (!stream_ignored[e + 2] && stream_state[e + 2] != WAIT && (r == 0 || side_b_seen[e]))
-          neighbour_runs = 1'b1;
-      end
       if (fresh && target_valid && !stopping && stream_state[r] == WAIT && own_valid[r] && own_sol[r]
-          && !own_sof[r] && neighbour_runs)
+          && !own_sof[r] && own_fid[r] == target)
         abandon = 1'b1;
     end
 
@@ -816,6 +819,14 @@ module mbc_writer #(
     assign own_acc[r] = {high, low};
   end
 
+  // VECTOR HEAD
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      vec_next_beat <= 1'b0;
+    else
+      vec_next_beat <= vec_valid && !vec_sof;
+  end
+
   // EDGE SWITCHES
   // A side whose edge flag clears keeps its fill until the frame after the one that reference A
   // runs, and joins at that frame's first row.
@@ -844,20 +855,6 @@ module mbc_writer #(
       frame_rows <= '0;
     end else if (own_take[0] && own_last[0] && frame_rows != '1) begin
       frame_rows <= frame_rows + 6'd1;
-    end
-  end
-
-  // The neighbour's first row of the joined frame goes where reference A starts that frame,
-  // which is its next row unless it has started it already.
-  logic [5:0] join_row;
-  logic [3:0] join_slot;
-  always_comb begin
-    if (own_beat[0] != 8'd0) begin
-      join_row = own_row[0] + 6'd1;
-      join_slot = next_slot(own_slot[0]);
-    end else begin
-      join_row = own_row[0];
-      join_slot = own_slot[0];
     end
   end
 
@@ -903,8 +900,8 @@ module mbc_writer #(
           pending_fid[e] <= side_fid[e];
         end else if (join_match[e]) begin
           pending[e] <= stream_frame[0] != join_fid[e];
-          pending_row[e] <= stream_frame[0] == join_fid[e] ? frame_row : join_row;
-          pending_slot[e] <= stream_frame[0] == join_fid[e] ? frame_slot : join_slot;
+          pending_row[e] <= stream_frame[0] == join_fid[e] ? frame_row : own_row[0];
+          pending_slot[e] <= stream_frame[0] == join_fid[e] ? frame_slot : own_slot[0];
           pending_fid[e] <= join_fid[e];
         end else if (own_take[0] && own_first[0] && own_sof[0]) begin
           pending[e] <= 1'b0;
@@ -952,8 +949,8 @@ module mbc_writer #(
             side_row[e] <= frame_row;
             side_slot[e] <= frame_slot;
           end else begin
-            side_row[e] <= join_row;
-            side_slot[e] <= join_slot;
+            side_row[e] <= own_row[0];
+            side_slot[e] <= own_slot[0];
           end
         end else if (side_take[e]) begin
           side_count[e] <= side_count[e] + 5'd1;
@@ -1421,19 +1418,6 @@ module mbc_writer #(
       fresh <= 1'b1;
     else if (frame_run || flush_q)
       fresh <= 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || flush_q) begin
-      side_b_seen <= '0;
-    end else begin
-      for (int e = 0; e < 2; e++) begin
-        if (stream_state[e + 2] == WAIT)
-          side_b_seen[e] <= 1'b0;
-        else if (side_take[e] && side_ref[e])
-          side_b_seen[e] <= 1'b1;
-      end
-    end
   end
 
   assign frame_fid = target;
