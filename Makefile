@@ -10,7 +10,7 @@ FLOW_CONFIG ?= flow/config.mk
 FUNC_SDC ?= constraints/mbc_func.sdc
 SHIFT_SDC ?= constraints/mbc_shift.sdc
 # The ECO round repairs against the flow's constraints, which may aim tighter.
-ECO_SDC_FILE ?= $(FUNC_SDC)
+ECO_SDC_FILE ?= constraints/mbc_eco.sdc
 MODE_SDC_func = $(FUNC_SDC)
 MODE_SDC_shift = $(SHIFT_SDC)
 
