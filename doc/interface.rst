@@ -13,8 +13,10 @@ Every north and south stream is valid/ready: a beat transfers in a cycle
 in which both ``valid`` and ``ready`` are high at the rising edge of
 ``clk``. The halo links use credit-style flow control (Halo links below). A sender
 holds a beat and ``valid`` until it transfers. ``sof`` marks the first
-beat of a frame, ``sol`` the first beat of a row, and ``fid`` (read with
-``sof``) is the frame number modulo 4.
+beat of a frame, ``sol`` the first beat of a row, and ``fid`` is the frame
+number modulo 4. The block reads ``fid`` with ``sof`` and, on the two
+references, also with ``sol``, so a reference source must give its frame's
+``fid`` on the first beat of every row.
 
 North edge (all inputs sampled on ``clk`` unless named otherwise):
 

@@ -346,17 +346,26 @@ written keep what was written. When ``edge_west`` or ``edge_east`` goes to
 change, and joins at the first row of the next frame, without a restart. Each
 reference fills its rows of the running frame and feeds the halo output from
 its first row of the next frame, with ``sof`` on A's first beat as at any frame
-start. The halo stream waits for the neighbour's ``sof`` of the next frame,
-discards older beats, and takes that frame as a running stream takes its next
-frame (see Frame lock). Two neighbours that clear their facing flags together
-so join at the same row. The neighbour's first row goes where reference A
-starts the frame, or at A's next row while A has not started it. A neighbour
-more than a row ahead of reference A at the join is placed too early, and
-when A then begins that row without its ``sof`` the block restarts onto the
-neighbour's frame as Frame lock describes. In the documented fetch order the
-copies are within a row of each other, and the side joins without a
-restart. When either flag goes to 1, the rows whose halo part
-on that side is still incomplete are filled.
+start. The halo stream waits for the neighbour's ``sof`` of the next frame and
+discards older beats. It holds that ``sof`` at the head of its FIFO, and the
+link's ready holds the rest, until one of these shows where reference A starts
+the frame:
+
+* A has taken the frame's ``sof``. The neighbour's first row goes to the row
+  at which A started the frame.
+* A waits at the end of a band that the scheduler has released, and neither A
+  nor the vector stream offers a beat. The row goes to A's next row. A fetch
+  unit that serves the copies in turn (the integration notes, section Six
+  copies abutted) offers A's row only after the neighbour has sent its own,
+  and by then the switching frame's last band is released.
+
+Two neighbours that clear their facing flags together so join at the same
+row. If A begins a row taken in the second way without its ``sof``, the block
+restarts onto the neighbour's frame as Frame lock describes. This needs a
+neighbour at least a band ahead inside the switching frame, and both A and
+the vectors without a beat offered for the rest of a band. When either flag
+goes to 1, the rows whose halo part on that side is still incomplete are
+filled.
 
 While the working ``enable`` is 0, ``n_refa_ready``, ``n_refb_ready``,
 ``n_vec_ready``, ``hw_in_ready`` and ``he_in_ready`` stay low. Because the
@@ -464,13 +473,13 @@ Every restart sends a notice with the new T on each halo output that is not
 an edge, ahead of any beat of the new frame, so a neighbour that waits for
 this copy's halo of the old frame follows at once.
 
-After a core reset, and until the copy first locks, a reference stream that
-waits for T and discards the first beat of a row while another stream of the
-copy already runs T has missed T's ``sof``. This happens when the shared reset
-falls inside a frame's first row. The copy then gives T up and restarts onto
-T + 1, and its notices take its neighbours along. In the fetch order (either
-direction) a copy's first row of a frame is offered before its neighbour's
-next row, so a copy that only waits for a late ``sof`` never sees this.
+After a core reset, and until its input streams first run together or the
+copy restarts, a reference stream that waits for T and sees the first beat of
+a row without ``sof`` but with ``fid`` = T has missed T's ``sof``. This
+happens when the shared reset falls inside a frame's first row. The copy then gives T up and restarts onto
+T + 1, and its notices take its neighbours along. A row start of an older
+frame is discarded like any beat of it, so a reference that is a frame behind
+only waits for T's ``sof``.
 
 A halo stream of an edge side is ignored, and joins as described under
 Crossing into the core when its flag is cleared. The vector stream waits
@@ -538,6 +547,9 @@ W14   a vector ``sof`` before the       the first reference or halo ``sof``;    
                                         registers empty
 W15   a halo beat of a joining side's   its reference has begun the side's last   that reference's own beats (W2 to W6),
       first row                         filled row                                which no joining halo holds
+W16   the neighbour's ``sof`` of the    reference A takes the same frame's        A's rows of the switching frame, whose
+      joined frame at a joining side's  ``sof``, or waits at a released band end  part on that side is filled (W2 to W6),
+      halo head                         with no beat of A or the vectors offered  and their groups (W11, W12)
 ====  ================================  ========================================  ==========================================
 
 W2 and W7 set how far ahead of the lowest incomplete row k the block takes
