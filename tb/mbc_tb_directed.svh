@@ -1003,24 +1003,26 @@ endtask
 // NEXT FRAME AHEAD OF REFERENCE A AT A JOIN
 // The case's frames have one, one, two and one bands, and the copy is an
 // edge copy on one side. The flag clears at frame 1's vector sof, so the
-// side joins at frame 2. With early set, the neighbour sends frame 2 from
-// its first row at once, and reference A waits before band row
-// JOIN_HELD_ROW of frame 1 until the A part of that row has come in. The
-// block places the row at A's next row, and A then begins it without a sof,
-// so the block must restart onto frame 2 there and keep the halo rows that
-// the neighbour has sent. Without early, the neighbour joins once A has
-// begun frame 2, sends its first band and then frame 3 from its first row,
-// while A waits before frame 2's second band, and the restart goes onto
-// frame 3. What is left of A's frame may be lost, and every output from the
-// restart frame on must be the case's.
+// side keeps its fill through frame 1 and joins at frame 2's first row.
+// With early set, the neighbour sends frame 2 from its first row as soon as
+// the switch applies, while reference A pauses for JOIN_PAUSE cycles before
+// band row JOIN_HELD_ROW of frame 1. The pause is a fixed time, because a
+// source must not wait on the next frame's halo. The block has to hold the
+// neighbour's sof until A takes frame 2's sof. It may not restart, so every
+// output must be the case's.
+// Without early, the neighbour joins once A has begun frame 2, sends its
+// first band and then frame 3 from its first row, while A waits before
+// frame 2's second band, and the restart goes onto frame 3. What is left of
+// A's frame may be lost, and every output from the restart frame on must be
+// the case's.
 localparam int JOIN_HELD_ROW = 9;
+localparam int JOIN_PAUSE = 2000;
 
 task automatic run_edge_join(input int side, input logic early);
   automatic logic [98:0] cleared;
   automatic string       name = (side == 0) ? "edge_west_frames" : "edge_east_frames";
   automatic string       what = (side == 0) ? "the west neighbour" : "the east neighbour";
-  automatic status_t     status = '{restart_seen: 1'b1, frame_locked: 1'b1, default: 1'b0};
-  automatic int          restart_frame = early ? 2 : 3;
+  automatic status_t     status = '{restart_seen: !early, frame_locked: 1'b1, default: 1'b0};
   automatic int          join_beat;
   automatic int          halo_held;
   automatic int          held_beat;
@@ -1031,16 +1033,18 @@ task automatic run_edge_join(input int side, input logic early);
     fail($sformatf("case %s needs frames of one, one, two and one bands and an edge on that side alone", name));
   edge_neighbour(side);
   join_beat = frame_start(2, rows * 32);
-  halo_held = early ? join_beat + 32 : join_beat + rows * 32;
+  halo_held = early ? frames * halo_frame : join_beat + rows * 32;
   held_beat = early ? frame_start(1, rows * 160) + JOIN_HELD_ROW * 160 : frame_start(2, rows * 160) + rows * 160;
   plan(frames);
   check_latency = 1'b1;
   check_order = 1'b1;
-  lock_start = frame_start(restart_frame, 2560);
-  out_restart = 1'b1;
-  out_restart_index = frame_start(restart_frame, 2560);
-  allow_restart = 1'b1;
-  restart_index = frame_start(restart_frame, rows * 32);
+  if (!early) begin
+    lock_start = frame_start(3, 2560);
+    out_restart = 1'b1;
+    out_restart_index = frame_start(3, 2560);
+    allow_restart = 1'b1;
+    restart_index = frame_start(3, rows * 32);
+  end
   if (side == 0) begin
     west_jump_index = join_beat;
     hw_out_jump_index = join_beat;
@@ -1097,24 +1101,31 @@ task automatic run_edge_join(input int side, input logic early);
     let_halo_go(side, frames * halo_frame);
   end
 
-  // the restart frame's first row from the neighbour, or its A part, while A waits before its row
-  start = cycle;
-  while (halo_position(side) < restart_index + (early ? 16 : 32) || refa_index < held_beat) begin
-    @(negedge clk);
-    if (cycle - start > STOP_CYCLES)
-      fail($sformatf("the first row of frame %0d from %s or reference A up to beat %0d did not come in; %s",
-                     restart_frame, what, held_beat, stream_report()));
+  // the next frame's first row from the neighbour while A waits before its row
+  if (early) begin
+    wait_cycles(JOIN_PAUSE);
+    if (refa_index != held_beat || halo_position(side) <= join_beat)
+      fail($sformatf("bench: reference A is not at beat %0d or %s has not sent frame 2's sof after a pause of %0d cycles; %s",
+                     held_beat, what, JOIN_PAUSE, stream_report()));
+  end else begin
+    start = cycle;
+    while (halo_position(side) < restart_index + 32 || refa_index < held_beat) begin
+      @(negedge clk);
+      if (cycle - start > STOP_CYCLES)
+        fail($sformatf("the first row of frame 3 from %s or reference A up to beat %0d did not come in; %s", what,
+                       held_beat, stream_report()));
+    end
+    wait_cycles(200);
   end
-  wait_cycles(200);
   $display("%s sent frame %0d from its first row while reference A waits at row %0d beat 0, cycle %0d; %s", what,
-           restart_frame, held_beat / 160, cycle, stream_report());
+           early ? 2 : 3, held_beat / 160, cycle, stream_report());
   refa_stop = NEVER;
   let_halo_go(side, frames * halo_frame);
 
   finish_or_stop();
-  read_ring($sformatf("after %s's frame %0d ahead of reference A", what, restart_frame), cleared, status, cleared);
-  if (side == 0 ? !he_restarted : !hw_restarted)
-    fail($sformatf("the %s halo output never started frame %0d", side == 0 ? "east" : "west", restart_frame));
+  read_ring($sformatf("after %s's frame %0d ahead of reference A", what, early ? 2 : 3), cleared, status, cleared);
+  if (!early && (side == 0 ? !he_restarted : !hw_restarted))
+    fail($sformatf("the %s halo output never started frame 3", side == 0 ? "east" : "west"));
   if (!early && (side == 0 ? !hw_restarted : !he_restarted))
     fail("the joined halo output never started frame 3");
 endtask
