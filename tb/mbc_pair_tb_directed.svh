@@ -298,7 +298,8 @@ task automatic serve_row(input int stripe, input int row);
     seen = stripe_taken(stripe);
     if (cycle - moved > ORDER_WAIT)
       fail($sformatf("%s did not take row %0d (frame %0d row %0d) under the fetch order: nothing came in from cycle %0d to %0d, and %s waits to be served; %s",
-                     STRIPE_NAMES[stripe], row, row / (ref_frame / 160), row % (ref_frame / 160), moved, cycle,
+                     STRIPE_NAMES[stripe], row, frame_at(row, band_rows),
+                     row - frame_start(frame_at(row, band_rows), band_rows), moved, cycle,
                      stripe == 3 ? "the next row" : STRIPE_NAMES[stripe + 1], pair_report()));
   end
 endtask
