@@ -781,9 +781,23 @@ endtask
 // frame k and joins the seam at frame k+1's first row, so every output up to
 // frame k is the case's with the seam filled and every later one the case's
 // across the seam. No frame may be lost, and neither copy may restart.
-task automatic run_seam_clear(input int clear_frame);
+//
+// With ordered set, every stripe is served in the fetch order from the
+// first row on. The west copy then takes frame k+1's first row before the
+// east copy is offered it, so the east copy's west side holds the west
+// copy's first row of frame k+1 while the east copy's reference A waits at
+// the end of frame k. The side must place that row at A's next one.
+// halo_ahead is 1 on both sides, so that only the fetch order holds the
+// outer neighbours. With 0, the west neighbour waits for the west copy's
+// reference sof of each repeat of the case, which the order serves only
+// after that neighbour's first row of the repeat, so it stops at power-up.
+// The east neighbour is served after the east copy and would go on either
+// way. No row is offered to all stripes at once, because the chip's order
+// also brings the west halo's sof ahead of the first reference sof.
+task automatic run_seam_clear(input int clear_frame, input logic ordered);
   automatic logic [98:0] joined [2];
   automatic status_t     locked = '{frame_locked: 1'b1, default: 1'b0};
+  automatic string       order_note = ordered ? " under the fetch order" : "";
   automatic int          clear_vector;
   automatic int          seam_vector;
   automatic int          repeats;
@@ -802,10 +816,19 @@ task automatic run_seam_clear(input int clear_frame);
   seam_filled_frames = clear_frame + 1;
   seam_vector = frame_start(clear_frame + 1, 2560);
   seam_from = '{seam_vector, seam_vector};
-  plan(0, repeats);
-  plan(1, repeats);
-  check_latency = 1'b1;
+  if (ordered) begin
+    order_setup(repeats);
+    halo_ahead = '{1, 1};
+  end else begin
+    plan(0, repeats);
+    plan(1, repeats);
+    check_latency = 1'b1;
+  end
   bring_up();
+  if (ordered)
+    fork
+      serve_rows(ref_end[0] / 160);
+    join_none
 
   wait_for_outputs(frame_start(clear_frame - 1, 2560) + 400, frame_start(clear_frame - 1, 2560) + 400);
   vec_hold = '{clear_vector, clear_vector};
@@ -822,10 +845,12 @@ task automatic run_seam_clear(input int clear_frame);
       fail($sformatf("the vectors stopped before the sof of frame %0d; %s", clear_frame, pair_report()));
   end
   copy_config = joined;
-  $display("the seam edges cleared at the vector sof of frame %0d, cycle %0d; %0d frames run; %s", clear_frame, cycle,
-           repeats * case_frames, pair_report());
+  $display("the seam edges cleared at the vector sof of frame %0d%s, cycle %0d; %0d frames run; %s", clear_frame,
+           order_note, cycle, repeats * case_frames, pair_report());
   finish_or_stop();
-  read_copies($sformatf("after the seam joined at frame %0d", clear_frame + 1), locked, locked);
+  if (ordered)
+    disable fork;
+  read_copies($sformatf("after the seam joined at frame %0d%s", clear_frame + 1, order_note), locked, locked);
 endtask
 
 // DISPATCH
@@ -847,10 +872,13 @@ task automatic directed_test(input string name, output bit known);
     "restart_band_west_held": run_restart_band(0, 1'b1);
     "restart_band_east_held": run_restart_band(1, 1'b1);
     "restart_seam":        run_restart_seam();
-    "seam_clear_1":        run_seam_clear(1);
-    "seam_clear_2":        run_seam_clear(2);
-    "seam_clear_3":        run_seam_clear(3);
-    "seam_clear_4":        run_seam_clear(4);
+    "seam_clear_1":        run_seam_clear(1, 1'b0);
+    "seam_clear_2":        run_seam_clear(2, 1'b0);
+    "seam_clear_3":        run_seam_clear(3, 1'b0);
+    "seam_clear_4":        run_seam_clear(4, 1'b0);
+    "seam_clear_order_1":  run_seam_clear(1, 1'b1);
+    "seam_clear_order_2":  run_seam_clear(2, 1'b1);
+    "seam_clear_order_3":  run_seam_clear(3, 1'b1);
 `ifdef MBC_R4
     "directed_first_row":  run_first_row();
 `endif
