@@ -50,7 +50,10 @@ plusargs = ["+test=live_band",
             "+test=seam_clear_1",
             "+test=seam_clear_2",
             "+test=seam_clear_3",
-            "+test=seam_clear_4"]
+            "+test=seam_clear_4",
+            "+test=seam_clear_order_1",
+            "+test=seam_clear_order_2",
+            "+test=seam_clear_order_3"]
 # MODES
 [[mode]]
 name = "func"

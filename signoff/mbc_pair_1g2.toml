@@ -54,7 +54,10 @@ plusargs = ["+test=live_band +cases=build/1g2/source/tests/cases",
             "+test=seam_clear_1 +cases=build/1g2/source/tests/cases",
             "+test=seam_clear_2 +cases=build/1g2/source/tests/cases",
             "+test=seam_clear_3 +cases=build/1g2/source/tests/cases",
-            "+test=seam_clear_4 +cases=build/1g2/source/tests/cases"]
+            "+test=seam_clear_4 +cases=build/1g2/source/tests/cases",
+            "+test=seam_clear_order_1 +cases=build/1g2/source/tests/cases",
+            "+test=seam_clear_order_2 +cases=build/1g2/source/tests/cases",
+            "+test=seam_clear_order_3 +cases=build/1g2/source/tests/cases"]
 # MODES
 [[mode]]
 name = "func"

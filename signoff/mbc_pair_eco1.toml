@@ -61,7 +61,10 @@ plusargs = ["+test=live_band +cases=build/eco1/source/tests/cases",
             "+test=seam_clear_1 +cases=build/eco1/source/tests/cases",
             "+test=seam_clear_2 +cases=build/eco1/source/tests/cases",
             "+test=seam_clear_3 +cases=build/eco1/source/tests/cases",
-            "+test=seam_clear_4 +cases=build/eco1/source/tests/cases"]
+            "+test=seam_clear_4 +cases=build/eco1/source/tests/cases",
+            "+test=seam_clear_order_1 +cases=build/eco1/source/tests/cases",
+            "+test=seam_clear_order_2 +cases=build/eco1/source/tests/cases",
+            "+test=seam_clear_order_3 +cases=build/eco1/source/tests/cases"]
 # MODES
 [[mode]]
 name = "func"

@@ -76,5 +76,8 @@ plusargs = ["+test=live_band +cases=build/r4/source/tests/cases",
             "+test=seam_clear_1 +cases=build/r4/source/tests/cases",
             "+test=seam_clear_2 +cases=build/r4/source/tests/cases",
             "+test=seam_clear_3 +cases=build/r4/source/tests/cases",
-            "+test=seam_clear_4 +cases=build/r4/source/tests/cases"]
+            "+test=seam_clear_4 +cases=build/r4/source/tests/cases",
+            "+test=seam_clear_order_1 +cases=build/r4/source/tests/cases",
+            "+test=seam_clear_order_2 +cases=build/r4/source/tests/cases",
+            "+test=seam_clear_order_3 +cases=build/r4/source/tests/cases"]
 defines = ["MBC_R4"]
