@@ -1130,6 +1130,238 @@ task automatic run_edge_join(input int side, input logic early);
     fail("the joined halo output never started frame 3");
 endtask
 
+// STALE HALO HEAD AT A JOIN
+// The copy first comes up with a neighbour on the edge side while its
+// references and vectors wait, and that neighbour sends the first eight beats
+// of frame 2's first row. A core reset then makes the side an edge again and
+// leaves those beats in the receive FIFO, empty, with frame 2's sof at its
+// head. The update that clears the flag applies at frame 1's vector sof, and
+// the neighbour sends frame 2 once reference A has begun it. The side must
+// join there with the neighbour's beats and without a restart, so an empty
+// FIFO whose stale head is taken for a join shows as a lost frame.
+task automatic run_edge_join_stale(input int side);
+  automatic logic [98:0] edge_config;
+  automatic logic [98:0] cleared;
+  automatic string       name = (side == 0) ? "edge_west" : "edge_east";
+  automatic string       what = (side == 0) ? "the west neighbour" : "the east neighbour";
+  automatic status_t     status = '{frame_locked: 1'b1, default: 1'b0};
+  automatic int          burst_end;
+  automatic int          start;
+  load_case(name);
+  if (frames != 1 || bands != 1 || !case_config[1 + side] || case_config[2 - side])
+    fail($sformatf("case %s needs one frame of one band and an edge on that side alone", name));
+  repeat_frames(3);
+  edge_neighbour(side);
+  plan(frames);
+  check_latency = 1'b1;
+  lock_start = NEVER;
+  edge_config = case_config;
+  cleared = case_config;
+  cleared[1 + side] = 1'b0;
+
+  // live side, frame 2's first eight beats from the neighbour
+  burst_end = 2 * halo_frame + 8;
+  refa_stop = 0;
+  refb_stop = 0;
+  vec_hold = 0;
+  if (side == 0) begin
+    west_edge = 1'b0;
+    west_lead = 3;
+    west_jump_index = 2 * halo_frame;
+  end else begin
+    east_edge = 1'b0;
+    east_lead = 3;
+    east_jump_index = 2 * halo_frame;
+  end
+  let_halo_go(side, burst_end);
+  pulse_jumps(1'b1, 1'b0);
+  case_config = cleared;
+  bring_up(0);
+  start = cycle;
+  while (halo_position(side) < burst_end) begin
+    @(negedge clk);
+    if (cycle - start > HALO_WAIT)
+      fail($sformatf("bench: %s sent %0d of its eight beats; %s", what, halo_position(side) - 2 * halo_frame,
+                     stream_report()));
+  end
+  wait_cycles(20);
+
+  // core reset with the edge programmed again
+  assert_core();
+  case_config = edge_config;
+  write_config(edge_config);
+  let_halo_go(side, 0);
+  if (side == 0) begin
+    west_edge = 1'b1;
+    west_lead = 0;
+    west_jump_index = 2 * halo_frame;
+    hw_out_jump_index = 2 * halo_frame;
+  end else begin
+    east_edge = 1'b1;
+    east_lead = 0;
+    east_jump_index = 2 * halo_frame;
+    he_out_jump_index = 2 * halo_frame;
+  end
+  pulse_jumps(1'b1, 1'b1);
+  refa_stop = NEVER;
+  refb_stop = NEVER;
+  vec_hold = NEVER;
+  release_core();
+  expect_readies("the core reset that makes the side an edge");
+  $display("%s left frame 2's first eight beats in the receive FIFO before the core reset; %s", what,
+           stream_report());
+
+  reach_output(400);
+  vec_hold = vec_frame;
+  write_config(cleared);
+  vec_hold = NEVER;
+  wait_vector_sof(1);
+  if (side == 0) begin
+    west_edge = 1'b0;
+    hw_in_end = frames * halo_frame;
+    hw_out_end = frames * halo_frame;
+  end else begin
+    east_edge = 1'b0;
+    he_in_end = frames * halo_frame;
+    he_out_end = frames * halo_frame;
+  end
+  $display("%s cleared at the vector sof of frame 1, cycle %0d", side == 0 ? "edge_west" : "edge_east",
+           vec_sof_cycle);
+  finish_or_stop();
+  read_ring("after the join at frame 2", cleared, status, cleared);
+endtask
+
+// NEIGHBOUR AHEAD OF REFERENCE A AT A JOIN
+// The flag clears at frame 1's vector sof while reference A waits before
+// band row 2R+2 of frame 1, and the neighbour then sends frame 2 from its
+// first row at once, as a neighbour that waits on nothing of this copy may.
+// Its beats must wait on the link until reference A starts frame 2, so A's
+// rows of frame 1 keep their fill, no frame is lost and no restart comes.
+task automatic run_edge_join_ahead(input int side);
+  automatic logic [98:0] cleared;
+  automatic string       name = (side == 0) ? "edge_west" : "edge_east";
+  automatic string       what = (side == 0) ? "the west neighbour" : "the east neighbour";
+  automatic status_t     status = '{frame_locked: 1'b1, default: 1'b0};
+  automatic int          start;
+  load_case(name);
+  if (frames != 1 || bands != 1 || !case_config[1 + side] || case_config[2 - side])
+    fail($sformatf("case %s needs one frame of one band and an edge on that side alone", name));
+  repeat_frames(3);
+  edge_neighbour(side);
+  plan(frames);
+  check_latency = 1'b1;
+  lock_start = NEVER;
+  if (side == 0) begin
+    west_jump_index = 2 * halo_frame;
+    hw_out_jump_index = 2 * halo_frame;
+  end else begin
+    east_jump_index = 2 * halo_frame;
+    he_out_jump_index = 2 * halo_frame;
+  end
+  pulse_jumps(1'b1, 1'b1);
+  refa_stop = ref_frame + (2 * reach + 2) * 160;
+  bring_up(0);
+
+  reach_output(400);
+  vec_hold = vec_frame;
+  cleared = case_config;
+  cleared[1 + side] = 1'b0;
+  write_config(cleared);
+  vec_hold = NEVER;
+  wait_vector_sof(1);
+  if (side == 0) begin
+    west_edge = 1'b0;
+    west_lead = 2;
+    hw_in_end = frames * halo_frame;
+    hw_out_end = frames * halo_frame;
+  end else begin
+    east_edge = 1'b0;
+    east_lead = 2;
+    he_in_end = frames * halo_frame;
+    he_out_end = frames * halo_frame;
+  end
+  $display("%s cleared at the vector sof of frame 1, cycle %0d", side == 0 ? "edge_west" : "edge_east",
+           vec_sof_cycle);
+
+  // frame 2 on the link while reference A waits in frame 1
+  start = cycle;
+  while (halo_position(side) < 2 * halo_frame + 4 || refa_index < refa_stop) begin
+    @(negedge clk);
+    if (cycle - start > HALO_WAIT)
+      fail($sformatf("bench: %s did not start frame 2 while reference A waits at row %0d; %s", what,
+                     refa_stop / 160, stream_report()));
+  end
+  wait_cycles(200);
+  $display("%s sent %0d beats of frame 2 while reference A waits at row %0d beat 0, cycle %0d; %s", what,
+           halo_position(side) - 2 * halo_frame, refa_stop / 160, cycle, stream_report());
+  refa_stop = NEVER;
+  finish_or_stop();
+  read_ring("after the join at frame 2", cleared, status, cleared);
+endtask
+
+// REFERENCE B A FRAME BEHIND AFTER RESET
+// Reference A, the vectors and both neighbours start the case's frame at its
+// first row with its sof once the readies are up. Reference B starts later
+// on the frame before, with fid one less, from its first row or from
+// row_start without a sof, and runs on into the case's frame. Its row starts
+// of the older frame must be discarded, and B must take the frame's sof, so
+// the copy locks on the case's frame without a restart.
+localparam int B_BEHIND_CYCLES = 300;
+
+task automatic run_reset_b_behind(input int row_start);
+  automatic status_t status = '{frame_locked: 1'b1, default: 1'b0};
+  automatic int      start;
+  load_case("extremes");
+  if (frames != 1 || bands != 1 || west_edge || east_edge || 2 * ref_count > REF_DEPTH)
+    fail("case extremes needs one frame of one band and a neighbour on each side");
+
+  // reference B's memory holds the older frame, then the case's frame
+  for (int i = 0; i < ref_frame; i++) begin
+    refb_beats[ref_frame + i] = refb_beats[i];
+    refb_beats[i] = {refb_beats[i][163:162] - 2'd1, refb_beats[i][161:0]};
+  end
+  ref_count = 2 * ref_frame;
+  plan(1);
+  ref_end = 2 * ref_frame;
+  refa_stop = 0;
+  refb_skip = row_start * 160;
+  refb_stop = refb_skip;
+  check_latency = 1'b1;
+
+  u_ring.hold(5);
+  ring_rst_n = 1'b1;
+  u_ring.hold(4);
+  write_config(case_config);
+  release_core();
+  start = cycle;
+  while (!(n_refa_ready && n_refb_ready && hw_in_ready && he_in_ready)) begin
+    @(negedge clk);
+    if (cycle - start > HALO_WAIT)
+      fail($sformatf("the readies did not rise after the core reset; %s", stream_report()));
+  end
+  checking_x = 1'b1;
+  refa_stop = ref_frame;
+
+  while (refa_sof_frame < 0)
+    @(negedge clk);
+  wait_cycles(B_BEHIND_CYCLES);
+  $display("reference B starts the older frame at row %0d, %0d cycles after reference A's sof; %s", row_start,
+           cycle - refa_sof_cycle, stream_report());
+  refb_stop = NEVER;
+
+  // Reference A stops at the frame's end, so the run ends on B's count.
+  start = cycle;
+  while (out_index < out_end || hw_out_index < hw_out_end || he_out_index < he_out_end
+         || refb_index < 2 * ref_frame) begin
+    @(negedge clk);
+    if (cycle - start > 8 * STOP_CYCLES)
+      fail($sformatf("the frame did not complete; %s", stream_report()));
+  end
+  ref_end = ref_frame;
+  finish_run();
+  read_ring("after reference B's older frame", case_config, status, case_config);
+endtask
+
 // DISPATCH
 task automatic directed_test(input string name, output bit known);
   known = 1'b1;
@@ -1165,6 +1397,12 @@ task automatic directed_test(input string name, output bit known);
     "edge_east_join_early": run_edge_join(1, 1'b1);
     "edge_west_join_next": run_edge_join(0, 1'b0);
     "edge_east_join_next": run_edge_join(1, 1'b0);
+    "edge_west_join_stale": run_edge_join_stale(0);
+    "edge_east_join_stale": run_edge_join_stale(1);
+    "edge_west_join_ahead": run_edge_join_ahead(0);
+    "edge_east_join_ahead": run_edge_join_ahead(1);
+    "reset_b_behind":      run_reset_b_behind(0);
+    "reset_b_behind_row_3": run_reset_b_behind(3);
     "restart_band_west_held": run_restart_band(0, 1'b0, "band_frames", 1'b1);
     "restart_band_east_held": run_restart_band(1, 1'b0, "band_frames", 1'b1);
     "notice_newer_west":   run_notice(0, 1'b1);
