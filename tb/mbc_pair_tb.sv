@@ -447,6 +447,7 @@ module mbc_pair_tb;
   int   refb_wait [2];
   int   halo_stop [2] = '{NEVER, NEVER};      // the outer halo source stops before this beat
   int   halo_skip [2] = '{0, 0};              // case beats the outer neighbour passed over
+  int   refa_skip [2] = '{0, 0};              // case beats reference A's source passed over, or sends again
   int   lead [2] = '{0, 0};
   int   halo_ahead [2] = '{0, 0};             // frames the outer neighbour may run ahead of our references
   int   ref_end [2] = '{0, 0};
@@ -490,7 +491,7 @@ module mbc_pair_tb;
   logic [1:0]       outer_out_ready;
 
   for (genvar copy = 0; copy < 2; copy++) begin : g_copy
-    int           refa_index, refb_index, vec_index, halo_sent;
+    int           refa_index, refb_index, vec_index, halo_sent, refa_sent;
     int           refa_sof_cycle = NEVER;
     int           refa_sof_frame = -1;
     int           vec_open_frame, halo_open_frame;
@@ -570,9 +571,11 @@ module mbc_pair_tb;
 
     mbc_tb_source #(.WIDTH(164)) u_refa (
       .clk (clk), .seed (seed + 11 + 100 * copy), .gap_percent (largest(gap_percent, refa_lag_percent[copy])),
-      .limit (smallest(smallest(ref_end[copy], refa_stop[copy]), refa_wait[copy])),
-      .beat (refa_beat), .index (refa_index), .data (refa_word), .valid (n_refa_valid[copy]), .ready (n_refa_ready[copy])
+      .limit (smallest(smallest(ref_end[copy], refa_stop[copy]), refa_wait[copy]) - refa_skip[copy]),
+      .beat (refa_beat), .index (refa_sent), .data (refa_word), .valid (n_refa_valid[copy]), .ready (n_refa_ready[copy])
     );
+
+    assign refa_index = refa_sent + refa_skip[copy];
 
     mbc_tb_source #(.WIDTH(164)) u_refb (
       .clk (clk), .seed (seed + 23 + 100 * copy), .gap_percent (largest(gap_percent, refb_lag_percent[copy])),

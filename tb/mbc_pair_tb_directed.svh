@@ -772,6 +772,49 @@ task automatic run_restart_band(input int copy, input logic held);
   read_copies($sformatf("after %s's next frame at a band start", what), restarted, restarted);
 endtask
 
+// SEAM FIFO WITH A STALE SOF
+// The east copy's first four reference A beats of frame k+1, with the seam
+// joined, then a shared core reset that programs the seam edges of
+// copy_config and sends every source from the start again.
+localparam int STALE_BEATS = 4;
+
+task automatic stale_seam_head(input int clear_frame, input logic [98:0] joined [2]);
+  automatic logic [98:0] edges [2] = copy_config;
+  automatic int          start;
+  if ((clear_frame + 1) % case_frames != 0)
+    fail($sformatf("bench: frame %0d does not start a repeat of the case", clear_frame + 1));
+  lead[1] = (clear_frame + 1) / case_frames;
+  refa_stop = '{0, STALE_BEATS};
+  refb_stop = '{0, 0};
+  halo_stop = '{0, 0};
+  vec_hold = '{0, 0};
+  copy_config = joined;
+  bring_up();
+  start = cycle;
+  while (g_copy_index(1, 0) < STALE_BEATS) begin
+    @(negedge clk);
+    if (cycle - start > STOP_CYCLES)
+      fail($sformatf("bench: the east copy took %0d of its first %0d reference A beats; %s", g_copy_index(1, 0),
+                     STALE_BEATS, pair_report()));
+  end
+  wait_cycles(100);
+
+  assert_core();
+  copy_config = edges;
+  write_ring(copy_config[0], copy_config[1]);
+  lead[1] = 0;
+  refa_skip[1] = -STALE_BEATS;
+  refa_stop = '{NEVER, NEVER};
+  refb_stop = '{NEVER, NEVER};
+  halo_stop = '{NEVER, NEVER};
+  vec_hold = '{NEVER, NEVER};
+  pulse_jumps(1'b1, 1'b1);
+  release_core();
+  expect_readies("the core reset that programs the seam edges");
+  $display("the east copy sent the first %0d reference A beats of frame %0d over the joined seam before the core reset; %s",
+           STALE_BEATS, clear_frame + 1, pair_report());
+endtask
+
 // SEAM EDGES CLEARED
 // Both copies start with the seam as an edge on each side, the west copy's
 // east side and the east copy's west side, and with their outer neighbours
@@ -794,7 +837,24 @@ endtask
 // The east neighbour is served after the east copy and would go on either
 // way. No row is offered to all stripes at once, because the chip's order
 // also brings the west halo's sof ahead of the first reference sof.
-task automatic run_seam_clear(input int clear_frame, input logic ordered);
+//
+// With ahead_copy set, the other copy's reference A waits four rows before
+// the end of frame k until ahead_copy has begun frame k+1 on both
+// references, so that ahead_copy's first row of frame k+1 comes over the
+// seam while the other copy is still rows before the end of frame k. The
+// sources wait on nothing else, as the source rule allows. Those halo beats
+// must wait on the link until the other copy's reference A starts frame k+1.
+//
+// With stale set, the copies first come up with the seam joined while every
+// source but the east copy's reference A waits, and that reference sends the
+// first four beats of frame k+1. The east copy passes their eight halo beats
+// to the west copy, whose receive FIFO keeps them after the shared core
+// reset that follows, with frame k+1's sof at the head of the empty FIFO.
+// The run then starts from the ring programmed with the seam edges during
+// the reset, and the west copy must join at frame k+1 on the east copy's
+// own beats.
+task automatic run_seam_clear(input int clear_frame, input logic ordered = 1'b0, input int ahead_copy = -1,
+                            input logic stale = 1'b0);
   automatic logic [98:0] joined [2];
   automatic status_t     locked = '{frame_locked: 1'b1, default: 1'b0};
   automatic string       order_note = ordered ? " under the fetch order" : "";
@@ -803,6 +863,7 @@ task automatic run_seam_clear(input int clear_frame, input logic ordered);
   automatic int          repeats;
   automatic int          moved;
   automatic int          seen = -1;
+  automatic int          next_frame_beat;
   load_case("pair_seam_join");
   if (outer_edge != 2'b00 || case_frames != 2)
     fail("case pair_seam_join needs two frames and a neighbour on each outer side");
@@ -816,6 +877,7 @@ task automatic run_seam_clear(input int clear_frame, input logic ordered);
   seam_filled_frames = clear_frame + 1;
   seam_vector = frame_start(clear_frame + 1, 2560);
   seam_from = '{seam_vector, seam_vector};
+  next_frame_beat = frame_start(clear_frame + 1, band_rows * 160);
   if (ordered) begin
     order_setup(repeats);
     halo_ahead = '{1, 1};
@@ -824,7 +886,12 @@ task automatic run_seam_clear(input int clear_frame, input logic ordered);
     plan(1, repeats);
     check_latency = 1'b1;
   end
-  bring_up();
+  if (ahead_copy >= 0)
+    refa_stop[1 - ahead_copy] = next_frame_beat - 4 * 160;
+  if (stale)
+    stale_seam_head(clear_frame, joined);
+  else
+    bring_up();
   if (ordered)
     fork
       serve_rows(ref_end[0] / 160);
@@ -847,6 +914,28 @@ task automatic run_seam_clear(input int clear_frame, input logic ordered);
   copy_config = joined;
   $display("the seam edges cleared at the vector sof of frame %0d%s, cycle %0d; %0d frames run; %s", clear_frame,
            order_note, cycle, repeats * case_frames, pair_report());
+
+  // the copy ahead begins frame k+1 while the other waits in frame k
+  if (ahead_copy >= 0) begin
+    moved = cycle;
+    while (g_copy_index(ahead_copy, 0) <= next_frame_beat || g_copy_index(ahead_copy, 1) <= next_frame_beat
+           || g_copy_index(1 - ahead_copy, 0) < refa_stop[1 - ahead_copy]) begin
+      @(negedge clk);
+      if (out_index[0] + out_index[1] + refa_at[0] + refa_at[1] + refb_at[0] + refb_at[1] != seen)
+        moved = cycle;
+      seen = out_index[0] + out_index[1] + refa_at[0] + refa_at[1] + refb_at[0] + refb_at[1];
+      if (cycle - moved > STOP_CYCLES)
+        fail($sformatf("the %s copy did not begin frame %0d while the other waits at beat %0d; %s",
+                       ahead_copy == 0 ? "west" : "east", clear_frame + 1, refa_stop[1 - ahead_copy],
+                       pair_report()));
+    end
+    wait_cycles(200);
+    $display("the %s copy began frame %0d while the other's reference A waits at row %0d of frame %0d, cycle %0d; %s",
+             ahead_copy == 0 ? "west" : "east", clear_frame + 1,
+             (refa_stop[1 - ahead_copy] - frame_start(clear_frame, band_rows * 160)) / 160, clear_frame, cycle,
+             pair_report());
+    refa_stop[1 - ahead_copy] = NEVER;
+  end
   finish_or_stop();
   if (ordered)
     disable fork;
@@ -872,13 +961,16 @@ task automatic directed_test(input string name, output bit known);
     "restart_band_west_held": run_restart_band(0, 1'b1);
     "restart_band_east_held": run_restart_band(1, 1'b1);
     "restart_seam":        run_restart_seam();
-    "seam_clear_1":        run_seam_clear(1, 1'b0);
-    "seam_clear_2":        run_seam_clear(2, 1'b0);
-    "seam_clear_3":        run_seam_clear(3, 1'b0);
-    "seam_clear_4":        run_seam_clear(4, 1'b0);
+    "seam_clear_1":        run_seam_clear(1);
+    "seam_clear_2":        run_seam_clear(2);
+    "seam_clear_3":        run_seam_clear(3);
+    "seam_clear_4":        run_seam_clear(4);
     "seam_clear_order_1":  run_seam_clear(1, 1'b1);
     "seam_clear_order_2":  run_seam_clear(2, 1'b1);
     "seam_clear_order_3":  run_seam_clear(3, 1'b1);
+    "seam_clear_ahead":    run_seam_clear(2, 1'b0, 1);
+    "seam_clear_ahead_bands": run_seam_clear(1, 1'b0, 0);
+    "seam_clear_stale":    run_seam_clear(1, 1'b0, -1, 1'b1);
 `ifdef MBC_R4
     "directed_first_row":  run_first_row();
 `endif
