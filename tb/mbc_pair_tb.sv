@@ -211,12 +211,14 @@ module mbc_pair_tb;
   logic [1:0]  outer_edge = 2'b11;                 // the outer side of a copy is an edge
   logic [98:0] copy_config [2];
 
+  // A negative index lies in the repeats before the first, as a reference
+  // that starts a frame early reads them.
   function automatic int wrap(input int index, input int count);
-    return (count > 0) ? index % count : 0;
+    return (count > 0) ? ((index % count) + count) % count : 0;
   endfunction
 
   function automatic int frame_of(input int index, input int count);
-    return (count > 0) ? index / count : 0;
+    return (count > 0) ? (index - wrap(index, count)) / count : 0;
   endfunction
 
   function automatic int smallest(input int first, input int second);
@@ -448,6 +450,7 @@ module mbc_pair_tb;
   int   halo_stop [2] = '{NEVER, NEVER};      // the outer halo source stops before this beat
   int   halo_skip [2] = '{0, 0};              // case beats the outer neighbour passed over
   int   refa_skip [2] = '{0, 0};              // case beats reference A's source passed over, or sends again
+  int   refb_skip [2] = '{0, 0};
   int   lead [2] = '{0, 0};
   int   halo_ahead [2] = '{0, 0};             // frames the outer neighbour may run ahead of our references
   int   ref_end [2] = '{0, 0};
@@ -491,7 +494,7 @@ module mbc_pair_tb;
   logic [1:0]       outer_out_ready;
 
   for (genvar copy = 0; copy < 2; copy++) begin : g_copy
-    int           refa_index, refb_index, vec_index, halo_sent, refa_sent;
+    int           refa_index, refb_index, vec_index, halo_sent, refa_sent, refb_sent;
     int           refa_sof_cycle = NEVER;
     int           refa_sof_frame = -1;
     int           vec_open_frame, halo_open_frame;
@@ -579,9 +582,11 @@ module mbc_pair_tb;
 
     mbc_tb_source #(.WIDTH(164)) u_refb (
       .clk (clk), .seed (seed + 23 + 100 * copy), .gap_percent (largest(gap_percent, refb_lag_percent[copy])),
-      .limit (smallest(smallest(ref_end[copy], refb_stop[copy]), refb_wait[copy])),
-      .beat (refb_beat), .index (refb_index), .data (refb_word), .valid (n_refb_valid[copy]), .ready (n_refb_ready[copy])
+      .limit (smallest(smallest(ref_end[copy], refb_stop[copy]), refb_wait[copy]) - refb_skip[copy]),
+      .beat (refb_beat), .index (refb_sent), .data (refb_word), .valid (n_refb_valid[copy]), .ready (n_refb_ready[copy])
     );
+
+    assign refb_index = refb_sent + refb_skip[copy];
 
     mbc_tb_source #(.WIDTH(114)) u_vec (
       .clk (clk), .seed (seed + 37 + 100 * copy), .gap_percent (gap_percent), .limit (vec_limit),

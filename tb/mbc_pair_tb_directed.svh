@@ -942,6 +942,60 @@ task automatic run_seam_clear(input int clear_frame, input logic ordered = 1'b0,
   read_copies($sformatf("after the seam joined at frame %0d%s", clear_frame + 1, order_note), locked, locked);
 endtask
 
+// REFERENCE B A FRAME BEHIND AFTER RESET
+// Both copies are programmed during the core reset, and every source waits
+// for the readies. Then both references A, the vectors, the outer
+// neighbours and the other copy's reference B start the case's frame at its
+// first row with its sof. Reference B of one copy starts later on the frame
+// before, one repeat back with fid one less, from its first row or from
+// row_start without a sof, and runs on into the case's frame. Its row starts
+// of the older frame must be discarded, so that both copies lock on the
+// case's frame without a restart and every output is the case's.
+localparam int B_BEHIND_CYCLES = 300;
+
+task automatic run_reset_b_behind(input int copy, input int row_start);
+  automatic status_t locked = '{frame_locked: 1'b1, default: 1'b0};
+  automatic int      start;
+  load_case("pair_extremes");
+  if (outer_edge != 2'b00 || case_frames != 1 || ref_frame != band_rows * 160)
+    fail("case pair_extremes needs one frame of one band and a neighbour on each outer side");
+  plan(0, 1);
+  plan(1, 1);
+  check_latency = 1'b1;
+  refa_stop = '{0, 0};
+  refb_stop = '{0, 0};
+  refb_skip[copy] = row_start * 160 - ref_frame;
+  refb_stop[copy] = refb_skip[copy];
+
+  u_ring.hold(5);
+  ring_rst_n = 1'b1;
+  u_ring.hold(4);
+  write_ring(copy_config[0], copy_config[1]);
+  release_core();
+  checking_x = 1'b1;
+  start = cycle;
+  while (!(&n_refa_ready && &n_refb_ready && hw_in_ready && he_in_ready)) begin
+    @(negedge clk);
+    if (cycle - start > STOP_CYCLES)
+      fail($sformatf("the readies did not rise after the core reset; %s", pair_report()));
+  end
+  refa_stop = '{NEVER, NEVER};
+  refb_stop[1 - copy] = NEVER;
+
+  start = cycle;
+  while (g_copy_index(copy, 0) == 0) begin
+    @(negedge clk);
+    if (cycle - start > STOP_CYCLES)
+      fail($sformatf("reference A of the %s copy did not start; %s", copy == 0 ? "west" : "east", pair_report()));
+  end
+  wait_cycles(B_BEHIND_CYCLES);
+  $display("reference B of the %s copy starts the older frame at row %0d, cycle %0d; %s", copy == 0 ? "west" : "east",
+           row_start, cycle, pair_report());
+  refb_stop[copy] = NEVER;
+  finish_or_stop();
+  read_copies("after a reference B a frame behind", locked, locked);
+endtask
+
 // DISPATCH
 task automatic directed_test(input string name, output bit known);
   known = 1'b1;
@@ -971,6 +1025,10 @@ task automatic directed_test(input string name, output bit known);
     "seam_clear_ahead":    run_seam_clear(2, 1'b0, 1);
     "seam_clear_ahead_bands": run_seam_clear(1, 1'b0, 0);
     "seam_clear_stale":    run_seam_clear(1, 1'b0, -1, 1'b1);
+    "reset_b_behind_west": run_reset_b_behind(0, 0);
+    "reset_b_behind_east": run_reset_b_behind(1, 0);
+    "reset_b_behind_west_row_3": run_reset_b_behind(0, 3);
+    "reset_b_behind_east_row_3": run_reset_b_behind(1, 3);
 `ifdef MBC_R4
     "directed_first_row":  run_first_row();
 `endif
