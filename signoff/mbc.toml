@@ -63,7 +63,13 @@ plusargs = ["+test=live_late_first",
             "+test=edge_west_join_next",
             "+test=edge_east_join_next",
             "+test=edge_west_join_early",
-            "+test=edge_east_join_early"]
+            "+test=edge_east_join_early",
+            "+test=edge_west_join_stale",
+            "+test=edge_east_join_stale",
+            "+test=edge_west_join_ahead",
+            "+test=edge_east_join_ahead",
+            "+test=reset_b_behind",
+            "+test=reset_b_behind_row_3"]
 # MODES
 [[mode]]
 name = "func"

@@ -73,7 +73,13 @@ plusargs = ["+test=live_late_first +cases=build/1g2/source/tests/cases",
             "+test=edge_east_join_next +cases=build/1g2/source/tests/cases",
             "+test=edge_west_join_early +cases=build/1g2/source/tests/cases",
             "+test=edge_east_join_early +cases=build/1g2/source/tests/cases",
-            "+test=restart_band_west_b_behind +cases=build/1g2/source/tests/cases"]
+            "+test=restart_band_west_b_behind +cases=build/1g2/source/tests/cases",
+            "+test=edge_west_join_stale +cases=build/1g2/source/tests/cases",
+            "+test=edge_east_join_stale +cases=build/1g2/source/tests/cases",
+            "+test=edge_west_join_ahead +cases=build/1g2/source/tests/cases",
+            "+test=edge_east_join_ahead +cases=build/1g2/source/tests/cases",
+            "+test=reset_b_behind +cases=build/1g2/source/tests/cases",
+            "+test=reset_b_behind_row_3 +cases=build/1g2/source/tests/cases"]
 # MODES
 [[mode]]
 name = "func"

@@ -53,7 +53,14 @@ plusargs = ["+test=live_band",
             "+test=seam_clear_4",
             "+test=seam_clear_order_1",
             "+test=seam_clear_order_2",
-            "+test=seam_clear_order_3"]
+            "+test=seam_clear_order_3",
+            "+test=seam_clear_stale",
+            "+test=seam_clear_ahead",
+            "+test=seam_clear_ahead_bands",
+            "+test=reset_b_behind_west",
+            "+test=reset_b_behind_east",
+            "+test=reset_b_behind_west_row_3",
+            "+test=reset_b_behind_east_row_3"]
 # MODES
 [[mode]]
 name = "func"

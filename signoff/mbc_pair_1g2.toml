@@ -57,7 +57,14 @@ plusargs = ["+test=live_band +cases=build/1g2/source/tests/cases",
             "+test=seam_clear_4 +cases=build/1g2/source/tests/cases",
             "+test=seam_clear_order_1 +cases=build/1g2/source/tests/cases",
             "+test=seam_clear_order_2 +cases=build/1g2/source/tests/cases",
-            "+test=seam_clear_order_3 +cases=build/1g2/source/tests/cases"]
+            "+test=seam_clear_order_3 +cases=build/1g2/source/tests/cases",
+            "+test=seam_clear_stale +cases=build/1g2/source/tests/cases",
+            "+test=seam_clear_ahead +cases=build/1g2/source/tests/cases",
+            "+test=seam_clear_ahead_bands +cases=build/1g2/source/tests/cases",
+            "+test=reset_b_behind_west +cases=build/1g2/source/tests/cases",
+            "+test=reset_b_behind_east +cases=build/1g2/source/tests/cases",
+            "+test=reset_b_behind_west_row_3 +cases=build/1g2/source/tests/cases",
+            "+test=reset_b_behind_east_row_3 +cases=build/1g2/source/tests/cases"]
 # MODES
 [[mode]]
 name = "func"

@@ -64,7 +64,14 @@ plusargs = ["+test=live_band +cases=build/eco1/source/tests/cases",
             "+test=seam_clear_4 +cases=build/eco1/source/tests/cases",
             "+test=seam_clear_order_1 +cases=build/eco1/source/tests/cases",
             "+test=seam_clear_order_2 +cases=build/eco1/source/tests/cases",
-            "+test=seam_clear_order_3 +cases=build/eco1/source/tests/cases"]
+            "+test=seam_clear_order_3 +cases=build/eco1/source/tests/cases",
+            "+test=seam_clear_stale +cases=build/eco1/source/tests/cases",
+            "+test=seam_clear_ahead +cases=build/eco1/source/tests/cases",
+            "+test=seam_clear_ahead_bands +cases=build/eco1/source/tests/cases",
+            "+test=reset_b_behind_west +cases=build/eco1/source/tests/cases",
+            "+test=reset_b_behind_east +cases=build/eco1/source/tests/cases",
+            "+test=reset_b_behind_west_row_3 +cases=build/eco1/source/tests/cases",
+            "+test=reset_b_behind_east_row_3 +cases=build/eco1/source/tests/cases"]
 # MODES
 [[mode]]
 name = "func"

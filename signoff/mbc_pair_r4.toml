@@ -79,5 +79,12 @@ plusargs = ["+test=live_band +cases=build/r4/source/tests/cases",
             "+test=seam_clear_4 +cases=build/r4/source/tests/cases",
             "+test=seam_clear_order_1 +cases=build/r4/source/tests/cases",
             "+test=seam_clear_order_2 +cases=build/r4/source/tests/cases",
-            "+test=seam_clear_order_3 +cases=build/r4/source/tests/cases"]
+            "+test=seam_clear_order_3 +cases=build/r4/source/tests/cases",
+            "+test=seam_clear_stale +cases=build/r4/source/tests/cases",
+            "+test=seam_clear_ahead +cases=build/r4/source/tests/cases",
+            "+test=seam_clear_ahead_bands +cases=build/r4/source/tests/cases",
+            "+test=reset_b_behind_west +cases=build/r4/source/tests/cases",
+            "+test=reset_b_behind_east +cases=build/r4/source/tests/cases",
+            "+test=reset_b_behind_west_row_3 +cases=build/r4/source/tests/cases",
+            "+test=reset_b_behind_east_row_3 +cases=build/r4/source/tests/cases"]
 defines = ["MBC_R4"]

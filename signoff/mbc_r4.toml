@@ -144,5 +144,11 @@ plusargs = ["+test=live_late_first +cases=build/r4/source/tests/cases",
             "+test=edge_west_join_next +cases=build/r4/source/tests/cases",
             "+test=edge_east_join_next +cases=build/r4/source/tests/cases",
             "+test=edge_west_join_early +cases=build/r4/source/tests/cases",
-            "+test=edge_east_join_early +cases=build/r4/source/tests/cases"]
+            "+test=edge_east_join_early +cases=build/r4/source/tests/cases",
+            "+test=edge_west_join_stale +cases=build/r4/source/tests/cases",
+            "+test=edge_east_join_stale +cases=build/r4/source/tests/cases",
+            "+test=edge_west_join_ahead +cases=build/r4/source/tests/cases",
+            "+test=edge_east_join_ahead +cases=build/r4/source/tests/cases",
+            "+test=reset_b_behind +cases=build/r4/source/tests/cases",
+            "+test=reset_b_behind_row_3 +cases=build/r4/source/tests/cases"]
 defines = ["MBC_R4"]
