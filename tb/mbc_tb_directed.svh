@@ -1315,17 +1315,20 @@ task automatic run_reset_b_behind(input int row_start);
   if (frames != 1 || bands != 1 || west_edge || east_edge || 2 * ref_count > REF_DEPTH)
     fail("case extremes needs one frame of one band and a neighbour on each side");
 
-  // reference B's memory holds the older frame, then the case's frame
+  // The reference memories hold the older frame, then the case's frame.
   for (int i = 0; i < ref_frame; i++) begin
+    refa_beats[ref_frame + i] = refa_beats[i];
     refb_beats[ref_frame + i] = refb_beats[i];
+    refa_beats[i] = {refa_beats[i][163:162] - 2'd1, refa_beats[i][161:0]};
     refb_beats[i] = {refb_beats[i][163:162] - 2'd1, refb_beats[i][161:0]};
   end
   ref_count = 2 * ref_frame;
   plan(1);
   ref_end = 2 * ref_frame;
+  refa_skip = ref_frame;
   refa_stop = 0;
   refb_skip = row_start * 160;
-  refb_stop = refb_skip;
+  refb_stop = 0;
   check_latency = 1'b1;
 
   u_ring.hold(5);
@@ -1340,7 +1343,7 @@ task automatic run_reset_b_behind(input int row_start);
       fail($sformatf("the readies did not rise after the core reset; %s", stream_report()));
   end
   checking_x = 1'b1;
-  refa_stop = ref_frame;
+  refa_stop = NEVER;
 
   while (refa_sof_frame < 0)
     @(negedge clk);
@@ -1348,17 +1351,7 @@ task automatic run_reset_b_behind(input int row_start);
   $display("reference B starts the older frame at row %0d, %0d cycles after reference A's sof; %s", row_start,
            cycle - refa_sof_cycle, stream_report());
   refb_stop = NEVER;
-
-  // Reference A stops at the frame's end, so the run ends on B's count.
-  start = cycle;
-  while (out_index < out_end || hw_out_index < hw_out_end || he_out_index < he_out_end
-         || refb_index < 2 * ref_frame) begin
-    @(negedge clk);
-    if (cycle - start > 8 * STOP_CYCLES)
-      fail($sformatf("the frame did not complete; %s", stream_report()));
-  end
-  ref_end = ref_frame;
-  finish_run();
+  finish_or_stop();
   read_ring("after reference B's older frame", case_config, status, case_config);
 endtask
 
