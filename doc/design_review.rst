@@ -138,11 +138,15 @@ Second review
      - ``fid`` widened to two bits. A waiting stream that sees a newer
        frame restarts the copy on that frame; older beats are discarded
        (specification, Frame lock). When the reset splits a frame's first
-       row, the copy that lost the ``sof`` gives the frame up and its
-       restart notices bring the neighbours along (release 1.8).
+       row, a copy whose reference shows that frame's next row without the
+       ``sof`` gives the frame up, and its restart notices bring the
+       neighbours along (release 1.8; the row start's ``fid`` tells it from
+       an older frame's row since release 1.9).
      - ``test=frame_lock``. State: passes in run 010. Pair
        ``test=fetch_order_reset``: stops releases 1.2 to 1.7, passes from
-       release 1.8 (run 027).
+       release 1.8 (run 027). ``test=reset_b_behind`` (block and pair, a
+       reference one frame behind): restarts release 1.8, passes from
+       release 1.9 (run 028).
    * - S2
      - An edge copy programmed after the core reset works with the default
        edge_west = 0 until the next vector ``sof``, which never comes: it
