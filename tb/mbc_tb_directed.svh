@@ -1299,6 +1299,120 @@ task automatic run_edge_join_ahead(input int side);
   read_ring("after the join at frame 2", cleared, status, cleared);
 endtask
 
+// JOIN AT A BAND END AHEAD OF REFERENCE A
+// The flag clears at the vector sof of frame 2, the case's frame of two
+// bands, and the neighbour then sends frame 3 from its first row at once.
+// Reference A holds before frame 2's second band and the vectors before its
+// first vector, so the block places the neighbour's row at A's next row once
+// the first band is released. A then begins that row without a sof, and the
+// block must restart onto frame 3 there, keeping the halo rows it has taken,
+// with a notice on each halo output. What is left of frame 2 may be lost,
+// and every output from frame 3 on must be the case's.
+localparam int JOIN_TAKEN = 10;        // link beats past the frame's first that show its sof taken
+
+task automatic run_edge_join_band_pause(input int side);
+  automatic logic [98:0] cleared;
+  automatic string       name = (side == 0) ? "edge_west_frames" : "edge_east_frames";
+  automatic string       what = (side == 0) ? "the west neighbour" : "the east neighbour";
+  automatic status_t     status = '{frame_locked: 1'b1, default: 1'b0};
+  automatic int          join_beat;
+  automatic int          band_end;
+  automatic int          vector_band_end;
+  automatic int          start;
+  load_case(name);
+  if (case_frames != 4 || frame_first_band[2] != 2 || frame_first_band[3] != 4 || !case_config[1 + side]
+      || case_config[2 - side])
+    fail($sformatf("case %s needs frames of one, one, two and one bands and an edge on that side alone", name));
+  edge_neighbour(side);
+  join_beat = frame_start(3, rows * 32);
+  band_end = frame_start(2, rows * 160) + rows * 160;
+  vector_band_end = frame_start(2, 2560) + 2560;
+  plan(frames);
+  check_latency = 1'b1;
+  check_order = 1'b1;
+  lock_start = frame_start(3, 2560);
+  out_restart = 1'b1;
+  out_restart_index = frame_start(3, 2560);
+  allow_restart = 1'b1;
+  restart_index = join_beat;
+  if (side == 0) begin
+    west_jump_index = join_beat;
+    hw_out_jump_index = join_beat;
+  end else begin
+    east_jump_index = join_beat;
+    he_out_jump_index = join_beat;
+  end
+  pulse_jumps(1'b1, 1'b1);
+  refa_stop = band_end;
+  bring_up(0);
+
+  reach_output(frame_start(1, 2560) + 400);
+  vec_hold = frame_start(2, 2560);
+  cleared = case_config;
+  cleared[1 + side] = 1'b0;
+  write_config(cleared);
+  vec_hold = vector_band_end;
+
+  // frame 3 from the neighbour as the switch applies
+  start = cycle;
+  while (vec_index <= frame_start(2, 2560)) begin
+    @(negedge clk);
+    if (cycle - start > SOF_WAIT)
+      fail($sformatf("the vector sof of frame 2 did not transfer within %0d cycles; %s", SOF_WAIT, stream_report()));
+  end
+  if (side == 0) begin
+    west_edge = 1'b0;
+    hw_out_end = frames * halo_frame;
+  end else begin
+    east_edge = 1'b0;
+    he_out_end = frames * halo_frame;
+  end
+  let_halo_go(side, frames * halo_frame);
+  $display("%s cleared at the vector sof of frame 2, cycle %0d, and %s sends frame 3",
+           side == 0 ? "edge_west" : "edge_east", vec_sof_cycle, what);
+
+  // A and the vectors at the band end, the band's output out and the neighbour's row placed
+  // The pin register and the receive FIFO hold nine beats, so a link that has carried ten beats of
+  // the row shows that the block has taken its sof from the FIFO's head.
+  start = cycle;
+  while (refa_index < band_end || n_refa_valid || vec_index < vector_band_end || n_vec_valid
+         || out_index < vector_band_end || halo_position(side) < join_beat + JOIN_TAKEN) begin
+    @(negedge clk);
+    if (cycle - start > 4 * STOP_CYCLES)
+      fail($sformatf("bench: the pause at the end of frame 2's first band was not reached (reference A at beat %0d of %0d, vectors at %0d of %0d, output at %0d, %s at halo beat %0d of %0d); %s",
+                     refa_index, band_end, vec_index, vector_band_end, out_index, what, halo_position(side),
+                     join_beat + JOIN_TAKEN, stream_report()));
+  end
+  wait_cycles(200);
+  read_ring("while reference A and the vectors wait at the end of frame 2's first band", cleared, status, cleared);
+  if (refa_index != band_end || n_refa_valid || vec_index != vector_band_end || n_vec_valid
+      || out_index != vector_band_end)
+    fail($sformatf("bench: reference A at beat %0d or the vectors at %0d moved, or a beat was offered, during the pause at the end of frame 2's first band; %s",
+                   refa_index, vec_index, stream_report()));
+  $display("%s at halo beat %0d, frame 3 from beat %0d, while reference A waits at row %0d beat 0 and the vectors at %0d, cycle %0d; %s",
+           what, halo_position(side), join_beat, band_end / 160, vector_band_end, cycle, stream_report());
+  refa_stop = NEVER;
+  vec_hold = NEVER;
+
+  // notice on the joined output ahead of frame 3's first beat
+  start = cycle;
+  while ((side == 0 ? hw_out_index : he_out_index) <= join_beat) begin
+    @(negedge clk);
+    if (cycle - start > 4 * STOP_CYCLES)
+      fail($sformatf("the joined halo output did not carry frame 3's first beat within %0d cycles; %s",
+                     4 * STOP_CYCLES, stream_report()));
+  end
+  if (side == 0 ? !hw_noticed : !he_noticed)
+    fail($sformatf("the joined halo output carried frame 3's first beat at cycle %0d without a notice ahead of it",
+                   cycle));
+
+  finish_or_stop();
+  status.restart_seen = 1'b1;
+  read_ring("after the restart onto frame 3 at reference A's row", cleared, status, cleared);
+  if (side == 0 ? !he_restarted : !hw_restarted)
+    fail($sformatf("the %s halo output never started frame 3", side == 0 ? "east" : "west"));
+endtask
+
 // REFERENCE B A FRAME BEHIND AFTER RESET
 // Reference A, the vectors and both neighbours start the case's frame at its
 // first row with its sof once the readies are up. Reference B starts later
@@ -1394,6 +1508,8 @@ task automatic directed_test(input string name, output bit known);
     "edge_east_join_stale": run_edge_join_stale(1);
     "edge_west_join_ahead": run_edge_join_ahead(0);
     "edge_east_join_ahead": run_edge_join_ahead(1);
+    "edge_west_join_band_pause": run_edge_join_band_pause(0);
+    "edge_east_join_band_pause": run_edge_join_band_pause(1);
     "reset_b_behind":      run_reset_b_behind(0);
     "reset_b_behind_row_3": run_reset_b_behind(3);
     "restart_band_west_held": run_restart_band(0, 1'b0, "band_frames", 1'b1);
