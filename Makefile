@@ -1225,7 +1225,8 @@ FAULT_BLOCK := first_row_halo enable_off_halo reset_readies edge_west_clear_1 ed
   notice_newer_east notice_older_west notice_older_east restart_band_west_reads restart_band_east_reads \
   restart_band_west_late_reads restart_band_east_late_reads edge_west_join_next edge_east_join_next \
   edge_west_join_early edge_east_join_early restart_band_west_held restart_band_east_held edge_west_join_stale \
-  edge_east_join_stale edge_west_join_ahead edge_east_join_ahead reset_b_behind reset_b_behind_row_3
+  edge_east_join_stale edge_west_join_ahead edge_east_join_ahead edge_west_join_band_pause \
+  edge_east_join_band_pause reset_b_behind reset_b_behind_row_3
 # The grade's queue of two west parts a reference, behind a restart
 FAULT_BLOCK_ONE :=
 FAULT_BLOCK_TWO := restart_band_west_b_behind

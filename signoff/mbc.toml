@@ -68,6 +68,8 @@ plusargs = ["+test=live_late_first",
             "+test=edge_east_join_stale",
             "+test=edge_west_join_ahead",
             "+test=edge_east_join_ahead",
+            "+test=edge_west_join_band_pause",
+            "+test=edge_east_join_band_pause",
             "+test=reset_b_behind",
             "+test=reset_b_behind_row_3"]
 # MODES

@@ -78,6 +78,8 @@ plusargs = ["+test=live_late_first +cases=build/1g2/source/tests/cases",
             "+test=edge_east_join_stale +cases=build/1g2/source/tests/cases",
             "+test=edge_west_join_ahead +cases=build/1g2/source/tests/cases",
             "+test=edge_east_join_ahead +cases=build/1g2/source/tests/cases",
+            "+test=edge_west_join_band_pause +cases=build/1g2/source/tests/cases",
+            "+test=edge_east_join_band_pause +cases=build/1g2/source/tests/cases",
             "+test=reset_b_behind +cases=build/1g2/source/tests/cases",
             "+test=reset_b_behind_row_3 +cases=build/1g2/source/tests/cases"]
 # MODES

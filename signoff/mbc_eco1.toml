@@ -74,6 +74,8 @@ plusargs = ["+test=live_late_first +cases=build/eco1/source/tests/cases",
             "+test=edge_east_join_stale +cases=build/eco1/source/tests/cases",
             "+test=edge_west_join_ahead +cases=build/eco1/source/tests/cases",
             "+test=edge_east_join_ahead +cases=build/eco1/source/tests/cases",
+            "+test=edge_west_join_band_pause +cases=build/eco1/source/tests/cases",
+            "+test=edge_east_join_band_pause +cases=build/eco1/source/tests/cases",
             "+test=reset_b_behind +cases=build/eco1/source/tests/cases",
             "+test=reset_b_behind_row_3 +cases=build/eco1/source/tests/cases"]
 # MODES
