@@ -574,20 +574,33 @@ endtask
 // copy's flag applies at its frame 1 vector sof, while reference B's part of
 // word 5 waits for the rest of that B part, so the fill must complete the
 // row. The outer halo output is compared up to the switch.
-task automatic west_fill_neighbour();
+task automatic fill_neighbour(input int copy);
   for (int i = 0; i < halo_frame; i++) begin
     automatic int           row = i / 32;
     automatic int           reference = (i % 32) / 16;
     automatic int           part_beat = i % 16;
-    automatic logic [163:0] first_beat = reference ? west_refb[row * 160] : west_refa[row * 160];
-    automatic logic [159:0] own_beat = reference ? west_refb[row * 160 + part_beat / 2][159:0]
-                                                 : west_refa[row * 160 + part_beat / 2][159:0];
-    automatic logic [39:0]  pair = {first_beat[39:30], first_beat[9:0], first_beat[19:0]};
-    automatic logic [4:0]   flags = {west_refa[row * 160][163:162], i % 32 == 0, i == 0, 1'(reference)};
-    west_halo_in[i] = {flags, pair, pair};
-    west_halo_out[i] = {flags, own_beat[80 * (part_beat % 2) +: 80]};
+    automatic int           first = row * 160 + (copy == 0 ? 0 : 152);
+    automatic logic [163:0] edge_beat;
+    automatic logic [159:0] own_beat;
+    automatic logic [39:0]  pair;
+    automatic logic [4:0]   flags;
+    if (copy == 0) begin
+      edge_beat = reference ? west_refb[row * 160] : west_refa[row * 160];
+      own_beat = reference ? west_refb[first + part_beat / 2][159:0] : west_refa[first + part_beat / 2][159:0];
+      pair = {edge_beat[39:30], edge_beat[9:0], edge_beat[19:0]};
+      flags = {west_refa[row * 160][163:162], i % 32 == 0, i == 0, 1'(reference)};
+      west_halo_in[i] = {flags, pair, pair};
+      west_halo_out[i] = {flags, own_beat[80 * (part_beat % 2) +: 80]};
+    end else begin
+      edge_beat = reference ? east_refb[row * 160 + 159] : east_refa[row * 160 + 159];
+      own_beat = reference ? east_refb[first + part_beat / 2][159:0] : east_refa[first + part_beat / 2][159:0];
+      pair = {edge_beat[159:140], edge_beat[139:130], edge_beat[149:140]};
+      flags = {east_refa[row * 160][163:162], i % 32 == 0, i == 0, 1'(reference)};
+      east_halo_in[i] = {flags, pair, pair};
+      east_halo_out[i] = {flags, own_beat[80 * (part_beat % 2) +: 80]};
+    end
   end
-  halo_count[0] = halo_frame;
+  halo_count[copy] = halo_frame;
 endtask
 
 task automatic run_edge_west_set();
@@ -596,7 +609,7 @@ task automatic run_edge_west_set();
   load_case("pair_default");
   if (!outer_edge[0] || case_frames != 1 || ref_frame != band_rows * 160)
     fail("case pair_default needs one frame of one band and a west edge on the west copy");
-  west_fill_neighbour();
+  fill_neighbour(0);
   set = copy_config[0];
   copy_config[0][1] = 1'b0;
   outer_edge[0] = 1'b0;
@@ -625,50 +638,56 @@ task automatic run_edge_west_set();
 endtask
 
 // EDGE FLAG CLEARED
-// The west copy starts with its west edge and a neighbour whose halo carries
-// exactly the edge fill, so every output stays the case's. The update that
-// clears the flag applies at the frame 1 vector sof. The side keeps its fill
-// through frame 1, and the neighbour sends from frame 2's first row. The
-// west copy's halo output must stay idle up to frame 2 and carry that frame
-// from its first row, sof on A's first beat, and neither copy may restart.
-task automatic run_edge_west_clear();
+// One copy starts with its outer side an edge and a neighbour there whose
+// halo carries exactly the edge fill, so every output stays the case's. The
+// update that clears the flag applies at that copy's frame 1 vector sof. The
+// side keeps its fill through frame 1, and the neighbour sends from frame
+// 2's first row. The copy's outer halo output must stay idle up to frame 2
+// and carry that frame from its first row, sof on A's first beat, and
+// neither copy may restart.
+task automatic run_edge_clear(input int copy);
   automatic logic [98:0] cleared;
   automatic status_t     locked = '{frame_locked: 1'b1, default: 1'b0};
+  automatic string       side = (copy == 0) ? "west" : "east";
   automatic int          moved;
   automatic int          seen = -1;
   load_case("pair_default");
-  if (!outer_edge[0] || case_frames != 1 || ref_frame != band_rows * 160)
-    fail("case pair_default needs one frame of one band and a west edge on the west copy");
-  west_fill_neighbour();
+  if (!outer_edge[copy] || case_frames != 1 || ref_frame != band_rows * 160)
+    fail($sformatf("case pair_default needs one frame of one band and an edge on the %s copy's %s side", side, side));
+  fill_neighbour(copy);
   plan(0, 3);
   plan(1, 3);
   check_latency = 1'b1;
-  halo_jump_index = '{2 * halo_frame, 0};
+  halo_jump_index[copy] = 2 * halo_frame;
   pulse_jumps(1'b1, 1'b1);
   halo_jump_index = '{0, 0};
   bring_up();
 
   wait_for_outputs(400, 400);
   vec_hold = '{vec_frame, vec_frame};
-  cleared = copy_config[0];
-  cleared[1] = 1'b0;
-  write_ring(cleared, copy_config[1]);
+  cleared = copy_config[copy];
+  cleared[1 + copy] = 1'b0;
+  if (copy == 0)
+    write_ring(cleared, copy_config[1]);
+  else
+    write_ring(copy_config[0], cleared);
   vec_hold = '{NEVER, NEVER};
 
   moved = cycle;
-  while (vector_index(0) <= vec_frame) begin
+  while (vector_index(copy) <= vec_frame) begin
     @(negedge clk);
-    if (vector_index(0) != seen)
+    if (vector_index(copy) != seen)
       moved = cycle;
-    seen = vector_index(0);
+    seen = vector_index(copy);
     if (cycle - moved > STOP_CYCLES)
-      fail($sformatf("the west copy's vectors stopped before its sof of frame 1; %s", pair_report()));
+      fail($sformatf("the %s copy's vectors stopped before its sof of frame 1; %s", side, pair_report()));
   end
-  copy_config[0] = cleared;
-  outer_edge[0] = 1'b0;
-  $display("edge_west of the west copy cleared at its vector sof of frame 1, cycle %0d; %s", cycle, pair_report());
+  copy_config[copy] = cleared;
+  outer_edge[copy] = 1'b0;
+  $display("edge_%s of the %s copy cleared at its vector sof of frame 1, cycle %0d; %s", side, side, cycle,
+           pair_report());
   finish_or_stop();
-  read_copies("after the west copy joined at frame 2", locked, locked);
+  read_copies($sformatf("after the %s copy joined at frame 2", side), locked, locked);
 endtask
 
 // NEXT FRAME AT A BAND START
@@ -1009,7 +1028,8 @@ task automatic directed_test(input string name, output bit known);
     "restart_chain_part":  run_restart_chain(0, 1'b1);
     "restart_chain_east_part": run_restart_chain(1, 1'b1);
     "edge_west_set":       run_edge_west_set();
-    "edge_west_clear":     run_edge_west_clear();
+    "edge_west_clear":     run_edge_clear(0);
+    "edge_east_clear":     run_edge_clear(1);
     "restart_band_west":   run_restart_band(0, 1'b0);
     "restart_band_east":   run_restart_band(1, 1'b0);
     "restart_band_west_held": run_restart_band(0, 1'b1);
