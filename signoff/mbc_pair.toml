@@ -42,6 +42,7 @@ plusargs = ["+test=live_band",
             "+test=fetch_order_reset",
             "+test=fetch_order_reset_b",
             "+test=edge_west_set",
+            "+test=edge_east_clear",
             "+test=restart_band_west",
             "+test=restart_band_east",
             "+test=restart_band_west_held",

@@ -46,6 +46,7 @@ plusargs = ["+test=live_band +cases=build/1g2/source/tests/cases",
             "+test=fetch_order_reset +cases=build/1g2/source/tests/cases",
             "+test=fetch_order_reset_b +cases=build/1g2/source/tests/cases",
             "+test=edge_west_set +cases=build/1g2/source/tests/cases",
+            "+test=edge_east_clear +cases=build/1g2/source/tests/cases",
             "+test=restart_band_west +cases=build/1g2/source/tests/cases",
             "+test=restart_band_east +cases=build/1g2/source/tests/cases",
             "+test=restart_band_west_held +cases=build/1g2/source/tests/cases",

@@ -53,6 +53,7 @@ plusargs = ["+test=live_band +cases=build/eco1/source/tests/cases",
             "+test=fetch_order_reset +cases=build/eco1/source/tests/cases",
             "+test=fetch_order_reset_b +cases=build/eco1/source/tests/cases",
             "+test=edge_west_set +cases=build/eco1/source/tests/cases",
+            "+test=edge_east_clear +cases=build/eco1/source/tests/cases",
             "+test=restart_band_west +cases=build/eco1/source/tests/cases",
             "+test=restart_band_east +cases=build/eco1/source/tests/cases",
             "+test=restart_band_west_held +cases=build/eco1/source/tests/cases",

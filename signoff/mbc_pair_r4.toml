@@ -68,6 +68,7 @@ plusargs = ["+test=live_band +cases=build/r4/source/tests/cases",
             "+test=fetch_order_reset_b +cases=build/r4/source/tests/cases",
             "+test=edge_west_set +cases=build/r4/source/tests/cases",
             "+test=edge_west_clear +cases=build/r4/source/tests/cases",
+            "+test=edge_east_clear +cases=build/r4/source/tests/cases",
             "+test=restart_band_west +cases=build/r4/source/tests/cases",
             "+test=restart_band_east +cases=build/r4/source/tests/cases",
             "+test=restart_band_west_held +cases=build/r4/source/tests/cases",
