@@ -1015,6 +1015,49 @@ task automatic run_reset_b_behind(input int copy, input int row_start);
   read_copies("after a reference B a frame behind", locked, locked);
 endtask
 
+// FRAME STARTS ACROSS THE SEAM
+// Both references A hold before each frame's first beat from frame 1 on,
+// until the vectors of both copies have stalled. The east copy's goes on
+// first and the west copy's a number of cycles later, one fewer in each
+// frame, so that in one frame the west copy takes its own sof in the cycle
+// in which its east halo stream takes the east copy's, and in the next the
+// west copy begins its frame before that halo's sof arrives. The halo's
+// next frame starts at the row that A begins with its sof, so no frame may
+// be lost or restarted.
+localparam int SOF_OFFSETS = 16;
+
+task automatic run_seam_sof_offsets();
+  automatic status_t locked = '{frame_locked: 1'b1, default: 1'b0};
+  automatic int      start;
+  load_case("pair_default");
+  if (case_frames != 1 || ref_frame != band_rows * 160)
+    fail("case pair_default needs one frame of one band");
+  plan(0, SOF_OFFSETS + 1);
+  plan(1, SOF_OFFSETS + 1);
+  check_latency = 1'b1;
+  refa_stop = '{ref_frame, ref_frame};
+  bring_up();
+
+  for (int frame = 1; frame <= SOF_OFFSETS; frame++) begin
+    automatic int frame_beat = frame * ref_frame;
+    start = cycle;
+    while (g_copy_index(0, 0) < frame_beat || g_copy_index(1, 0) < frame_beat) begin
+      @(negedge clk);
+      if (cycle - start > STOP_CYCLES)
+        fail($sformatf("the references A did not reach frame %0d; %s", frame, pair_report()));
+    end
+    wait_vectors_stalled(0);
+    wait_vectors_stalled(1);
+    refa_stop[1] = frame_beat + ref_frame;
+    wait_cycles(SOF_OFFSETS - frame);
+    refa_stop[0] = frame_beat + ref_frame;
+  end
+
+  refa_stop = '{NEVER, NEVER};
+  finish_or_stop();
+  read_copies("after the frame starts across the seam", locked, locked);
+endtask
+
 // DISPATCH
 task automatic directed_test(input string name, output bit known);
   known = 1'b1;
@@ -1049,6 +1092,7 @@ task automatic directed_test(input string name, output bit known);
     "reset_b_behind_east": run_reset_b_behind(1, 0);
     "reset_b_behind_west_row_3": run_reset_b_behind(0, 3);
     "reset_b_behind_east_row_3": run_reset_b_behind(1, 3);
+    "seam_sof_offsets":    run_seam_sof_offsets();
 `ifdef MBC_R4
     "directed_first_row":  run_first_row();
 `endif
