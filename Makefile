@@ -1235,7 +1235,7 @@ FAULT_PAIR := fetch_order restart_chain restart_chain_part restart_chain_east_pa
   restart_band_west_held restart_band_east_held restart_seam seam_clear_1 seam_clear_2 seam_clear_3 \
   seam_clear_4 seam_clear_order_1 seam_clear_order_2 seam_clear_order_3 seam_clear_stale seam_clear_ahead \
   seam_clear_ahead_bands reset_b_behind_west reset_b_behind_east reset_b_behind_west_row_3 \
-  reset_b_behind_east_row_3
+  reset_b_behind_east_row_3 seam_sof_offsets
 SWEEP_PERIODS := 0.80 0.85 0.90 1.0 1.1 1.25
 # Runs whose sources lie outside the source rule are reported and not judged: lag's reference A
 # waits for a lead of two rows, outside release 1.3's rule, and live_band_chain_2 chains that lead

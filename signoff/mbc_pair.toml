@@ -61,7 +61,8 @@ plusargs = ["+test=live_band",
             "+test=reset_b_behind_west",
             "+test=reset_b_behind_east",
             "+test=reset_b_behind_west_row_3",
-            "+test=reset_b_behind_east_row_3"]
+            "+test=reset_b_behind_east_row_3",
+            "+test=seam_sof_offsets"]
 # MODES
 [[mode]]
 name = "func"

@@ -65,7 +65,8 @@ plusargs = ["+test=live_band +cases=build/1g2/source/tests/cases",
             "+test=reset_b_behind_west +cases=build/1g2/source/tests/cases",
             "+test=reset_b_behind_east +cases=build/1g2/source/tests/cases",
             "+test=reset_b_behind_west_row_3 +cases=build/1g2/source/tests/cases",
-            "+test=reset_b_behind_east_row_3 +cases=build/1g2/source/tests/cases"]
+            "+test=reset_b_behind_east_row_3 +cases=build/1g2/source/tests/cases",
+            "+test=seam_sof_offsets +cases=build/1g2/source/tests/cases"]
 # MODES
 [[mode]]
 name = "func"

@@ -72,7 +72,8 @@ plusargs = ["+test=live_band +cases=build/eco1/source/tests/cases",
             "+test=reset_b_behind_west +cases=build/eco1/source/tests/cases",
             "+test=reset_b_behind_east +cases=build/eco1/source/tests/cases",
             "+test=reset_b_behind_west_row_3 +cases=build/eco1/source/tests/cases",
-            "+test=reset_b_behind_east_row_3 +cases=build/eco1/source/tests/cases"]
+            "+test=reset_b_behind_east_row_3 +cases=build/eco1/source/tests/cases",
+            "+test=seam_sof_offsets +cases=build/eco1/source/tests/cases"]
 # MODES
 [[mode]]
 name = "func"

@@ -87,5 +87,6 @@ plusargs = ["+test=live_band +cases=build/r4/source/tests/cases",
             "+test=reset_b_behind_west +cases=build/r4/source/tests/cases",
             "+test=reset_b_behind_east +cases=build/r4/source/tests/cases",
             "+test=reset_b_behind_west_row_3 +cases=build/r4/source/tests/cases",
-            "+test=reset_b_behind_east_row_3 +cases=build/r4/source/tests/cases"]
+            "+test=reset_b_behind_east_row_3 +cases=build/r4/source/tests/cases",
+            "+test=seam_sof_offsets +cases=build/r4/source/tests/cases"]
 defines = ["MBC_R4"]
