@@ -503,8 +503,20 @@ endtask
 // frame 1, and restart again on frame 2, whose notice takes the west copy
 // along. Every output from frame 2 on must be the case's, and neither copy
 // may report sync_error. The outer halo outputs carry part of frame 1 and
-// are not compared.
+// are not compared. Once it has restarted, the east copy no longer gives a
+// frame up for a missed sof, so its references wait out frame 1 and the
+// restart onto frame 2 comes with their sof of frame 2. Its notice of frame
+// 2 must not leave on its east halo output before that sof.
 localparam int SEAM_PAUSE_CYCLES = 600;
+
+logic [1:0] seam_notice_fid;
+logic       seam_notice_check = 1'b0;
+
+always_ff @(posedge clk)
+  if (seam_notice_check && he_out_valid && he_out_sof && !he_out_sol && he_out_fid == seam_notice_fid
+      && g_copy_index(1, 0) <= 2 * ref_frame && g_copy_index(1, 1) <= 2 * ref_frame)
+    fail($sformatf("the east copy sent its notice of frame 2 at cycle %0d before its references sent that frame's sof; %s",
+                   cycle, pair_report()));
 
 task automatic run_restart_seam();
   automatic status_t restarted = '{restart_seen: 1'b1, frame_locked: 1'b1, default: 1'b0};
@@ -526,6 +538,8 @@ task automatic run_restart_seam();
   refa_stop[0] = ref_frame;
   refb_stop[0] = last_row + 152;
   halo_stop[0] = (band_rows - 1) * 32;
+  seam_notice_fid = 2'(east_refa[0][163:162] + 2 * case_frames);
+  seam_notice_check = 1'b1;
   bring_up();
 
   // the east copy begins frame 1 while the seam's B part of frame 0's last row is missing
