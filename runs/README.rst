@@ -111,6 +111,10 @@ run   commit        stage     WNS         TNS         hold WNS  overflow  DRC   
   halo readies mended in the shared RTL with their cases, every configuration laid out again,
   the ECO stage's ``test_mode`` repair and the derivative's second ECO round, and the block
   sign-offs with ``--record`` (``027-release-1.8.rst``, picture ``027-layout.png``).
+* 028: release 1.9: the join's stale halo head and frame start and the missed-sof rule mended
+  in the shared writer with their cases, the base ECO's reset aim, every configuration laid
+  out again and signed off with ``--record`` (``028-release-1.9.rst``, picture
+  ``028-layout.png``).
 
 The clock check and the SLVT check of the flow each failed once: the clock check on run
 005's layout (352.8 ps and 81.4 ps at SS) and again on run 006's with a skew limit of
