@@ -709,7 +709,7 @@ PAIR_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(ORFS_TOOLS)
 PAIR_KEEP := -o $(abspath $(PAIR_RESULTS)/1_2_yosys.v) -o $(abspath $(PAIR_RESULTS)/1_2_yosys.sdc)
 
-.PHONY: pair-synth pair-place pair-route pair-final signoff-pair pair-image check_seam
+.PHONY: pair-synth pair-place pair-route pair-final signoff-pair pair-image pair-margin-image check_seam
 
 pair-synth: $(PAIR_RESULTS)/1_synth.odb
 
@@ -757,6 +757,16 @@ pair-image:
 	  IMAGE_LEFS="$(LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(VIEWS)/$(PAIR_BLOCK).lef" \
 	  IMAGE_DEF=$(PAIR_FINAL)/$(PAIR_NAME).def IMAGE_FILE=$(PAIR_FINAL)/$(PAIR_NAME).png IMAGE_WIDTH=400 \
 	  openroad -exit -no_init -no_splash flow/layout_image.tcl
+
+# The north margin at the seam, with the supply straps: where the clock port buffer meets the
+# margin's rails
+PAIR_MARGIN_AREA ?= 208 314 236 324
+
+pair-margin-image:
+	QT_QPA_PLATFORM=offscreen \
+	  IMAGE_LEFS="$(LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(VIEWS)/$(PAIR_BLOCK).lef" \
+	  IMAGE_DEF=$(PAIR_FINAL)/$(PAIR_NAME).def IMAGE_FILE=$(PAIR_FINAL)/$(PAIR_NAME)_margin.png \
+	  IMAGE_AREA="$(PAIR_MARGIN_AREA)" IMAGE_WIDTH=800 openroad -exit -no_init -no_splash flow/pair/margin_image.tcl
 
 # Flat timing across the seam, at the pair's ports and inside the copies: both copies' routed
 # netlists with the block's SPEF at each corner, under the pair's routed netlist and
@@ -1165,7 +1175,7 @@ CLASS_OUT ?= $(GRADE_BUILD)/path_classes_$(CLASS_STAGE).txt
 	$(MAKE) --no-print-directory $* $(GRADE_SETTINGS)
 
 # SIGN-OFF OF THE GRADE
-.PHONY: signoff-1g2 signoff-pair-1g2 1g2-pair 1g2-check_seam
+.PHONY: signoff-1g2 signoff-pair-1g2 1g2-pair 1g2-check_seam 1g2-pair-margin-image
 
 signoff-1g2:
 	signoff run signoff/mbc_1g2.toml --out build/signoff/mbc_1g2
@@ -1189,6 +1199,9 @@ GRADE_PAIR_SETTINGS = PAIR_BUILD=$(GRADE_PAIR) VIEWS=$(GRADE_VIEWS) \
 
 1g2-check_seam:
 	$(MAKE) --no-print-directory check_seam $(GRADE_PAIR_SETTINGS)
+
+1g2-pair-margin-image:
+	$(MAKE) --no-print-directory pair-margin-image $(GRADE_PAIR_SETTINGS)
 
 # The grade's views for chip integration, committed in grade/1g2/views
 .PHONY: 1g2-views-commit
