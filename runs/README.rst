@@ -115,6 +115,9 @@ run   commit        stage     WNS         TNS         hold WNS  overflow  DRC   
   in the shared writer with their cases, the base ECO's reset aim, every configuration laid
   out again and signed off with ``--record`` (``028-release-1.9.rst``, picture
   ``028-layout.png``).
+* 029: the grade's pair's clock port buffer moved between the M9 supply straps for its IR drop,
+  the grade signed off again and its pair with ``--record`` (``029-grade-pair-supply.rst``,
+  pictures ``029-pair-margin-before.png`` and ``029-pair-margin.png``).
 
 The clock check and the SLVT check of the flow each failed once: the clock check on run
 005's layout (352.8 ps and 81.4 ps at SS) and again on run 006's with a skew limit of

@@ -60,19 +60,19 @@ mbc_pair,setup_slack_ns,-0.250788
 mbc_pair,synth_cells,0
 mbc_pair,timed_endpoints,3334
 mbc_pair,wire_length_um,29900.5
-mbc_pair_1g2,cell_area_um2,131.862
+mbc_pair_1g2,cell_area_um2,131.891
 mbc_pair_1g2,core_area_um2,138340
 mbc_pair_1g2,die_area_um2,139968
 mbc_pair_1g2,excepted_endpoints,16
 mbc_pair_1g2,exceptions,8
-mbc_pair_1g2,hold_slack_ns,-0.245916
+mbc_pair_1g2,hold_slack_ns,-0.237198
 mbc_pair_1g2,max_delays_ns,4.8333
 mbc_pair_1g2,period_ns,0.8333
-mbc_pair_1g2,power_mw,187.099
-mbc_pair_1g2,setup_slack_ns,-0.26928
+mbc_pair_1g2,power_mw,187.329
+mbc_pair_1g2,setup_slack_ns,-0.245971
 mbc_pair_1g2,synth_cells,0
 mbc_pair_1g2,timed_endpoints,3334
-mbc_pair_1g2,wire_length_um,29889
+mbc_pair_1g2,wire_length_um,29882.4
 mbc_pair_eco1,cell_area_um2,131.934
 mbc_pair_eco1,core_area_um2,138340
 mbc_pair_eco1,die_area_um2,139968
