@@ -1,5 +1,5 @@
 Run 029: the grade's pair, its clock port buffer's supply and its sign-off
-=========================================================================
+==========================================================================
 
 A clean ``make signoff`` of release 1.9 (commit 2326072) failed two items of
 ``mbc_pair_1g2`` that signoff/pending does not cover::
@@ -8,7 +8,8 @@ A clean ``make signoff`` of release 1.9 (commit 2326072) failed two items of
     mbc_pair_1g2:record:setup_slack_ns: -0.24376, recorded as -0.26928 (within 0.0167)
 
 This run repeats both on a fresh build of that commit, mends the first, and
-signs the grade and its pair off again, the pair with ``--record``. Every
+signs the grade and its pair off again, the pair with ``--record``, and then
+the derivative and its pair, whose record was also release 1.7's. Every
 build here ran at the default NUM_CORES of 4.
 
 The drop
@@ -83,7 +84,9 @@ SS, seam hold +83.8 ps at FF.
 Sign-off
 --------
 
-Each in a worktree of commit 1258676, one at a time:
+Each in a worktree, one at a time: the grade and its pair at commit
+1258676, the derivative at 1258676 and its pair at 26d6219 (neither changes
+the derivative):
 
 ================  ===============  ================================================================
 configuration     verdict          notes (run 029)
@@ -93,6 +96,12 @@ configuration     verdict          notes (run 029)
 ``mbc_pair_1g2``  SIGNOFF OPEN     27 passed; open: slack ('tool:' row), with ``--record``;
                                    output setup -246.0 ps SS, input hold -237.2 ps SS;
                                    IR 0.318 / 0.277 %; 187.33 mW; mutants 27 of 30, 18 of 20
+``mbc_r4``        SIGNOFF PASS     30 passed, ``record`` among them; setup +23.8 ps SS, hold
+                                   +7.4 ps FF, 98.04 mW: run 028's figures
+``mbc_pair_r4``   SIGNOFF OPEN     28 passed without ``--record`` (``record`` within 16.5 of
+                                   20 ps on setup), then 27 with it; open: slack ('tool:' row);
+                                   output setup -268.4 ps SS, input hold -245.5 ps SS; IR
+                                   0.355 / 0.316 %; 196.23 mW; mutants 26 of 30, 18 of 20
 ================  ===============  ================================================================
 
 Excerpt of ``mbc_pair_1g2``'s log::
@@ -102,15 +111,28 @@ Excerpt of ``mbc_pair_1g2``'s log::
     N/A   record       13 figures were written to runs/signoff.csv, not compared
     SIGNOFF OPEN mbc_pair_1g2 (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, goals, faults, record
 
-The pair's draw left 20 (``fill_count`` stuck at 0 under an east fill's
-grant), 27 (a bit of ``mix_product`` stuck at 0), 31 (``complete[2]`` stuck at
-0 in the row-done compare) and control mutants 104 (``stage_halves`` bit
-inverted) and 105 (the east copy's ``rebase`` inverted). None has a case or a
-written reason from this run.
+The grade's pair's draw left 20 (``fill_count`` stuck at 0 under an east
+fill's grant), 27 (a bit of ``mix_product`` stuck at 0), 31 (``complete[2]``
+stuck at 0 in the row-done compare) and control mutants 104 (``stage_halves``
+bit inverted) and 105 (the east copy's ``rebase`` inverted). The derivative's
+pair's left 2 (the west copy's writer term ``pending[e] && !stopping &&
+own_valid[0]`` stuck at 0), 11
+(``~shift_hold`` stuck at 1 at an SRAM's read enable), 27 (bit 0 of the
+``fid`` distance stuck at 0 in ``match``), 28 (bit 0 of the mix's weighted
+difference stuck at 0) and control mutants 95 (the scheduler's ``reading``
+stuck at 0 in its busy term) and 100 (``!merge_waits`` inverted). None has a
+case or a written reason from this run.
+
+``make r4-check_seam`` passes every session, with run 028's figures (input
+hold +12.7 ps FF, output setup +29.2 ps SS, resets +39.3 ps SS).
 
 Not done here
 -------------
 
-* The derivative's pair: see the README's Release 1.9 table for what ran.
-* The base, ECO 1 and derivative pairs keep the buffer below the pin; their
-  layouts and sign-offs are run 028's.
+* The base, ECO 1 and derivative pairs keep the buffer below the pin. The
+  base and ECO 1 pairs' layouts and sign-offs are run 028's; they were not
+  signed off again here.
+* ``make ci`` ran in a clean clone of commit 26d6219 at NUM_CORES=4: 20 of 20
+  steps passed.
+* A whole ``make signoff`` was not run; each configuration it touches here
+  was built and signed off on its own as above.

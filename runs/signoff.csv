@@ -86,19 +86,19 @@ mbc_pair_eco1,setup_slack_ns,-0.250788
 mbc_pair_eco1,synth_cells,0
 mbc_pair_eco1,timed_endpoints,3334
 mbc_pair_eco1,wire_length_um,29900.5
-mbc_pair_r4,cell_area_um2,131.934
+mbc_pair_r4,cell_area_um2,131.978
 mbc_pair_r4,core_area_um2,165512
 mbc_pair_r4,die_area_um2,167290
 mbc_pair_r4,excepted_endpoints,16
 mbc_pair_r4,exceptions,8
-mbc_pair_r4,hold_slack_ns,-0.243371
+mbc_pair_r4,hold_slack_ns,-0.245447
 mbc_pair_r4,max_delays_ns,5
 mbc_pair_r4,period_ns,1
-mbc_pair_r4,power_mw,195.933
-mbc_pair_r4,setup_slack_ns,-0.284883
+mbc_pair_r4,power_mw,196.234
+mbc_pair_r4,setup_slack_ns,-0.268388
 mbc_pair_r4,synth_cells,0
 mbc_pair_r4,timed_endpoints,3334
-mbc_pair_r4,wire_length_um,27317.9
+mbc_pair_r4,wire_length_um,27305.7
 mbc_r4,bench_band_pixels_per_kcycle,717.6
 mbc_r4,bench_latency_cycles,18
 mbc_r4,bench_pixels_per_kcycle,800
