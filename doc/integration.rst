@@ -350,10 +350,9 @@ copies up in this order:
 Step 3 may also come after step 4, because ``enable`` is 0 by default and a
 copy takes no traffic until its update has arrived. The update must then come
 at least eight ``ring_clk`` cycles after ``rst_n`` rises, because the core's
-fetch of the shadow holds the crossing until then. An earlier one is lost and
-sets ``update_lost``. An update sent during the
-core reset is captured when the reset ends, and a second one during the same
-reset is lost. The register map, the commands and the read-back are in the
+fetch of the shadow holds the crossing until then. An earlier one may be lost,
+and ``update_lost`` is set when it is. An update sent during the core reset is
+captured when the reset ends, and a second one during the same reset is lost. The register map, the commands and the read-back are in the
 specification, sections Configuration, Ring commands and Crossing into the core.
 
 While ``enable`` is 1, an update applies in each copy at the next vector ``sof``.

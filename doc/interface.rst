@@ -289,8 +289,9 @@ after the ring reset ends                         at the second ``ring_clk`` edg
                                                   ``ring_rst_n`` rises (doc/plan.rst, Resets)
 an update sent to the ring during a core reset    captured once the core reset ends; a second
                                                   one during the same reset is lost
-an update in the first eight ``ring_clk`` cycles  lost, ``update_lost`` is set (the core's
-after the core reset ends                         fetch of the shadow holds the crossing)
+an update in the first eight ``ring_clk`` cycles  may be lost, and ``update_lost`` is set
+after the core reset ends                         when it is (the core's fetch of the shadow
+                                                  holds the crossing)
 ================================================  ============================================
 
 
