@@ -16,7 +16,8 @@ holds a beat and ``valid`` until it transfers. ``sof`` marks the first
 beat of a frame, ``sol`` the first beat of a row, and ``fid`` is the frame
 number modulo 4. The block reads ``fid`` with ``sof`` and, on the two
 references, also with ``sol``, so a reference source must give its frame's
-``fid`` on the first beat of every row.
+``fid`` on the first beat of every row. On reference A the block also reads
+``fid`` on the last beat of each row (Reference streams below).
 
 North edge (all inputs sampled on ``clk`` unless named otherwise):
 
@@ -99,6 +100,12 @@ A reference row is 160 beats; beat b carries columns 8b..8b+7. ``sol`` is
 delivered row. The fetch unit delivers whole bands of 8+2·REACH rows per
 band (doc/plan.rst, Pixels and streams), each reference on its own
 stream, in the same order.
+
+On reference A, ``fid`` on the last beat of a row names the frame of the row
+that follows: the frame's own ``fid`` on every row but the frame's last, and
+``fid`` + 1 on the frame's last row. A joining halo side learns from it where
+A's frame ends before A's next row arrives (doc/plan.rst, Crossing into the
+core).
 
 ``n_refa_ready`` is low during core reset and while ``enable`` is 0. It
 also falls while the row to be written would overwrite a row still in use,

@@ -353,19 +353,16 @@ the frame:
 
 * A has taken the frame's ``sof``. The neighbour's first row goes to the row
   at which A started the frame.
-* A waits at the end of a band that the scheduler has released, and neither A
-  nor the vector stream offers a beat. The row goes to A's next row. A fetch
-  unit that serves the copies in turn (the integration notes, section Six
-  copies abutted) offers A's row only after the neighbour has sent its own,
-  and by then the switching frame's last band is released.
+* A has taken the last beat of the frame before, whose ``fid`` names the next
+  frame (the interface specification, section Reference streams). The row
+  goes to A's next row. A fetch unit that serves the copies in turn (the
+  integration notes, section Six copies abutted) offers the neighbour's first
+  row of a frame only after A's last row of the frame before, so the link is
+  not held under that order.
 
 Two neighbours that clear their facing flags together so join at the same
-row. If A begins a row taken in the second way without its ``sof``, the block
-restarts onto the neighbour's frame as Frame lock describes. This needs a
-neighbour at least a band ahead inside the switching frame, and both A and
-the vectors without a beat offered for the rest of a band. When either flag
-goes to 1, the rows whose halo part on that side is still incomplete are
-filled.
+row. When either flag goes to 1, the rows whose halo part on that side is
+still incomplete are filled.
 
 While the working ``enable`` is 0, ``n_refa_ready``, ``n_refb_ready``,
 ``n_vec_ready``, ``hw_in_ready`` and ``he_in_ready`` stay low. Because the
@@ -548,8 +545,8 @@ W14   a vector ``sof`` before the       the first reference or halo ``sof``;    
 W15   a halo beat of a joining side's   its reference has begun the side's last   that reference's own beats (W2 to W6),
       first row                         filled row                                which no joining halo holds
 W16   the neighbour's ``sof`` of the    reference A takes the same frame's        A's rows of the switching frame, whose
-      joined frame at a joining side's  ``sof``, or waits at a released band end  part on that side is filled (W2 to W6),
-      halo head                         with no beat of A or the vectors offered  and their groups (W11, W12)
+      joined frame at a joining side's  ``sof``, or the last beat of the frame    part on that side is filled (W2 to W6)
+      halo head                         before
 ====  ================================  ========================================  ==========================================
 
 W2 and W7 set how far ahead of the lowest incomplete row k the block takes
