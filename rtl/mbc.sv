@@ -358,8 +358,6 @@ module mbc #(
     .flush_slot     (flush_slot),
     .sched_idle     (sched_idle),
     .vec_run        (vec_run),
-    .vec_valid      (n_vec_valid),
-    .vec_sof        (n_vec_sof),
     .frame_locked   (frame_locked),
     .sync_error     (writer_sync_error),
     .restart_seen   (writer_restart_seen)

@@ -68,8 +68,6 @@ module mbc_writer #(
   output logic [3:0]   flush_slot,
   input  logic         sched_idle,
   input  logic         vec_run,
-  input  logic         vec_valid,
-  input  logic         vec_sof,
   output logic         frame_locked,
   output logic         sync_error,
   output logic         restart_seen
@@ -201,7 +199,6 @@ module mbc_writer #(
   end
 
   // STATE
-  logic             vec_next_beat;      // the vector beat offered in the last cycle is not a sof
   logic [3:0][1:0]  stream_state;       // refa, refb, west, east
   logic [3:0][1:0]  stream_frame;
   logic [3:0][3:0]  stream_band_row;
@@ -221,6 +218,7 @@ module mbc_writer #(
   logic [5:0]       frame_row;          // row and slot at which reference A began its frame
   logic [3:0]       frame_slot;
   logic [5:0]       frame_rows;         // rows that A finished since its sof, up to 63
+  logic             frame_end;          // reference A took its frame's last beat
   logic [1:0]       pending;            // [side] next frame taken before reference A reached its row
   logic [1:0][5:0]  pending_row;
   logic [1:0][3:0]  pending_slot;
@@ -324,7 +322,6 @@ module mbc_writer #(
   logic [1:0] defer;                    // that frame is taken before reference A reaches its row
   logic [1:0] join_head;                // the neighbour's sof of the joined frame at the halo head
   logic [1:0] join_match;
-  logic       frame_over;               // reference A may have ended its frame
   logic [1:0] late_jump;
   logic       abandon;
   logic [1:0] current;                  // the frame that reference A runs
@@ -336,8 +333,6 @@ module mbc_writer #(
       side_notice[r] = side_valid[r] && side_sof[r] && !side_sol[r];
     end
     current = stream_state[0] == RUN ? stream_frame[0] : target;
-    frame_over = stream_state[0] == RUN && own_beat[0] == 8'd0 && stream_band_row[0] == 4'd0
-                 && released == own_row[0] && !own_valid[0] && !vec_next_beat;
   end
 
   assign stream_misplaced = {side_misplaced, own_misplaced};
@@ -389,13 +384,12 @@ module mbc_writer #(
       end
 
       // A joining side holds the neighbour's first row of the next frame until reference A has
-      // taken that frame's sof, or until A waits at a band end that the scheduler has released
-      // with no further beat of the frame offered by A or the vectors. A fetch unit that serves
-      // copies in turn offers A's row only after the neighbour's, so the row is then taken for
-      // A's next one.
+      // taken that frame's sof, or the last beat of the frame before, whose fid names the next
+      // frame. A fetch unit that serves copies in turn sends the neighbour's row only after
+      // that beat, so the row is then taken for A's next one.
       join_head[e] = joining[e] && stream_state[e + 2] == WAIT && !stopping && !stream_ignored[e + 2]
                      && side_valid[e] && stream_sof[e + 2] && side_fid[e] == join_fid[e];
-      join_match[e] = join_head[e] && (stream_frame[0] == join_fid[e] || frame_over);
+      join_match[e] = join_head[e] && (stream_frame[0] == join_fid[e] || frame_end);
       if (joining[e]) begin
         claim[e + 2] = 1'b0;
         match[e + 2] = 1'b0;
@@ -819,14 +813,6 @@ module mbc_writer #(
     assign own_acc[r] = {high, low};
   end
 
-  // VECTOR HEAD
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      vec_next_beat <= 1'b0;
-    else
-      vec_next_beat <= vec_valid && !vec_sof;
-  end
-
   // EDGE SWITCHES
   // A side whose edge flag clears keeps its fill until the frame after the one that reference A
   // runs, and joins at that frame's first row.
@@ -856,6 +842,13 @@ module mbc_writer #(
     end else if (own_take[0] && own_last[0] && frame_rows != '1) begin
       frame_rows <= frame_rows + 6'd1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush_q)
+      frame_end <= 1'b0;
+    else if (own_take[0])
+      frame_end <= own_last[0] && own_fid[0] != stream_frame[0];
   end
 
   always_ff @(posedge clk) begin
