@@ -892,7 +892,8 @@ module mbc_writer #(
           pending_slot[e] <= side_slot[e];
           pending_fid[e] <= side_fid[e];
         end else if (join_match[e]) begin
-          pending[e] <= stream_frame[0] != join_fid[e];
+          // A sof that A takes in the same cycle confirms the row at once
+          pending[e] <= stream_frame[0] != join_fid[e] && !(own_take[0] && own_sof[0]);
           pending_row[e] <= stream_frame[0] == join_fid[e] ? frame_row : own_row[0];
           pending_slot[e] <= stream_frame[0] == join_fid[e] ? frame_slot : own_slot[0];
           pending_fid[e] <= join_fid[e];
