@@ -453,6 +453,8 @@ module mbc_pair_tb;
   int   refb_skip [2] = '{0, 0};
   int   lead [2] = '{0, 0};
   int   halo_ahead [2] = '{0, 0};             // frames the outer neighbour may run ahead of our references
+  int   joined_repeat = 0;                    // repeat that goes on with the frame before it, 0 for none
+  logic [1:0] vec_on_ready = 2'b00;          // the vector source offers a beat only while n_vec_ready is high
   int   ref_end [2] = '{0, 0};
   int   vec_end [2] = '{0, 0};
   int   out_end [2] = '{0, 0};
@@ -486,6 +488,34 @@ module mbc_pair_tb;
   int   halo_in_index [2];
   int   halo_out_index [2];
 
+  // FRAMES OF THE RUN
+  // A joined repeat carries no sof at its start and keeps the fid of the
+  // repeat before it, so two repeats of a one-band case make a frame of two
+  // bands. Everything a function reads that may change in a run is passed
+  // in, so that the continuous assignments below see it.
+  function automatic logic [1:0] fid_step(input int index, input int count, input int ahead, input int joined);
+    automatic int repeat_index = frame_of(index, count);
+    if (joined > 0 && repeat_index >= joined)
+      repeat_index--;
+    return 2'((repeat_index + ahead) * case_frames);
+  endfunction
+
+  function automatic logic opens_joined(input int index, input int count, input int joined);
+    return joined > 0 && count > 0 && index == joined * count;
+  endfunction
+
+  // Reference A's last beat of a frame's last row carries the next frame's
+  // fid. The frame ends are those of the case's layout, repeated, less the
+  // one that a joined repeat removes.
+  function automatic logic ends_frame(input int index, input int count, input int joined);
+    automatic int next = index + 1;
+    automatic int place = wrap(next, count);
+    automatic int band_beats = band_rows * 160;
+    if (wrap(next, 160) != 0 || opens_joined(next, count, joined) || count == 0)
+      return 1'b0;
+    return place % band_beats == 0 && frame_start(frame_at(place, band_beats), band_beats) == place;
+  endfunction
+
   logic [1:0][84:0] outer_in_word;
   logic [1:0]       outer_in_valid;
   logic [1:0]       outer_in_ready;
@@ -499,6 +529,7 @@ module mbc_pair_tb;
     int           refa_sof_frame = -1;
     int           vec_open_frame, halo_open_frame;
     int           vec_limit, halo_limit;
+    logic         vec_offered;
     int           vec_cycle [0:VEC_DEPTH-1];
     logic [163:0] refa_case, refb_case, refa_beat, refb_beat, refa_word, refb_word;
     logic [113:0] vec_case, vec_beat, vec_word;
@@ -537,31 +568,40 @@ module mbc_pair_tb;
     assign refb_flags = (refb_index == refb_fault_index[copy]) ? refb_fault[copy] : 4'h0;
 
     // repeats of the case move the fid on
-    assign refa_beat = {refa_case[163:162] + 2'((frame_of(refa_index, ref_count) + lead[copy]) * case_frames),
-                        refa_case[161:0]} ^ {refa_flags, 160'h0};
-    assign refb_beat = {refb_case[163:162] + 2'((frame_of(refb_index, ref_count) + lead[copy]) * case_frames),
-                        refb_case[161:0]} ^ {refb_flags, 160'h0};
-    assign vec_beat = {vec_case[113:112] + 2'((frame_of(vec_index, vec_count) + lead[copy]) * case_frames),
-                       vec_case[111] ^ (vec_index == bad_sol_index[copy]), vec_case[110:0]};
-    assign out_expected = {out_case[83:82] + 2'((frame_of(out_index[copy], vec_count) + lead[copy]) * case_frames),
-                           out_case[81] ^ (out_index[copy] == bad_sol_index[copy]), out_case[80:0]};
-    assign halo_beat = {halo_case[84:83]
-                        + 2'((frame_of(halo_in_index[copy], halo_count[copy]) + lead[copy]) * case_frames),
-                        halo_case[82:0]};
+    assign refa_beat = {refa_case[163:162] + fid_step(refa_index, ref_count, lead[copy], joined_repeat)
+                        + 2'(ends_frame(refa_index, ref_count, joined_repeat)), refa_case[161],
+                        refa_case[160] && !opens_joined(refa_index, ref_count, joined_repeat), refa_case[159:0]}
+                       ^ {refa_flags, 160'h0};
+    assign refb_beat = {refb_case[163:162] + fid_step(refb_index, ref_count, lead[copy], joined_repeat), refb_case[161],
+                        refb_case[160] && !opens_joined(refb_index, ref_count, joined_repeat), refb_case[159:0]}
+                       ^ {refb_flags, 160'h0};
+    assign vec_beat = {vec_case[113:112] + fid_step(vec_index, vec_count, lead[copy], joined_repeat),
+                       vec_case[111] ^ (vec_index == bad_sol_index[copy]),
+                       vec_case[110] && !opens_joined(vec_index, vec_count, joined_repeat), vec_case[109:0]};
+    assign out_expected = {out_case[83:82] + fid_step(out_index[copy], vec_count, lead[copy], joined_repeat),
+                           out_case[81] ^ (out_index[copy] == bad_sol_index[copy]),
+                           out_case[80] && !opens_joined(out_index[copy], vec_count, joined_repeat), out_case[79:0]};
+    assign halo_beat = {halo_case[84:83] + fid_step(halo_in_index[copy], halo_count[copy], lead[copy], joined_repeat),
+                        halo_case[82],
+                        halo_case[81] && !opens_joined(halo_in_index[copy], halo_count[copy], joined_repeat),
+                        halo_case[80:0]};
     assign halo_expected = {halo_expected_case[84:83]
-                            + 2'((frame_of(halo_out_index[copy], halo_count[copy]) + lead[copy]) * case_frames),
-                            halo_expected_case[82:0]};
+                            + fid_step(halo_out_index[copy], halo_count[copy], lead[copy], joined_repeat),
+                            halo_expected_case[82],
+                            halo_expected_case[81] && !opens_joined(halo_out_index[copy], halo_count[copy], joined_repeat),
+                            halo_expected_case[80:0]};
     assign out_restart_beat = {out_restart_case[83:82]
-                               + 2'((frame_of(out_restart_index[copy], vec_count) + lead[copy]) * case_frames),
+                               + fid_step(out_restart_index[copy], vec_count, lead[copy], joined_repeat),
                                out_restart_case[81:0]};
     assign halo_restart_beat = {halo_restart_case[84:83]
-                                + 2'((frame_of(halo_restart_index[copy], halo_count[copy]) + lead[copy]) * case_frames),
+                                + fid_step(halo_restart_index[copy], halo_count[copy], lead[copy], joined_repeat),
                                 halo_restart_case[82:0]};
 
     // Vectors and the outer neighbour's halo follow the reference sof of
     // their frame, as at the chip.
     always_ff @(posedge clk)
-      if (n_refa_valid[copy] && n_refa_ready[copy] && n_refa_sof[copy]) begin
+      if (n_refa_valid[copy] && n_refa_ready[copy]
+          && (n_refa_sof[copy] || (n_refa_sol[copy] && opens_joined(refa_index, ref_frame, joined_repeat)))) begin
         refa_sof_cycle <= cycle;
         refa_sof_frame <= frame_of(refa_index, ref_frame);
       end
@@ -590,8 +630,12 @@ module mbc_pair_tb;
 
     mbc_tb_source #(.WIDTH(114)) u_vec (
       .clk (clk), .seed (seed + 37 + 100 * copy), .gap_percent (gap_percent), .limit (vec_limit),
-      .beat (vec_beat), .index (vec_index), .data (vec_word), .valid (n_vec_valid[copy]), .ready (n_vec_ready[copy])
+      .beat (vec_beat), .index (vec_index), .data (vec_word), .valid (vec_offered), .ready (n_vec_ready[copy])
     );
+
+    // A beat shown only while ready is high transfers in that cycle, so the
+    // source still holds it until it transfers.
+    assign n_vec_valid[copy] = vec_offered && (!vec_on_ready[copy] || n_vec_ready[copy]);
 
     mbc_tb_sink #(.NAME(copy == 0 ? "west copy output" : "east copy output")) u_south (
       .clk (clk), .cycle (cycle), .seed (seed + 67 + 100 * copy), .stall_percent (stall_percent), .flush (!rst_n),

@@ -263,13 +263,15 @@ endfunction
 // Stripes 0 and 3 are the outer neighbours, which stand for copies -1 and 2:
 // such a stripe has taken row k once its halo source has sent all 32 beats
 // of it. A neighbour that discards a frame has its source moved past it, so
-// it takes that frame's rows at once.
+// it takes that frame's rows at once. The mirror image, east to west, is
+// allowed by the source rule as well.
 localparam string STRIPE_NAMES [4] = '{"the west neighbour", "the west copy", "the east copy", "the east neighbour"};
 
 int   order_row = 0;                      // running row being served
 int   order_stripe = 0;
 int   order_free_rows = 0;                // rows offered to every stripe at once before the order starts
 int   order_hold_a = -1;                  // row at which the west copy's reference A waits, B alone served
+logic order_mirrored = 1'b0;              // stripes served east to west
 
 function automatic int stripe_taken(input int stripe);
   if (stripe == 0 || stripe == 3)
@@ -281,6 +283,7 @@ task automatic serve_row(input int stripe, input int row);
   automatic int moved = cycle;
   automatic int seen = stripe_taken(stripe);
   automatic int copy = (stripe == 0 || stripe == 1) ? 0 : 1;
+  automatic int next = order_mirrored ? stripe - 1 : stripe + 1;
   order_stripe = stripe;
   if (stripe == 0 || stripe == 3) begin
     if (outer_edge[copy])
@@ -300,7 +303,7 @@ task automatic serve_row(input int stripe, input int row);
       fail($sformatf("%s did not take row %0d (frame %0d row %0d) under the fetch order: nothing came in from cycle %0d to %0d, and %s waits to be served; %s",
                      STRIPE_NAMES[stripe], row, frame_at(row, band_rows),
                      row - frame_start(frame_at(row, band_rows), band_rows), moved, cycle,
-                     stripe == 3 ? "the next row" : STRIPE_NAMES[stripe + 1], pair_report()));
+                     (next < 0 || next > 3) ? "the next row" : STRIPE_NAMES[next], pair_report()));
   end
 endtask
 
@@ -312,13 +315,13 @@ task automatic serve_rows(input int end_row);
     refb_stop = '{order_free_rows * 160, order_free_rows * 160};
     halo_stop = '{order_free_rows * 32, order_free_rows * 32};
     order_row = order_free_rows - 1;
-    for (int stripe = 0; stripe < 4; stripe++)
-      serve_row(stripe, order_free_rows - 1);
+    for (int step = 0; step < 4; step++)
+      serve_row(order_mirrored ? 3 - step : step, order_free_rows - 1);
   end
   for (int row = order_free_rows; row < end_row; row++) begin
     order_row = row;
-    for (int stripe = 0; stripe < 4; stripe++)
-      serve_row(stripe, row);
+    for (int step = 0; step < 4; step++)
+      serve_row(order_mirrored ? 3 - step : step, row);
   end
 endtask
 
@@ -704,6 +707,95 @@ task automatic run_edge_clear(input int copy);
   read_copies($sformatf("after the %s copy joined at frame 2", side), locked, locked);
 endtask
 
+// OUTER SIDE JOINED AFTER A PAUSE AT A BAND END
+// As EDGE FLAG CLEARED, with the case's second and third repeats joined into
+// frame 1 of two bands, so the side keeps its fill through both and joins at
+// frame 2's first row. The neighbour runs ahead: it sends frame 2 from its
+// first row as soon as the flag has cleared, and that row waits at the head
+// of the copy's halo FIFO. The copy's reference A then waits at the start of
+// frame 1's second band, with its vectors held there or offered only while
+// n_vec_ready is high, until BAND_PAUSE_CYCLES after band 1's last vector.
+// The scheduler has released band 2 and neither A nor the vectors offer a
+// beat there, yet the side must not join until A has taken frame 1's last
+// beat, whose fid names frame 2. No frame may be lost and neither copy may
+// restart.
+localparam int BAND_PAUSE_CYCLES = 3000;
+
+task automatic run_outer_join_pause(input int copy, input logic on_ready);
+  automatic logic [98:0] cleared;
+  automatic status_t     locked = '{frame_locked: 1'b1, default: 1'b0};
+  automatic string       side = (copy == 0) ? "west" : "east";
+  automatic int          pause_vector;
+  automatic int          moved;
+  automatic int          seen = -1;
+  load_case("pair_default");
+  if (!outer_edge[copy] || case_frames != 1 || ref_frame != band_rows * 160)
+    fail($sformatf("case pair_default needs one frame of one band and an edge on the %s copy's %s side", side, side));
+  fill_neighbour(copy);
+  joined_repeat = 2;
+  pause_vector = 2 * vec_frame;
+  plan(0, 4);
+  plan(1, 4);
+  check_latency = 1'b1;
+  halo_ahead[copy] = 2;
+  halo_jump_index[copy] = 3 * halo_frame;
+  pulse_jumps(1'b1, 1'b1);
+  halo_jump_index = '{0, 0};
+  refa_stop[copy] = 2 * ref_frame;
+  vec_on_ready[copy] = on_ready;
+  bring_up();
+
+  wait_for_outputs(400, 400);
+  vec_hold = '{vec_frame, vec_frame};
+  cleared = copy_config[copy];
+  cleared[1 + copy] = 1'b0;
+  if (copy == 0)
+    write_ring(cleared, copy_config[1]);
+  else
+    write_ring(copy_config[0], cleared);
+  vec_hold = '{NEVER, NEVER};
+  if (!on_ready)
+    vec_hold[copy] = pause_vector;
+
+  moved = cycle;
+  while (vector_index(copy) <= vec_frame) begin
+    @(negedge clk);
+    if (vector_index(copy) != seen)
+      moved = cycle;
+    seen = vector_index(copy);
+    if (cycle - moved > STOP_CYCLES)
+      fail($sformatf("the %s copy's vectors stopped before its sof of frame 1; %s", side, pair_report()));
+  end
+  copy_config[copy] = cleared;
+  outer_edge[copy] = 1'b0;
+  $display("edge_%s of the %s copy cleared at its vector sof of frame 1, cycle %0d; %s", side, side, cycle,
+           pair_report());
+
+  // band 1 done, band 2 released, frame 2's first halo row at the head
+  moved = cycle;
+  seen = -1;
+  while (vector_index(copy) < pause_vector || g_copy_index(copy, 0) < refa_stop[copy]
+         || halo_in_index[copy] <= 3 * halo_frame) begin
+    @(negedge clk);
+    if (vector_index(copy) + g_copy_index(copy, 0) + halo_in_index[copy] != seen)
+      moved = cycle;
+    seen = vector_index(copy) + g_copy_index(copy, 0) + halo_in_index[copy];
+    if (cycle - moved > STOP_CYCLES)
+      fail($sformatf("the %s copy did not reach the end of frame 1's first band with the neighbour's frame 2 sent; %s",
+                     side, pair_report()));
+  end
+  wait_cycles(BAND_PAUSE_CYCLES);
+  if (vector_index(copy) != pause_vector || n_refa_valid[copy] || n_vec_valid[copy])
+    fail($sformatf("bench: the %s copy is not paused at vector %0d with no beat of reference A or the vectors offered; %s",
+                   side, pause_vector, pair_report()));
+  $display("the %s copy's reference A waited at frame 1's second band with frame 2's halo from beat %0d in, cycle %0d; %s",
+           side, halo_in_index[copy], cycle, pair_report());
+  refa_stop[copy] = NEVER;
+  vec_hold = '{NEVER, NEVER};
+  finish_or_stop();
+  read_copies($sformatf("after the %s copy joined at frame 2", side), locked, locked);
+endtask
+
 // NEXT FRAME AT A BAND START
 // The block bench's case on the pair. The outer neighbour of one copy sends
 // frame 0's first band and then frame 1 from its first row, while every
@@ -869,7 +961,9 @@ endtask
 // after that neighbour's first row of the repeat, so it stops at power-up.
 // The east neighbour is served after the east copy and would go on either
 // way. No row is offered to all stripes at once, because the chip's order
-// also brings the west halo's sof ahead of the first reference sof.
+// also brings the west halo's sof ahead of the first reference sof. With
+// order_mirrored the stripes are served east to west, and the west copy's
+// east side holds the east copy's first row instead.
 //
 // With ahead_copy set, the other copy's reference A waits four rows before
 // the end of frame k until ahead_copy has begun frame k+1 on both
@@ -877,6 +971,15 @@ endtask
 // seam while the other copy is still rows before the end of frame k. The
 // sources wait on nothing else, as the source rule allows. Those halo beats
 // must wait on the link until the other copy's reference A starts frame k+1.
+//
+// With band_pause, frame k has two bands, and the other copy's reference A
+// waits instead at the start of frame k's second band, with its vectors held
+// there, until ahead_copy has run that band and begun frame k+1 and
+// BAND_PAUSE_CYCLES more have passed. The scheduler has released the band
+// and neither A nor the vectors offer a beat, yet the frame goes on, so the
+// side must keep the neighbour's first row at its head through the second
+// band. With on_ready the vectors are not held but offered only while
+// n_vec_ready is high, which stays low while the band's rows are missing.
 //
 // With stale set, the copies first come up with the seam joined while every
 // source but the east copy's reference A waits, and that reference sends the
@@ -887,7 +990,7 @@ endtask
 // the reset, and the west copy must join at frame k+1 on the east copy's
 // own beats.
 task automatic run_seam_clear(input int clear_frame, input logic ordered = 1'b0, input int ahead_copy = -1,
-                            input logic stale = 1'b0);
+                            input logic stale = 1'b0, input logic band_pause = 1'b0, input logic on_ready = 1'b0);
   automatic logic [98:0] joined [2];
   automatic status_t     locked = '{frame_locked: 1'b1, default: 1'b0};
   automatic string       order_note = ordered ? " under the fetch order" : "";
@@ -897,6 +1000,7 @@ task automatic run_seam_clear(input int clear_frame, input logic ordered = 1'b0,
   automatic int          moved;
   automatic int          seen = -1;
   automatic int          next_frame_beat;
+  automatic int          pause_vector = NEVER;
   load_case("pair_seam_join");
   if (outer_edge != 2'b00 || case_frames != 2)
     fail("case pair_seam_join needs two frames and a neighbour on each outer side");
@@ -919,8 +1023,15 @@ task automatic run_seam_clear(input int clear_frame, input logic ordered = 1'b0,
     plan(1, repeats);
     check_latency = 1'b1;
   end
-  if (ahead_copy >= 0)
+  if (band_pause) begin
+    if (ahead_copy < 0 || seam_vector - clear_vector < 2 * 2560)
+      fail($sformatf("bench: a pause at frame %0d's inner band end needs a copy ahead and two bands", clear_frame));
+    pause_vector = clear_vector + 2560;
+    refa_stop[1 - ahead_copy] = frame_start(clear_frame, band_rows * 160) + band_rows * 160;
+    vec_on_ready[1 - ahead_copy] = on_ready;
+  end else if (ahead_copy >= 0) begin
     refa_stop[1 - ahead_copy] = next_frame_beat - 4 * 160;
+  end
   if (stale)
     stale_seam_head(clear_frame, joined);
   else
@@ -934,6 +1045,8 @@ task automatic run_seam_clear(input int clear_frame, input logic ordered = 1'b0,
   vec_hold = '{clear_vector, clear_vector};
   write_ring(joined[0], joined[1]);
   vec_hold = '{NEVER, NEVER};
+  if (band_pause && !on_ready)
+    vec_hold[1 - ahead_copy] = pause_vector;
 
   moved = cycle;
   while (vector_index(0) <= clear_vector || vector_index(1) <= clear_vector) begin
@@ -962,12 +1075,16 @@ task automatic run_seam_clear(input int clear_frame, input logic ordered = 1'b0,
                        ahead_copy == 0 ? "west" : "east", clear_frame + 1, refa_stop[1 - ahead_copy],
                        pair_report()));
     end
-    wait_cycles(200);
+    wait_cycles(band_pause ? BAND_PAUSE_CYCLES : 200);
+    if (band_pause && (vector_index(1 - ahead_copy) != pause_vector || n_refa_valid[1 - ahead_copy]))
+      fail($sformatf("bench: the other copy is not paused at vector %0d with no beat of reference A offered; %s",
+                     pause_vector, pair_report()));
     $display("the %s copy began frame %0d while the other's reference A waits at row %0d of frame %0d, cycle %0d; %s",
              ahead_copy == 0 ? "west" : "east", clear_frame + 1,
              (refa_stop[1 - ahead_copy] - frame_start(clear_frame, band_rows * 160)) / 160, clear_frame, cycle,
              pair_report());
     refa_stop[1 - ahead_copy] = NEVER;
+    vec_hold = '{NEVER, NEVER};
   end
   finish_or_stop();
   if (ordered)
@@ -1102,6 +1219,20 @@ task automatic directed_test(input string name, output bit known);
     "seam_clear_ahead":    run_seam_clear(2, 1'b0, 1);
     "seam_clear_ahead_bands": run_seam_clear(1, 1'b0, 0);
     "seam_clear_stale":    run_seam_clear(1, 1'b0, -1, 1'b1);
+    "seam_clear_band_pause_west": run_seam_clear(1, 1'b0, 0, 1'b0, 1'b1);
+    "seam_clear_band_pause_east": run_seam_clear(1, 1'b0, 1, 1'b0, 1'b1);
+    "seam_clear_band_pause_ready": run_seam_clear(1, 1'b0, 1, 1'b0, 1'b1, 1'b1);
+    "seam_clear_order_mirrored_1": begin
+      order_mirrored = 1'b1;
+      run_seam_clear(1, 1'b1);
+    end
+    "seam_clear_order_mirrored_2": begin
+      order_mirrored = 1'b1;
+      run_seam_clear(2, 1'b1);
+    end
+    "outer_west_join_band_pause": run_outer_join_pause(0, 1'b0);
+    "outer_east_join_band_pause": run_outer_join_pause(1, 1'b0);
+    "outer_west_join_band_pause_ready": run_outer_join_pause(0, 1'b1);
     "reset_b_behind_west": run_reset_b_behind(0, 0);
     "reset_b_behind_east": run_reset_b_behind(1, 0);
     "reset_b_behind_west_row_3": run_reset_b_behind(0, 3);
