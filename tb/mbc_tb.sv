@@ -338,6 +338,7 @@ module mbc_tb;
   int   ref_end = 0, vec_end = 0, hw_in_end = 0, he_in_end = 0;
   int   out_end = 0, hw_out_end = 0, he_out_end = 0;
   int   vec_hold = NEVER;
+  logic vec_on_ready = 1'b0;              // the vector source offers a beat only while n_vec_ready is high
   int   refa_stop = NEVER;                // reference A alone stops before this beat
   int   refa_sent;                        // beats reference A's source has sent
   int   refa_skip = 0;                    // case beats reference A's source passed over
@@ -377,7 +378,8 @@ module mbc_tb;
   logic [84:0]  hw_in_beat, he_in_beat;
   logic [163:0] refa_word, refb_word;
   logic [113:0] vec_word;
-  logic         vec_sol;
+  logic         vec_sol, vec_offered;
+  logic         refa_frame_end;
   logic [84:0]  hw_in_word, he_in_word, hw_in_sent, he_in_sent;
 
   assign refa_beat = refa_beats[wrap(refa_index, ref_count)];
@@ -418,8 +420,10 @@ module mbc_tb;
 
   mbc_tb_source #(.WIDTH(114)) u_vec (
     .clk (clk), .seed (seed + 37), .gap_percent (vec_gap_percent), .limit (vec_limit),
-    .beat (vec_beat), .index (vec_index), .data (vec_word), .valid (n_vec_valid), .ready (n_vec_ready)
+    .beat (vec_beat), .index (vec_index), .data (vec_word), .valid (vec_offered), .ready (n_vec_ready)
   );
+
+  assign n_vec_valid = vec_offered && (!vec_on_ready || n_vec_ready);
 
   mbc_tb_halo_source u_west_source (
     .clk (clk), .seed (seed + 41), .gap_percent (west_gap_percent), .active (neighbours_active),
@@ -437,7 +441,11 @@ module mbc_tb;
 
   assign he_in_index = east_sent + east_skip;
 
-  assign {n_refa_fid, n_refa_sol, n_refa_sof, n_refa_data} = refa_word;
+  // Reference A's last beat of a row names the frame of the next row, so the last row of each
+  // frame that A delivers carries fid + 1 there. The frame ends where the next case row opens one.
+  assign refa_frame_end = refa_index % 160 == 159 && refa_beats[wrap(refa_index + 1, ref_count)][160];
+  assign {n_refa_fid, n_refa_sol, n_refa_sof, n_refa_data} = {refa_word[163:162] + 2'(refa_frame_end),
+                                                              refa_word[161:0]};
   assign {n_refb_fid, n_refb_sol, n_refb_sof, n_refb_data} = refb_word;
   assign {n_vec_fid, vec_sol, n_vec_sof, n_vec_pix, n_vec_conf, n_vec_mvy, n_vec_mvx} = vec_word;
   assign n_vec_sol = vec_sol ^ (vec_index == bad_sol_index);
@@ -566,6 +574,26 @@ module mbc_tb;
       fail($sformatf("no progress for 40000 cycles at cycle %0d: refa %0d, refb %0d, vec %0d, out %0d of %0d",
                      cycle, refa_index, refb_index, vec_index, out_index, out_end));
   end
+
+  // Reference A's source itself, whatever a test skips: a row's last beat must name the frame of
+  // the row that A sends next.
+  logic [1:0] refa_row_fid;               // fid of A's latest row start
+  logic [1:0] refa_named_fid;             // fid on A's last beat of that row
+  logic       refa_named = 1'b0;
+
+  always_ff @(posedge clk)
+    if (n_refa_valid && n_refa_ready) begin
+      if (n_refa_sol) begin
+        if (refa_named && refa_named_fid != refa_row_fid + 2'(n_refa_sof))
+          fail($sformatf("bench: reference A's last beat before beat %0d named fid %0d, but the row after it %s",
+                         refa_index, refa_named_fid, n_refa_sof ? "opens the next frame" : "goes on in the frame"));
+        refa_row_fid <= n_refa_fid;
+        refa_named <= 1'b0;
+      end else if (refa_index % 160 == 159) begin
+        refa_named_fid <= n_refa_fid;
+        refa_named <= 1'b1;
+      end
+    end
 
   // ROW READINESS
   // Once every input has delivered the rows a vector needs, the vector must

@@ -1299,25 +1299,62 @@ task automatic run_edge_join_ahead(input int side);
   read_ring("after the join at frame 2", cleared, status, cleared);
 endtask
 
-// JOIN AT A BAND END AHEAD OF REFERENCE A
+// JOIN AT AN INNER BAND END
 // The flag clears at the vector sof of frame 2, the case's frame of two
-// bands, and the neighbour then sends frame 3 from its first row at once.
-// Reference A holds before frame 2's second band and the vectors before its
-// first vector, so the block places the neighbour's row at A's next row once
-// the first band is released. A then begins that row without a sof, and the
-// block must restart onto frame 3 there, keeping the halo rows it has taken,
-// with a notice on each halo output. What is left of frame 2 may be lost,
-// and every output from frame 3 on must be the case's.
-localparam int JOIN_TAKEN = 10;        // link beats past the frame's first that show its sof taken
+// bands, so the side keeps its fill through frame 2 and joins at frame 3's
+// first row. Reference A pauses before frame 2's second band, and the
+// neighbour sends frame 3 from its first row, a band ahead of A. The block
+// must hold that row's sof at the halo head until A has taken frame 2's last
+// beat, whose fid names frame 3, and place the row where A's sof starts
+// frame 3. Frame 2's second band keeps the fill. There must be no restart,
+// no notice and no sync_error, and every output beat must be the case's.
+// The variants differ in what A and the vectors do during the pause:
+// - JOIN_HALO_FIRST: the neighbour sends as the switch applies and the bench
+//   holds the vectors at the band end.
+// - JOIN_HALO_IN_PAUSE: as JOIN_HALO_FIRST, but the neighbour starts
+//   JOIN_LATE_CYCLES after the band's last output beat, when A, the vectors
+//   and the output all wait at the band end.
+// - JOIN_VECTORS_ON_READY: the vector source is never held and offers a beat
+//   only while n_vec_ready is high, and A pauses for JOIN_READY_PAUSE cycles.
+// A pause lasts at least JOIN_BAND_PAUSE cycles from A's last beat of the band.
+typedef enum int {JOIN_HALO_FIRST, JOIN_HALO_IN_PAUSE, JOIN_VECTORS_ON_READY} join_pause_t;
 
-task automatic run_edge_join_band_pause(input int side);
+localparam int JOIN_TAKEN = 10;        // link beats past the frame's first that show its sof taken
+localparam int JOIN_LATE_CYCLES = 300;
+localparam int JOIN_BAND_PAUSE = 2000;
+localparam int JOIN_READY_PAUSE = 6000;
+
+// The pin register and the receive FIFO hold nine beats, so a link that has
+// carried ten beats of the joined row shows that the block has taken its sof
+// from the FIFO's head. That must not come before A's last beat of the frame
+// before.
+logic join_watch = 1'b0;
+int   join_side = 0;
+int   join_halo_beat = 0;
+int   join_refa_beat = 0;
+
+always_ff @(posedge clk)
+  if (join_watch && halo_position(join_side) >= join_halo_beat + JOIN_TAKEN && refa_index < join_refa_beat)
+    fail($sformatf("the %s link carried %0d beats of frame 3's first row by cycle %0d, so the block took its sof from the halo head while reference A was at beat %0d (row %0d beat %0d), before frame 2's last beat %0d; %s",
+                   join_side == 0 ? "west" : "east", halo_position(join_side) - join_halo_beat, cycle, refa_index,
+                   refa_index / 160, refa_index % 160, join_refa_beat - 1, stream_report()));
+
+function automatic logic [84:0] halo_in_beat(input int side, input int index);
+  return (side == 0) ? hw_in_beats[index] : he_in_beats[index];
+endfunction
+
+task automatic run_edge_join_band_pause(input int side, input join_pause_t variant);
   automatic logic [98:0] cleared;
   automatic string       name = (side == 0) ? "edge_west_frames" : "edge_east_frames";
   automatic string       what = (side == 0) ? "the west neighbour" : "the east neighbour";
   automatic status_t     status = '{frame_locked: 1'b1, default: 1'b0};
+  automatic logic        rows_differ = 1'b0;
   automatic int          join_beat;
   automatic int          band_end;
   automatic int          vector_band_end;
+  automatic int          pause_cycles = (variant == JOIN_VECTORS_ON_READY) ? JOIN_READY_PAUSE : JOIN_BAND_PAUSE;
+  automatic int          pause_start;
+  automatic int          band_out_cycle;
   automatic int          start;
   load_case(name);
   if (case_frames != 4 || frame_first_band[2] != 2 || frame_first_band[3] != 4 || !case_config[1 + side]
@@ -1327,14 +1364,15 @@ task automatic run_edge_join_band_pause(input int side);
   join_beat = frame_start(3, rows * 32);
   band_end = frame_start(2, rows * 160) + rows * 160;
   vector_band_end = frame_start(2, 2560) + 2560;
+
+  // The neighbour's halo is the fill of each row, so only a row that differs shows where it went.
+  rows_differ = !halo_rows_equal(side, join_beat / 32, band_end / 160);
+  if (!rows_differ)
+    fail($sformatf("case %s: frame 3's first row and frame 2's second band's first row have the same halo", name));
+
   plan(frames);
   check_latency = 1'b1;
   check_order = 1'b1;
-  lock_start = frame_start(3, 2560);
-  out_restart = 1'b1;
-  out_restart_index = frame_start(3, 2560);
-  allow_restart = 1'b1;
-  restart_index = join_beat;
   if (side == 0) begin
     west_jump_index = join_beat;
     hw_out_jump_index = join_beat;
@@ -1344,16 +1382,21 @@ task automatic run_edge_join_band_pause(input int side);
   end
   pulse_jumps(1'b1, 1'b1);
   refa_stop = band_end;
+  vec_on_ready = variant == JOIN_VECTORS_ON_READY;
   bring_up(0);
 
+  // update for frame 2
   reach_output(frame_start(1, 2560) + 400);
-  vec_hold = frame_start(2, 2560);
+  if (variant != JOIN_VECTORS_ON_READY)
+    vec_hold = frame_start(2, 2560);
   cleared = case_config;
   cleared[1 + side] = 1'b0;
   write_config(cleared);
-  vec_hold = vector_band_end;
+  if (vec_index > frame_start(2, 2560))
+    fail($sformatf("bench: the vectors reached frame 2 before the update was written; %s", stream_report()));
+  if (variant != JOIN_VECTORS_ON_READY)
+    vec_hold = vector_band_end;
 
-  // frame 3 from the neighbour as the switch applies
   start = cycle;
   while (vec_index <= frame_start(2, 2560)) begin
     @(negedge clk);
@@ -1367,50 +1410,229 @@ task automatic run_edge_join_band_pause(input int side);
     east_edge = 1'b0;
     he_out_end = frames * halo_frame;
   end
-  let_halo_go(side, frames * halo_frame);
-  $display("%s cleared at the vector sof of frame 2, cycle %0d, and %s sends frame 3",
-           side == 0 ? "edge_west" : "edge_east", vec_sof_cycle, what);
+  join_side = side;
+  join_halo_beat = join_beat;
+  join_refa_beat = frame_start(3, rows * 160);
+  join_watch = 1'b1;
+  if (variant != JOIN_HALO_IN_PAUSE)
+    let_halo_go(side, frames * halo_frame);
+  $display("%s cleared at the vector sof of frame 2, cycle %0d", side == 0 ? "edge_west" : "edge_east",
+           vec_sof_cycle);
 
-  // A and the vectors at the band end, the band's output out and the neighbour's row placed
-  // The pin register and the receive FIFO hold nine beats, so a link that has carried ten beats of
-  // the row shows that the block has taken its sof from the FIFO's head.
+  // A at the end of frame 2's first band, then the vectors and the output
   start = cycle;
-  while (refa_index < band_end || n_refa_valid || vec_index < vector_band_end || n_vec_valid
-         || out_index < vector_band_end || halo_position(side) < join_beat + JOIN_TAKEN) begin
+  while (refa_index < band_end || n_refa_valid) begin
     @(negedge clk);
     if (cycle - start > 4 * STOP_CYCLES)
-      fail($sformatf("bench: the pause at the end of frame 2's first band was not reached (reference A at beat %0d of %0d, vectors at %0d of %0d, output at %0d, %s at halo beat %0d of %0d); %s",
-                     refa_index, band_end, vec_index, vector_band_end, out_index, what, halo_position(side),
-                     join_beat + JOIN_TAKEN, stream_report()));
+      fail($sformatf("bench: reference A did not reach the end of frame 2's first band at beat %0d; %s", band_end,
+                     stream_report()));
+  end
+  pause_start = cycle;
+  while (vec_index < vector_band_end || n_vec_valid || out_index < vector_band_end) begin
+    @(negedge clk);
+    if (cycle - start > 4 * STOP_CYCLES)
+      fail($sformatf("bench: the vectors or the output did not reach the end of frame 2's first band at %0d (vectors at %0d, output at %0d); %s",
+                     vector_band_end, vec_index, out_index, stream_report()));
+  end
+  band_out_cycle = cycle;
+
+  // frame 3's first row from the neighbour
+  if (variant == JOIN_HALO_IN_PAUSE) begin
+    wait_cycles(JOIN_LATE_CYCLES);
+    let_halo_go(side, frames * halo_frame);
+  end
+  start = cycle;
+  while (halo_position(side) <= join_beat) begin
+    @(negedge clk);
+    if (cycle - start > HALO_WAIT)
+      fail($sformatf("bench: %s did not send frame 3's first beat %0d; %s", what, join_beat, stream_report()));
   end
   wait_cycles(200);
-  read_ring("while reference A and the vectors wait at the end of frame 2's first band", cleared, status, cleared);
+  read_ring("while reference A waits at the end of frame 2's first band", cleared, status, cleared);
+  while (cycle - pause_start < pause_cycles)
+    @(negedge clk);
   if (refa_index != band_end || n_refa_valid || vec_index != vector_band_end || n_vec_valid
       || out_index != vector_band_end)
     fail($sformatf("bench: reference A at beat %0d or the vectors at %0d moved, or a beat was offered, during the pause at the end of frame 2's first band; %s",
                    refa_index, vec_index, stream_report()));
-  $display("%s at halo beat %0d, frame 3 from beat %0d, while reference A waits at row %0d beat 0 and the vectors at %0d, cycle %0d; %s",
-           what, halo_position(side), join_beat, band_end / 160, vector_band_end, cycle, stream_report());
+  $display("%s at halo beat %0d, frame 3 from beat %0d, after reference A waited %0d cycles at row %0d beat 0 and the band's output ended %0d cycles into the pause; %s",
+           what, halo_position(side), join_beat, cycle - pause_start, band_end / 160, band_out_cycle - pause_start,
+           stream_report());
   refa_stop = NEVER;
   vec_hold = NEVER;
 
-  // notice on the joined output ahead of frame 3's first beat
+  finish_or_stop();
+  join_watch = 1'b0;
+  read_ring("after the join at frame 3", cleared, status, cleared);
+endtask
+
+// JOIN AT REFERENCE A'S SOF
+// The edge case runs as four frames, whose fids wrap with the memories, so
+// the running indices go on from step to step. Each step comes out of a core
+// reset as an edge copy on that side at frame f, and the update that clears
+// the flag applies at frame f's vector sof, so the side joins at frame f+1's
+// first row. Reference A takes frame f's last beat and waits before frame
+// f+1's sof until frame f's output is out. A's sof and the neighbour's first
+// beat of frame f+1 are then let go so that the neighbour's sof reaches the
+// receive FIFO head offset cycles after A's sof reaches A's queue head, which
+// is the cycle in which A's sof transfers at the pins. At offset 0 the block
+// therefore takes the neighbour's sof in the cycle in which A takes its own.
+// Frame f+2 follows in full, and its sof would restart a block that left the
+// join pending. Every step must pass without a restart, a notice or a
+// sync_error, with every output beat the case's and the side's halo output
+// from frame f+1's first row, sof on its first beat.
+localparam int SOF_OFFSET_FIRST = -12;
+localparam int SOF_OFFSET_LAST = 12;
+localparam int HALO_HEAD_EDGES = 1;     // the halo pin register, ahead of the FIFO write
+localparam int SOF_SETTLE = 20;
+
+int join_link_cycle = 0;                // cycle in which beat join_halo_beat crossed the link
+
+always_ff @(posedge clk)
+  if (join_side == 0 ? hw_in_valid && hw_in_index == join_halo_beat : he_in_valid && he_in_index == join_halo_beat)
+    join_link_cycle <= cycle;
+
+function automatic logic halo_rows_equal(input int side, input int first_row, input int second_row);
+  automatic logic [84:0] first_beat;
+  automatic logic [84:0] second_beat;
+  for (int beat = 0; beat < 32; beat++) begin
+    first_beat = halo_in_beat(side, first_row * 32 + beat);
+    second_beat = halo_in_beat(side, second_row * 32 + beat);
+    if (first_beat[80:0] !== second_beat[80:0])
+      return 1'b0;
+  end
+  return 1'b1;
+endfunction
+
+// One join at offset from frame f. The ring's chain already holds the edge
+// configuration, which the core takes from the shadow as its reset ends.
+task automatic join_at_sof(input int side, input int offset, input int frame, input logic [98:0] edge_config,
+                           input logic [98:0] cleared);
+  automatic string   what = (side == 0) ? "the west neighbour" : "the east neighbour";
+  automatic status_t status = '{frame_locked: 1'b1, default: 1'b0};
+  automatic int      join_beat = (frame + 1) * halo_frame;
+  automatic int      lead = offset - HALO_HEAD_EDGES;
+  automatic int      measured;
+  automatic int      start;
+
+  // edge copy again from frame f
+  assert_core();
+  u_ring.update();
+  u_ring.hold(12);
+  if (side == 0)
+    west_edge = 1'b1;
+  else
+    east_edge = 1'b1;
+  plan(frame + 3);
+  refa_stop = (frame + 1) * ref_frame;
+  vec_hold = frame * vec_frame;
+  relock();
+  if (side == 0) begin
+    west_lead = 1;
+    west_jump_index = join_beat;
+    hw_out_jump_index = join_beat;
+  end else begin
+    east_lead = 1;
+    east_jump_index = join_beat;
+    he_out_jump_index = join_beat;
+  end
+  pulse_jumps(1'b1, 1'b1);
+  join_halo_beat = join_beat;
+  release_core();
+  expect_readies($sformatf("the core reset before offset %0d", offset));
+  checking_x = 1'b1;
+
+  // flag cleared at frame f's vector sof
+  write_config(cleared);
+  if (vec_index > frame * vec_frame)
+    fail($sformatf("bench: the vectors passed frame %0d's sof before the update was written; %s", frame,
+                   stream_report()));
+  vec_hold = NEVER;
+  wait_vector_sof(frame);
+  if (side == 0) begin
+    west_edge = 1'b0;
+    hw_out_end = (frame + 3) * halo_frame;
+  end else begin
+    east_edge = 1'b0;
+    he_out_end = (frame + 3) * halo_frame;
+  end
+
+  // A held before frame f+1's sof until frame f's output is out
   start = cycle;
-  while ((side == 0 ? hw_out_index : he_out_index) <= join_beat) begin
+  while (refa_index < refa_stop || n_refa_valid || vec_index < (frame + 1) * vec_frame
+         || out_index < (frame + 1) * vec_frame) begin
     @(negedge clk);
     if (cycle - start > 4 * STOP_CYCLES)
-      fail($sformatf("the joined halo output did not carry frame 3's first beat within %0d cycles; %s",
-                     4 * STOP_CYCLES, stream_report()));
+      fail($sformatf("bench: frame %0d did not end with reference A before beat %0d; %s", frame, refa_stop,
+                     stream_report()));
   end
-  if (side == 0 ? !hw_noticed : !he_noticed)
-    fail($sformatf("the joined halo output carried frame 3's first beat at cycle %0d without a notice ahead of it",
-                   cycle));
+  wait_cycles(SOF_SETTLE);
+  if (halo_position(side) != join_beat || (side == 0 ? hw_in_valid : he_in_valid))
+    fail($sformatf("bench: %s moved before frame %0d's first beat %0d was let go; %s", what, frame + 1, join_beat,
+                   stream_report()));
+
+  // A's sof and the neighbour's sof, offset cycles apart at their heads
+  if (lead < 0) begin
+    let_halo_go(side, (frame + 3) * halo_frame);
+    wait_cycles(-lead);
+    refa_stop = NEVER;
+  end else begin
+    refa_stop = NEVER;
+    wait_cycles(lead);
+    let_halo_go(side, (frame + 3) * halo_frame);
+  end
+  start = cycle;
+  while (refa_sof_frame != frame + 1 || halo_position(side) <= join_beat || cycle - refa_sof_cycle < 8) begin
+    @(negedge clk);
+    if (cycle - start > SOF_WAIT)
+      fail($sformatf("bench: reference A or %s did not send frame %0d's sof; %s", what, frame + 1,
+                     stream_report()));
+  end
+  measured = join_link_cycle + HALO_HEAD_EDGES - refa_sof_cycle;
+  if (measured != offset)
+    fail($sformatf("bench: %s's sof reached the halo head %0d cycles after reference A's sof transferred at cycle %0d, not %0d",
+                   what, measured, refa_sof_cycle, offset));
+  if (side == 0)
+    west_lead = 0;
+  else
+    east_lead = 0;
+  $display("offset %0d: reference A's sof of frame %0d transferred at cycle %0d, %s's sof reached the halo head at cycle %0d",
+           offset, frame + 1, refa_sof_cycle, what, join_link_cycle + HALO_HEAD_EDGES);
 
   finish_or_stop();
-  status.restart_seen = 1'b1;
-  read_ring("after the restart onto frame 3 at reference A's row", cleared, status, cleared);
-  if (side == 0 ? !he_restarted : !hw_restarted)
-    fail($sformatf("the %s halo output never started frame 3", side == 0 ? "east" : "west"));
+  read_ring($sformatf("after the join at offset %0d", offset), cleared, status, edge_config);
+endtask
+
+task automatic run_edge_join_sof_offsets(input int side);
+  automatic logic [98:0] edge_config;
+  automatic logic [98:0] cleared;
+  automatic string       name = (side == 0) ? "edge_west" : "edge_east";
+  automatic logic        rows_differ = 1'b0;
+  load_case(name);
+  if (frames != 1 || bands != 1 || !case_config[1 + side] || case_config[2 - side])
+    fail($sformatf("case %s needs one frame of one band and an edge on that side alone", name));
+  repeat_frames(4);
+  edge_neighbour(side);
+
+  // The neighbour's halo is the fill of each row, so only rows that differ show where the joined row went.
+  for (int row = 0; row + 1 < rows; row++)
+    rows_differ |= !halo_rows_equal(side, row, row + 1);
+  if (!rows_differ || halo_rows_equal(side, 0, rows - 1))
+    fail($sformatf("case %s: the rows of a frame have the same halo, or the first row has the last row's", name));
+
+  edge_config = case_config;
+  cleared = case_config;
+  cleared[1 + side] = 1'b0;
+  check_latency = 1'b1;
+  check_order = 1'b1;
+  join_side = side;
+  u_ring.hold(5);
+  ring_rst_n = 1'b1;
+  u_ring.hold(4);
+  u_ring.write(chain_of(edge_config), 104);
+
+  for (int offset = SOF_OFFSET_FIRST; offset <= SOF_OFFSET_LAST; offset++)
+    join_at_sof(side, offset, 3 * (offset - SOF_OFFSET_FIRST), edge_config, cleared);
 endtask
 
 // REFERENCE B A FRAME BEHIND AFTER RESET
@@ -1508,8 +1730,14 @@ task automatic directed_test(input string name, output bit known);
     "edge_east_join_stale": run_edge_join_stale(1);
     "edge_west_join_ahead": run_edge_join_ahead(0);
     "edge_east_join_ahead": run_edge_join_ahead(1);
-    "edge_west_join_band_pause": run_edge_join_band_pause(0);
-    "edge_east_join_band_pause": run_edge_join_band_pause(1);
+    "edge_west_join_band_pause": run_edge_join_band_pause(0, JOIN_HALO_FIRST);
+    "edge_east_join_band_pause": run_edge_join_band_pause(1, JOIN_HALO_FIRST);
+    "edge_west_join_band_pause_late": run_edge_join_band_pause(0, JOIN_HALO_IN_PAUSE);
+    "edge_east_join_band_pause_late": run_edge_join_band_pause(1, JOIN_HALO_IN_PAUSE);
+    "edge_west_join_band_pause_ready": run_edge_join_band_pause(0, JOIN_VECTORS_ON_READY);
+    "edge_east_join_band_pause_ready": run_edge_join_band_pause(1, JOIN_VECTORS_ON_READY);
+    "edge_west_join_sof_offsets": run_edge_join_sof_offsets(0);
+    "edge_east_join_sof_offsets": run_edge_join_sof_offsets(1);
     "reset_b_behind":      run_reset_b_behind(0);
     "reset_b_behind_row_3": run_reset_b_behind(3);
     "restart_band_west_held": run_restart_band(0, 1'b0, "band_frames", 1'b1);
