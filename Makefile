@@ -1239,7 +1239,9 @@ FAULT_BLOCK := first_row_halo enable_off_halo reset_readies edge_west_clear_1 ed
   restart_band_west_late_reads restart_band_east_late_reads edge_west_join_next edge_east_join_next \
   edge_west_join_early edge_east_join_early restart_band_west_held restart_band_east_held edge_west_join_stale \
   edge_east_join_stale edge_west_join_ahead edge_east_join_ahead edge_west_join_band_pause \
-  edge_east_join_band_pause reset_b_behind reset_b_behind_row_3
+  edge_east_join_band_pause edge_west_join_band_pause_late edge_east_join_band_pause_late \
+  edge_west_join_band_pause_ready edge_east_join_band_pause_ready edge_west_join_sof_offsets \
+  edge_east_join_sof_offsets reset_b_behind reset_b_behind_row_3
 # The grade's queue of two west parts a reference, behind a restart
 FAULT_BLOCK_ONE :=
 FAULT_BLOCK_TWO := restart_band_west_b_behind
@@ -1247,7 +1249,9 @@ FAULT_PAIR := fetch_order restart_chain restart_chain_part restart_chain_east_pa
   fetch_order_reset_b edge_west_set edge_west_clear edge_east_clear restart_band_west restart_band_east \
   restart_band_west_held restart_band_east_held restart_seam seam_clear_1 seam_clear_2 seam_clear_3 \
   seam_clear_4 seam_clear_order_1 seam_clear_order_2 seam_clear_order_3 seam_clear_stale seam_clear_ahead \
-  seam_clear_ahead_bands reset_b_behind_west reset_b_behind_east reset_b_behind_west_row_3 \
+  seam_clear_ahead_bands seam_clear_band_pause_west seam_clear_band_pause_east seam_clear_band_pause_ready \
+  seam_clear_order_mirrored_1 seam_clear_order_mirrored_2 outer_west_join_band_pause \
+  outer_east_join_band_pause outer_west_join_band_pause_ready reset_b_behind_west reset_b_behind_east reset_b_behind_west_row_3 \
   reset_b_behind_east_row_3 seam_sof_offsets
 SWEEP_PERIODS := 0.80 0.85 0.90 1.0 1.1 1.25
 # Runs whose sources lie outside the source rule are reported and not judged: lag's reference A

@@ -70,6 +70,12 @@ plusargs = ["+test=live_late_first",
             "+test=edge_east_join_ahead",
             "+test=edge_west_join_band_pause",
             "+test=edge_east_join_band_pause",
+            "+test=edge_west_join_band_pause_late",
+            "+test=edge_east_join_band_pause_late",
+            "+test=edge_west_join_band_pause_ready",
+            "+test=edge_east_join_band_pause_ready",
+            "+test=edge_west_join_sof_offsets",
+            "+test=edge_east_join_sof_offsets",
             "+test=reset_b_behind",
             "+test=reset_b_behind_row_3"]
 # MODES

@@ -80,6 +80,12 @@ plusargs = ["+test=live_late_first +cases=build/1g2/source/tests/cases",
             "+test=edge_east_join_ahead +cases=build/1g2/source/tests/cases",
             "+test=edge_west_join_band_pause +cases=build/1g2/source/tests/cases",
             "+test=edge_east_join_band_pause +cases=build/1g2/source/tests/cases",
+            "+test=edge_west_join_band_pause_late +cases=build/1g2/source/tests/cases",
+            "+test=edge_east_join_band_pause_late +cases=build/1g2/source/tests/cases",
+            "+test=edge_west_join_band_pause_ready +cases=build/1g2/source/tests/cases",
+            "+test=edge_east_join_band_pause_ready +cases=build/1g2/source/tests/cases",
+            "+test=edge_west_join_sof_offsets +cases=build/1g2/source/tests/cases",
+            "+test=edge_east_join_sof_offsets +cases=build/1g2/source/tests/cases",
             "+test=reset_b_behind +cases=build/1g2/source/tests/cases",
             "+test=reset_b_behind_row_3 +cases=build/1g2/source/tests/cases"]
 # MODES

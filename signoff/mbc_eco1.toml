@@ -76,6 +76,12 @@ plusargs = ["+test=live_late_first +cases=build/eco1/source/tests/cases",
             "+test=edge_east_join_ahead +cases=build/eco1/source/tests/cases",
             "+test=edge_west_join_band_pause +cases=build/eco1/source/tests/cases",
             "+test=edge_east_join_band_pause +cases=build/eco1/source/tests/cases",
+            "+test=edge_west_join_band_pause_late +cases=build/eco1/source/tests/cases",
+            "+test=edge_east_join_band_pause_late +cases=build/eco1/source/tests/cases",
+            "+test=edge_west_join_band_pause_ready +cases=build/eco1/source/tests/cases",
+            "+test=edge_east_join_band_pause_ready +cases=build/eco1/source/tests/cases",
+            "+test=edge_west_join_sof_offsets +cases=build/eco1/source/tests/cases",
+            "+test=edge_east_join_sof_offsets +cases=build/eco1/source/tests/cases",
             "+test=reset_b_behind +cases=build/eco1/source/tests/cases",
             "+test=reset_b_behind_row_3 +cases=build/eco1/source/tests/cases"]
 # MODES

@@ -58,6 +58,14 @@ plusargs = ["+test=live_band",
             "+test=seam_clear_stale",
             "+test=seam_clear_ahead",
             "+test=seam_clear_ahead_bands",
+            "+test=seam_clear_band_pause_west",
+            "+test=seam_clear_band_pause_east",
+            "+test=seam_clear_band_pause_ready",
+            "+test=seam_clear_order_mirrored_1",
+            "+test=seam_clear_order_mirrored_2",
+            "+test=outer_west_join_band_pause",
+            "+test=outer_east_join_band_pause",
+            "+test=outer_west_join_band_pause_ready",
             "+test=reset_b_behind_west",
             "+test=reset_b_behind_east",
             "+test=reset_b_behind_west_row_3",

@@ -84,6 +84,14 @@ plusargs = ["+test=live_band +cases=build/r4/source/tests/cases",
             "+test=seam_clear_stale +cases=build/r4/source/tests/cases",
             "+test=seam_clear_ahead +cases=build/r4/source/tests/cases",
             "+test=seam_clear_ahead_bands +cases=build/r4/source/tests/cases",
+            "+test=seam_clear_band_pause_west +cases=build/r4/source/tests/cases",
+            "+test=seam_clear_band_pause_east +cases=build/r4/source/tests/cases",
+            "+test=seam_clear_band_pause_ready +cases=build/r4/source/tests/cases",
+            "+test=seam_clear_order_mirrored_1 +cases=build/r4/source/tests/cases",
+            "+test=seam_clear_order_mirrored_2 +cases=build/r4/source/tests/cases",
+            "+test=outer_west_join_band_pause +cases=build/r4/source/tests/cases",
+            "+test=outer_east_join_band_pause +cases=build/r4/source/tests/cases",
+            "+test=outer_west_join_band_pause_ready +cases=build/r4/source/tests/cases",
             "+test=reset_b_behind_west +cases=build/r4/source/tests/cases",
             "+test=reset_b_behind_east +cases=build/r4/source/tests/cases",
             "+test=reset_b_behind_west_row_3 +cases=build/r4/source/tests/cases",

@@ -151,6 +151,12 @@ plusargs = ["+test=live_late_first +cases=build/r4/source/tests/cases",
             "+test=edge_east_join_ahead +cases=build/r4/source/tests/cases",
             "+test=edge_west_join_band_pause +cases=build/r4/source/tests/cases",
             "+test=edge_east_join_band_pause +cases=build/r4/source/tests/cases",
+            "+test=edge_west_join_band_pause_late +cases=build/r4/source/tests/cases",
+            "+test=edge_east_join_band_pause_late +cases=build/r4/source/tests/cases",
+            "+test=edge_west_join_band_pause_ready +cases=build/r4/source/tests/cases",
+            "+test=edge_east_join_band_pause_ready +cases=build/r4/source/tests/cases",
+            "+test=edge_west_join_sof_offsets +cases=build/r4/source/tests/cases",
+            "+test=edge_east_join_sof_offsets +cases=build/r4/source/tests/cases",
             "+test=reset_b_behind +cases=build/r4/source/tests/cases",
             "+test=reset_b_behind_row_3 +cases=build/r4/source/tests/cases"]
 defines = ["MBC_R4"]
