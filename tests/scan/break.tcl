@@ -5,11 +5,16 @@ source flow/scan_procs.tcl
 lassign [connected_chains] chains
 
 # UNCHAINED
-# The middle flop of chain 3 leaves its chain. Its follower's SI takes the net that fed it,
+# A flop from the middle of chain 3 leaves its chain. Its follower's SI takes the net that fed it,
 # and its own SI goes back to its D net, as before the stitch.
 if {$fault eq "unchained"} {
   set flops [dict get $chains 3]
   set middle [expr {[llength $flops] / 2}]
+  # A D net driven by another flop would turn the loose SI into a fork of the chain, so the
+  # break takes the first flop on from the middle whose D comes from logic.
+  while {[lindex [scan_source [[[lindex $flops $middle] findITerm D] getNet]] 0] eq "flop"} {
+    incr middle
+  }
   set inst [lindex $flops $middle]
   set follower [lindex $flops $middle+1]
   set feed [[$inst findITerm SI] getNet]
