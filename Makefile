@@ -162,8 +162,27 @@ define vt_swap
 
 endef
 
+# Then an SRAM whose clock arrives more than SRAM_AHEAD_MAX (ps) ahead of the register mean at SS
+# may get a slower twin of its clock buffer, with the same footprint, so that the tree's skew
+# over every sink stays within its limit.
+SRAM_AHEAD_MAX ?=
+define sram_clock_swap
+	EXTRACT_LEFS="$(LEFS) $(addprefix $(PLATFORM_DIR)/lef/,$(VIEW_EXTRACT_LEFS))" \
+	  EXTRACT_DEF=$(ECO_RESULTS)/6_final.def EXTRACT_SPEF=$(ECO_RESULTS)/eco.spef \
+	  RCX_RULES=$(call flow_setting,RCX_RULES) \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/views/extract.tcl \
+	  > $(BUILD)/logs/asap7/$(DESIGN)/eco/extract_sram_clock.log 2>&1
+	SWAP_DESIGN=$(ECO_RESULTS)/6_final.odb SWAP_RESULT=$(ECO_RESULTS)/6_final.tmp \
+	  SWAP_SDC=$(ECO_SDC_FILE) SWAP_SPEF=$(ECO_RESULTS)/eco.spef SRAM_AHEAD_MAX=$(SRAM_AHEAD_MAX) \
+	  SLOW_LIB_FILES="$(call flow_setting,SLOW_LIB_FILES)" $(ROUTER) flow/sram_clock_swap.tcl \
+	  > $(BUILD)/logs/asap7/$(DESIGN)/eco/sram_clock_swap.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/asap7/$(DESIGN)/eco/sram_clock_swap.log; exit 1)
+	for suffix in odb def v; do mv $(ECO_RESULTS)/6_final.tmp.$$suffix $(ECO_RESULTS)/6_final.$$suffix; done
+
+endef
+
 $(ROUTED): $(RESULTS)/6_final.odb flow/eco.tcl flow/hold_repair.tcl flow/views/extract.tcl tools/flow.mk $(ECO_SDC_FILE) \
-  $(if $(VT_SWAP_AIM),flow/vt_swap.tcl)
+  $(if $(VT_SWAP_AIM),flow/vt_swap.tcl) $(if $(SRAM_AHEAD_MAX),flow/sram_clock_swap.tcl)
 	mkdir -p $(ECO_RESULTS) $(BUILD)/logs/asap7/$(DESIGN)/eco
 	EXTRACT_LEFS="$(LEFS) $(addprefix $(PLATFORM_DIR)/lef/,$(VIEW_EXTRACT_LEFS))" \
 	  EXTRACT_DEF=$(RESULTS)/6_final.def EXTRACT_SPEF=$(ECO_RESULTS)/eco.spef \
@@ -182,6 +201,7 @@ $(ROUTED): $(RESULTS)/6_final.odb flow/eco.tcl flow/hold_repair.tcl flow/views/e
 	for suffix in odb def v; do mv $(ECO_RESULTS)/6_final.tmp.$$suffix $(ECO_RESULTS)/6_final.$$suffix; done
 	$(foreach round,$(wordlist 2,$(ECO_ROUNDS),1 2 3 4),$(call eco_round,$(round)))
 	$(if $(VT_SWAP_AIM),$(vt_swap))
+	$(if $(SRAM_AHEAD_MAX),$(sram_clock_swap))
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	rm -f $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
 	$(ORFS) FLOW_VARIANT=eco do-gds

@@ -41,10 +41,14 @@ R4_BUILD := $(R4)/mbc_r4
 # release 1.8's layout the first round's rebuffering left a BUFx2 on a 204 um wire, 351 ps at
 # the next buffer's input at SS.
 R4_ECO_ROUNDS ?= 2
+# The SRAM clocks are hung about 40 ps ahead of their registers' mean, and the latest registers
+# stand up to 25 ps after it, so an SRAM more than 50 ps ahead can break the 80 ps skew limit. On
+# this release's layout one SRAM came 62.6 ps ahead and the skew at SS read 88.1 ps.
+R4_SRAM_AHEAD_MAX ?= 50
 R4_SETTINGS = BUILD=$(R4_BUILD) DESIGN=mbc_r4 REACH=4 FLOW_CONFIG=$(R4_DIR)/config.mk \
   RTL_LIST=$(R4_RTL_LIST) OUTLINE_SOURCE=$(R4_DIR)/outline.mk FLOORPLAN_CHECK=$(R4_DIR)/check_floorplan.tcl \
   DONT_USE="$(R4_DONT_USE)" CTS_BUFFERS="$(R4_CTS_BUFFERS)" ECO_SDC_FILE=$(R4_DIR)/mbc_r4_eco.sdc \
-  ECO_ROUNDS=$(R4_ECO_ROUNDS)
+  ECO_ROUNDS=$(R4_ECO_ROUNDS) SRAM_AHEAD_MAX=$(R4_SRAM_AHEAD_MAX)
 
 # Every step of the block with the derivative's settings: r4-synth, r4-place, r4-route and so on
 r4-%: r4-source
