@@ -20,6 +20,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MBC_VIEWS)/$(PAIR_BLOCK)_FF.lib
 # CONSTRAINTS
 export SDC_FILE = $(DESIGN_DIR)/../../constraints/mbc_pair_func.sdc
 
+# POWER
+# The north margin's rails reach M9 only under the M9 straps, and a clock port buffer below its
+# pin stands up to 9 um from the nearest VDD stack. That dropped 0.70 % of VDD in the grade's
+# pair and 0.55 % in the base pair of release 1.10 (limit 0.5 %), so the clock port buffer
+# stands between the M9 supply straps nearest its pin.
+export PAIR_BUFFERS_AT_STRAPS = clk
+
 # FLOORPLAN
 # Outline and margin come from the block's abstract.
 -include $(WORK_HOME)/outline.mk
