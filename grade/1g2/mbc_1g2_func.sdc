@@ -27,13 +27,8 @@ if {![info exists ::env(SCAN_ENABLE_FREE)]} {
   # Scan muxes on the data path in operation
   set_case_analysis 0 [get_ports scan_en]
 }
-# Clock gates, reset bypasses and SRAM enables work as in operation. With TEST_MODE_FREE the
-# ECO leaves test_mode free instead, untimed, so that its repair buffers the net.
-if {[info exists ::env(TEST_MODE_FREE)]} {
-  set_false_path -from [get_ports test_mode]
-} else {
-  set_case_analysis 0 [get_ports test_mode]
-}
+# Clock gates, reset bypasses and SRAM enables work as in operation.
+set_case_analysis 0 [get_ports test_mode]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
