@@ -118,6 +118,11 @@ run   commit        stage     WNS         TNS         hold WNS  overflow  DRC   
 * 029: the grade's pair's clock port buffer moved between the M9 supply straps for its IR drop,
   the grade signed off again and its pair with ``--record`` (``029-grade-pair-supply.rst``,
   pictures ``029-pair-margin-before.png`` and ``029-pair-margin.png``).
+* 030: release 1.10: the join at reference A's frame end, named by the ``fid`` of A's last
+  beat of a row, mended in the shared writer with its cases, every configuration laid out
+  again, the derivative's SRAM clock buffer step, every pair's clock buffer between the
+  straps, and the sign-offs with ``--record`` of the base, ECO 1, the grade, the derivative
+  and two pairs (``030-release-1.10.rst``, picture ``030-layout.png``).
 
 The clock check and the SLVT check of the flow each failed once: the clock check on run
 005's layout (352.8 ps and 81.4 ps at SS) and again on run 006's with a skew limit of
