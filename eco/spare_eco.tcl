@@ -66,7 +66,12 @@ foreach line [split [read $handle] "\n"] {
       lappend moves [lrange $words 1 end]
     }
     layers {
-      set new_net_layers [lindex $words 1]
+      # A range alone holds every new net; a range with names holds those new nets, after that.
+      if {[llength $words] == 2} {
+        set new_net_layers [lindex $words 1]
+      } else {
+        lappend named_net_layers [lindex $words 1] [lrange $words 2 end]
+      }
     }
     default {
       error "spare_eco: unknown line '$line'"
@@ -248,14 +253,27 @@ foreach name [dict keys $touched] {
     lappend new_nets $name
   }
 }
-if {![info exists new_net_layers]} {
-  set new_net_layers ""
-} else {
+# Pairs of a layer range and the new nets that keep to it; a later pair overrides an earlier one.
+set net_layers {}
+if {[info exists new_net_layers]} {
   # Every rerouted net keeps to the patch's layers, the nets that only gain a pin too, so that
   # the layers above stay as the base left them.
   set_routing_layers -signal $new_net_layers
+  lappend net_layers $new_net_layers $new_nets
 }
-eco_route_nets [lsort [dict keys $touched]] $new_nets $new_net_layers $::env(ECO_REPORT_DIR)/route_drc.rpt
+if {[info exists named_net_layers]} {
+  foreach {range names} $named_net_layers {
+    set held {}
+    foreach name $names {
+      if {[lsearch -exact $new_nets ${prefix}_$name] < 0} {
+        error "spare_eco: layers $range names $name, which is no new net"
+      }
+      lappend held ${prefix}_$name
+    }
+    lappend net_layers $range $held
+  }
+}
+eco_route_nets [lsort [dict keys $touched]] $net_layers $::env(ECO_REPORT_DIR)/route_drc.rpt
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_worst_slack -max
 report_worst_slack -min

@@ -29,3 +29,7 @@ pin u_sched.stage2_pass*/D pass
 # LAYERS
 # New nets stay below M6, so that the long wires of the old nets on M6 and M7 can stay.
 layers M2-M5
+# The OR gate's output pin lies under the M4 track of an SRAM write data wire (net5399). With M4
+# and M5 open to it, the net climbed to M5 on that track and the router moved the SRAM net aside
+# (0.3 um on M4), a net outside the change. On M2 and M3 it leaves every other wire as it was.
+layers M2-M3 conf_hi_not_max
