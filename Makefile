@@ -181,8 +181,31 @@ define sram_clock_swap
 
 endef
 
+# Last, the nets of the ports in HELD_PORTS (PORT=VALUE), which the constraints hold constant, may
+# be repaired for slew and load alone, since the timer gives a held net no transition and so no
+# other step buffers it.
+HELD_PORTS ?=
+define held_net_repair
+	EXTRACT_LEFS="$(LEFS) $(addprefix $(PLATFORM_DIR)/lef/,$(VIEW_EXTRACT_LEFS))" \
+	  EXTRACT_DEF=$(ECO_RESULTS)/6_final.def EXTRACT_SPEF=$(ECO_RESULTS)/eco.spef \
+	  RCX_RULES=$(call flow_setting,RCX_RULES) \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/views/extract.tcl \
+	  > $(BUILD)/logs/asap7/$(DESIGN)/eco/extract_held.log 2>&1
+	HELD_DESIGN=$(ECO_RESULTS)/6_final.odb HELD_RESULT=$(ECO_RESULTS)/6_final.tmp HELD_REPORT_DIR=$(ECO_RESULTS) \
+	  HELD_SDC=$(ECO_SDC_FILE) HELD_SPEF=$(ECO_RESULTS)/eco.spef HELD_PORTS="$(HELD_PORTS)" \
+	  SCAN_ENABLE_FREE=1 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SLOW_LIB_FILES="$(call flow_setting,SLOW_LIB_FILES)" \
+	  FAST_LIB_FILES="$(call flow_setting,FAST_LIB_FILES)" \
+	  FILL_CELLS="$(call flow_setting,FILL_CELLS)" $(ROUTER) flow/held_net_repair.tcl \
+	  > $(BUILD)/logs/asap7/$(DESIGN)/eco/held_net_repair.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/asap7/$(DESIGN)/eco/held_net_repair.log; exit 1)
+	for suffix in odb def v; do mv $(ECO_RESULTS)/6_final.tmp.$$suffix $(ECO_RESULTS)/6_final.$$suffix; done
+
+endef
+
 $(ROUTED): $(RESULTS)/6_final.odb flow/eco.tcl flow/hold_repair.tcl flow/views/extract.tcl tools/flow.mk $(ECO_SDC_FILE) \
-  $(if $(VT_SWAP_AIM),flow/vt_swap.tcl) $(if $(SRAM_AHEAD_MAX),flow/sram_clock_swap.tcl)
+  $(if $(VT_SWAP_AIM),flow/vt_swap.tcl) $(if $(SRAM_AHEAD_MAX),flow/sram_clock_swap.tcl) \
+  $(if $(HELD_PORTS),flow/held_net_repair.tcl)
 	mkdir -p $(ECO_RESULTS) $(BUILD)/logs/asap7/$(DESIGN)/eco
 	EXTRACT_LEFS="$(LEFS) $(addprefix $(PLATFORM_DIR)/lef/,$(VIEW_EXTRACT_LEFS))" \
 	  EXTRACT_DEF=$(RESULTS)/6_final.def EXTRACT_SPEF=$(ECO_RESULTS)/eco.spef \
@@ -202,6 +225,7 @@ $(ROUTED): $(RESULTS)/6_final.odb flow/eco.tcl flow/hold_repair.tcl flow/views/e
 	$(foreach round,$(wordlist 2,$(ECO_ROUNDS),1 2 3 4),$(call eco_round,$(round)))
 	$(if $(VT_SWAP_AIM),$(vt_swap))
 	$(if $(SRAM_AHEAD_MAX),$(sram_clock_swap))
+	$(if $(HELD_PORTS),$(held_net_repair))
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	rm -f $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
 	$(ORFS) FLOW_VARIANT=eco do-gds
@@ -1146,7 +1170,7 @@ GRADE_FUNC_SDC := grade/1g2/mbc_1g2_func.sdc
 GRADE_DONT_USE := $(DONT_USE) CKINVDC*_ASAP7*
 GRADE_SETTINGS = BUILD=$(GRADE_BUILD) FLOW_CONFIG=grade/1g2/config.mk FUNC_SDC=$(GRADE_FUNC_SDC) \
   RTL_LIST=$(GRADE_RTL_LIST) DONT_USE="$(GRADE_DONT_USE)" ECO_SDC_FILE=grade/1g2/mbc_1g2_flow.sdc \
-  ECO_ROUNDS=$(GRADE_ECO_ROUNDS) VT_SWAP_AIM=$(GRADE_VT_SWAP_AIM)
+  ECO_ROUNDS=$(GRADE_ECO_ROUNDS) VT_SWAP_AIM=$(GRADE_VT_SWAP_AIM) HELD_PORTS=$(GRADE_HELD_PORTS)
 # At 833 ps the first round left the filter's and the mix's adders up to 21.5 ps short at SS
 # (release 1.7's layout), and a second round on the routed result took them to 5.4 ps.
 GRADE_ECO_ROUNDS ?= 3
@@ -1154,6 +1178,11 @@ GRADE_ECO_ROUNDS ?= 3
 # left the mix's adders 3.7 ps short at sign-off. The swap aims at 12 ps, to leave room for the
 # pair's flat timing.
 GRADE_VT_SWAP_AIM ?= 12
+# The grade's constraints hold test_mode at 0 in the ECO too, since freeing it there opened the
+# timing of its clock gates to a repair of thousands of cells (-337.6 ps). Release 1.10's grade
+# then left the test_mode net at up to 360.2 ps of slew at SS on 10 pins (limit 320), so the net
+# alone is repaired last.
+GRADE_HELD_PORTS ?= test_mode=0
 
 .PHONY: 1g2-source 1g2-synth 1g2-place
 
