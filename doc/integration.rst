@@ -428,10 +428,12 @@ meaning, and the programming order is unchanged. For the chip:
   the patch's leakage and by arcs of a few tenths of a ps. The views of release
   1.3 stand in eco/eco1/views; build/eco1/views holds its GDS, netlist, SPEF and
   SDC, written by ``make eco1-views``.
-* The base layers, M1 and M6 to M9 with their vias are those of release 1.2.
-  Only M2 to M5 and V1 to V4 change, so a chip already taped out with release
-  1.2 needs those eight masks (run 015, layer-by-layer comparison of the two
-  GDS files).
+* The base layers, M1 and M7 to M9 with their vias are those of the base
+  layout that ECO 1 is made on. On release 1.2's layout only M2 to M5 and V1 to
+  V4 changed, so a chip already taped out with release 1.2 needs those eight
+  masks (run 015). On release 1.10's layout M2 to M6 and V1 to V5 change, since
+  the flag's old D net also ends its M6 run 0.1 um shorter (run 031; both by
+  layer-by-layer comparison of the two GDS files).
 * Eight spares are in use. The list build/mbc/results/asap7/mbc/eco1/spares.txt
   marks each spare used or unused. 942 spares are left for a later fix, and
   140 of the 11,941 registers of ``u_config``, ``u_ring`` and ``u_sched`` no

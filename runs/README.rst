@@ -123,6 +123,11 @@ run   commit        stage     WNS         TNS         hold WNS  overflow  DRC   
   again, the derivative's SRAM clock buffer step, every pair's clock buffer between the
   straps, and the sign-offs with ``--record`` of the base, ECO 1, the grade, the derivative
   and two pairs (``030-release-1.10.rst``, picture ``030-layout.png``).
+* 031: release 1.10 closed: ECO 1's patch held to the change's 22 nets by a layer range of
+  its own for one net, the grade's ``test_mode`` net repaired for slew by a last ECO step, and
+  the sign-offs with ``--record`` of ECO 1, the grade and the pairs of ECO 1, the grade and the
+  derivative (``031-release-1.10-closure.rst``, pictures ``031-patch.png`` and
+  ``031-grade-layout.png``).
 
 The clock check and the SLVT check of the flow each failed once: the clock check on run
 005's layout (352.8 ps and 81.4 ps at SS) and again on run 006's with a skew limit of

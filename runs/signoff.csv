@@ -18,19 +18,19 @@ mbc,wire_length_um,676366
 mbc_1g2,bench_band_pixels_per_kcycle,735.9
 mbc_1g2,bench_latency_cycles,22
 mbc_1g2,bench_pixels_per_kcycle,800
-mbc_1g2,cell_area_um2,9917.61
+mbc_1g2,cell_area_um2,9917.68
 mbc_1g2,core_area_um2,62495.7
 mbc_1g2,die_area_um2,63601.5
 mbc_1g2,excepted_endpoints,3652
 mbc_1g2,exceptions,16
-mbc_1g2,hold_slack_ns,0.008863
+mbc_1g2,hold_slack_ns,0.008838
 mbc_1g2,max_delays_ns,5.8333
 mbc_1g2,period_ns,0.8333
-mbc_1g2,power_mw,93.5278
-mbc_1g2,setup_slack_ns,0.015589
+mbc_1g2,power_mw,93.5282
+mbc_1g2,setup_slack_ns,0.01559
 mbc_1g2,synth_cells,53676
 mbc_1g2,timed_endpoints,56042
-mbc_1g2,wire_length_um,682721
+mbc_1g2,wire_length_um,682724
 mbc_eco1,bench_band_pixels_per_kcycle,736.2
 mbc_eco1,bench_latency_cycles,18
 mbc_eco1,bench_pixels_per_kcycle,800
@@ -43,10 +43,10 @@ mbc_eco1,hold_slack_ns,0.007762
 mbc_eco1,max_delays_ns,5
 mbc_eco1,period_ns,1
 mbc_eco1,power_mw,77.7534
-mbc_eco1,setup_slack_ns,0.037373
+mbc_eco1,setup_slack_ns,0.037372
 mbc_eco1,synth_cells,48935
 mbc_eco1,timed_endpoints,52758
-mbc_eco1,wire_length_um,676871
+mbc_eco1,wire_length_um,676877
 mbc_pair,cell_area_um2,131.862
 mbc_pair,core_area_um2,138340
 mbc_pair,die_area_um2,139968
@@ -65,40 +65,40 @@ mbc_pair_1g2,core_area_um2,138340
 mbc_pair_1g2,die_area_um2,139968
 mbc_pair_1g2,excepted_endpoints,16
 mbc_pair_1g2,exceptions,8
-mbc_pair_1g2,hold_slack_ns,-0.237198
+mbc_pair_1g2,hold_slack_ns,-0.240789
 mbc_pair_1g2,max_delays_ns,4.8333
 mbc_pair_1g2,period_ns,0.8333
-mbc_pair_1g2,power_mw,187.329
-mbc_pair_1g2,setup_slack_ns,-0.245971
+mbc_pair_1g2,power_mw,187.236
+mbc_pair_1g2,setup_slack_ns,-0.235868
 mbc_pair_1g2,synth_cells,0
 mbc_pair_1g2,timed_endpoints,3334
-mbc_pair_1g2,wire_length_um,29882.4
-mbc_pair_eco1,cell_area_um2,131.934
+mbc_pair_1g2,wire_length_um,29902.7
+mbc_pair_eco1,cell_area_um2,131.862
 mbc_pair_eco1,core_area_um2,138340
 mbc_pair_eco1,die_area_um2,139968
 mbc_pair_eco1,excepted_endpoints,16
 mbc_pair_eco1,exceptions,8
-mbc_pair_eco1,hold_slack_ns,-0.218328
+mbc_pair_eco1,hold_slack_ns,-0.21317
 mbc_pair_eco1,max_delays_ns,5
 mbc_pair_eco1,period_ns,1
-mbc_pair_eco1,power_mw,155.495
-mbc_pair_eco1,setup_slack_ns,-0.250788
+mbc_pair_eco1,power_mw,155.665
+mbc_pair_eco1,setup_slack_ns,-0.233547
 mbc_pair_eco1,synth_cells,0
 mbc_pair_eco1,timed_endpoints,3334
-mbc_pair_eco1,wire_length_um,29900.5
-mbc_pair_r4,cell_area_um2,131.978
+mbc_pair_eco1,wire_length_um,29903.7
+mbc_pair_r4,cell_area_um2,132.007
 mbc_pair_r4,core_area_um2,165512
 mbc_pair_r4,die_area_um2,167290
 mbc_pair_r4,excepted_endpoints,16
 mbc_pair_r4,exceptions,8
-mbc_pair_r4,hold_slack_ns,-0.245447
+mbc_pair_r4,hold_slack_ns,-0.240172
 mbc_pair_r4,max_delays_ns,5
 mbc_pair_r4,period_ns,1
-mbc_pair_r4,power_mw,196.234
-mbc_pair_r4,setup_slack_ns,-0.268388
+mbc_pair_r4,power_mw,196.411
+mbc_pair_r4,setup_slack_ns,-0.293033
 mbc_pair_r4,synth_cells,0
 mbc_pair_r4,timed_endpoints,3334
-mbc_pair_r4,wire_length_um,27305.7
+mbc_pair_r4,wire_length_um,27275.9
 mbc_r4,bench_band_pixels_per_kcycle,717.6
 mbc_r4,bench_latency_cycles,18
 mbc_r4,bench_pixels_per_kcycle,800
